@@ -1,0 +1,32 @@
+// Single-port 16-bit SRAM of 512 words.
+module sram_1p_512x16 (
+  input  logic          clock,
+  input  logic          enable,
+  input  logic          write,
+  input  logic [8:0]    address,
+  input  logic [15:0]   write_data,
+  output logic [15:0]   read_data
+);
+
+  // BIST tied off, delay pin tied high as the datasheet requires
+  RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
+    .A_CLK       (clock),
+    .A_MEN       (enable),
+    .A_WEN       (enable & write),
+    .A_REN       (enable & ~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  ({16{1'b0}}),
+    .A_BIST_BM   ({16{1'b0}})
+  );
+
+endmodule
