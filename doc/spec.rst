@@ -1,0 +1,823 @@
+========================
+Tromso-UIH specification
+========================
+
+Tromso-UIH looks for uplink interference that several remote units of the DAS head-end see at the
+same time. It serves eight remotes. Four identical ``remote_pair`` partitions each take the bin
+streams of two remotes, keep a Welch average and a peak hold for every bin, flag bins that stand
+out from their neighbours and from a mask, and capture the raw values of the flagged bins over 16
+spectra. The top level, ``tromso_uih``, reads the four snapshots, picks the remote pairs whose
+flagged bins overlap and correlates them in complex multiply-accumulate engines. Software sets the
+design up and reads the results over APB3.
+
+The design is built in IHP SG13G2 and timed at the corners slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C. Ports, registers and the outcome of every conflict between requests are given in
+the Tromso-UIH interface document.
+
+Levels, clocks and modes
+========================
+
+The partition is hardened once and placed four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - cells (estimate)
+     - SRAM macros
+   * - partition
+     - ``remote_pair``
+     - 14,000
+     - 4
+   * - top
+     - ``tromso_uih``
+     - 17,000
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period (ns)
+     - used in
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+   * - ``clk_core``
+     - 117.5 MHz
+     - 8.5106
+     - both levels
+     - 0.25
+     - 0.05
+   * - ``clk_rx``
+     - 61.44 MHz
+     - 16.276
+     - partition ingress, passed through the top
+     - 0.488
+     - 0.05
+   * - ``clk_apb``
+     - 50 MHz
+     - 20.0
+     - top only
+     - 0.60
+     - 0.05
+   * - ``scan_clk``
+     - 25 MHz
+     - 40.0
+     - both levels, shift only
+     - 1.20
+     - 0.05
+
+The three functional clocks are asynchronous to each other. Only Gray-coded FIFO pointers and
+handshake levels cross between them, each through a two-flop synchronizer. FIFO entries and bridge
+payloads are read in the other domain only after the synchronized pointer or request shows them
+stable.
+
+We have two modes. In ``func`` the design runs on its three functional clocks. In ``shift``
+``scan_mode`` and ``scan_en`` are 1 and clock muxes at the top's roots of ``clk_core``, ``clk_rx``
+and ``clk_apb`` select ``scan_clk``, so the shift clock runs on the balanced functional trees. The
+partition has no clock mux and no ``scan_clk`` port. Its shift constraints create ``scan_clk`` on
+its ``clk_core`` and ``clk_rx`` ports, and only ``scan_clk`` exists in that mode. Every port budget
+and clock limit below names its mode.
+
+The resets ``rst_core_n``, ``rst_rx_n`` and ``rst_apb_n`` are active low. Each is asserted
+asynchronously and released through a two-flop reset synchronizer in every domain that uses it, at
+each level. The partition receives the raw resets, so it signs off on its own. Under
+``scan_mode`` = 1 every reset synchronizer output follows its raw input, so scan controls the
+resets.
+
+Memories
+--------
+
+Every macro sits behind a wrapper, with its BIST inputs tied to 0, ``A_DLY`` and ``B_DLY`` tied to 1
+and the bit masks tied to all ones. All pins are on one long edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - level
+     - macro
+     - size (um)
+     - use
+   * - ``u_average``
+     - partition
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - Welch average, port A reads, port B writes
+   * - ``u_peak``
+     - partition
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 402.61 x 219.77
+     - peak code, port A reads, port B writes
+   * - ``u_mask``
+     - partition
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.80 x 191.34
+     - mask code
+   * - ``u_snapshot``
+     - partition
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - raw values, port A writes during capture and serves channel A, port B serves channel B
+   * - ``u_result``
+     - top
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - correlation results
+
+That makes 16 macros in the four partitions and one at the top. At the slow corner the read data
+appears 6.6 ns after the clock edge that samples the address (2.4 ns at the fast corner), out of an
+8.51 ns period. Read data is therefore registered one cycle later with no logic in front of the
+register, and the register is placed within a few hundred um of the pins. A read and a write of the
+same address on the two ports of a 2P macro in one cycle give undefined read data. The design
+never issues them (see the interface document, section Where requests meet).
+
+SRAM contents are not reset. The Welch state is rebuilt by the restart mechanism below, and
+software writes the mask before it arms a capture.
+
+Partition ``remote_pair``
+=========================
+
+The partition handles two remotes, called lanes. Lane 0 is the remote on ``rx0``, lane 1 the one on
+``rx1``. The average, peak and mask SRAMs are addressed by {lane, bin}, nine bits with the lane in
+bit 8. The units below follow the data flow.
+
+Ingress
+-------
+
+Each lane has an asynchronous FIFO from ``clk_rx`` to ``clk_core``, built from flops, with
+Gray-coded pointers through two-flop synchronizers. An entry holds {tlast, tuser[7:0], tdata[31:0]},
+41 bits. ``tready`` comes from a flop. It is computed one cycle ahead, so it is low before the
+FIFO can overflow and a beat is never lost.
+
+The depth follows from the worst burst, a whole spectrum at one beat per ``clk_rx`` cycle on both
+remotes at once. Both remotes then offer 2 x 61.44 = 122.88 M beats/s, and the core drains 117.5 M
+bins/s shared between them, so each FIFO gains 256 x (1 - 117.5 / 122.88) entries over the
+spectrum. The synchronizers and the registered ``tready`` add to that.
+
+.. list-table:: Ingress FIFO depth, per lane
+   :header-rows: 1
+
+   * - contribution
+     - entries
+   * - rate excess over 256 beats, 256 x (1 - 117.5 / (2 x 61.44))
+     - 11.2
+   * - late start of the core side, which sees the first write up to 3 core cycles late (write
+       pointer synchronizer and the arbiter's read), 3 bins shared by two lanes
+     - 1.5
+   * - reads not yet seen by the write side, 2 ``clk_rx`` cycles of read pointer synchronizer at
+       0.96 reads per cycle
+     - 1.9
+   * - the beat accepted in the cycle after the registered ``tready`` was decided
+     - 1.0
+   * - total
+     - 15.6
+
+We use 16 entries, the next power of two, which leaves 0.4 entries of margin. The margin is small,
+so a bench run drives that burst from empty FIFOs and checks that ``tready`` stays high. If it
+drops, the depth goes to 32. In steady operation each remote delivers 51.2 M bins/s and the
+partition runs at 2 x 51.2 / 117.5 = 87.1% of its bin rate.
+
+Arbiter
+-------
+
+A round-robin arbiter takes one bin per core cycle from the two FIFOs into the shared pipeline.
+Two rules can withhold a bin:
+
+- A bin whose {lane, bin} address equals that of a Welch write still in flight is held until that
+  write is done. This happens only for a repeated bin index. There is no forwarding path.
+- A pending configuration access to the mask, average or peak SRAM gets an idle slot as soon as the
+  arbiter has no bin, and at the latest 64 core cycles after it became pending. The arbiter then
+  withholds one bin for one cycle.
+
+Bins of a spectrum are expected in ascending order 0 to 255. The partition uses TUSER as the
+address and checks only that TLAST comes with bin 255.
+
+Power stage
+-----------
+
+The power is p = I*I + Q*Q with I = tdata[15:0] and Q = tdata[31:16], both signed. p is unsigned,
+32 bits wide, and at most 2^31 (for I = Q = -32768). The stage has two pipeline registers.
+
+Welch update
+------------
+
+The average and the peak are each a read-modify-write loop on a 2P macro. Port A reads, port B
+writes. Each loop is exactly one cycle from the registered read data to the write-port inputs. The
+read registers sit with the loop logic, not at the macro pins. The read path has about 0.9 ns to
+spare at balance, which pays for the wire from the pins to the loop. ``alpha`` is CONTROL[3:0] and
+is sampled with every bin.
+
+Each lane counts its completed spectra in a 16-bit counter, reset to 0 by ``rst_core_n``. The
+counter is incremented when a TLAST beat of that lane passes the Welch stage. Beats that the core
+side drops after a FIFO reset do not count. The dither is d = counter[alpha-1:0], with d = 0 for
+alpha = 0, and every bin of a spectrum sees the same d.
+
+The average update is::
+
+    a_new = a + ((p + d - a) >>> alpha)
+
+where the difference is signed, 34 bits wide, and the shift is arithmetic (floor). a_new fits 32
+bits unsigned. Without d the truncation never follows a rise smaller than 2^alpha. With
+alpha = 8, a = 100 and a constant p = 350, the step (350 - 100) >>> 8 is 0 for ever. With d the step
+is 1 whenever d >= 6, that is in 250 of every 256 spectra, and the average rises towards p. Over
+2^alpha spectra the truncation is unbiased.
+
+The peak and the mask use a 16-bit power code that is monotonic in the value v:
+
+- for v < 2048, code(v) = v
+- otherwise e = msb(v) - 10, which lies between 1 and 21, and code(v) = {e[4:0], v[9+e : e-1]},
+  the exponent followed by the 11 bits below the leading one
+
+The code equals v for every v < 4096. As an example, v = 1,000,000 has its leading one in bit 19, so
+e = 9 and the mantissa is v[18:8] = 3906 - 2048 = 1858. The code is 9 x 2048 + 1858 = 20,290
+(0x4F42), and it stands for 3906 x 2^8 = 999,936. The largest 32-bit value gives 45,055 (0xAFFF).
+
+The peak update is pk_new = max(pk, code(p)) on 16-bit codes. The dither does not enter the peak.
+
+A restart bit per lane makes the next full spectrum write its values in place of the update. In a
+restart spectrum a_new = p and pk_new = code(p). The restart spectrum is the first full spectrum
+that starts after a TLAST once the bit is set, and the bit is cleared at the TLAST of that spectrum.
+The bits are set by ``rst_core_n``, by a write to RESTART and by a reset of the ingress FIFO (see
+Resets).
+
+Mask
+----
+
+The 1P 512x16 mask is read at {lane, bin} as the bin passes, and the mask code travels with the bin
+to the detector. Configuration reads and writes of the mask use idle arbiter slots, so they never
+meet a bin's read.
+
+Detector
+--------
+
+Each lane has its own detector with a 17-entry shift window. An entry holds {valid, a_new[31:0],
+tdata[31:0], bin[7:0], mask[15:0], spectrum tag[1:0], first-of-spectrum}. The centre is entry 8.
+The window doubles as the raw-bin delay line, so the raw value reaches capture together with its
+own flag. The spectrum tag advances at every first-of-spectrum bin, and the spectrum start is the
+first bin after a TLAST beat.
+
+A lane's window shifts when a bin of that lane leaves the Welch stage, or by an idle flush step
+that inserts an entry with valid = 0. After the TLAST bin of a spectrum has entered, the next 8
+shifts complete the old spectrum. A bin of the next spectrum counts as one of those shifts, and a
+flush step is inserted only while that lane has no bin pending. One bin per core cycle still flows
+through the shared pipeline.
+
+At every shift with a valid centre, the centre is judged. Let a be the centre's average, n the
+number of valid entries among the 8 on each side that carry the centre's spectrum tag (0 to 16),
+and S the sum of their averages. The bin is flagged when all three hold:
+
+- code(a) > mask
+- n > 0
+- a x n x 16 > scale x S, with scale = CONTROL[11:4] as an unsigned u4.4 number
+
+The products are exact (40 bits on the left, 44 on the right), so the rule reads a > (scale / 16)
+x mean. Entries of another spectrum and flush entries are left out, so bins near the edges use only
+their in-spectrum neighbours. Bin 0 uses bins 1 to 8 (n = 8), and bin 255 uses bins 247 to 254. For
+example, with scale = 0x20 (2.0), a centre at a = 5000 among 16 neighbours at 1000 gives 5000 x 16 x
+16 = 1,280,000 against 32 x 16,000 = 512,000, and the bin is flagged when its mask is below
+code(5000) = 4548.
+
+The centre's flag, raw value, bin, mask, tag and first-of-spectrum bit then enter a flag pipeline
+of fixed length in core cycles. Its last register is the capture point, where capture reads all of
+them together.
+
+Latency rule
+------------
+
+The flag of bin k is valid at the capture point at most 11 core cycles after bin k+8 of the same
+lane leaves its FIFO. For bins 248 to 255 the bound counts from the matching shift, a flush step or
+a bin of the next spectrum. The RTL checks the rule with an assertion.
+
+Capture
+-------
+
+Each lane runs its own capture at the capture point. The states are idle, armed, waiting,
+capturing and done. They change as follows:
+
+- ``capture_arm``, in any state, clears the lane's list and count and enters armed.
+- ``capture_start`` in armed enters waiting.
+- In waiting, the next spectrum start at the capture point begins capture spectrum 0 and enters
+  capturing.
+- In capture spectrum 0 every flagged bin is appended to the lane's list, up to 16 bins. The list is
+  ascending because bins arrive in order, and further flags are ignored. The raw tdata of each listed
+  bin is written to snapshot word {lane, 4'd0, slot}.
+- In capture spectra 1 to 15 the raw tdata of every listed bin is written to {lane, spectrum[3:0],
+  slot}. The bins are matched by index in list order.
+- After the TLAST bin of spectrum 15 the lane is done. A count of 0 is allowed, and such a lane still
+  runs through its 16 spectra.
+
+The snapshot word address is therefore {lane, spectrum[3:0], slot[3:0]}. The bin lists and counts
+are flops, and ``capture_count0`` and ``capture_count1`` show the counts.
+
+``capture_frozen`` is 1 when both lanes are done and stays 1 until the next ``capture_arm``. Port A
+of the snapshot is written only while the partition is not frozen. ``capture_freeze`` makes every
+lane that is not done become done with count 0 and an empty list, while lanes that are already done
+keep their lists. The partition is then frozen.
+
+Both lanes can produce a snapshot write in the same cycle, so the writes reach port A through a
+short queue shared by the two lanes. Each lane writes at most 16 words per spectrum, so the queue
+empties between bursts.
+
+``event_trigger`` pulses once per arming, when a lane in armed state has a flagged bin at the
+capture point. ``capture_marker`` pulses for one cycle each time a lane's capture point passes a
+valid bin with index 128, in any state. The top times ``capture_start`` from it.
+
+Snapshot read channels
+----------------------
+
+The top reads each partition over two channels with a fixed latency of 3 core cycles. Addresses 0 to
+511 read snapshot words, 512 to 543 read the bin lists (entry 512 + 16 x lane + slot, with a valid
+bit for slot < count), and 544 to 1023 read 0. Channel A reads port A and is used only while the
+partition is frozen. Channel B reads port B at any time. The timing and the data format are in the
+interface document.
+
+Configuration bus
+-----------------
+
+The top's register file reaches the partition's registers and SRAMs over a four-phase
+request/acknowledge bus in ``clk_core``. Register accesses (CONTROL, RESTART, STATUS) complete
+without a slot. Accesses to the mask, average and peak go down the pipeline in an idle arbiter
+slot. An average or peak read returns the value after the writes of every earlier bin, because the
+read is held like a bin when its address matches a write in flight.
+
+Events
+------
+
+The partition reports three events to the top:
+
+- ``event_overflow`` pulses when the core side sees a FIFO full (synchronized write pointer minus
+  read pointer equal to 16), at most once per full episode.
+- ``event_error`` pulses for every beat read from a FIFO that carries TLAST with a bin index other
+  than 255, including beats that are dropped after a FIFO reset.
+- ``event_trigger`` is described under Capture.
+
+Top ``tromso_uih``
+==================
+
+Remote r is lane r % 2 of partition r / 2. The partitions are ``u_pair0`` to ``u_pair3``. The top
+runs in ``clk_core`` except for the APB side of its bridge.
+
+Capture control
+---------------
+
+The top owns arming and the capture window, so every armed remote captures the same 16 spectra.
+It works as follows:
+
+- A write to ARM arms the partitions in its mask with a ``capture_arm`` pulse and clears their
+  frozen state in the top's view. An ARM write while a capture window is open or a job is running is
+  held and applied when the job is done.
+- A capture request comes from the first ``event_trigger`` of an armed partition or from
+  COMMAND.start, while some partition is armed and no capture window or job is open. A trigger or a
+  start during a capture or a job is ignored.
+- With a request pending, the next ``capture_marker`` from any armed partition makes the top send
+  ``capture_start`` to every armed partition in one and the same cycle.
+- COMMAND.force_job sends ``capture_freeze`` to every armed partition, whether or not a window is
+  open, and cancels a pending request. Remotes that had not finished count 0. It is ignored while a
+  job is running or while no partition is armed.
+- When every armed partition is frozen after a ``capture_start`` or a force_job, IRQ_STATUS.capture
+  is set and the job starts. The remotes of a partition that was not armed count as empty.
+- When the job is done every partition leaves the armed state, and a held ARM is applied.
+
+The marker rule makes every armed remote start at the same following spectrum start. Remotes
+deliver the same spectrum within 96 bins of each other at their capture points. When the first
+marker arrives from a lane at bin 128 of spectrum n, every other armed lane lies between bin 32 and
+bin 224 of the same spectrum. ``capture_start`` reaches every partition within the 4 core cycles
+that the interface allows, in which a lane moves by 4 bins at most. Every lane is still inside
+spectrum n and begins capture spectrum 0 at the start of spectrum n+1. Without the marker, a start
+that falls between two remotes' bin 0 would pair spectrum n+1 of one remote with spectrum n of the
+other.
+
+Flag table
+----------
+
+At job start the scheduler reads the 8 bin lists, 16 entries of {valid, bin[7:0]} each, from the
+armed partitions over the read channels into flops. The 16 reads on each channel are pipelined and
+take about 20 cycles with the channel latency. Lists of partitions that were not armed are empty.
+
+Pairs and common bins
+---------------------
+
+A pair (i, j) with i < j over remotes 0 to 7 has the index p in lexicographic order, so (0,1) is 0,
+(0,7) is 6, (1,2) is 7 and (6,7) is 27. The common bins of a pair are the bins present in both
+lists. The k-th common bin in ascending order carries slot_a, its slot in the list of i, and slot_b,
+its slot in the list of j.
+
+For common bin k the engine computes these sums over s = 0 to 15:
+
+- Re = sum of (Ia x Ib + Qa x Qb)
+- Im = sum of (Qa x Ib - Ia x Qb)
+
+where a is snapshot word {lane_i, s, slot_a} of partition i / 2, b is word {lane_j, s, slot_b} of
+partition j / 2, and I = word[15:0] and Q = word[31:16] are signed. That is the sum of x_a x
+conj(x_b) over the 16 spectra.
+
+Scheduler
+---------
+
+The scheduler merges each pair's two sorted lists into a queue of common bins {slot_a, slot_b,
+bin}. One merge step per cycle takes at most 32 cycles for a pair and 896 for all 28, well within
+the engines' time, so the merges run ahead of the engines once the first is done.
+
+A free engine gets the next pair, in index order but skipping ahead where needed, that is
+compatible with the pair on the other engine. Two pairs are compatible when no partition is asked
+for more than its two channels. A same-partition pair such as (0,1) takes both channels of its
+partition. Two same-partition pairs of different partitions, such as (0,1) and (2,3), run together.
+Pairs with no common bin are skipped.
+
+The throughput goal is a full job, 28 pairs with 16 common bins in every remote, in at most 4,400
+core cycles from job start to IRQ_STATUS.correlation. The budget is as follows.
+
+.. list-table:: Correlation budget
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - MACs, 28 pairs x 16 bins x 16 spectra = 7,168 on two engines, 14 rounds of 256
+     - 3,584
+   * - list reads, first merge, pipeline fill and drain, result writes (about 58 per round)
+     - 816
+   * - goal
+     - 4,400
+
+Skip-ahead is what gives 14 rounds. The four same-partition pairs run two at a time in 2 rounds, and
+the 24 cross-partition pairs run two at a time in 12 rounds, since any two of them use at most two
+channels of any partition. An in-order walk cannot pair a same-partition pair with its successor,
+which needs a channel of the same partition. (0,1), (2,3), (4,5) and (6,7) then each run alone,
+which gives 16 rounds, 4,096 MAC cycles, and with the same overhead per round 5,024 cycles.
+
+``ENGINES`` is 1 or 2, with 2 as the default. One engine needs 7,168 MAC cycles, so only
+``ENGINES`` = 2 meets the goal.
+
+Crossbar
+--------
+
+The crossbar connects the 8 read channels, two per partition, to the 4 operand ports, two per
+engine. It is registered at both ends. The scheduler gives each operand a free channel of its
+partition, and channel A is used only on frozen partitions, which every armed partition is during a
+job.
+
+Engines
+-------
+
+Each engine computes one x_a x conj(x_b) per cycle with 4 pipelined 16x16 signed multipliers
+(Ia x Ib, Qa x Qb, Qa x Ib, Ia x Qb) and two 37-bit accumulators, enough for 16 terms of twice
+2^30. The result for common bin k of pair p is stored at entry p x 16 + k as {Im >>> 5, Re >>> 5},
+two signed 32-bit halves with the real part in bits [31:0] and the imaginary part in [63:32]. The
+shifts are arithmetic (floor). PAIR_COUNT[p] receives n, the number of common bins. All PAIR_COUNT
+registers are cleared at job start, and result entries beyond n keep their old contents.
+
+Result SRAM
+-----------
+
+The 1P 512x64 result SRAM holds 28 x 16 = 448 entries. Entries 448 to 511 are never written by a
+job. Engine results reach the SRAM through a small queue, and APB reads take the cycles in which
+the queue does not write. Each engine writes one entry per 16 MAC cycles, so at least 14 of every
+16 cycles are free.
+
+When the job is done, IRQ_STATUS.correlation is set, JOB_CYCLES holds the core cycles from job start
+to done, and a held ARM is applied.
+
+APB bridge
+----------
+
+The APB3 slave runs in ``clk_apb``. PRDATA, PREADY and PSLVERR come from flops, so no path runs from
+an APB input to an APB output within one cycle. An access completes with PREADY high for exactly one
+cycle.
+
+The bridge passes each access to ``clk_core`` by a four-phase request and acknowledge through
+synchronizers, and starts a new request only after it has seen the acknowledge low. The payload
+registers (address, write data, write) are not reset, because a reset of one side must never change
+an address or data word that the other side is sampling. The request and acknowledge state are
+reset.
+
+On the core side an access engine, made up of the register file and the configuration bus master,
+takes the request. It is reset only by ``rst_core_n``. Once it has taken a request it finishes that
+access, so a write is done whole, and it discards the reply when an APB reset came in between. New
+requests wait until it is idle.
+
+Register file and interrupt
+---------------------------
+
+The register file decodes the APB byte address into top registers, the result window and one window
+per partition on the configuration bus. The map is in the interface document.
+
+``irq`` is driven from a ``clk_core`` flop and is 1 while any IRQ_STATUS bit is set together with
+its IRQ_ENABLE bit. The status bits are:
+
+- correlation, set when a job is done
+- capture, set when every armed partition is frozen
+- overflow, set by ``event_overflow`` of any partition
+- error, set by ``event_error`` of any partition
+
+Each bit is cleared by writing 1, and an event in the same cycle wins over the clear.
+
+Resets
+======
+
+Reset of one domain alone
+-------------------------
+
+A unit that spans two domains (the ingress FIFOs and the APB bridge) is reset as a whole by either
+domain's reset. A domain that keeps running never takes the other domain's reset on an
+asynchronous clear. It brings the reset in through its own synchronizer, synchronized on assertion
+too, and uses it as a synchronous clear.
+
+``rst_rx_n`` alone:
+
+- Both sides of every ingress FIFO are emptied. The write side is reset directly, and the core side
+  is cleared by the synchronized reset. The core side blocks FIFO reads before the cleared pointers
+  arrive.
+- ``tready`` is low while either side is in reset and stays low until both sides are released.
+- After the reset the core side drops beats up to and including the first beat with TLAST, then sets
+  that lane's restart bit.
+- A capture in waiting or capturing is aborted in both lanes of every partition. The lanes become
+  done with count 0, and the partition freezes. Lanes in idle, armed or done keep their state.
+- The Welch SRAM contents, the spectrum counters, the top and the APB side keep their state.
+
+``rst_core_n`` alone:
+
+- Every ``clk_core`` flop with a reset is reset, at both levels. Capture lanes return to idle, the restart bits
+  are set, the spectrum counters, CONTROL, IRQ_STATUS and IRQ_ENABLE take their reset values, and a
+  running job is dropped.
+- The write side of every ingress FIFO is cleared by the synchronized reset, and ``tready`` is low
+  until both sides are released. The core side then drops beats up to the first TLAST as above.
+- The APB side sees the core reset state through a synchronizer. Every access ends within 3 APB
+  cycles of its access phase with PSLVERR = 1 and PRDATA = 0, and no access reaches the core.
+- SRAM contents are kept, the mask and the result SRAM included.
+
+``rst_apb_n`` alone:
+
+- The APB slave and the APB side of the bridge are reset. The core side of the bridge is cleared by
+  the synchronized ``rst_apb_n``.
+- An access that the core side had taken is finished there, and its reply is discarded. A write is
+  therefore done whole or not at all, and a read issued after the reset returns its own data.
+- Captures, jobs, registers and the partitions carry on.
+
+Minimum lengths
+---------------
+
+Each reset must be held for 4 periods of the slowest clock that must see it. Two periods let the
+foreign synchronizer capture the asserted level with no timing hazard, and two more carry the
+cleared pointers or handshake state through the two-flop synchronizers in the other direction while
+the clear is still held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clocks that see it
+     - slowest period (ns)
+     - minimum length (ns)
+   * - ``rst_core_n``
+     - ``clk_core``, ``clk_rx`` (FIFO write sides), ``clk_apb`` (bridge status)
+     - 20.0
+     - 80
+   * - ``rst_rx_n``
+     - ``clk_rx``, ``clk_core``
+     - 16.276
+     - 66
+   * - ``rst_apb_n``
+     - ``clk_apb``, ``clk_core``
+     - 20.0
+     - 80
+
+The resets may be asserted together and in any order. No port accepts a transfer while the logic
+behind it is in reset. The interface document gives when each port accepts transfers again.
+
+Clocking
+========
+
+Clock plan
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion limit, whole path (ns)
+     - inside a partition (ns)
+     - plan
+   * - ``clk_core``
+     - 5.1
+     - 2.7
+     - top trunk 1.6 ns to the spine centre, partition balanced arrival at most 1.7 ns
+   * - ``clk_rx``
+     - 4.6
+     - within the whole path
+     - balanced trunk to the four partitions' west pins, about 2.6 ns, partition about 1.5 ns
+   * - ``clk_apb``
+     - 2.7
+     - not used
+     - top only
+
+Skew among flops without a scheduled offset is at most 0.6 ns, measured flat across both levels.
+
+Scheduled offsets
+-----------------
+
+The SRAM clock pins and the Welch loop registers may carry a scheduled offset from the balanced
+arrival. The offset is at most 1.0 ns early. It is at most 0.9 ns late, so a 1.7 ns partition tree
+stays within the 2.7 ns partition insertion limit. An early SRAM clock shortens the 6.6 ns read
+path and eases hold at the macro inputs, but it takes the same time from the write side.
+
+The rules are:
+
+- An offset is used only where placed timing shows the need.
+- Every offset is entered in the offset table with its path, its reason and its planned value at
+  every corner, because buffer delays shrink by about half at the fast corner.
+- The routed offset lies within 150 ps of the planned value at each corner.
+- Offsets move hold onto the fast corner, so every offset is checked there.
+
+.. list-table:: Offset table
+   :header-rows: 1
+
+   * - sink
+     - path
+     - reason
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - none entered
+     -
+     -
+     -
+     -
+     -
+
+No placed timing has asked for an offset yet.
+
+Floorplan
+=========
+
+Utilization and outlines
+------------------------
+
+Utilization is the standard-cell area (every placed instance except fill and macros) divided by the
+core area less the macro area, measured on the routed design. Every level targets 56%, and the
+outline is sized so that the routed design comes to 56%, not lower.
+
+The partition outline follows from the first full-size scan netlist::
+
+    A_core = A_macro + (1 + g) x A_netlist / 0.56
+
+A_macro is the area of the four macros, A_netlist the cell area of the scan netlist, and g the
+growth from the clock tree and the repairs. The width is set by the two macro rows and the strip
+for the north pins, and the height follows from A_core. The top's width is set by the partitions,
+the channel and the margins, and its spine height by the top's own cells::
+
+    W_top = 2 x W + 25 + 2 x 15
+    W_top x (2 x H + H_spine + 15) - 4 x W x H - A_result = (1 + g_top) x A_netlist_top / 0.56
+
+The table holds the figures in force. The first full-size scan synthesis replaces the provisional
+netlist areas, and the outlines are then recomputed from the formulas.
+
+.. list-table:: Outline figures (provisional)
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - A_macro, partition (2 x 150,650 + 88,482 + 45,309)
+     - 435,091 um2
+   * - growth g
+     - 15 to 20%
+   * - A_netlist, partition (about 4,500 scan flops take 205,200 um2 of it)
+     - about 387,000 um2
+   * - A_core, partition
+     - 1,247,400 um2
+   * - partition outline W x H (aspect 1.27)
+     - 1,260 x 990 um
+   * - A_result
+     - 150,075 um2
+   * - (1 + g_top) x A_netlist_top at the top
+     - about 431,000 um2
+   * - spine height H_spine
+     - about 300 um
+   * - top outline W_top x H_top (2 x 990 + 300 + 15 = 2,295, rounded)
+     - 2,575 x 2,300 um
+
+Both outlines lie between 1:1 and 1.6:1.
+
+Partition
+---------
+
+In the R0 view:
+
+- The south row holds the average and then the peak macro, mirrored (MX) so their pins face north,
+  flush with the south edge.
+- The north row holds the mask and then the snapshot macro from the west, pins facing south, with a
+  free strip of about 200 um at the east end for the north pins.
+- The logic band between the rows runs west to east in data-flow order. The FIFOs sit at the west
+  edge, the power stage and the Welch loops over the south macros' pins, then the detector lanes,
+  capture under the snapshot's pins, and the channel registers at the east end.
+- Ingress ports, ``clk_rx`` and ``rst_rx_n`` are on the west edge. The read channels and
+  ``clk_core`` are at the east end of the north edge, and the capture, configuration, event, scan and
+  ``rst_core_n`` ports are on the north edge.
+- Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with the supply pins on
+  TopMetal1 and Metal5 straps across the SRAMs' Metal4 supply pins.
+
+Top
+---
+
+The top is arranged as follows:
+
+- Partition 0 is placed south-west in R0, 1 north-west in MX, 2 south-east in MY and 3 north-east in
+  R180. Each partition's north edge faces the spine and its west edge faces the die edge. The
+  channel between the west and east partitions is 25 um.
+- The spine between the rows holds the result SRAM in the centre, the crossbar and engines around
+  it, and the scheduler and register file south of it. The partitions' read channel and clock pins
+  meet at the spine's centre.
+- A 15 um margin on the west, east and south edges holds port buffers and routing.
+- Remotes 0 to 3 enter on the west edge and remotes 4 to 7 on the east edge. APB and ``irq`` use the
+  south edge around the centre channel. Clocks, resets and scan ports are on the west and east edges
+  at the spine.
+- The centre channel has 52 Metal2 and 52 Metal4 tracks, 62 to 73 after global-route adjustment,
+  too few for all 88 APB nets. The 54 control, address, write-data, ``clk_apb``, ``rst_apb_n`` and
+  ``irq`` nets run up the channel. The 34 read-back nets (PRDATA, PREADY, PSLVERR) are split between
+  the west and east margins, reached along the south margin. The global-route congestion map decides
+  the final split.
+- Signals route up to TopMetal1. TopMetal2 carries power only and feeds each partition's TopMetal1
+  supply pins.
+
+Hold buffers stay below 10% of the standard-cell area at each level. The static IR drop limit of 3%
+per rail is shared as 1.5% inside the partition and 1.5% at the top.
+
+Partition port budgets
+======================
+
+Every partition output to the top is driven by a flop, and every input is registered before use.
+The budgets below are the partition's own. Flat timing across both levels checks them in the top.
+
+On the core side the partition keeps 3.0 ns of the cycle next to its registers at each end. Input
+and output delays are therefore 8.5106 - 0.25 - 3.0 = 5.26 ns (max) and 0 ns (min) of ``clk_core``
+at the partition's clock port.
+
+The ingress budgets are referenced to the chip's ``clk_rx`` port at each corner, because the top's
+``clk_rx`` trunk delays the partition's clock port. The chip budget is 7.3 ns max and 0 ns min, and
+the top adds 1.5 ns of wires and port buffers. Inputs lose the trunk latency and ``tready`` gains
+it:
+
+- input delay = chip budget + 1.5 - trunk
+- ``tready`` output delay = chip budget + 1.5 + trunk
+
+.. list-table:: Ingress budgets at the partition's ``clk_rx`` port (ns)
+   :header-rows: 1
+
+   * - corner
+     - trunk latency
+     - input max
+     - input min
+     - ``tready`` max
+     - ``tready`` min
+   * - slow
+     - 2.6
+     - 6.2
+     - -1.1
+     - 11.4
+     - 4.1
+   * - typical
+     - 1.8
+     - 7.0
+     - -0.3
+     - 10.6
+     - 3.3
+   * - fast
+     - 1.3
+     - 7.5
+     - 0.2
+     - 10.1
+     - 2.8
+
+The trunk latencies are the plan's figures and are replaced by the top's clock tree results. A
+negative minimum input delay means the data can change before the partition's clock edge. The hold
+padding for it sits inside the partition on the ingress inputs, so a partition that is clean alone
+is also clean in the top. The flat timing of the top checks the real wire delays.
+
+Scan
+====
+
+Every flop except the synchronizer stages is a scan flop. Each chain stays within one functional
+clock domain, so in ``shift`` it runs on one balanced tree and needs no lockup latch. Synchronizer
+stages are left out of the chains, and no chain ends on a synchronizer's first stage. The resets are
+bypassed under ``scan_mode``. The flow stitches the chains, and the RTL ties the scan outputs to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``clk_core`` chains
+     - ``clk_rx`` chains
+     - ``clk_apb`` chains
+   * - partition
+     - 4 (``scan_in[3:0]``)
+     - 2 (``scan_in[5:4]``)
+     - none
+   * - top, own flops
+     - 6 (``scan_in[29:24]``)
+     - none
+     - 1 (``scan_in[30]``)
+
+At the top, ``scan_in[6p+c]`` and ``scan_out[6p+c]`` connect chain c of partition p, 31 chains in
+all.
