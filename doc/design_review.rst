@@ -1,0 +1,192 @@
+=============
+Design review
+=============
+
+Before design work the plan went through a review from the requirements and the plan alone. The
+review worked concrete cases through the plan step by step and kept only the faults it could show
+with a failing case. The first pass found R1 to R12 and S1, a second pass
+over the fixed plan found C1 to C6, and the plan was fixed for every one. Later work that changes
+the architecture is reviewed the same way.
+
+The status column tells where each check lives. "bench" is a testbench run, "flow run" is a run of
+the implementation flow or one of our scripts on its results, and "planned" is a run that belongs
+to a later flow stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - The raw-bin delay line shifted once per bin while the flag came a fixed number of cycles
+       later. Depending on traffic the tap held bin k, k+3 or k+6 when the flag of bin k came out,
+       and the snapshot stored the wrong samples.
+     - high
+     - Window entries carry the raw value. Capture reads flag, bin and raw value from one register
+       of the flag pipeline.
+     - test=traffic
+     - bench
+   * - R2
+     - Flush steps ran only in idle cycles of a lane. With tvalid high across TLAST, bins 0 to 5 of
+       the next spectrum slipped in between them, so bins 0 to about 15 had the wrong CFAR
+       neighbours and missed the latency rule.
+     - high
+     - Spectrum tag in every window entry. A bin of the next spectrum counts as a flush shift, and a
+       flush step is inserted only while the lane has no bin pending.
+     - test=saturation (flags of bins 0 to 15 and 240 to 255, latency assertion)
+     - bench
+   * - R3
+     - Walking the pairs in index order stalls the second engine behind every same-partition pair.
+       That takes 16 rounds and 5,024 cycles against 4,400, and one engine would need 7,168.
+     - high
+     - The scheduler skips ahead to the next compatible pair, merges run ahead of the engines, and
+       ``ENGINES`` = 2.
+     - test=workload (correlation_cycles at most 4,400)
+     - bench
+   * - R4
+     - Each remote triggered on its own, a weak remote 5 to 10 spectra after a strong one, so the
+       engines multiplied samples 25 to 50 us apart. Armed remotes that never flagged never froze,
+       and the job never started.
+     - high
+     - The top owns one capture window and sends ``capture_start`` to every armed partition. Every
+       armed remote captures the same 16 spectra, and a count of 0 is allowed.
+     - test=skew
+     - bench
+   * - R5
+     - A re-arm or a late trigger during a job wrote snapshot port A while the engines read it, and
+       the results mixed two captures.
+     - high
+     - A re-arm is held until the job is done, a trigger or start during a job is ignored, and
+       channel A is used only on frozen partitions.
+     - test=rearm
+     - bench
+   * - R6
+     - Each FIFO side was reset only by its own domain. An rx reset with write pointer 13 and read
+       pointer 10 showed the core 22 entries, 19 of them stale. A core reset let the rx side accept
+       19 beats during the reset.
+     - high
+     - Either reset empties both sides. ``tready`` stays low until both are released, and the core
+       side drops beats up to the first TLAST and restarts the lane's Welch state.
+     - test=reset_ingress, test=reset_all
+     - bench
+   * - R7
+     - The APB bridge waited for ever for an acknowledge while the core was in reset. After an APB
+       reset alone during a slow access, the next read completed with the old access's data.
+     - high
+     - The core reset state is synchronized into ``clk_apb`` and ends accesses with PSLVERR. The
+       bridge's core side is cleared by a synchronized ``rst_apb_n``. The handshake is four-phase,
+       with a new request only after the acknowledge is seen low.
+     - test=reset_apb, test=reset_all
+     - bench
+   * - R8
+     - Clock muxes inside each partition put ``scan_clk`` on an unbalanced net with about 1.1 ns of
+       skew against the top, and about 110 boundary bits per partition missed hold in shift.
+     - medium
+     - Clock muxes only at the top's roots. The partition's shift constraints create ``scan_clk`` on
+       its clock ports.
+     - flat-timing script (shift, fast corner), scan shift simulation
+     - planned
+   * - R9
+     - The 1,150 x 900 um partition left 599,909 um2 of free core, room for 335,950 um2 of cells at
+       56%. The scan flops alone take 205,200 um2, so the partition would have landed at 61 to 75%.
+     - high
+     - The outline is sized from the first full-size scan netlist, provisionally 1,260 x 990 um, and
+       the top is re-derived from it.
+     - utilization script
+     - flow run
+   * - R10
+     - The 88 APB nets do not fit the 25 um centre channel. It has 52 Metal2 and 52 Metal4 tracks,
+       62 to 73 after global-route adjustment, so 15 to 26 nets overflow along 900 um.
+     - medium
+     - 54 control, address, write-data and ``irq`` nets use the channel, and the 34 read-back nets
+       use the south, west and east margins.
+     - top global-route congestion map, CI pin-side check
+     - planned (map), flow run (pin sides)
+   * - R11
+     - A late offset of 1.0 ns on a 1.8 ns partition tree reaches 2.8 ns, over the 2.7 ns limit. An
+       offset built from buffers as 1.0 ns at the slow corner is about 0.47 ns at the fast corner,
+       530 ps away from a single planned value.
+     - medium
+     - Balanced partition arrival at most 1.7 ns and late offsets at most 0.9 ns. The offset table
+       gives each offset at every corner, and offsets are used only where placed timing needs them.
+     - insertion and offset script
+     - planned
+   * - R12
+     - Forwarding a repeated bin's write data into the read register made a loop of subtract,
+       shift, add and two muxes of about 6.9 ns after derate, spread over 650 um of pins, where
+       skew cannot help.
+     - medium
+     - No forwarding. The arbiter holds a bin whose address matches a write in flight, and the read
+       registers sit with the loop logic.
+     - test=repeat, placed slow-corner timing of the Welch loops
+     - bench, flow run
+   * - S1
+     - Port prefixes ``snap_``, ``evt_`` and ``cfg_`` would break the whole-word naming rule.
+     - style
+     - ``snapshot_``, ``event_`` and ``config_``.
+     - interface port table
+     - document
+   * - C1
+     - Remotes 0 and 1 deliver bin 0 of spectrum n together, and the arbiter takes one in cycle t
+       and the other in t+1. A ``capture_start`` between them made remote 0 start at n+1 and
+       remote 1 at n, so all 16 products paired x0(n+1+i) with x1(n+i).
+     - high
+     - ``capture_start`` is sent when a lane's capture point passes bin 128 (``capture_marker``),
+       so every lane starts at the same following spectrum for skews up to 96 bins. An ingress
+       reset aborts the partition's capture with count 0.
+     - test=skew
+     - bench
+   * - C2
+     - The truncated average never follows a rise smaller than 2^alpha. With alpha = 8, a = 100 and
+       p = 350 the step is 0 for ever, and alternating 100 and 300 sinks to 100 though the mean is
+       200.
+     - high
+     - The low alpha bits of the lane's spectrum counter (the dither d) are added to p before the
+       loop.
+     - test=dither
+     - bench
+   * - C3
+     - An asynchronous reset of one domain cleared data that a running domain was sampling. An APB
+       write whose address and data flops cleared at different times could land at another address,
+       and an rx reset cleared FIFO read pointers that fed the arbiter.
+     - high
+     - The bridge's payload registers are not reset. A domain that keeps running uses the other
+       domain's reset only as a synchronous clear, synchronized on assertion too.
+     - test=reset_apb, test=reset_ingress, test=reset_all
+     - bench
+   * - C4
+     - One silent remote blocked the correlation, and the software start had two meanings that
+       conflicted.
+     - high
+     - There are two commands. COMMAND.start starts a capture, and COMMAND.force_job freezes every
+       armed partition (unfinished remotes count 0) and runs the job.
+     - test=silent
+     - bench
+   * - C5
+     - The partition's ingress budgets left out the 2.6 ns ``clk_rx`` trunk. A partition clean on
+       its own would fail in the top, with ``tready`` at the chip port at 11.09 ns against 8.49 ns
+       allowed and the ingress flops clocked about 4.1 ns late for hold.
+     - high
+     - The ingress budgets are referenced to the chip's ``clk_rx`` port at each corner, and the
+       hold padding sits inside the partition.
+     - the partition's ingress constraints
+     - flow run
+   * - C6
+     - After an APB reset alone, an old partition acknowledge could answer a new access. Mask word X
+       was read while both remotes burst, APB was reset, and the read of word Y returned X.
+     - high
+     - The configuration bus master, reset only by ``rst_core_n``, finishes every access it started
+       and discards the reply after an APB reset. New accesses wait until it is idle.
+     - test=reset_apb
+     - bench
+
+The first pass also noted a margin that is not a fault. A 16-entry ingress FIFO keeps less than one
+entry to spare when both remotes burst a whole spectrum at one beat per ``clk_rx`` cycle (0.4
+entries by the derivation in the specification, section Ingress). test=saturation starts that
+burst from empty FIFOs and checks that ``tready`` stays high, and the depth goes to 32 if it does
+not.
