@@ -364,8 +364,8 @@ valid bin with index 128, in any capture state. Markers of both lanes in one cyc
 
 With a capture request pending, the top takes the first marker from any armed partition and
 launches ``capture_start`` to every armed partition at one and the same edge, at most 4 core cycles
-after the edge that launched the marker. Armed remotes may be skewed by up to 96 bins. At every
-moment the capture points of any two armed lanes must be within 96 bins of each other, counted along
+after the edge that launched the marker. The allowed skew between remotes is 96 bins, so at every
+moment the capture points of any two armed lanes are within 96 bins of each other, counted along
 the streams across spectrum boundaries. Every armed lane then begins capture spectrum 0 at the
 first spectrum start after the marker's spectrum.
 
