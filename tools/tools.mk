@@ -1,0 +1,15 @@
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL    := laypnr
+EQUIV_TOOL     := eqcheck
+
+# SYNTHESIS
+# Run with SYNTH_* in the environment.
+SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
+
+# LAYOUT
+# Run a stage script of flow/ with OpenROAD's command set at a pinned thread count.
+LAYOUT = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit
+
+# EQUIVALENCE
+# tools/equiv.sh DIR REFERENCE NETLIST TOP CLOCKS LIBS [SCAN_OUTPUTS]
+EQUIVALENCE = sh tools/equiv.sh
