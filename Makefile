@@ -1,0 +1,109 @@
+THREADS      := 8
+BUILD        := build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STAMP        := sh flow/lib/stamp.sh
+
+include tools/tools.mk
+
+export PLATFORM_DIR SRAM_DIR
+
+.PHONY: all synth floorplan scan_swap pdn global_place detail_place place picture \
+        counts equiv equiv-place early check-floorplan ci-flow clean-remote_pair FORCE
+all: place
+
+# SOURCES
+COMMON_RTL      := $(sort $(wildcard rtl/common/*.sv))
+REMOTE_PAIR_RTL ?= $(sort $(wildcard rtl/remote_pair/*.sv))
+TROMSO_UIH_RTL  ?= $(sort $(wildcard rtl/tromso_uih/*.sv))
+
+PARTITION_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+TOP_SRAMS       := RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_CELLS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+DONT_USE        := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+sram_libs = $(foreach macro,$(1),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+sram_lefs = $(foreach macro,$(1),$(SRAM_DIR)/lef/$(macro).lef)
+
+# PARTITION SYNTHESIS
+RP := $(BUILD)/remote_pair
+RP_SYNTH_INPUTS := $(REMOTE_PAIR_RTL) $(COMMON_RTL) constraints/remote_pair_func.sdc tools/synth.tcl
+
+$(RP)/synth/inputs.hash: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(RP_SYNTH_INPUTS)
+
+$(RP)/synth/remote_pair.v: $(RP)/synth/inputs.hash
+	@test -n "$(REMOTE_PAIR_RTL)" || { echo "no partition RTL in rtl/remote_pair"; exit 1; }
+	SYNTH_TOP=remote_pair SYNTH_DIR=$(RP)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_SOURCES="$(REMOTE_PAIR_RTL) $(COMMON_RTL)" SYNTH_SDC=constraints/remote_pair_func.sdc \
+	SYNTH_MACRO_LIBS="$(call sram_libs,$(PARTITION_SRAMS))" SYNTH_MACRO_LEFS="$(call sram_lefs,$(PARTITION_SRAMS))" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="" \
+	$(SYNTHESIZE) > $(RP)/synth/synth.log 2>&1 || { tail -30 $(RP)/synth/synth.log; exit 1; }
+
+synth: $(RP)/synth/remote_pair.v
+
+# PARTITION LAYOUT
+# Each stage starts from the database of the one before and is redone only when the content of
+# its inputs changes.
+RP_FLOW_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_helpers.tcl flow/remote_pair/setup.tcl \
+                  constraints/remote_pair_func.sdc tools/tools.mk
+RP_STAGES := floorplan scan_swap pdn global_place detail_place
+
+$(RP)/floorplan.inputs  := $(RP)/synth/remote_pair.v flow/lib/floorplan.tcl \
+                           flow/remote_pair/floorplan.tcl
+$(RP)/scan_swap.inputs  := $(RP)/floorplan.odb flow/lib/scan_swap.tcl
+$(RP)/pdn.inputs        := $(RP)/scan_swap.odb flow/lib/pdn.tcl
+$(RP)/global_place.inputs := $(RP)/pdn.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl
+$(RP)/detail_place.inputs := $(RP)/global_place.odb flow/lib/detail_place.tcl
+
+.SECONDEXPANSION:
+$(foreach stage,$(RP_STAGES),$(RP)/$(stage).hash): $(RP)/%.hash: FORCE $$($(RP)/$$*.inputs)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(RP_FLOW_COMMON) $($(RP)/$*.inputs)
+
+$(foreach stage,$(RP_STAGES),$(RP)/$(stage).odb): $(RP)/%.odb: $(RP)/%.hash
+	@mkdir -p $(RP)/logs $(RP)/reports
+	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_STAGE=$* \
+	$(LAYOUT) flow/lib/$*.tcl > $(RP)/logs/$*.log 2>&1 || { tail -40 $(RP)/logs/$*.log; exit 1; }
+
+floorplan:    $(RP)/floorplan.odb
+scan_swap:    $(RP)/scan_swap.odb
+pdn:          $(RP)/pdn.odb
+global_place: $(RP)/global_place.odb
+detail_place: $(RP)/detail_place.odb
+place: detail_place picture
+
+# PICTURE
+$(RP)/remote_pair_placed.png: $(RP)/detail_place.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_DEF=$(RP)/detail_place.def FLOW_IMAGE=$@ \
+	openroad -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(RP)/logs/picture.log 2>&1
+
+picture: $(RP)/remote_pair_placed.png
+
+# EQUIVALENCE
+equiv: $(RP)/synth/remote_pair.v
+	EQUIV_SOURCES="$(REMOTE_PAIR_RTL) $(COMMON_RTL)" \
+	$(EQUIVALENCE) $(RP)/equiv_synth $(RP)/synth/reference.v $(RP)/synth/remote_pair.v remote_pair \
+	    "clk_core clk_rx" "$(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))"
+
+equiv-place: $(RP)/global_place.odb
+	EQUIV_SOURCES="$(REMOTE_PAIR_RTL) $(COMMON_RTL)" \
+	$(EQUIVALENCE) $(RP)/equiv_place $(RP)/synth/reference.v $(RP)/global_place.v remote_pair \
+	    "clk_core clk_rx" "$(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))" "scan_out"
+
+# CHECKS
+check-floorplan: $(RP)/detail_place.odb flow/check/floorplan_targets.tcl
+	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_DB=$(RP)/detail_place.odb \
+	$(LAYOUT) flow/check/floorplan_targets.tcl
+
+early: $(RP)/detail_place.odb
+	signoff run signoff/remote_pair.toml --early $(RP)/detail_place.def --out $(BUILD)/signoff/remote_pair.early
+
+ci-flow: $(RP)/global_place.odb
+	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_DB=$(RP)/global_place.odb \
+	$(LAYOUT) flow/check/ci_checks.tcl
+	$(MAKE) equiv-place
+
+clean-remote_pair:
+	rm -rf $(RP)

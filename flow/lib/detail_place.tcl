@@ -1,0 +1,11 @@
+source flow/lib/common.tcl
+load_stage global_place
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [report_file detail_place_check.rpt]
+
+estimate_parasitics -placement
+report_stage detail_place
+report_timing_summary detail_place
+save_stage detail_place

@@ -1,0 +1,53 @@
+# FILES
+set design       remote_pair
+set build_dir    $::env(FLOW_BUILD)
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir     $::env(SRAM_DIR)
+set netlist      $build_dir/synth/remote_pair.v
+set sdc_file     constraints/remote_pair_func.sdc
+
+# LIBRARIES
+set tech_lef   $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs  [list $platform_dir/lef/sg13g2_stdcell.lef]
+set macro_names {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+set macro_lefs [lmap name $macro_names { string cat $sram_dir/lef/$name.lef }]
+set liberty_files [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    [lmap name $macro_names { string cat $sram_dir/lib/${name}_slow_1p08V_125C.lib }]]
+set rc_script  $platform_dir/setRC.tcl
+set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set site              CoreSite
+set target_utilization 0.56
+set cell_growth       1.175      ;# clock tree and repairs, 15 to 20%
+set aspect_ratio      1.27
+set core_margin       {4.8 3.78}   ;# x, y: ten sites and one row
+set macro_halo        20.0
+set macro_channel     40.0
+set north_pin_strip   200.0
+set signal_layers     {Metal1 Metal5}
+set west_pin_layer    Metal3
+set north_pin_layers  {Metal2 Metal4}
+set track_pitch       {x 0.48 y 0.42}
+
+# POWER GRID
+set rail_width        0.44
+set topmetal1_width   4.0
+set topmetal1_pitch   75.6
+set sram_metal5_width 2.0
+set sram_metal5_pitch 20.0
+
+# SCAN
+# Flops of the 2-flop synchronizers stay plain, and no chain may end on a first stage.
+set synchronizer_flops {*sync*.stage1* *sync*.stage2*}
+set synchronizer_first {*sync*.stage1*}
+set scan_chains {
+    clk_core {0 1 2 3}
+    clk_rx   {4 5}
+}
+set scan_buffer sg13g2_buf_8
+
+# PLACEMENT
+set place_density       0.66
+set place_timing_driven 1
+set place_seed          1
