@@ -8,7 +8,7 @@ include tools/tools.mk
 
 export PLATFORM_DIR SRAM_DIR
 
-.PHONY: all synth floorplan scan_swap pdn global_place detail_place place picture \
+.PHONY: all synth synth-top floorplan scan_swap pdn global_place detail_place place picture \
         counts equiv equiv-place early check-floorplan ci-flow clean-remote_pair FORCE
 all: place
 
@@ -42,6 +42,31 @@ $(RP)/synth/remote_pair.v: $(RP)/synth/inputs.hash
 	$(SYNTHESIZE) > $(RP)/synth/synth.log 2>&1 || { tail -30 $(RP)/synth/synth.log; exit 1; }
 
 synth: $(RP)/synth/remote_pair.v
+
+# TOP SYNTHESIS
+# The partition stays a black box, read from its top file alone, so the count is the top's own.
+TOP := $(BUILD)/tromso_uih
+TOP_SYNTH_INPUTS := $(TROMSO_UIH_RTL) rtl/remote_pair/remote_pair.sv $(COMMON_RTL) constraints/tromso_uih_func.sdc tools/synth.tcl
+
+$(TOP)/synth/inputs.hash: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(TOP_SYNTH_INPUTS)
+
+$(TOP)/synth/tromso_uih.v: $(TOP)/synth/inputs.hash
+	@test -n "$(TROMSO_UIH_RTL)" || { echo "no top RTL in rtl/tromso_uih"; exit 1; }
+	SYNTH_TOP=tromso_uih SYNTH_DIR=$(TOP)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_SOURCES="$(TROMSO_UIH_RTL) rtl/remote_pair/remote_pair.sv $(COMMON_RTL)" SYNTH_SDC=constraints/tromso_uih_func.sdc \
+	SYNTH_MACRO_LIBS="$(call sram_libs,$(TOP_SRAMS))" SYNTH_MACRO_LEFS="$(call sram_lefs,$(TOP_SRAMS))" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="remote_pair" \
+	$(SYNTHESIZE) > $(TOP)/synth/synth.log 2>&1 || { tail -30 $(TOP)/synth/synth.log; exit 1; }
+
+synth-top: $(TOP)/synth/tromso_uih.v
+
+# CELL COUNTS
+# Cells without buffers at each level, against the plan's estimates.
+counts: $(RP)/synth/remote_pair.v $(TOP)/synth/tromso_uih.v
+	@sh flow/lib/count_cells.sh remote_pair 14000 $(RP)/synth/reports/cells.rpt
+	@sh flow/lib/count_cells.sh tromso_uih 17000 $(TOP)/synth/reports/cells.rpt
 
 # PARTITION LAYOUT
 # Each stage starts from the database of the one before and is redone only when the content of

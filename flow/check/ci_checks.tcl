@@ -75,6 +75,7 @@ foreach inst $all {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {POWER GROUND}} continue
         set vias {}
+        if {[$iterm getNet] eq "NULL"} continue
         foreach swire [[$iterm getNet] getSWires] {
             foreach wire [$swire getWires] {
                 if {[$wire isVia]} { lappend vias $wire }

@@ -1,0 +1,8 @@
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too, and the plan allows 1.7 ns of balanced arrival
+# inside the partition.
+set tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+set tree_cluster     8
+set tree_latency_max 1.7
+set tree_skew_max    0.6
