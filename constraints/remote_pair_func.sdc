@@ -80,11 +80,13 @@ set rx_inputs [get_ports {
 }]
 set rx_outputs [get_ports {rx0_tready rx1_tready scan_out[4] scan_out[5]}]
 
+# A minimum above 0 would ask less hold of a port at the fast corner than of the core side, so the
+# minimums are held at 0 or below.
 set rx_clock [at_mean_arrival clk_rx]
 set_input_delay  {*}$rx_clock -max [expr {$rx_chip_max + $rx_wires - $rx_trunk}] $rx_inputs
-set_input_delay  {*}$rx_clock -min [expr {$rx_chip_min + $rx_wires - $rx_trunk}] $rx_inputs
+set_input_delay  {*}$rx_clock -min [expr {min(0.0, $rx_chip_min + $rx_wires - $rx_trunk)}] $rx_inputs
 set_output_delay {*}$rx_clock -max [expr {$rx_chip_max + $rx_wires + $rx_trunk}] $rx_outputs
-set_output_delay {*}$rx_clock -min [expr {$rx_chip_min + $rx_wires + $rx_trunk}] $rx_outputs
+set_output_delay {*}$rx_clock -min [expr {min(0.0, $rx_chip_min + $rx_wires + $rx_trunk)}] $rx_outputs
 
 # RESETS
 # The input delays only anchor the resets to their clocks, the bounds below set their timing.
