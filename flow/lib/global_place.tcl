@@ -26,6 +26,8 @@ puts [read [open [report_file scan_chains.rpt]]]
 estimate_parasitics -placement
 repair_design -case_ports
 global_placement -incremental {*}$place_options
+estimate_parasitics -placement
+repair_design -case_ports
 
 estimate_parasitics -placement
 report_stage global_place
