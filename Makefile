@@ -132,3 +132,77 @@ ci-flow: $(RP)/global_place.odb
 
 clean-remote_pair:
 	rm -rf $(RP)
+
+# PARTITION VIEWS
+# The top places the partition as an abstract of its placed database: a LEF, and a timing view for
+# each corner written in a session of its own.
+TOP_THREADS := 4
+TOP_LAYOUT   = $(LAYOUT_TOOL) -no_splash -threads $(TOP_THREADS) -exit
+RP_VIEWS    := $(RP)/views
+RP_VIEW_STAGE := detail_place
+
+$(RP_VIEWS)/remote_pair_slow.lib $(RP_VIEWS)/remote_pair_typ.lib $(RP_VIEWS)/remote_pair_fast.lib: \
+$(RP_VIEWS)/remote_pair_%.lib: $(RP)/$(RP_VIEW_STAGE).odb flow/lib/abstract.tcl flow/remote_pair/setup.tcl \
+                               constraints/remote_pair_func.sdc
+	@mkdir -p $(@D)
+	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_STAGE=$(RP_VIEW_STAGE) FLOW_CORNER=$* FLOW_ABSTRACT=$(RP_VIEWS) \
+	$(TOP_LAYOUT) flow/lib/abstract.tcl > $(RP_VIEWS)/$*.log 2>&1 || { tail -20 $(RP_VIEWS)/$*.log; exit 1; }
+
+$(RP_VIEWS)/remote_pair.lef: $(RP_VIEWS)/remote_pair_slow.lib
+
+views: $(RP_VIEWS)/remote_pair.lef $(RP_VIEWS)/remote_pair_typ.lib $(RP_VIEWS)/remote_pair_fast.lib
+
+# TOP LAYOUT
+# As for the partition, each stage starts from the one before and is redone when the content of its
+# inputs changes. The partition's views count as inputs of every stage.
+TOP_FLOW_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_helpers.tcl flow/tromso_uih/setup.tcl \
+                   constraints/tromso_uih_func.sdc $(RP_VIEWS)/remote_pair.lef $(RP_VIEWS)/remote_pair_slow.lib
+TOP_STAGES := floorplan scan_swap pdn global_place detail_place global_route
+
+$(TOP)/floorplan.script    := flow/lib/floorplan.tcl
+$(TOP)/scan_swap.script    := flow/lib/scan_swap.tcl
+$(TOP)/pdn.script          := flow/tromso_uih/pdn.tcl
+$(TOP)/global_place.script := flow/lib/global_place.tcl
+$(TOP)/detail_place.script := flow/lib/detail_place.tcl
+$(TOP)/global_route.script := flow/tromso_uih/global_route.tcl
+
+$(TOP)/floorplan.inputs    := $(TOP)/synth/tromso_uih.v flow/tromso_uih/floorplan.tcl
+$(TOP)/scan_swap.inputs    := $(TOP)/floorplan.odb
+$(TOP)/pdn.inputs          := $(TOP)/scan_swap.odb
+$(TOP)/global_place.inputs := $(TOP)/pdn.odb flow/lib/scan_stitch.tcl
+$(TOP)/detail_place.inputs := $(TOP)/global_place.odb
+$(TOP)/global_route.inputs := $(TOP)/detail_place.odb
+
+$(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).hash): $(TOP)/%.hash: FORCE $(RP_VIEWS)/remote_pair.lef \
+                                                       $$($(TOP)/$$*.inputs) $$($(TOP)/$$*.script)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(TOP_FLOW_COMMON) $($(TOP)/$*.inputs) $($(TOP)/$*.script)
+
+$(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).odb): $(TOP)/%.odb: $(TOP)/%.hash
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_STAGE=$* FLOW_ABSTRACT=$(RP_VIEWS) \
+	$(TOP_LAYOUT) $($(TOP)/$*.script) > $(TOP)/logs/$*.log 2>&1 || { tail -40 $(TOP)/logs/$*.log; exit 1; }
+
+top-floorplan:    $(TOP)/floorplan.odb
+top-scan_swap:    $(TOP)/scan_swap.odb
+top-pdn:          $(TOP)/pdn.odb
+top-global_place: $(TOP)/global_place.odb
+top-detail_place: $(TOP)/detail_place.odb
+top-global_route: $(TOP)/global_route.odb
+top-place: top-detail_place top-picture
+
+$(TOP)/tromso_uih_placed.png: $(TOP)/detail_place.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_ABSTRACT=$(RP_VIEWS) \
+	FLOW_DEF=$(TOP)/detail_place.def FLOW_IMAGE=$@ \
+	openroad -no_splash -threads $(TOP_THREADS) -exit flow/lib/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+top-picture: $(TOP)/tromso_uih_placed.png
+
+top-early: $(TOP)/detail_place.odb
+	signoff run signoff/tromso_uih.toml --early $(TOP)/detail_place.def --out $(BUILD)/signoff/tromso_uih.early
+
+clean-tromso_uih:
+	rm -rf $(TOP) $(RP_VIEWS)
+
+.PHONY: views top-floorplan top-scan_swap top-pdn top-global_place top-detail_place top-global_route \
+        top-place top-picture top-early clean-tromso_uih

@@ -1,0 +1,143 @@
+# BLOCKS
+set pairs  [lmap index {0 1 2 3} { find_instance u_pair$index }]
+set result [find_instance u_result.u_macro]
+lassign [macro_size [lindex $pairs 0]] pair_width pair_height
+lassign [macro_size $result] result_width result_height
+
+# OUTLINE
+# The width is fixed by the two partitions, the centre channel and the side margins. The spine then
+# takes the height that gives the top's scan netlist, grown by the tree and repairs, the target
+# utilization of the core left beside the partitions and the result SRAM.
+lassign $core_margin margin_x margin_y
+set west_x     [snap $edge_margin 0.48]
+set east_x     [snap [expr {$west_x + $pair_width + $centre_channel}] 0.48]
+set die_width  [snap [expr {$east_x + $pair_width + $edge_margin}] 0.48]
+set south_y    [expr {$margin_y + [snap [expr {$edge_margin - $margin_y}] 3.78]}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+
+lassign [netlist_areas] scan_cell_area macro_area
+set cell_core   [expr {$scan_cell_area * $cell_growth / $target_utilization}]
+set spine_fit   [expr {($cell_core + $macro_area) / $core_width - ($south_y - $margin_y) - 2 * $pair_height}]
+set spine_least [expr {$result_height + 2 * $sram_halo}]
+set spine       [snap [expr {max($spine_fit, $spine_least)}] 3.78]
+
+set spine_y0   [expr {$south_y + $pair_height}]
+set north_y    [expr {$spine_y0 + $spine}]
+set core_y1    [expr {$north_y + $pair_height}]
+set die_height [expr {$core_y1 + $margin_y}]
+
+set aspect [expr {$die_width / $die_height}]
+lassign $aspect_limits aspect_low aspect_high
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+    error [format "outline %.1f x %.1f um has aspect %.2f, outside %s" $die_width $die_height $aspect $aspect_limits]
+}
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] $core_y1]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch [dict get $track_pitch x] -y_offset 0 -y_pitch [dict get $track_pitch y]
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set_routing_layers -signal Metal2-[lindex $signal_layers 1] -clock Metal2-[lindex $signal_layers 1]
+
+puts [format "outline: partition %.1f x %.1f um, scan cell area %.0f um2, spine %.1f um (fit %.1f, least %.1f), die %.1f x %.1f um, aspect %.2f" \
+    $pair_width $pair_height $scan_cell_area $spine $spine_fit $spine_least $die_width $die_height $aspect]
+
+# PARTITIONS
+# Mirrored two by two so that every north edge faces the spine and every west edge faces the die edge.
+set placements [list \
+    [list [lindex $pairs 0] $west_x $south_y R0] \
+    [list [lindex $pairs 1] $west_x $north_y MX] \
+    [list [lindex $pairs 2] $east_x $south_y MY] \
+    [list [lindex $pairs 3] $east_x $north_y R180]]
+foreach placement $placements {
+    lassign $placement inst x y orient
+    set box [place_macro_at $inst $x $y $orient]
+    if {abs([lindex $box 0] - $x) > 0.01 || abs([lindex $box 1] - $y) > 0.01} {
+        error "[$inst getName] landed at [lrange $box 0 1], not at $x $y"
+    }
+}
+
+# RESULT SRAM
+# Centred in the spine with its pins facing south, towards the scheduler and the register file.
+set result_x [expr {($die_width - $result_width) / 2}]
+set result_y [expr {$spine_y0 + ($spine - $result_height) / 2}]
+place_macro_at $result $result_x $result_y R0
+
+# HALOS
+block_halo $result $sram_halo
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# PINS
+# Each remote enters level with its partition's ingress pins, on the die edge that the partition's
+# west edge faces.
+proc pin_span {inst patterns axis} {
+    set low 1e12
+    set high -1e12
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set hit 0
+        foreach pattern $patterns { if {[string match $pattern $name]} { set hit 1; break } }
+        if {!$hit} continue
+        set box [$iterm getBBox]
+        if {$axis eq "y"} {
+            set low [expr {min($low, [microns [$box yMin]])}]
+            set high [expr {max($high, [microns [$box yMax]])}]
+        } else {
+            set low [expr {min($low, [microns [$box xMin]])}]
+            set high [expr {max($high, [microns [$box xMax]])}]
+        }
+    }
+    if {$low > $high} { error "[$inst getName] has no pin matching $patterns" }
+    list $low $high
+}
+
+set ingress {rx0_* rx1_*}
+set sides {}
+foreach index {0 1 2 3} edge {left left right right} {
+    set first [expr {2 * $index}]
+    set ports [ports_matching [list rx${first}_* rx[expr {$first + 1}]_*]]
+    lassign [pin_span [lindex $pairs $index] $ingress y] low high
+    set_io_pin_constraint -pin_names $ports -region $edge:$low-$high
+    lappend sides {*}$ports
+}
+
+# Clocks, resets and scan reach the spine from the side edges. Partitions 0 and 1 and the first top
+# chains take the west, the rest the east.
+set spine_y1 [expr {$spine_y0 + $spine}]
+set west_bits {0 1 2 3 4 5 6 7 8 9 10 11 24 25 26 27}
+set east_bits {12 13 14 15 16 17 18 19 20 21 22 23 28 29 30}
+set west_scan [lmap bit $west_bits { list scan_in\[$bit\] scan_out\[$bit\] }]
+set east_scan [lmap bit $east_bits { list scan_in\[$bit\] scan_out\[$bit\] }]
+set west_spine [concat [ports_matching {clk_core clk_rx scan_clk rst_core_n rst_rx_n scan_mode scan_en}] {*}$west_scan]
+set east_spine [concat {*}$east_scan]
+set_io_pin_constraint -pin_names $west_spine -region left:$spine_y0-$spine_y1
+set_io_pin_constraint -pin_names $east_spine -region right:$spine_y0-$spine_y1
+lappend sides {*}$west_spine {*}$east_spine
+
+# The APB requests and the interrupt go up the centre channel. The read-back nets leave beside them
+# and run along the south margin to the side margins, since the channel has too few tracks for both.
+set centre_x [expr {$die_width / 2}]
+set centre_low [expr {$centre_x - $apb_centre_width / 2}]
+set centre_high [expr {$centre_x + $apb_centre_width / 2}]
+set requests [ports_matching {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* irq clk_apb rst_apb_n}]
+set west_readback {apb_pready}
+set east_readback {apb_pslverr}
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend west_readback apb_prdata\[$bit\]
+    lappend east_readback apb_prdata\[[expr {$bit + 16}]\]
+}
+set_io_pin_constraint -pin_names $requests -region bottom:$centre_low-$centre_high
+set_io_pin_constraint -pin_names $west_readback -region bottom:[expr {$centre_low - $apb_flank_width}]-$centre_low
+set_io_pin_constraint -pin_names $east_readback -region bottom:$centre_high-[expr {$centre_high + $apb_flank_width}]
+lappend sides {*}$requests {*}$west_readback {*}$east_readback
+
+set unplaced [ports_matching *]
+foreach name $sides { set unplaced [lsearch -all -inline -not -exact $unplaced $name] }
+if {[llength $unplaced]} { error "ports without a side: $unplaced" }
+
+place_pins -hor_layers $side_pin_layers -ver_layers $south_pin_layers

@@ -1,0 +1,67 @@
+# FILES
+set design       tromso_uih
+set build_dir    $::env(FLOW_BUILD)
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir     $::env(SRAM_DIR)
+set abstract_dir $::env(FLOW_ABSTRACT)
+set netlist      $build_dir/synth/tromso_uih.v
+set sdc_file     constraints/tromso_uih_func.sdc
+
+# LIBRARIES
+# The partition stands as its abstract: a LEF and the slow-corner timing view of its placed database.
+set tech_lef   $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs  [list $platform_dir/lef/sg13g2_stdcell.lef]
+set partition  remote_pair
+set macro_names {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set macro_lefs [concat [lmap name $macro_names { string cat $sram_dir/lef/$name.lef }] \
+    $abstract_dir/$partition.lef]
+set liberty_files [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    [lmap name $macro_names { string cat $sram_dir/lib/${name}_slow_1p08V_125C.lib }] \
+    $abstract_dir/${partition}_slow.lib]
+set rc_script  $platform_dir/setRC.tcl
+set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set site               CoreSite
+set target_utilization 0.56
+set cell_growth        1.175      ;# clock tree and repairs, 15 to 20%
+set aspect_limits      {1.0 1.6}
+set core_margin        {4.8 3.78}   ;# x, y: ten sites and one row
+set edge_margin        15.0         ;# west, east and south, die edge to partition
+set centre_channel     25.0
+set partition_halo     1.0
+set sram_halo          20.0
+set signal_layers      {Metal1 TopMetal1}
+set side_pin_layers    {Metal3 Metal5}
+set south_pin_layers   {Metal2 Metal4}
+set apb_centre_width   60.0         ;# south pin span centred on the channel
+set apb_flank_width    60.0         ;# read-back pins on each side of it
+set track_pitch        {x 0.48 y 0.42}
+
+# POWER GRID
+set rail_width         0.44
+set topmetal1_width    2.4
+set topmetal1_spacing  1.64
+set topmetal1_pitch    75.0         ;# largest pitch; the floorplan shortens it to fit the margins
+set topmetal2_width    6.0
+set topmetal2_pitch    60.0
+set sram_metal5_width  2.0
+set sram_metal5_pitch  20.0
+
+# SCAN
+# Flops of the 2-flop synchronizers stay plain, and no chain may end on a first stage.
+set synchronizer_flops {*sync*.stage1* *sync*.stage2*}
+set synchronizer_first {*sync*.stage1*}
+set scan_chains {
+    clk_core {24 25 26 27 28 29}
+    clk_apb  {30}
+}
+set scan_buffer sg13g2_buf_8
+
+# PLACEMENT
+set place_density       0.66
+set place_timing_driven 0
+set place_seed          1
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
