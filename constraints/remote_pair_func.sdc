@@ -58,8 +58,9 @@ set_output_delay {*}$core_clock -min 0.0           $core_outputs
 
 # INGRESS PORTS
 # The chip budget of 7.3 ns counts from the chip's clk_rx pin. The top adds 1.5 ns of wires and port
-# buffers, and its clk_rx trunk delays our clock pin, by about 2.6 ns at the slow corner and half that
-# at the fast one, so inputs lose the trunk and the tready outputs gain it.
+# buffers, and its clk_rx trunk delays the partition's clock pin, by about 2.6 ns at the slow corner
+# and half that at the fast one, so inputs lose the trunk and the tready outputs gain it. The clk_rx
+# scan chain ports share these budgets.
 set rx_chip_max 7.3
 set rx_chip_min 0.0
 set rx_wires    1.5

@@ -19,6 +19,7 @@ set north_width [expr {$mask_width + $macro_channel + $snapshot_width + $north_p
 set core_width  [expr {max(sqrt($core_area * $aspect_ratio), $south_width, $north_width)}]
 set core_width  [snap $core_width 0.48]
 set core_height [snap [expr {$core_area / $core_width}] 3.78]
+if {[llength $frozen_core]} { lassign $frozen_core core_width core_height }
 
 lassign $core_margin margin_x margin_y
 set core_x0 $margin_x

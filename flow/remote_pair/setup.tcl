@@ -21,6 +21,7 @@ set site              CoreSite
 set target_utilization 0.56
 set cell_growth       1.175      ;# clock tree and repairs, 15 to 20%
 set aspect_ratio      1.27
+set frozen_core       {}         ;# width and height in um once the outline is frozen, else derived
 set core_margin       {4.8 3.78}   ;# x, y: ten sites and one row
 set macro_halo        20.0
 set macro_channel     40.0
