@@ -49,13 +49,14 @@ set average_box [place_macro_at $average $core_x0 $core_y0 MX]
 set peak_box [place_macro_at $peak [expr {[lindex $average_box 2] + $macro_channel}] $core_y0 MX]
 
 # NORTH ROW
-# Mask then snapshot from the west, pins on the LEF's bottom edge facing south. The snapshot stops
-# short of the east end to leave the strip for the north pins.
+# Mask then snapshot from the west, pins on the LEF's bottom edge facing south. The mask sits over
+# the Welch stage at the west end, and the snapshot ends at the strip for the north pins, so that
+# capture and the read channels stay next to those pins.
 set mask_box [place_macro_at $mask $core_x0 [expr {$core_y1 - $mask_height}] R0]
-set snapshot_box [place_macro_at $snapshot [expr {[lindex $mask_box 2] + $macro_channel}] \
+set snapshot_box [place_macro_at $snapshot [expr {$core_x1 - $north_pin_strip - $snapshot_width - 0.48}] \
     [expr {$core_y1 - $snapshot_height}] R0]
-if {[lindex $snapshot_box 2] + $north_pin_strip > $core_x1 + 0.01} {
-    error "the snapshot leaves less than $north_pin_strip um for the north pins"
+if {[lindex $snapshot_box 0] < [lindex $mask_box 2] + $macro_channel} {
+    error "the north row does not fit beside the strip for the north pins"
 }
 
 # HALOS
