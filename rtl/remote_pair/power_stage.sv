@@ -33,13 +33,19 @@ module power_stage (
   output logic [31:0] stage3_dithered   // power plus dither, below 2^32
 );
 
-  // SQUARES
-  logic signed [15:0] in_phase;
-  logic signed [15:0] quadrature;
-  logic signed [31:0] product_i;
-  logic signed [31:0] product_q;
-  logic [30:0]        square_i;
-  logic [30:0]        square_q;
+  // SQUARES FROM BYTE PRODUCTS
+  // Each square is split as x*x = (h*h << 16) + (h*l << 9) + l*l, with h the signed high byte
+  // and l the unsigned low byte, so that no 16x16 multiplier sits in one stage.
+  logic signed [7:0]  in_phase_high;
+  logic        [7:0]  in_phase_low;
+  logic signed [7:0]  quadrature_high;
+  logic        [7:0]  quadrature_low;
+  logic        [14:0] high_i;
+  logic signed [16:0] cross_i;
+  logic        [15:0] low_i;
+  logic        [14:0] high_q;
+  logic signed [16:0] cross_q;
+  logic        [15:0] low_q;
   logic               stage2_config_valid;
   logic [1:0]         stage2_config_operation;
   logic [31:0]        stage2_raw;
@@ -49,15 +55,30 @@ module power_stage (
   logic [14:0]        stage2_dither;
   logic [3:0]         stage2_alpha;
 
-  assign in_phase   = stage1_raw[15:0];
-  assign quadrature = stage1_raw[31:16];
+  assign in_phase_high   = stage1_raw[15:8];
+  assign in_phase_low    = stage1_raw[7:0];
+  assign quadrature_high = stage1_raw[31:24];
+  assign quadrature_low  = stage1_raw[23:16];
 
-  assign product_i = in_phase * in_phase;
-  assign product_q = quadrature * quadrature;
+  function automatic logic [14:0] square_high(input logic signed [7:0] high);
+    logic signed [15:0] product;
+    product = high * high;
+    return product[14:0];
+  endfunction
+
+  function automatic logic signed [16:0] cross_product(input logic signed [7:0] high, input logic [7:0] low);
+    logic signed [16:0] low_signed;
+    low_signed = {9'd0, low};
+    return high * low_signed;
+  endfunction
 
   always_ff @(posedge clock) begin
-    square_i <= product_i[30:0];
-    square_q <= product_q[30:0];
+    high_i  <= square_high(in_phase_high);
+    cross_i <= cross_product(in_phase_high, in_phase_low);
+    low_i   <= in_phase_low * in_phase_low;
+    high_q  <= square_high(quadrature_high);
+    cross_q <= cross_product(quadrature_high, quadrature_low);
+    low_q   <= quadrature_low * quadrature_low;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -82,6 +103,18 @@ module power_stage (
   end
 
   // SUM
+  logic signed [33:0] high_sum;
+  logic signed [33:0] cross_sum;
+  logic signed [33:0] low_sum;
+  logic signed [33:0] power_wide;
+  logic signed [33:0] dithered_wide;
+
+  assign high_sum      = {3'd0, high_i, 16'd0} + {3'd0, high_q, 16'd0};
+  assign cross_sum     = {{8{cross_i[16]}}, cross_i, 9'd0} + {{8{cross_q[16]}}, cross_q, 9'd0};
+  assign low_sum       = {18'd0, low_i} + {18'd0, low_q};
+  assign power_wide    = high_sum + cross_sum + low_sum;
+  assign dithered_wide = high_sum + cross_sum + low_sum + {19'd0, stage2_dither};
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       stage3_bin_valid    <= 1'b0;
@@ -93,8 +126,8 @@ module power_stage (
   end
 
   always_ff @(posedge clock) begin
-    stage3_power            <= 32'(square_i) + 32'(square_q);
-    stage3_dithered         <= 32'(square_i) + 32'(square_q) + 32'(stage2_dither);
+    stage3_power            <= power_wide[31:0];
+    stage3_dithered         <= dithered_wide[31:0];
     stage3_config_operation <= stage2_config_operation;
     stage3_address          <= stage2_address;
     stage3_raw              <= stage2_raw;
