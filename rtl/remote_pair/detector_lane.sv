@@ -50,22 +50,28 @@ module detector_lane (
   logic [1:0]  tag;
   logic [1:0]  entry_tag;
   logic [3:0]  flush_count;
+  logic        idle_allowed;
   logic        shift;
 
-  assign shift     = bin_valid || flush_count != 4'd0;
+  // Idle steps stop once the next spectrum has begun. Idle entries then only ever sit between
+  // two spectra, where the tags exclude them, and no flag depends on the bin timing.
+  assign shift     = bin_valid || (flush_count != 4'd0 && idle_allowed);
   assign entry_tag = bin_first ? tag + 2'd1 : tag;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      tag         <= '0;
-      flush_count <= '0;
+      tag          <= '0;
+      flush_count  <= '0;
+      idle_allowed <= 1'b0;
       for (int i = 0; i < SIZE; i++) window_valid[i] <= 1'b0;
     end else begin
       if (bin_valid) tag <= entry_tag;
 
       // After a spectrum's last bin, eight shifts carry it to the centre
-      if (bin_valid && bin_last) flush_count <= 4'd8;
-      else if (flush_count != 4'd0) flush_count <= flush_count - 4'd1;
+      if (bin_valid && bin_last)            flush_count <= 4'd8;
+      else if (shift && flush_count != 4'd0) flush_count <= flush_count - 4'd1;
+
+      if (bin_valid) idle_allowed <= bin_last;
 
       if (shift) begin
         window_valid[0] <= bin_valid;
@@ -97,6 +103,27 @@ module detector_lane (
     end
   end
 
+  // Neighbour flags of the shifted window, so that J1 starts from flops
+  logic [15:0] counted;
+  logic [1:0]  centre_tag_next;
+
+  function automatic int neighbour(input int i);
+    return (i < CENTRE) ? i : i + 1;
+  endfunction
+
+  assign centre_tag_next = window_tag[CENTRE-1];
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      counted <= '0;
+    end else if (shift) begin
+      counted[0] <= bin_valid && entry_tag == centre_tag_next;
+      for (int i = 1; i < SIZE - 1; i++) begin
+        counted[i] <= window_valid[neighbour(i)-1] && window_tag[neighbour(i)-1] == centre_tag_next;
+      end
+    end
+  end
+
   // A new centre after each shift
   logic shifted;
   logic judge;
@@ -112,19 +139,10 @@ module detector_lane (
   end
 
   // STAGE J1: NEIGHBOUR COUNT AND PARTIAL SUMS
-  function automatic int neighbour(input int i);
-    return (i < CENTRE) ? i : i + 1;
-  endfunction
-
-  logic [15:0] counted;
   logic [4:0]  neighbour_count;
   logic [33:0] partial_sum [4];
 
   always_comb begin
-    for (int i = 0; i < SIZE - 1; i++) begin
-      counted[i] = window_valid[neighbour(i)] && window_tag[neighbour(i)] == window_tag[CENTRE];
-    end
-
     neighbour_count = '0;
     for (int i = 0; i < SIZE - 1; i++) neighbour_count = neighbour_count + 5'(counted[i]);
 
@@ -168,12 +186,13 @@ module detector_lane (
     j1_last    <= window_last[CENTRE];
   end
 
-  // STAGE J2: SUM AND CENTRE PRODUCT
+  // STAGE J2: SUM AND CENTRE PRODUCT IN TWO PARTS
   logic        j2_step;
   logic        j2_judge;
   logic        j2_qualified;
   logic [35:0] j2_sum;
-  logic [36:0] j2_product;
+  logic [33:0] j2_product_low;    // a * n[1:0]
+  logic [34:0] j2_product_high;   // a * n[4:2]
   logic [31:0] j2_raw;
   logic [7:0]  j2_bin;
   logic        j2_first;
@@ -190,20 +209,22 @@ module detector_lane (
   end
 
   always_ff @(posedge clock) begin
-    j2_qualified <= j1_above && j1_count != 5'd0;
-    j2_sum       <= 36'(j1_partial[0]) + 36'(j1_partial[1]) + 36'(j1_partial[2]) + 36'(j1_partial[3]);
-    j2_product   <= 37'(j1_average) * 37'(j1_count);
-    j2_raw       <= j1_raw;
-    j2_bin       <= j1_bin;
-    j2_first     <= j1_first;
-    j2_last      <= j1_last;
+    j2_qualified    <= j1_above && j1_count != 5'd0;
+    j2_sum          <= 36'(j1_partial[0]) + 36'(j1_partial[1]) + 36'(j1_partial[2]) + 36'(j1_partial[3]);
+    j2_product_low  <= 34'(j1_average) * 34'(j1_count[1:0]);
+    j2_product_high <= 35'(j1_average) * 35'(j1_count[4:2]);
+    j2_raw          <= j1_raw;
+    j2_bin          <= j1_bin;
+    j2_first        <= j1_first;
+    j2_last         <= j1_last;
   end
 
-  // STAGE J3: SCALED SUM
+  // STAGE J3: SCALED SUM IN TWO PARTS
   logic        j3_step;
   logic        j3_judge;
   logic        j3_qualified;
-  logic [43:0] j3_threshold;
+  logic [39:0] j3_threshold_low;    // S * scale[3:0]
+  logic [39:0] j3_threshold_high;   // S * scale[7:4]
   logic [36:0] j3_product;
   logic [31:0] j3_raw;
   logic [7:0]  j3_bin;
@@ -221,16 +242,23 @@ module detector_lane (
   end
 
   always_ff @(posedge clock) begin
-    j3_qualified <= j2_qualified;
-    j3_threshold <= 44'(j2_sum) * 44'(scale);
-    j3_product   <= j2_product;
-    j3_raw       <= j2_raw;
-    j3_bin       <= j2_bin;
-    j3_first     <= j2_first;
-    j3_last      <= j2_last;
+    j3_qualified      <= j2_qualified;
+    j3_threshold_low  <= 40'(j2_sum) * 40'(scale[3:0]);
+    j3_threshold_high <= 40'(j2_sum) * 40'(scale[7:4]);
+    j3_product        <= 37'(j2_product_low) + {j2_product_high, 2'b00};
+    j3_raw            <= j2_raw;
+    j3_bin            <= j2_bin;
+    j3_first          <= j2_first;
+    j3_last           <= j2_last;
   end
 
   // STAGE J4: COMPARE, THE CAPTURE POINT
+  logic [44:0] centre_side;
+  logic [44:0] threshold;
+
+  assign centre_side = {4'd0, j3_product, 4'd0};
+  assign threshold   = 45'(j3_threshold_low) + {1'b0, j3_threshold_high, 4'd0};
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       capture_step  <= 1'b0;
@@ -239,7 +267,7 @@ module detector_lane (
     end else begin
       capture_step  <= j3_step;
       capture_valid <= j3_judge;
-      capture_flag  <= j3_judge && j3_qualified && {3'd0, j3_product, 4'd0} > j3_threshold;
+      capture_flag  <= j3_judge && j3_qualified && centre_side > threshold;
     end
   end
 
