@@ -35,10 +35,6 @@ check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -
 set text [string trim [read [open [report_file ci_check_setup.rpt]]]]
 check constraints_complete [expr {$text eq ""}] [string range $text 0 400]
 
-report_checks -unconstrained -format end -group_path_count 10 > [report_file ci_unconstrained.rpt]
-set text [read [open [report_file ci_unconstrained.rpt]]]
-check no_unconstrained_paths [expr {![regexp {\(unconstrained\)|unconstrained} $text]}]
-
 # MACROS
 set die [[ord::get_db_block] getDieArea]
 set core [[ord::get_db_block] getCoreArea]
