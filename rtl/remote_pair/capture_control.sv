@@ -151,10 +151,10 @@ module capture_control (
   logic [4:0]  queue_write;
   logic [4:0]  queue_read;
   logic [40:0] entry [2];
-  logic [4:0]  second_slot;
+  logic [3:0]  second_slot;
 
   assign queue_empty = queue_write == queue_read;
-  assign second_slot = queue_write + 5'(store[0]);
+  assign second_slot = queue_write[3:0] + 4'(store[0]);
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_entry
     assign entry[lane] = {store_address[lane], point_raw[lane]};
@@ -162,7 +162,7 @@ module capture_control (
 
   always_ff @(posedge clock) begin
     if (store[0]) queue[queue_write[3:0]] <= entry[0];
-    if (store[1]) queue[second_slot[3:0]] <= entry[1];
+    if (store[1]) queue[second_slot] <= entry[1];
   end
 
   always_ff @(posedge clock or negedge reset_n) begin

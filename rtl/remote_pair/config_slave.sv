@@ -42,7 +42,7 @@ module config_slave (
   logic        request;
   logic        write;
   logic [10:0] address;
-  logic [31:0] write_data;
+  logic [15:0] write_data;  // no register uses the upper half
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) request <= 1'b0;
@@ -52,11 +52,11 @@ module config_slave (
   always_ff @(posedge clock) begin
     write      <= config_write;
     address    <= config_address;
-    write_data <= config_write_data;
+    write_data <= config_write_data[15:0];
   end
 
   assign slot_address    = address[8:0];
-  assign slot_write_data = write_data[15:0];
+  assign slot_write_data = write_data;
 
   // DECODE
   logic       sram_access;

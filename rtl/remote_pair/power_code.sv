@@ -6,7 +6,7 @@ module power_code (
 
   logic [4:0]  leading;   // position of the leading one, 11 to 31
   logic [4:0]  exponent;  // 1 to 21
-  logic [31:0] mantissa;
+  logic [10:0] mantissa;
 
   always_comb begin
     leading = 5'd11;
@@ -16,9 +16,9 @@ module power_code (
   end
 
   assign exponent = leading - 5'd10;
-  assign mantissa = value >> (leading - 5'd11);
+  assign mantissa = 11'(value >> (leading - 5'd11));
 
   // Below 2048 the code is the value itself
-  assign code = (value[31:11] == '0) ? {5'd0, value[10:0]} : {exponent, mantissa[10:0]};
+  assign code = (value[31:11] == '0) ? {5'd0, value[10:0]} : {exponent, mantissa};
 
 endmodule
