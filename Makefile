@@ -68,29 +68,32 @@ counts: $(RP)/synth/remote_pair.v $(TOP)/synth/tromso_uih.v
 	@sh flow/lib/count_cells.sh remote_pair 14000 $(RP)/synth/reports/cells.rpt
 	@sh flow/lib/count_cells.sh tromso_uih 17000 $(TOP)/synth/reports/cells.rpt
 
-# PARTITION LAYOUT
-# Each stage starts from the database of the one before and is redone only when the content of
-# its inputs changes.
-RP_FLOW_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_helpers.tcl flow/remote_pair/setup.tcl \
-                  constraints/remote_pair_func.sdc tools/tools.mk
-RP_STAGES := floorplan scan_swap pdn global_place detail_place
+# LAYOUT STAGES
+# Each stage starts from the database of the one before and is redone only when the content of its
+# inputs changes. A block takes its settings from flow/BLOCK and its constraints as named.
+LAYOUT_STAGES := floorplan scan_swap pdn global_place detail_place
+LAYOUT_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_helpers.tcl tools/tools.mk
 
-$(RP)/floorplan.inputs  := $(RP)/synth/remote_pair.v flow/lib/floorplan.tcl \
-                           flow/remote_pair/floorplan.tcl
-$(RP)/scan_swap.inputs  := $(RP)/floorplan.odb flow/lib/scan_swap.tcl
-$(RP)/pdn.inputs        := $(RP)/scan_swap.odb flow/lib/pdn.tcl
-$(RP)/global_place.inputs := $(RP)/pdn.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl
-$(RP)/detail_place.inputs := $(RP)/global_place.odb flow/lib/detail_place.tcl
+# $(1) block, $(2) its constraints
+define layout_stages
+$(BUILD)/$(1)/floorplan.inputs    := $(BUILD)/$(1)/synth/$(1).v flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl
+$(BUILD)/$(1)/scan_swap.inputs    := $(BUILD)/$(1)/floorplan.odb flow/lib/scan_swap.tcl
+$(BUILD)/$(1)/pdn.inputs          := $(BUILD)/$(1)/scan_swap.odb flow/lib/pdn.tcl
+$(BUILD)/$(1)/global_place.inputs := $(BUILD)/$(1)/pdn.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl
+$(BUILD)/$(1)/detail_place.inputs := $(BUILD)/$(1)/global_place.odb flow/lib/detail_place.tcl
+
+$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).hash): $(BUILD)/$(1)/%.hash: FORCE $$$$($(BUILD)/$(1)/$$$$*.inputs)
+	@mkdir -p $$(@D)
+	@$(STAMP) $$@ $(LAYOUT_COMMON) flow/$(1)/setup.tcl $(2) $$($(BUILD)/$(1)/$$*.inputs)
+
+$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).odb): $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.hash
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) \
+	$(LAYOUT) flow/lib/$$*.tcl > $(BUILD)/$(1)/logs/$$*.log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$$*.log; exit 1; }
+endef
 
 .SECONDEXPANSION:
-$(foreach stage,$(RP_STAGES),$(RP)/$(stage).hash): $(RP)/%.hash: FORCE $$($(RP)/$$*.inputs)
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(RP_FLOW_COMMON) $($(RP)/$*.inputs)
-
-$(foreach stage,$(RP_STAGES),$(RP)/$(stage).odb): $(RP)/%.odb: $(RP)/%.hash
-	@mkdir -p $(RP)/logs $(RP)/reports
-	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_STAGE=$* \
-	$(LAYOUT) flow/lib/$*.tcl > $(RP)/logs/$*.log 2>&1 || { tail -40 $(RP)/logs/$*.log; exit 1; }
+$(eval $(call layout_stages,remote_pair,constraints/remote_pair_func.sdc))
 
 floorplan:    $(RP)/floorplan.odb
 scan_swap:    $(RP)/scan_swap.odb
