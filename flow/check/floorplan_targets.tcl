@@ -217,6 +217,8 @@ foreach inst [$db_block getInsts] {
 dict for {name index} $chained {
     if {[is_synchronizer $name]} { lappend synchronizers_in_chains $name }
 }
+set enable_loads [llength [[[$db_block findBTerm scan_en] getNet] getITerms]]
+check scan_enable_buffered [expr {$enable_loads > 0 && $enable_loads <= 8}] "$enable_loads loads on the port net"
 check chains_count [expr {[llength [concat {*}[dict values $scan_chains]]] == 6}] [dict values $scan_chains]
 check every_scan_flop_chained [expr {![llength $unchained]}] "[llength $unchained] left out"
 check no_synchronizer_in_chains [expr {![llength $synchronizers_in_chains]}] [lrange $synchronizers_in_chains 0 3]
