@@ -72,7 +72,7 @@ counts: $(RP)/synth/remote_pair.v $(TOP)/synth/tromso_uih.v
 # Each stage starts from the database of the one before and is redone only when the content of its
 # inputs changes. A block takes its settings from flow/BLOCK and its constraints as named.
 LAYOUT_STAGES := floorplan scan_swap pdn global_place detail_place
-LAYOUT_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_helpers.tcl tools/tools.mk
+LAYOUT_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_procs.tcl tools/tools.mk
 
 # $(1) block, $(2) its constraints
 define layout_stages
@@ -158,7 +158,7 @@ views: $(RP_VIEWS)/remote_pair.lef $(RP_VIEWS)/remote_pair_typ.lib $(RP_VIEWS)/r
 # TOP LAYOUT
 # As for the partition, each stage starts from the one before and is redone when the content of its
 # inputs changes. The partition's views count as inputs of every stage.
-TOP_FLOW_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_helpers.tcl flow/tromso_uih/setup.tcl \
+TOP_FLOW_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_procs.tcl flow/tromso_uih/setup.tcl \
                    constraints/tromso_uih_func.sdc $(RP_VIEWS)/remote_pair.lef $(RP_VIEWS)/remote_pair_slow.lib
 TOP_STAGES := floorplan scan_swap pdn global_place detail_place global_route
 

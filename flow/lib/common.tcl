@@ -1,6 +1,6 @@
 set block $::env(FLOW_BLOCK)
 source flow/$block/setup.tcl
-source flow/lib/floorplan_helpers.tcl
+source flow/lib/floorplan_procs.tcl
 source flow/lib/reports.tcl
 
 proc read_libraries {} {
