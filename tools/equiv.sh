@@ -60,6 +60,7 @@ clock: [${clock_list%, }]
 control_rule: off
 constants: {scan_en: 0}
 budget_wall_s: $wall
+threads: 8
 report_json: 'report.json'
 log_file: 'equiv.log'
 $hints
