@@ -158,8 +158,8 @@ views: $(RP_VIEWS)/remote_pair.lef $(RP_VIEWS)/remote_pair_typ.lib $(RP_VIEWS)/r
 # TOP LAYOUT
 # As for the partition, each stage starts from the one before and is redone when the content of its
 # inputs changes. The partition's views count as inputs of every stage.
-TOP_FLOW_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_procs.tcl flow/tromso_uih/setup.tcl \
-                   constraints/tromso_uih_func.sdc $(RP_VIEWS)/remote_pair.lef $(RP_VIEWS)/remote_pair_slow.lib
+TOP_FLOW_COMMON := $(LAYOUT_COMMON) flow/tromso_uih/setup.tcl constraints/tromso_uih_func.sdc \
+                   $(RP_VIEWS)/remote_pair.lef $(RP_VIEWS)/remote_pair_slow.lib
 TOP_STAGES := floorplan scan_swap pdn global_place detail_place global_route
 
 $(TOP)/floorplan.script    := flow/lib/floorplan.tcl

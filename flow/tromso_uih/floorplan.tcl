@@ -4,6 +4,28 @@ set result [find_instance u_result.u_macro]
 lassign [macro_size [lindex $pairs 0]] pair_width pair_height
 lassign [macro_size $result] result_width result_height
 
+# The extent in microns, along x or y, of an instance's pins that match the patterns.
+proc pin_span {inst patterns axis} {
+    set low 1e12
+    set high -1e12
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set hit 0
+        foreach pattern $patterns { if {[string match $pattern $name]} { set hit 1; break } }
+        if {!$hit} continue
+        set box [$iterm getBBox]
+        if {$axis eq "y"} {
+            set low [expr {min($low, [microns [$box yMin]])}]
+            set high [expr {max($high, [microns [$box yMax]])}]
+        } else {
+            set low [expr {min($low, [microns [$box xMin]])}]
+            set high [expr {max($high, [microns [$box xMax]])}]
+        }
+    }
+    if {$low > $high} { error "[$inst getName] has no pin matching $patterns" }
+    list $low $high
+}
+
 # OUTLINE
 # The width is fixed by the two partitions, the centre channel and the side margins. The spine then
 # takes the height that gives the top's scan netlist, grown by the tree and repairs, the target
@@ -63,8 +85,17 @@ foreach placement $placements {
 }
 
 # RESULT SRAM
-# Centred in the spine with its pins facing south, towards the scheduler and the register file.
-set result_x [expr {($die_width - $result_width) / 2}]
+# The four partitions' spine pins meet at the centre, and an SRAM there closes Metal1 to Metal4 under
+# the snapshot and configuration buses: the spine then overflowed in global routing. The SRAM sits
+# west of the pin strip instead, centred in the spine's height with its pins facing south, and the
+# crossbar keeps the centre.
+set spine_pins {snapshot_* config_* capture_* event_*}
+set strip_west 1e12
+foreach pair $pairs {
+    set strip_west [expr {min($strip_west, [lindex [pin_span $pair $spine_pins x] 0])}]
+}
+set result_x [expr {$strip_west - $sram_halo - $result_width}]
+if {$result_x < $west_x + $sram_halo} { error "the result SRAM does not fit west of the partitions' spine pins" }
 set result_y [expr {$spine_y0 + ($spine - $result_height) / 2}]
 place_macro_at $result $result_x $result_y R0
 
@@ -72,30 +103,28 @@ place_macro_at $result $result_x $result_y R0
 block_halo $result $sram_halo
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# CHANNEL AND MARGINS
+# The centre channel between the partitions is kept for routing alone, so its rows go. Cells in the
+# side margins would take the tracks that the ingress and read-back nets need, so the placer keeps
+# out of them and only port buffers land there.
+set block [ord::get_db_block]
+set channel_x0 [expr {$west_x + $pair_width}]
+set channel_x1 $east_x
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [microns [$box yMin]]
+    if {[microns [$box xMin]] < $channel_x0 - 0.01 || [microns [$box xMax]] > $channel_x1 + 0.01} continue
+    if {($row_y >= $south_y && $row_y < $spine_y0) || $row_y >= $north_y} { odb::dbRow_destroy $row }
+}
+set west_margin [odb::dbBlockage_create $block [dbu $margin_x] [dbu $margin_y] [dbu $west_x] [dbu $core_y1]]
+set east_margin [odb::dbBlockage_create $block [dbu [expr {$east_x + $pair_width}]] [dbu $margin_y] \
+    [dbu [expr {$die_width - $margin_x}]] [dbu $core_y1]]
+$west_margin setSoft
+$east_margin setSoft
+
 # PINS
 # Each remote enters level with its partition's ingress pins, on the die edge that the partition's
 # west edge faces.
-proc pin_span {inst patterns axis} {
-    set low 1e12
-    set high -1e12
-    foreach iterm [$inst getITerms] {
-        set name [[$iterm getMTerm] getName]
-        set hit 0
-        foreach pattern $patterns { if {[string match $pattern $name]} { set hit 1; break } }
-        if {!$hit} continue
-        set box [$iterm getBBox]
-        if {$axis eq "y"} {
-            set low [expr {min($low, [microns [$box yMin]])}]
-            set high [expr {max($high, [microns [$box yMax]])}]
-        } else {
-            set low [expr {min($low, [microns [$box xMin]])}]
-            set high [expr {max($high, [microns [$box xMax]])}]
-        }
-    }
-    if {$low > $high} { error "[$inst getName] has no pin matching $patterns" }
-    list $low $high
-}
-
 set ingress {rx0_* rx1_*}
 set sides {}
 foreach index {0 1 2 3} edge {left left right right} {
@@ -119,8 +148,9 @@ set_io_pin_constraint -pin_names $west_spine -region left:$spine_y0-$spine_y1
 set_io_pin_constraint -pin_names $east_spine -region right:$spine_y0-$spine_y1
 lappend sides {*}$west_spine {*}$east_spine
 
-# The APB requests and the interrupt go up the centre channel. The read-back nets leave beside them
-# and run along the south margin to the side margins, since the channel has too few tracks for both.
+# The APB requests and the interrupt go up the centre channel. The channel has too few tracks for
+# the read-back nets as well, so these leave at the ends of the south edge and run up the side
+# margins, half on each side.
 set centre_x [expr {$die_width / 2}]
 set centre_low [expr {$centre_x - $apb_centre_width / 2}]
 set centre_high [expr {$centre_x + $apb_centre_width / 2}]
@@ -132,8 +162,9 @@ for {set bit 0} {$bit < 16} {incr bit} {
     lappend east_readback apb_prdata\[[expr {$bit + 16}]\]
 }
 set_io_pin_constraint -pin_names $requests -region bottom:$centre_low-$centre_high
-set_io_pin_constraint -pin_names $west_readback -region bottom:[expr {$centre_low - $apb_flank_width}]-$centre_low
-set_io_pin_constraint -pin_names $east_readback -region bottom:$centre_high-[expr {$centre_high + $apb_flank_width}]
+set_io_pin_constraint -pin_names $west_readback -region bottom:$margin_x-[expr {$margin_x + $apb_flank_width}]
+set_io_pin_constraint -pin_names $east_readback \
+    -region bottom:[expr {$die_width - $margin_x - $apb_flank_width}]-[expr {$die_width - $margin_x}]
 lappend sides {*}$requests {*}$west_readback {*}$east_readback
 
 set unplaced [ports_matching *]

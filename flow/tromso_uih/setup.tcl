@@ -35,7 +35,7 @@ set signal_layers      {Metal1 TopMetal1}
 set side_pin_layers    {Metal3 Metal5}
 set south_pin_layers   {Metal2 Metal4}
 set apb_centre_width   60.0         ;# south pin span centred on the channel
-set apb_flank_width    60.0         ;# read-back pins on each side of it
+set apb_flank_width    60.0         ;# read-back pins at each end of the south edge
 set track_pitch        {x 0.48 y 0.42}
 
 # POWER GRID
@@ -60,8 +60,8 @@ set scan_buffer sg13g2_buf_8
 
 # PLACEMENT
 set place_density       0.66
-set place_timing_driven 0
+set place_timing_driven 1
 set place_seed          1
 
 # ROUTING
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
