@@ -201,6 +201,16 @@ $(TOP)/tromso_uih_placed.png: $(TOP)/detail_place.odb flow/lib/picture.tcl
 
 top-picture: $(TOP)/tromso_uih_placed.png
 
+# ROUTING CHECK
+# The centre channel and the margins carry the APB and ingress nets and must route without overflow.
+TOP_ROUTE_REGIONS ?= $(TOP)/reports/global_route_regions.rpt
+
+top-check-route: $(TOP)/global_route.odb
+	@awk '$$1 ~ /channel|margin/ { checked++; if ($$3 > 0) bad = bad " " $$1 "(" $$3 ")" } \
+	     END { if (checked < 4) { print "no overflow counts by region"; exit 1 } \
+	           if (bad != "") { print "global route overflows in" bad; exit 1 } \
+	           print "centre channel and margins route without overflow" }' $(TOP_ROUTE_REGIONS)
+
 top-early: $(TOP)/detail_place.odb
 	signoff run signoff/tromso_uih.toml --early $(TOP)/detail_place.def --out $(BUILD)/signoff/tromso_uih.early
 
@@ -208,4 +218,4 @@ clean-tromso_uih:
 	rm -rf $(TOP) $(RP_VIEWS)
 
 .PHONY: views top-floorplan top-scan_swap top-pdn top-global_place top-detail_place top-global_route \
-        top-place top-picture top-early clean-tromso_uih
+        top-place top-picture top-check-route top-early clean-tromso_uih
