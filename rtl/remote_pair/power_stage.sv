@@ -46,6 +46,10 @@ module power_stage (
   logic        [14:0] high_q;
   logic signed [16:0] cross_q;
   logic        [15:0] low_q;
+  logic        [13:0] high_i_bits;
+  logic        [14:0] low_i_bits;
+  logic        [13:0] high_q_bits;
+  logic        [14:0] low_q_bits;
   logic               stage2_config_valid;
   logic [1:0]         stage2_config_operation;
   logic [31:0]        stage2_raw;
@@ -72,14 +76,29 @@ module power_stage (
     return high * low_signed;
   endfunction
 
+  function automatic logic [15:0] square_low(input logic [7:0] low);
+    return low * low;
+  endfunction
+
+  // A square never has bit 1 set. That bit gets no flop, because synthesis would remove a
+  // constant flop and the equivalence check would then miss a register.
+  function automatic logic [14:0] drop_bit1(input logic [15:0] square);
+    return {square[15:2], square[0]};
+  endfunction
+
   always_ff @(posedge clock) begin
-    high_i  <= square_high(in_phase_high);
-    cross_i <= cross_product(in_phase_high, in_phase_low);
-    low_i   <= in_phase_low * in_phase_low;
-    high_q  <= square_high(quadrature_high);
-    cross_q <= cross_product(quadrature_high, quadrature_low);
-    low_q   <= quadrature_low * quadrature_low;
+    high_i_bits <= 14'(drop_bit1({1'b0, square_high(in_phase_high)}));
+    cross_i     <= cross_product(in_phase_high, in_phase_low);
+    low_i_bits  <= drop_bit1(square_low(in_phase_low));
+    high_q_bits <= 14'(drop_bit1({1'b0, square_high(quadrature_high)}));
+    cross_q     <= cross_product(quadrature_high, quadrature_low);
+    low_q_bits  <= drop_bit1(square_low(quadrature_low));
   end
+
+  assign high_i = {high_i_bits[13:1], 1'b0, high_i_bits[0]};
+  assign low_i  = {low_i_bits[14:1], 1'b0, low_i_bits[0]};
+  assign high_q = {high_q_bits[13:1], 1'b0, high_q_bits[0]};
+  assign low_q  = {low_q_bits[14:1], 1'b0, low_q_bits[0]};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
