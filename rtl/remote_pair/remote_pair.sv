@@ -407,7 +407,7 @@ module remote_pair (
     end
   end
 
-  capture_control u_capture (
+  snapshot_capture u_capture (
     .clock         (clk_core),
     .reset_n       (core_reset_n),
     .arm           (arm),

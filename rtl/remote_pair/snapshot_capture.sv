@@ -1,5 +1,5 @@
 // Snapshot capture of both lanes at the capture point, with the bin lists and the port A write queue.
-module capture_control (
+module snapshot_capture (
   input  logic        clock,
   input  logic        reset_n,
 
