@@ -201,6 +201,13 @@ $(TOP)/tromso_uih_placed.png: $(TOP)/detail_place.odb flow/lib/picture.tcl
 
 top-picture: $(TOP)/tromso_uih_placed.png
 
+# CONGESTION MAP
+$(TOP)/tromso_uih_congestion.png: $(TOP)/global_route.odb flow/tromso_uih/congestion_map.py
+	python3 flow/tromso_uih/congestion_map.py $(TOP)/global_route.def $(TOP)/reports/global_route_congestion.rpt $@ \
+	    $(RP_VIEWS)/remote_pair.lef $(call sram_lefs,$(TOP_SRAMS))
+
+top-congestion-map: $(TOP)/tromso_uih_congestion.png
+
 # ROUTING CHECK
 # The centre channel and the margins carry the APB and ingress nets and must route without overflow.
 TOP_ROUTE_REGIONS ?= $(TOP)/reports/global_route_regions.rpt
@@ -218,4 +225,4 @@ clean-tromso_uih:
 	rm -rf $(TOP) $(RP_VIEWS)
 
 .PHONY: views top-floorplan top-scan_swap top-pdn top-global_place top-detail_place top-global_route \
-        top-place top-picture top-check-route top-early clean-tromso_uih
+        top-place top-picture top-congestion-map top-check-route top-early clean-tromso_uih

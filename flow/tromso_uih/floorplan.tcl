@@ -87,16 +87,16 @@ foreach placement $placements {
 # RESULT SRAM
 # The four partitions' spine pins meet at the centre, and an SRAM there closes Metal1 to Metal4 under
 # the snapshot and configuration buses: the spine then overflowed in global routing. The SRAM sits
-# west of the pin strip instead, centred in the spine's height with its pins facing south, and the
-# crossbar keeps the centre.
+# halfway between the west margin and the pin strip instead, a halo below the north partitions, with its pins
+# facing south so that no net crosses it. The crossbar keeps the centre.
 set spine_pins {snapshot_* config_* capture_* event_*}
 set strip_west 1e12
 foreach pair $pairs {
     set strip_west [expr {min($strip_west, [lindex [pin_span $pair $spine_pins x] 0])}]
 }
-set result_x [expr {$strip_west - $sram_halo - $result_width}]
+set result_x [expr {($west_x + $strip_west - $result_width) / 2}]
 if {$result_x < $west_x + $sram_halo} { error "the result SRAM does not fit west of the partitions' spine pins" }
-set result_y [expr {$spine_y0 + ($spine - $result_height) / 2}]
+set result_y [expr {$north_y - $sram_halo - $result_height}]
 place_macro_at $result $result_x $result_y R0
 
 # HALOS
