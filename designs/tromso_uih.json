@@ -1,0 +1,127 @@
+{
+  "top": "tromso_uih",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_synchronizer.sv",
+    "rtl/common/sram_1p_512x16.sv",
+    "rtl/common/sram_1p_512x64.sv",
+    "rtl/common/sram_2p_512x16.sv",
+    "rtl/common/sram_2p_512x32.sv",
+    "rtl/common/synchronizer.sv",
+    "rtl/remote_pair/bin_arbiter.sv",
+    "rtl/remote_pair/config_slave.sv",
+    "rtl/remote_pair/detector_lane.sv",
+    "rtl/remote_pair/ingress_fifo.sv",
+    "rtl/remote_pair/power_code.sv",
+    "rtl/remote_pair/power_stage.sv",
+    "rtl/remote_pair/remote_pair.sv",
+    "rtl/remote_pair/snapshot_capture.sv",
+    "rtl/remote_pair/snapshot_channel.sv",
+    "rtl/remote_pair/welch_update.sv",
+    "rtl/tromso_uih/apb_slave.sv",
+    "rtl/tromso_uih/bridge_core.sv",
+    "rtl/tromso_uih/capture_control.sv",
+    "rtl/tromso_uih/config_master.sv",
+    "rtl/tromso_uih/correlator.sv",
+    "rtl/tromso_uih/flag_table.sv",
+    "rtl/tromso_uih/mac_engine.sv",
+    "rtl/tromso_uih/pair_merge.sv",
+    "rtl/tromso_uih/pair_scheduler.sv",
+    "rtl/tromso_uih/read_sequencer.sv",
+    "rtl/tromso_uih/register_file.sv",
+    "rtl/tromso_uih/result_writer.sv",
+    "rtl/tromso_uih/snapshot_crossbar.sv",
+    "rtl/tromso_uih/tromso_uih.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_tromso_uih",
+    "files": [
+      "model/tromso_model.sv",
+      "tb/tb_tromso_uih.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=saturation",
+      "+test=traffic",
+      "+test=repeat",
+      "+test=skew",
+      "+test=rearm",
+      "+test=reset_ingress",
+      "+test=reset_apb",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=silent",
+      "+test=dither",
+      "+test=events"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tromso_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "remote_pair"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tromso_uih/setup.tcl",
+    "sdc": [
+      "constraints/tromso_uih_func.sdc",
+      "constraints/tromso_uih_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

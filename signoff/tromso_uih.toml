@@ -1,0 +1,33 @@
+include = "signoff/tromso_uih.limits.toml"
+design = "designs/tromso_uih.json"
+
+[files]
+synth = "build/tromso_uih/synth/tromso_uih.v"
+def = "build/tromso_uih/final/tromso_uih.def"
+gds = "build/tromso_uih/final/tromso_uih.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "remote_pair"
+lef = "build/remote_pair/views/remote_pair.lef"
+gds = "build/remote_pair/final/remote_pair.gds"
+lib = { slow = "build/remote_pair/views/remote_pair_slow.lib", typical = "build/remote_pair/views/remote_pair_typ.lib", fast = "build/remote_pair/views/remote_pair_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tromso_uih_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tromso_uih_shift.sdc"]
