@@ -144,14 +144,24 @@ TOP_LAYOUT   = $(LAYOUT_TOOL) -no_splash -threads $(TOP_THREADS) -exit
 RP_VIEWS    := $(RP)/views
 RP_VIEW_STAGE := detail_place
 
-$(RP_VIEWS)/remote_pair_slow.lib $(RP_VIEWS)/remote_pair_typ.lib $(RP_VIEWS)/remote_pair_fast.lib: \
-$(RP_VIEWS)/remote_pair_%.lib: $(RP)/$(RP_VIEW_STAGE).odb flow/lib/abstract.tcl flow/remote_pair/setup.tcl \
-                               constraints/remote_pair_func.sdc
-	@mkdir -p $(@D)
-	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_STAGE=$(RP_VIEW_STAGE) FLOW_CORNER=$* FLOW_ABSTRACT=$(RP_VIEWS) \
-	$(TOP_LAYOUT) flow/lib/abstract.tcl > $(RP_VIEWS)/$*.log 2>&1 || { tail -20 $(RP_VIEWS)/$*.log; exit 1; }
+RP_VIEW_INPUTS := $(RP)/$(RP_VIEW_STAGE).odb flow/lib/abstract.tcl flow/remote_pair/setup.tcl \
+                  constraints/remote_pair_func.sdc
 
-$(RP_VIEWS)/remote_pair.lef: $(RP_VIEWS)/remote_pair_slow.lib
+# $(1) corner; the slow session also writes the LEF
+define view_session
+@mkdir -p $(RP_VIEWS)
+FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_STAGE=$(RP_VIEW_STAGE) FLOW_CORNER=$(1) FLOW_ABSTRACT=$(RP_VIEWS) \
+$(TOP_LAYOUT) flow/lib/abstract.tcl > $(RP_VIEWS)/$(1).log 2>&1 || { tail -20 $(RP_VIEWS)/$(1).log; exit 1; }
+endef
+
+$(RP_VIEWS)/remote_pair.lef $(RP_VIEWS)/remote_pair_slow.lib &: $(RP_VIEW_INPUTS)
+	$(call view_session,slow)
+
+$(RP_VIEWS)/remote_pair_typ.lib: $(RP_VIEW_INPUTS)
+	$(call view_session,typ)
+
+$(RP_VIEWS)/remote_pair_fast.lib: $(RP_VIEW_INPUTS)
+	$(call view_session,fast)
 
 views: $(RP_VIEWS)/remote_pair.lef $(RP_VIEWS)/remote_pair_typ.lib $(RP_VIEWS)/remote_pair_fast.lib
 
@@ -226,3 +236,14 @@ clean-tromso_uih:
 
 .PHONY: views top-floorplan top-scan_swap top-pdn top-global_place top-detail_place top-global_route \
         top-place top-picture top-congestion-map top-check-route top-early clean-tromso_uih
+
+# CONTINUOUS INTEGRATION
+# The top's constraints are judged on its synthesized netlist, since CI does not place the top, with
+# the placed partition's timing views.
+top-early-synth: $(TOP)/synth/tromso_uih.v views
+	signoff run signoff/tromso_uih.toml --early $(TOP)/synth/tromso_uih.v --out $(BUILD)/signoff/tromso_uih.early_synth
+
+ci:
+	sh flow/check/ci.sh
+
+.PHONY: top-early-synth ci
