@@ -87,8 +87,8 @@ foreach placement $placements {
 # RESULT SRAM
 # The four partitions' spine pins meet at the centre, and an SRAM there closes Metal1 to Metal4 under
 # the snapshot and configuration buses: the spine then overflowed in global routing. The SRAM sits
-# halfway between the west margin and the pin strip instead, a halo below the north partitions, with its pins
-# facing south so that no net crosses it. The crossbar keeps the centre.
+# halfway between the west margin and the pin strip instead, a halo below the north partitions, with
+# its pins facing south so that no net crosses it. The crossbar keeps the centre.
 set spine_pins {snapshot_* config_* capture_* event_*}
 set strip_west 1e12
 foreach pair $pairs {
