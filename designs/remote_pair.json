@@ -96,8 +96,7 @@
   "flow": {
     "config": "flow/remote_pair/setup.tcl",
     "sdc": [
-      "constraints/remote_pair_func.sdc",
-      "constraints/remote_pair_shift.sdc"
+      "constraints/remote_pair_func.sdc"
     ]
   },
   "goal": {

@@ -112,8 +112,7 @@
   "flow": {
     "config": "flow/tromso_uih/setup.tcl",
     "sdc": [
-      "constraints/tromso_uih_func.sdc",
-      "constraints/tromso_uih_shift.sdc"
+      "constraints/tromso_uih_func.sdc"
     ]
   },
   "goal": {

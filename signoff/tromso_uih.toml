@@ -31,3 +31,22 @@ sdc = ["constraints/tromso_uih_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tromso_uih_shift.sdc"]
+
+# PORT BUDGETS
+# The locked entries give the ingress, APB and interrupt budgets. Scan ports have our own: half a
+# clk_core period in operation, and 10 ns of scan_clk in shift.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.255]
+output_ns = [0.0, 4.255]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
