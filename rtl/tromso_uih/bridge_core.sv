@@ -65,6 +65,11 @@ module bridge_core (
     end
   end
 
+  // The access engine holds its reply until it takes the next access, which cannot happen while
+  // the acknowledge is high.
+  assign reply_data  = access_read_data;
+  assign reply_error = access_error;
+
   // HANDSHAKE
   // A reply that arrives after an APB reset finds this side idle and is dropped.
   always_ff @(posedge clock or negedge reset_n) begin
@@ -72,8 +77,6 @@ module bridge_core (
       state        <= IDLE;
       acknowledge  <= 1'b0;
       access_start <= 1'b0;
-      reply_data   <= '0;
-      reply_error  <= 1'b0;
       core_alive   <= 1'b0;
     end else begin
       core_alive   <= 1'b1;
@@ -90,8 +93,6 @@ module bridge_core (
           end
           PENDING: begin
             if (access_done) begin
-              reply_data  <= access_read_data;
-              reply_error <= access_error;
               acknowledge <= 1'b1;
               state       <= ACKNOWLEDGED;
             end

@@ -60,12 +60,14 @@ module config_master (
   end
 
   // HANDSHAKE
+  // Read data stays valid in the sample register until the partition sees the request fall.
+  assign read_data = read_data_sample[target];
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state          <= IDLE;
       config_request <= '0;
       done           <= 1'b0;
-      read_data      <= '0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -79,7 +81,6 @@ module config_master (
           if (acknowledge_sample[target]) begin
             config_request <= '0;
             done           <= 1'b1;
-            read_data      <= read_data_sample[target];
             state          <= RELEASE;
           end
         end

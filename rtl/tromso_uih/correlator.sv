@@ -4,6 +4,7 @@ module correlator #(
 ) (
   input  logic                  clock,
   input  logic                  reset_n,
+  input  logic                  scan_enable,
 
   // JOB
   input  logic                  job_start,
@@ -42,7 +43,6 @@ module correlator #(
   logic                         merge_start;
   logic                         scheduler_idle;
   logic                         crossbar_busy;
-  logic                         writer_busy;
   logic [ENGINES-1:0]           engine_busy;
 
   logic [7:0][15:0][8:0]        lists;
@@ -52,8 +52,11 @@ module correlator #(
   logic [7:0][8:0]              list_data;
 
   logic [27:0]                  merged;
-  logic [27:0][15:0]            vector_a;
-  logic [27:0][15:0]            vector_b;
+  logic                         vector_request;
+  logic [4:0]                   vector_pair;
+  logic                         vector_valid;
+  logic [15:0]                  vector_a;
+  logic [15:0]                  vector_b;
 
   logic [ENGINES-1:0]           engine_free;
   logic [ENGINES-1:0]           load;
@@ -84,13 +87,14 @@ module correlator #(
   logic [ENGINES-1:0]           result_valid;
   logic [ENGINES-1:0][8:0]      result_entry;
   logic [ENGINES-1:0][63:0]     result_data;
+  logic [ENGINES-1:0]           result_taken;
 
   logic                         finished;
 
   // JOB SEQUENCE
   assign merge_start = lists_ready & ~lists_ready_seen;
   assign finished    = running & lists_ready_seen & scheduler_idle & (&engine_free) & ~(|issue_valid)
-                     & ~crossbar_busy & ~(|engine_busy) & ~writer_busy;
+                     & ~crossbar_busy & ~(|engine_busy);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -127,6 +131,7 @@ module correlator #(
   ) u_flag_table (
     .clock                (clock),
     .reset_n              (reset_n),
+    .scan_enable          (scan_enable),
     .load                 (job_start),
     .partitions           (job_partitions),
     .ready                (lists_ready),
@@ -139,15 +144,18 @@ module correlator #(
 
   // PAIR MERGE AND PAIR TABLE
   pair_merge u_pair_merge (
-    .clock      (clock),
-    .reset_n    (reset_n),
-    .clear      (job_start),
-    .start      (merge_start & running),
-    .lists      (lists),
-    .merged     (merged),
-    .pair_count (pair_count),
-    .vector_a   (vector_a),
-    .vector_b   (vector_b)
+    .clock          (clock),
+    .reset_n        (reset_n),
+    .clear          (job_start),
+    .start          (merge_start & running),
+    .lists          (lists),
+    .merged         (merged),
+    .pair_count     (pair_count),
+    .vector_request (vector_request),
+    .vector_pair    (vector_pair),
+    .vector_valid   (vector_valid),
+    .vector_a       (vector_a),
+    .vector_b       (vector_b)
   );
 
   // SCHEDULER
@@ -159,9 +167,12 @@ module correlator #(
     .clear          (job_start),
     .merged         (merged),
     .pair_count     (pair_count),
+    .idle           (scheduler_idle),
+    .vector_request (vector_request),
+    .vector_pair    (vector_pair),
+    .vector_valid   (vector_valid),
     .vector_a       (vector_a),
     .vector_b       (vector_b),
-    .idle           (scheduler_idle),
     .engine_free    (engine_free),
     .load           (load),
     .load_pair      (load_pair),
@@ -209,6 +220,7 @@ module correlator #(
       .result_valid  (result_valid[e]),
       .result_entry  (result_entry[e]),
       .result_data   (result_data[e]),
+      .result_taken  (result_taken[e]),
       .busy          (engine_busy[e])
     );
   end
@@ -253,7 +265,7 @@ module correlator #(
     .result_valid      (result_valid),
     .result_entry      (result_entry),
     .result_data       (result_data),
-    .busy              (writer_busy),
+    .result_taken      (result_taken),
     .read_request      (read_request),
     .read_word         (read_word),
     .read_valid        (read_valid),

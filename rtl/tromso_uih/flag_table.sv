@@ -4,6 +4,7 @@ module flag_table #(
 ) (
   input  logic                  clock,
   input  logic                  reset_n,
+  input  logic                  scan_enable,
 
   input  logic                  load,
   input  logic [3:0]            partitions,
@@ -22,7 +23,9 @@ module flag_table #(
   logic                     reading;
   logic [3:0]               slot;
   logic [CAPTURE_DELAY-1:0] return_valid;
-  logic [3:0]               return_slot [CAPTURE_DELAY];
+  logic [CAPTURE_DELAY-1:0] return_last;
+  logic                     shift;
+  logic                     list_clock;
 
   // READ ISSUE
   always_ff @(posedge clock or negedge reset_n) begin
@@ -53,35 +56,36 @@ module flag_table #(
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       return_valid <= '0;
+      return_last  <= '0;
       ready        <= 1'b0;
-      for (int stage = 0; stage < CAPTURE_DELAY; stage++) begin
-        return_slot[stage] <= '0;
-      end
     end else begin
-      return_valid   <= {return_valid[CAPTURE_DELAY-2:0], list_read};
-      return_slot[0] <= list_read_slot;
-      for (int stage = 1; stage < CAPTURE_DELAY; stage++) begin
-        return_slot[stage] <= return_slot[stage-1];
-      end
+      return_valid <= {return_valid[CAPTURE_DELAY-2:0], list_read};
+      return_last  <= {return_last[CAPTURE_DELAY-2:0], list_read & (list_read_slot == 4'd15)};
       if (load) begin
         ready <= 1'b0;
-      end else if (return_valid[CAPTURE_DELAY-1] & (return_slot[CAPTURE_DELAY-1] == 4'd15)) begin
+      end else if (return_last[CAPTURE_DELAY-1]) begin
         ready <= 1'b1;
       end
     end
   end
 
+  assign shift = return_valid[CAPTURE_DELAY-1];
+
   // LIST STORE
-  // Remotes of partitions outside the job keep no valid entry.
+  // Each list is a shift register that takes its 16 slots in order. One clock gate replaces a
+  // hold multiplexer on each of the 1,152 bits.
+  clock_gate u_list_gate (
+    .clock       (clock),
+    .enable      (shift),
+    .test_enable (scan_enable),
+    .gated_clock (list_clock)
+  );
+
+  // Remotes of partitions outside the job take entries without the valid bit.
   for (genvar remote = 0; remote < 8; remote++) begin : gen_remote
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
-        lists[remote] <= '0;
-      end else if (load) begin
-        lists[remote] <= '0;
-      end else if (return_valid[CAPTURE_DELAY-1] & list_read_partitions[remote/2]) begin
-        lists[remote][return_slot[CAPTURE_DELAY-1]] <= list_data[remote];
-      end
+    always_ff @(posedge list_clock) begin
+      lists[remote][15]   <= {list_data[remote][8] & list_read_partitions[remote/2], list_data[remote][7:0]};
+      lists[remote][14:0] <= lists[remote][15:1];
     end
   end
 

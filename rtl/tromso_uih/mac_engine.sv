@@ -10,25 +10,35 @@ module mac_engine (
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
 
+  // RESULT: held until the result queue takes it
   output logic        result_valid,
   output logic [8:0]  result_entry,
   output logic [63:0] result_data,
+  input  logic        result_taken,
   output logic        busy
 );
 
   logic signed [15:0] a_real;
   logic signed [15:0] a_imaginary;
-  logic signed [15:0] b_real;
-  logic signed [15:0] b_imaginary;
+  logic signed [7:0]  b_real_high;
+  logic signed [7:0]  b_imaginary_high;
+  logic signed [8:0]  b_real_low;
+  logic signed [8:0]  b_imaginary_low;
 
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
-  logic [8:0]         product_entry;
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ir;
-  logic signed [31:0] product_ri;
+  // Each 16x16 product is split on the second operand's bytes, so the multiply takes one stage
+  // and the four-term sum of the next stage finishes it.
+  logic               partial_valid;
+  logic               partial_first;
+  logic               partial_last;
+  logic [8:0]         partial_entry;
+  logic signed [23:0] rr_high;
+  logic signed [24:0] rr_low;
+  logic signed [23:0] ii_high;
+  logic signed [24:0] ii_low;
+  logic signed [23:0] ir_high;
+  logic signed [24:0] ir_low;
+  logic signed [23:0] ri_high;
+  logic signed [24:0] ri_low;
 
   logic               sum_valid;
   logic               sum_first;
@@ -42,31 +52,37 @@ module mac_engine (
   logic signed [36:0] next_real;
   logic signed [36:0] next_imaginary;
 
-  assign a_real      = operand_a[15:0];
-  assign a_imaginary = operand_a[31:16];
-  assign b_real      = operand_b[15:0];
-  assign b_imaginary = operand_b[31:16];
+  assign a_real           = operand_a[15:0];
+  assign a_imaginary      = operand_a[31:16];
+  assign b_real_high      = operand_b[15:8];
+  assign b_imaginary_high = operand_b[31:24];
+  assign b_real_low       = {1'b0, operand_b[7:0]};
+  assign b_imaginary_low  = {1'b0, operand_b[23:16]};
 
-  // MULTIPLY
+  // PARTIAL PRODUCTS
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_last  <= 1'b0;
-      product_entry <= '0;
+      partial_valid <= 1'b0;
+      partial_first <= 1'b0;
+      partial_last  <= 1'b0;
+      partial_entry <= '0;
     end else begin
-      product_valid <= operand_valid;
-      product_first <= operand_first;
-      product_last  <= operand_last;
-      product_entry <= operand_entry;
+      partial_valid <= operand_valid;
+      partial_first <= operand_first;
+      partial_last  <= operand_last;
+      partial_entry <= operand_entry;
     end
   end
 
   always_ff @(posedge clock) begin
-    product_rr <= a_real * b_real;
-    product_ii <= a_imaginary * b_imaginary;
-    product_ir <= a_imaginary * b_real;
-    product_ri <= a_real * b_imaginary;
+    rr_high <= a_real * b_real_high;
+    rr_low  <= a_real * b_real_low;
+    ii_high <= a_imaginary * b_imaginary_high;
+    ii_low  <= a_imaginary * b_imaginary_low;
+    ir_high <= a_imaginary * b_real_high;
+    ir_low  <= a_imaginary * b_real_low;
+    ri_high <= a_real * b_imaginary_high;
+    ri_low  <= a_real * b_imaginary_low;
   end
 
   // SUM
@@ -77,16 +93,16 @@ module mac_engine (
       sum_last  <= 1'b0;
       sum_entry <= '0;
     end else begin
-      sum_valid <= product_valid;
-      sum_first <= product_first;
-      sum_last  <= product_last;
-      sum_entry <= product_entry;
+      sum_valid <= partial_valid;
+      sum_first <= partial_first;
+      sum_last  <= partial_last;
+      sum_entry <= partial_entry;
     end
   end
 
   always_ff @(posedge clock) begin
-    sum_real      <= 33'(product_rr) + 33'(product_ii);
-    sum_imaginary <= 33'(product_ir) - 33'(product_ri);
+    sum_real      <= (33'(rr_high) <<< 8) + 33'(rr_low) + (33'(ii_high) <<< 8) + 33'(ii_low);
+    sum_imaginary <= (33'(ir_high) <<< 8) + 33'(ir_low) - (33'(ri_high) <<< 8) - 33'(ri_low);
   end
 
   // ACCUMULATE
@@ -101,18 +117,20 @@ module mac_engine (
       result_entry          <= '0;
       result_data           <= '0;
     end else begin
-      result_valid <= sum_valid & sum_last;
       if (sum_valid) begin
         accumulator_real      <= next_real;
         accumulator_imaginary <= next_imaginary;
       end
       if (sum_valid & sum_last) begin
+        result_valid <= 1'b1;
         result_entry <= sum_entry;
         result_data  <= {next_imaginary[36:5], next_real[36:5]};
+      end else if (result_taken) begin
+        result_valid <= 1'b0;
       end
     end
   end
 
-  assign busy = product_valid | sum_valid | result_valid;
+  assign busy = partial_valid | sum_valid | result_valid;
 
 endmodule

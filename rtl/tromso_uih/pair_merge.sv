@@ -1,4 +1,5 @@
-// Common bins of all 28 remote pairs, four slots of the first list per cycle, into the pair table.
+// Common bins of a remote pair, four slots of the first list per cycle: counts of all 28 pairs
+// at job start, and the slot vectors of one pair when an engine takes it.
 module pair_merge (
   input  logic                  clock,
   input  logic                  reset_n,
@@ -10,8 +11,13 @@ module pair_merge (
   // PAIR TABLE
   output logic [27:0]           merged,
   output logic [27:0][4:0]      pair_count,
-  output logic [27:0][15:0]     vector_a,
-  output logic [27:0][15:0]     vector_b
+
+  // SLOT VECTORS: bit s is set when slot s of the remote's list holds a common bin
+  input  logic                  vector_request,
+  input  logic [4:0]            vector_pair,
+  output logic                  vector_valid,
+  output logic [15:0]           vector_a,
+  output logic [15:0]           vector_b
 );
 
   // Remotes {first, second} of pair p, in lexicographic order
@@ -36,12 +42,20 @@ module pair_merge (
     end
   endfunction
 
-  logic             running;
+  logic             counting;
+  logic [4:0]       count_pair;
+  logic             request_pending;
+  logic [4:0]       request_pair;
+
+  logic             walking;
+  logic             walk_vector;
   logic [4:0]       pair;
   logic [1:0]       group;
   logic [5:0]       remotes;
+  logic             boundary;
 
   logic             slice_valid;
+  logic             slice_vector;
   logic [4:0]       slice_pair;
   logic [1:0]       slice_group;
   logic [3:0][8:0]  slice_first;
@@ -49,31 +63,55 @@ module pair_merge (
 
   logic [3:0]       hit_first;
   logic [15:0]      hit_second;
-  logic [15:0]      accumulate_a;
-  logic [15:0]      accumulate_b;
   logic             final_valid;
+  logic             final_vector;
   logic [4:0]       final_pair;
-  logic [15:0]      final_a;
-  logic [15:0]      final_b;
 
-  // PAIR AND GROUP WALK
+  // WALK
+  // A vector request waits for the end of the pair in progress, then goes ahead of the counts.
+  assign boundary = ~walking | (group == 2'd3);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      running <= 1'b0;
-      pair    <= '0;
-      group   <= '0;
+      counting        <= 1'b0;
+      count_pair      <= '0;
+      request_pending <= 1'b0;
+      request_pair    <= '0;
+      walking         <= 1'b0;
+      walk_vector     <= 1'b0;
+      pair            <= '0;
+      group           <= '0;
     end else if (clear) begin
-      running <= 1'b0;
-      pair    <= '0;
-      group   <= '0;
-    end else if (start) begin
-      running <= 1'b1;
-    end else if (running) begin
+      counting        <= 1'b0;
+      count_pair      <= '0;
+      request_pending <= 1'b0;
+      walking         <= 1'b0;
+    end else begin
+      if (start) begin
+        counting <= 1'b1;
+      end
+      if (vector_request) begin
+        request_pending <= 1'b1;
+        request_pair    <= vector_pair;
+      end
       group <= group + 2'd1;
-      if (group == 2'd3) begin
-        pair <= pair + 5'd1;
-        if (pair == 5'd27) begin
-          running <= 1'b0;
+      if (boundary) begin
+        group <= '0;
+        if (request_pending) begin
+          walking         <= 1'b1;
+          walk_vector     <= 1'b1;
+          pair            <= request_pair;
+          request_pending <= 1'b0;
+        end else if (counting) begin
+          walking     <= 1'b1;
+          walk_vector <= 1'b0;
+          pair        <= count_pair;
+          count_pair  <= count_pair + 5'd1;
+          if (count_pair == 5'd27) begin
+            counting <= 1'b0;
+          end
+        end else begin
+          walking <= 1'b0;
         end
       end
     end
@@ -84,13 +122,15 @@ module pair_merge (
   // LIST SELECTION
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      slice_valid <= 1'b0;
-      slice_pair  <= '0;
-      slice_group <= '0;
+      slice_valid  <= 1'b0;
+      slice_vector <= 1'b0;
+      slice_pair   <= '0;
+      slice_group  <= '0;
     end else begin
-      slice_valid <= running & ~clear;
-      slice_pair  <= pair;
-      slice_group <= group;
+      slice_valid  <= walking & ~clear;
+      slice_vector <= walk_vector;
+      slice_pair   <= pair;
+      slice_group  <= group;
     end
   end
 
@@ -117,23 +157,23 @@ module pair_merge (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      accumulate_a <= '0;
-      accumulate_b <= '0;
+      vector_a     <= '0;
+      vector_b     <= '0;
       final_valid  <= 1'b0;
+      final_vector <= 1'b0;
       final_pair   <= '0;
     end else begin
-      final_valid <= slice_valid & (slice_group == 2'd3);
-      final_pair  <= slice_pair;
+      final_valid  <= slice_valid & (slice_group == 2'd3) & ~clear;
+      final_vector <= slice_vector;
+      final_pair   <= slice_pair;
       if (slice_valid) begin
-        accumulate_a <= ((slice_group == 2'd0) ? 16'd0 : accumulate_a)
-                      | (16'(hit_first) << {slice_group, 2'b00});
-        accumulate_b <= ((slice_group == 2'd0) ? 16'd0 : accumulate_b) | hit_second;
+        vector_a <= ((slice_group == 2'd0) ? 16'd0 : vector_a) | (16'(hit_first) << {slice_group, 2'b00});
+        vector_b <= ((slice_group == 2'd0) ? 16'd0 : vector_b) | hit_second;
       end
     end
   end
 
-  assign final_a = accumulate_a;
-  assign final_b = accumulate_b;
+  assign vector_valid = final_valid & final_vector;
 
   // PAIR TABLE
   always_ff @(posedge clock or negedge reset_n) begin
@@ -143,16 +183,9 @@ module pair_merge (
     end else if (clear) begin
       merged     <= '0;
       pair_count <= '0;
-    end else if (final_valid) begin
+    end else if (final_valid & ~final_vector) begin
       merged[final_pair]     <= 1'b1;
-      pair_count[final_pair] <= popcount16(final_a);
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (final_valid) begin
-      vector_a[final_pair] <= final_a;
-      vector_b[final_pair] <= final_b;
+      pair_count[final_pair] <= popcount16(vector_a);
     end
   end
 

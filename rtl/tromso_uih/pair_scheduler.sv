@@ -8,9 +8,14 @@ module pair_scheduler #(
   input  logic                  clear,
   input  logic [27:0]           merged,
   input  logic [27:0][4:0]      pair_count,
-  input  logic [27:0][15:0]     vector_a,
-  input  logic [27:0][15:0]     vector_b,
   output logic                  idle,
+
+  // SLOT VECTORS FROM THE MERGE
+  output logic                  vector_request,
+  output logic [4:0]            vector_pair,
+  input  logic                  vector_valid,
+  input  logic [15:0]           vector_a,
+  input  logic [15:0]           vector_b,
 
   // ENGINE LOAD
   input  logic [ENGINES-1:0]    engine_free,
@@ -56,7 +61,7 @@ module pair_scheduler #(
 
   logic [27:0]           pending;
   logic [27:0]           nonempty;
-  logic                  select_valid;
+  logic                  fetching;
   logic [ENGINE_BITS-1:0] select_engine;
   logic [4:0]            select_pair;
 
@@ -81,7 +86,7 @@ module pair_scheduler #(
     engine_found = 1'b0;
     free_engine  = '0;
     for (int e = ENGINES - 1; e >= 0; e--) begin
-      if (engine_free[e]) begin
+      if (engine_free[e] & ~fetching) begin
         engine_found = 1'b1;
         free_engine  = ENGINE_BITS'(e);
       end
@@ -123,26 +128,41 @@ module pair_scheduler #(
     end
   end
 
+  // The chosen pair's slot vectors come from the merge a few cycles later; the engine is loaded
+  // when they arrive, and no other pair is chosen meanwhile.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      pending       <= '0;
-      select_valid  <= 1'b0;
-      select_engine <= '0;
-      select_pair   <= '0;
+      pending        <= '0;
+      fetching       <= 1'b0;
+      select_engine  <= '0;
+      select_pair    <= '0;
+      vector_request <= 1'b0;
     end else if (clear) begin
-      pending      <= '1;
-      select_valid <= 1'b0;
+      pending        <= '1;
+      fetching       <= 1'b0;
+      vector_request <= 1'b0;
     end else begin
-      select_valid <= 1'b0;
-      pending      <= pending & ~(merged & ~nonempty);
-      if (~select_valid & engine_found & pair_found) begin
-        select_valid           <= 1'b1;
-        select_engine          <= free_engine;
-        select_pair            <= next_pair;
-        pending[next_pair]     <= 1'b0;
+      vector_request <= 1'b0;
+      pending        <= pending & ~(merged & ~nonempty);
+      if (fetching) begin
+        if (vector_valid) begin
+          fetching <= 1'b0;
+        end
+      end else if (engine_found & pair_found) begin
+        fetching       <= 1'b1;
+        select_engine  <= free_engine;
+        select_pair    <= next_pair;
+        vector_request <= 1'b1;
+        for (int p = 0; p < 28; p++) begin
+          if (next_pair == 5'(p)) begin
+            pending[p] <= 1'b0;
+          end
+        end
       end
     end
   end
+
+  assign vector_pair = select_pair;
 
   // LOAD
   // A pair within one partition uses both of its channels; a pair across two partitions uses
@@ -150,8 +170,8 @@ module pair_scheduler #(
   assign load_remotes  = pair_remotes(select_pair);
   assign load_lane_a   = load_remotes[3];
   assign load_lane_b   = load_remotes[0];
-  assign load_vector_a = vector_a[select_pair];
-  assign load_vector_b = vector_b[select_pair];
+  assign load_vector_a = vector_a;
+  assign load_vector_b = vector_b;
   assign load_pair     = select_pair;
 
   always_comb begin
@@ -165,7 +185,7 @@ module pair_scheduler #(
   end
 
   for (genvar e = 0; e < ENGINES; e++) begin : gen_engine
-    assign load[e] = select_valid & (select_engine == ENGINE_BITS'(e));
+    assign load[e] = fetching & vector_valid & (select_engine == ENGINE_BITS'(e));
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
@@ -178,6 +198,6 @@ module pair_scheduler #(
     end
   end
 
-  assign idle = (pending == 28'd0) & ~select_valid;
+  assign idle = (pending == 28'd0) & ~fetching;
 
 endmodule

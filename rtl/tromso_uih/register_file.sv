@@ -123,7 +123,11 @@ module register_file (
     register_data   = '0;
     register_mapped = 1'b1;
     if (pair_word) begin
-      register_data[4:0] = pair_count[pair_index];
+      for (int p = 0; p < 28; p++) begin
+        if (pair_index == 5'(p)) begin
+          register_data[4:0] = pair_count[p];
+        end
+      end
     end else begin
       case (word)
         WORD_ID:          register_data = ID_VALUE;

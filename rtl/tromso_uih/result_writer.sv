@@ -1,4 +1,4 @@
-// Result queue into the 1P result SRAM, with register reads in cycles without a write.
+// Result SRAM port: engine results first, register reads in cycles without a result.
 module result_writer #(
   parameter int ENGINES = 2
 ) (
@@ -6,10 +6,12 @@ module result_writer #(
   input  logic                     reset_n,
 
   // ENGINE RESULTS
+  // Each engine holds its result until it is taken, which makes a queue of one entry per engine.
+  // That is enough because an engine delivers at most one result every 16 cycles.
   input  logic [ENGINES-1:0]       result_valid,
   input  logic [ENGINES-1:0][8:0]  result_entry,
   input  logic [ENGINES-1:0][63:0] result_data,
-  output logic                     busy,
+  output logic [ENGINES-1:0]       result_taken,
 
   // REGISTER READS: word = {entry, imaginary half}
   input  logic                     read_request,
@@ -25,58 +27,31 @@ module result_writer #(
   input  logic [63:0]              memory_read_data
 );
 
-  // One entry per engine is enough: an engine delivers at most one result every 16 cycles.
-  logic [ENGINES-1:0]       queue_valid;
-  logic [8:0]               queue_entry [ENGINES];
-  logic [63:0]              queue_data  [ENGINES];
+  logic        write_found;
+  logic [8:0]  write_entry;
+  logic [63:0] write_data;
+  logic        read_issue;
+  logic [2:0]  read_stage;
+  logic        read_half;
+  logic [63:0] read_capture;
 
-  logic                     write_found;
-  logic [ENGINES-1:0]       write_grant;
-  logic [8:0]               write_entry;
-  logic [63:0]              write_data;
-  logic                     read_issue;
-  logic [2:0]               read_stage;
-  logic                     read_half;
-  logic [63:0]              read_capture;
-
-  // QUEUE
+  // ARBITER
   always_comb begin
-    write_found = 1'b0;
-    write_grant = '0;
-    write_entry = '0;
-    write_data  = '0;
+    write_found  = 1'b0;
+    result_taken = '0;
+    write_entry  = '0;
+    write_data   = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (queue_valid[e] & ~write_found) begin
-        write_found    = 1'b1;
-        write_grant[e] = 1'b1;
-        write_entry    = queue_entry[e];
-        write_data     = queue_data[e];
-      end
-    end
-  end
-
-  for (genvar e = 0; e < ENGINES; e++) begin : gen_queue
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
-        queue_valid[e] <= 1'b0;
-        queue_entry[e] <= '0;
-      end else if (result_valid[e]) begin
-        queue_valid[e] <= 1'b1;
-        queue_entry[e] <= result_entry[e];
-      end else if (write_grant[e]) begin
-        queue_valid[e] <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clock) begin
-      if (result_valid[e]) begin
-        queue_data[e] <= result_data[e];
+      if (result_valid[e] & ~write_found) begin
+        write_found     = 1'b1;
+        result_taken[e] = 1'b1;
+        write_entry     = result_entry[e];
+        write_data      = result_data[e];
       end
     end
   end
 
   // SRAM PORT
-  // A read is issued only when no result waits and no read is in flight.
   assign read_issue = ~write_found & read_request & (read_stage == 3'd0) & ~read_valid;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -88,16 +63,14 @@ module result_writer #(
       read_stage        <= '0;
       read_half         <= 1'b0;
     end else begin
-      memory_enable <= write_found | read_issue;
-      memory_write  <= write_found;
-      if (write_found) begin
-        memory_address    <= write_entry;
-        memory_write_data <= write_data;
-      end else if (read_issue) begin
-        memory_address <= read_word[9:1];
-        read_half      <= read_word[0];
+      memory_enable     <= write_found | read_issue;
+      memory_write      <= write_found;
+      memory_address    <= write_found ? write_entry : read_word[9:1];
+      memory_write_data <= write_data;
+      read_stage        <= {read_stage[1:0], read_issue};
+      if (read_issue) begin
+        read_half <= read_word[0];
       end
-      read_stage <= {read_stage[1:0], read_issue};
     end
   end
 
@@ -113,12 +86,8 @@ module result_writer #(
       read_data  <= '0;
     end else begin
       read_valid <= read_stage[2];
-      if (read_stage[2]) begin
-        read_data <= read_half ? read_capture[63:32] : read_capture[31:0];
-      end
+      read_data  <= read_half ? read_capture[63:32] : read_capture[31:0];
     end
   end
-
-  assign busy = |queue_valid;
 
 endmodule

@@ -73,12 +73,8 @@ module snapshot_crossbar #(
       channel_read    <= '0;
       channel_address <= '0;
     end else begin
-      channel_read <= read_next;
-      for (int c = 0; c < 8; c++) begin
-        if (read_next[c]) begin
-          channel_address[c] <= address_next[c];
-        end
-      end
+      channel_read    <= read_next;
+      channel_address <= address_next;
     end
   end
 

@@ -520,6 +520,7 @@ module tromso_uih #(
   ) u_correlator (
     .clock             (core_clock),
     .reset_n           (core_reset_n),
+    .scan_enable       (scan_en),
     .job_start         (job_start),
     .job_partitions    (job_partitions),
     .job_done          (job_done),
