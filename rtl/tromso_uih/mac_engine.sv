@@ -133,4 +133,8 @@ module mac_engine (
 
   assign busy = partial_valid | sum_valid | result_valid;
 
+  // A result is taken long before the next one, which is 16 cycles behind it
+  assert property (@(posedge clock)
+                   (sum_valid & sum_last) |-> (~result_valid | result_taken));
+
 endmodule

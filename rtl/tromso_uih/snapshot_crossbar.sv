@@ -40,6 +40,7 @@ module snapshot_crossbar #(
   logic [7:0][31:0] capture;
   logic [7:0]       read_next;
   logic [7:0][9:0]  address_next;
+  logic [7:0][2*ENGINES:0] channel_claims;
 
   // Issue tags wait CAPTURE_DELAY cycles for their data
   logic [CAPTURE_DELAY-1:0] delay_valid [ENGINES];
@@ -66,6 +67,20 @@ module snapshot_crossbar #(
         end
       end
     end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      channel_claims[c][0] = list_read & list_read_partitions[c/2];
+      for (int e = 0; e < ENGINES; e++) begin
+        channel_claims[c][2*e+1] = issue_valid[e] & (issue_channel_a[e] == 3'(c));
+        channel_claims[c][2*e+2] = issue_valid[e] & (issue_channel_b[e] == 3'(c));
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : gen_claim_check
+    assert property (@(posedge clock) $onehot0(channel_claims[c]));
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
