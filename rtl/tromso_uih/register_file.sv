@@ -25,6 +25,7 @@ module register_file (
   input  logic             job_running,
   input  logic             arm_held,
   input  logic             capture_done,
+  input  logic [3:0]        job_partitions,
 
   // CORRELATOR
   input  logic             job_done,
@@ -77,8 +78,8 @@ module register_file (
   state_t           state;
   logic [3:0]       irq_status;
   logic [3:0]       irq_enable;
-  logic [3:0][4:0]  count0_sample;
-  logic [3:0][4:0]  count1_sample;
+  logic [3:0][4:0]  job_count0;
+  logic [3:0][4:0]  job_count1;
   logic [3:0]       overflow_sample;
   logic [3:0]       error_sample;
 
@@ -95,17 +96,23 @@ module register_file (
   logic             write_top;
 
   // PARTITION SAMPLES
+  // The counts are taken when the job starts, so they still describe the job's lists after a
+  // held arm clears the partitions. A partition outside the job counts as empty.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      count0_sample   <= '0;
-      count1_sample   <= '0;
+      job_count0      <= '0;
+      job_count1      <= '0;
       overflow_sample <= '0;
       error_sample    <= '0;
     end else begin
-      count0_sample   <= capture_count0;
-      count1_sample   <= capture_count1;
       overflow_sample <= event_overflow;
       error_sample    <= event_error;
+      if (capture_done) begin
+        for (int q = 0; q < 4; q++) begin
+          job_count0[q] <= job_partitions[q] ? capture_count0[q] : 5'd0;
+          job_count1[q] <= job_partitions[q] ? capture_count1[q] : 5'd0;
+        end
+      end
     end
   end
 
@@ -138,10 +145,10 @@ module register_file (
         WORD_IRQ_STATUS:  register_data[3:0] = irq_status;
         WORD_IRQ_ENABLE:  register_data[3:0] = irq_enable;
         WORD_JOB_CYCLES:  register_data[15:0] = job_cycles;
-        WORD_COUNTS_LOW:  register_data[19:0] = {count1_sample[1], count0_sample[1],
-                                                 count1_sample[0], count0_sample[0]};
-        WORD_COUNTS_HIGH: register_data[19:0] = {count1_sample[3], count0_sample[3],
-                                                 count1_sample[2], count0_sample[2]};
+        WORD_COUNTS_LOW:  register_data[19:0] = {job_count1[1], job_count0[1],
+                                                 job_count1[0], job_count0[0]};
+        WORD_COUNTS_HIGH: register_data[19:0] = {job_count1[3], job_count0[3],
+                                                 job_count1[2], job_count0[2]};
         default:          register_mapped = 1'b0;
       endcase
     end

@@ -447,6 +447,7 @@ module tromso_uih #(
     .job_running       (job_running),
     .arm_held          (arm_held),
     .capture_done      (capture_done),
+    .job_partitions    (job_partitions),
     .job_done          (job_done),
     .job_cycles        (job_cycles),
     .pair_count        (pair_count),
