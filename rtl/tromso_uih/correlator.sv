@@ -1,4 +1,4 @@
-// Correlation job: flag table, pair merge, scheduler, read sequencers, MAC engines and result queue.
+// Correlation job: flag table, merge, scheduler, engines and result queue.
 module correlator #(
   parameter int ENGINES = 2
 ) (

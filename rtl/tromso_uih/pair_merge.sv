@@ -1,5 +1,4 @@
-// Common bins of a remote pair, four slots of the first list per cycle: counts of all 28 pairs
-// at job start, and the slot vectors of one pair when an engine takes it.
+// Common bins of remote pairs: counts of all 28 pairs, and slot vectors on request.
 module pair_merge (
   input  logic                  clock,
   input  logic                  reset_n,
