@@ -78,6 +78,7 @@
     "top": "tb_tromso_uih",
     "files": [
       "model/tromso_model.sv",
+      "tb/tb_tromso_support.sv",
       "tb/tb_tromso_uih.sv"
     ],
     "inc": [],
@@ -86,13 +87,13 @@
     "plusargs": [
       "+test=workload",
       "+test=saturation",
-      "+test=traffic",
-      "+test=repeat",
+      "+test=traffic +seed=3",
+      "+test=repeat +seed=5",
       "+test=skew",
       "+test=rearm",
-      "+test=reset_ingress",
+      "+test=reset_ingress +seed=7",
       "+test=reset_apb",
-      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=silent",
       "+test=dither",
       "+test=events"
@@ -122,5 +123,8 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  }
+  },
+  "defines": [
+    "FUNCTIONAL"
+  ]
 }
