@@ -150,7 +150,7 @@ Partition ports
      - out
      - 1
      - ``clk_core``
-     - one-cycle pulse, the core side saw an ingress FIFO full
+     - one-cycle pulse, a remote was held back (``tvalid`` high, ``tready`` low), once per episode
    * - ``event_error``
      - out
      - 1

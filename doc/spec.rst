@@ -212,8 +212,12 @@ is sampled with every bin.
 
 Each lane counts its completed spectra in a 16-bit counter, reset to 0 by ``rst_core_n``. The
 counter is incremented when a TLAST beat of that lane passes the Welch stage. Beats that the core
-side drops after a FIFO reset do not count. The dither is d = counter[alpha-1:0], with d = 0 for
-alpha = 0, and every bin of a spectrum sees the same d.
+side drops after a FIFO reset do not count. The dither d is the low alpha bits of the counter in
+reverse order, d[alpha-1-i] = counter[i] for i < alpha, with d = 0 for alpha = 0, and every bin of a
+spectrum sees the same d. The reversed order spreads d over its whole range within a few spectra.
+With the counter bits in their own order d would ramp slowly, and a periodic input could line up
+with it: an input alternating between 100 and 300 at alpha = 8 then swings between about 200 and
+248 instead of settling at 200.
 
 The average update is::
 
@@ -348,8 +352,11 @@ Events
 
 The partition reports three events to the top:
 
-- ``event_overflow`` pulses when the core side sees a FIFO full (synchronized write pointer minus
-  read pointer equal to 16), at most once per full episode.
+- ``event_overflow`` pulses once for each stall episode of either lane. A stall is a ``clk_rx``
+  cycle in which ``tvalid`` is high and ``tready`` is low while neither side of that FIFO is in
+  reset. Flow control keeps the FIFO itself from overflowing, so the event tells software that a
+  remote sends faster than the partition drains. The episode start is carried into ``clk_core`` as a
+  toggle through a synchronizer.
 - ``event_error`` pulses for every beat read from a FIFO that carries TLAST with a bin index other
   than 255, including beats that are dropped after a FIFO reset.
 - ``event_trigger`` is described under Capture.
