@@ -783,19 +783,23 @@ it:
      - 6.2
      - -1.1
      - 11.4
-     - 4.1
+     - 0
    * - typical
      - 1.8
      - 7.0
      - -0.3
      - 10.6
-     - 3.3
+     - 0
    * - fast
      - 1.3
      - 7.5
-     - 0.2
+     - 0
      - 10.1
-     - 2.8
+     - 0
+
+The minimum delays are held at 0 or below. The sign-off configuration holds each port to one budget
+at every corner, so the fast corner's input minimum of 0.2 ns and the ``tready`` minimums of 2.8 to
+4.1 ns, which the formula gives, are written as 0 (a harder hold check, never an easier one).
 
 The trunk latencies are the plan's figures and are replaced by the top's clock tree results. A
 negative minimum input delay means the data can change before the partition's clock edge. The hold
