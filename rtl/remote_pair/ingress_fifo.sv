@@ -21,17 +21,22 @@ module ingress_fifo (
   output logic        full_seen         // pulse once per full episode
 );
 
-  localparam int DEPTH = 16;
+  // The worst burst brings the write side's count to 15 or 16, depending on the clock phases, so
+  // 16 entries would leave no room for a late synchronizer. Gray pointers need a power of two.
+  localparam int DEPTH = 32;
+  localparam int WIDTH = $clog2(DEPTH) + 1;  // one wrap bit
+
+  typedef logic [WIDTH-1:0] pointer_t;
 
   // GRAY CODE HELPERS
-  function automatic logic [4:0] to_gray(input logic [4:0] value);
+  function automatic pointer_t to_gray(input pointer_t value);
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [4:0] from_gray(input logic [4:0] gray);
-    logic [4:0] value;
-    value[4] = gray[4];
-    for (int i = 3; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+  function automatic pointer_t from_gray(input pointer_t gray);
+    pointer_t value;
+    value[WIDTH-1] = gray[WIDTH-1];
+    for (int i = WIDTH - 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
     return value;
   endfunction
 
@@ -40,26 +45,24 @@ module ingress_fifo (
   logic        core_active_rx;     // core side running, as seen in clk_rx
   logic        rx_active;
   logic        rx_go;
-  logic [40:0] input_data;
-  logic        input_valid;
+  logic        accept;
   logic [40:0] storage [DEPTH];
-  logic [4:0]  write_pointer;
-  logic [4:0]  write_gray;
-  logic [4:0]  read_gray_rx;
-  logic [4:0]  read_pointer_rx;
-  logic [4:0]  write_pointer_next;
-  logic [4:0]  fill;
-  logic [5:0]  fill_next;
+  pointer_t    write_pointer;
+  pointer_t    write_gray;
+  pointer_t    read_gray_rx;
+  pointer_t    read_pointer_rx;
+  pointer_t    write_pointer_next;
+  pointer_t    fill_next;
 
   // CORE SIDE STATE
   logic        rx_reset_seen_n;  // low while the rx reset is seen in clk_core
   logic        rx_active_core;
   logic        core_active;
-  logic [4:0]  write_gray_core;
-  logic [4:0]  write_pointer_core;
-  logic [4:0]  read_pointer;
-  logic [4:0]  read_gray;
-  logic [4:0]  read_pointer_next;
+  pointer_t    write_gray_core;
+  pointer_t    write_pointer_core;
+  pointer_t    read_pointer;
+  pointer_t    read_gray;
+  pointer_t    read_pointer_next;
   logic        full_core;
   logic        full_previous;
 
@@ -82,44 +85,38 @@ module ingress_fifo (
 
   assign rx_go = rx_active & core_active_rx;
 
-  synchronizer #(.WIDTH(5)) u_read_pointer_sync (
+  synchronizer #(.WIDTH(WIDTH)) u_read_pointer_sync (
     .clock    (rx_clock),
     .reset_n  (rx_reset_n),
     .data_in  (read_gray),
     .data_out (read_gray_rx)
   );
 
+  // WRITE AND READY
+  // Beats go straight into the storage, so the write pointer leaves for clk_core at the edge that
+  // takes the beat. Ready counts this edge's beat and keeps room for one at the next edge.
+  assign accept             = rx_tvalid & rx_tready;
   assign read_pointer_rx    = from_gray(read_gray_rx);
-  assign write_pointer_next = write_pointer + 5'(input_valid);
-
-  // Ready assumes a beat is taken whenever it is offered, so that tvalid only reaches flops.
-  assign fill      = write_pointer_next - read_pointer_rx;
-  assign fill_next = {1'b0, fill} + 6'(rx_tready);
+  assign write_pointer_next = write_pointer + WIDTH'(accept);
+  assign fill_next          = write_pointer_next - read_pointer_rx;
 
   always_ff @(posedge rx_clock) begin
-    input_data <= {rx_tlast, rx_tuser, rx_tdata};
-  end
-
-  always_ff @(posedge rx_clock) begin
-    if (input_valid) storage[write_pointer[3:0]] <= input_data;
+    if (accept) storage[write_pointer[WIDTH-2:0]] <= {rx_tlast, rx_tuser, rx_tdata};
   end
 
   always_ff @(posedge rx_clock or negedge rx_reset_n) begin
     if (!rx_reset_n) begin
-      input_valid   <= 1'b0;
       write_pointer <= '0;
       write_gray    <= '0;
       rx_tready     <= 1'b0;
     end else if (!rx_go) begin
-      input_valid   <= 1'b0;
       write_pointer <= '0;
       write_gray    <= '0;
       rx_tready     <= 1'b0;
     end else begin
-      input_valid   <= rx_tvalid & rx_tready;
       write_pointer <= write_pointer_next;
       write_gray    <= to_gray(write_pointer_next);
-      rx_tready     <= fill_next <= 6'(DEPTH - 1);
+      rx_tready     <= fill_next < WIDTH'(DEPTH);
     end
   end
 
@@ -138,7 +135,7 @@ module ingress_fifo (
     .data_out (rx_active_core)
   );
 
-  synchronizer #(.WIDTH(5)) u_write_pointer_sync (
+  synchronizer #(.WIDTH(WIDTH)) u_write_pointer_sync (
     .clock    (core_clock),
     .reset_n  (core_reset_n),
     .data_in  (write_gray),
@@ -153,9 +150,9 @@ module ingress_fifo (
   assign core_ready         = core_active & rx_active_core;
   assign write_pointer_core = from_gray(write_gray_core);
   assign head_valid         = core_ready & (write_gray_core != read_gray);
-  assign head_data          = storage[read_pointer[3:0]];
-  assign read_pointer_next  = read_pointer + 5'd1;
-  assign full_core          = (write_pointer_core - read_pointer) == 5'(DEPTH);
+  assign head_data          = storage[read_pointer[WIDTH-2:0]];
+  assign read_pointer_next  = read_pointer + 1'b1;
+  assign full_core          = (write_pointer_core - read_pointer) == WIDTH'(DEPTH);
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
