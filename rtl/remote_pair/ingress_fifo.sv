@@ -18,7 +18,7 @@ module ingress_fifo (
   output logic        head_valid,
   output logic [40:0] head_data,        // {tlast, tuser, tdata}
   input  logic        pop,
-  output logic        full_seen         // pulse once per full episode
+  output logic        stall_seen        // pulse once per stall episode
 );
 
   // The worst burst brings the write side's count to 15 or 16, depending on the clock phases, so
@@ -59,12 +59,9 @@ module ingress_fifo (
   logic        rx_active_core;
   logic        core_active;
   pointer_t    write_gray_core;
-  pointer_t    write_pointer_core;
   pointer_t    read_pointer;
   pointer_t    read_gray;
   pointer_t    read_pointer_next;
-  logic        full_core;
-  logic        full_previous;
 
 
   synchronizer #(.WIDTH(1)) u_core_reset_sync (
@@ -148,11 +145,9 @@ module ingress_fifo (
   end
 
   assign core_ready         = core_active & rx_active_core;
-  assign write_pointer_core = from_gray(write_gray_core);
   assign head_valid         = core_ready & (write_gray_core != read_gray);
   assign head_data          = storage[read_pointer[WIDTH-2:0]];
   assign read_pointer_next  = read_pointer + 1'b1;
-  assign full_core          = (write_pointer_core - read_pointer) == WIDTH'(DEPTH);
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -167,14 +162,50 @@ module ingress_fifo (
     end
   end
 
-  // Overflow event
+  // STALL EVENT
+  // A stall is a cycle with tvalid high and tready low while the FIFO runs. The rx side flips a
+  // toggle at the start of each stall episode, and the core side pulses on each change.
+  logic rx_running;
+  logic stalled;
+  logic stalled_previous;
+  logic stall_toggle;
+  logic stall_toggle_core;
+  logic stall_toggle_seen;
+  logic stall_toggle_previous;
+
+  assign stalled = rx_tvalid & ~rx_tready & rx_running & rx_go;
+
+  always_ff @(posedge rx_clock or negedge rx_reset_n) begin
+    if (!rx_reset_n) begin
+      rx_running       <= 1'b0;
+      stalled_previous <= 1'b0;
+      stall_toggle     <= 1'b0;
+    end else begin
+      rx_running       <= rx_go;
+      stalled_previous <= stalled;
+      if (!rx_go)                           stall_toggle <= 1'b0;
+      else if (stalled && !stalled_previous) stall_toggle <= ~stall_toggle;
+    end
+  end
+
+  synchronizer #(.WIDTH(1)) u_stall_sync (
+    .clock    (core_clock),
+    .reset_n  (core_reset_n),
+    .data_in  (stall_toggle),
+    .data_out (stall_toggle_core)
+  );
+
+  // An rx reset clears the toggle without a stall. Compare one flop later, by which time
+  // core_ready has fallen, so that change never counts.
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      full_previous <= 1'b0;
-      full_seen     <= 1'b0;
+      stall_toggle_seen     <= 1'b0;
+      stall_toggle_previous <= 1'b0;
+      stall_seen            <= 1'b0;
     end else begin
-      full_previous <= full_core & core_ready;
-      full_seen     <= full_core & core_ready & ~full_previous;
+      stall_toggle_seen     <= stall_toggle_core;
+      stall_toggle_previous <= stall_toggle_seen;
+      stall_seen            <= core_ready & (stall_toggle_seen ^ stall_toggle_previous);
     end
   end
 

@@ -83,7 +83,7 @@ module remote_pair (
   logic [1:0]  head_valid;
   logic [40:0] head_data [2];
   logic [1:0]  pop;
-  logic [1:0]  full_seen;
+  logic [1:0]  stall_seen;
 
   ingress_fifo u_fifo0 (
     .rx_clock         (clk_rx),
@@ -101,7 +101,7 @@ module remote_pair (
     .head_valid       (head_valid[0]),
     .head_data        (head_data[0]),
     .pop              (pop[0]),
-    .full_seen        (full_seen[0])
+    .stall_seen       (stall_seen[0])
   );
 
   ingress_fifo u_fifo1 (
@@ -120,12 +120,12 @@ module remote_pair (
     .head_valid       (head_valid[1]),
     .head_data        (head_data[1]),
     .pop              (pop[1]),
-    .full_seen        (full_seen[1])
+    .stall_seen       (stall_seen[1])
   );
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin
     if (!core_reset_n) event_overflow <= 1'b0;
-    else               event_overflow <= |full_seen;
+    else               event_overflow <= |stall_seen;
   end
 
   // CONFIGURATION
