@@ -145,10 +145,15 @@ module bin_arbiter (
 
   // STAGE 1 REGISTER
   logic [40:0] picked_data;
-  logic [15:0] dither_mask;
+  logic [15:0] count_reversed;
 
   assign picked_data = head_data[picked_lane];
-  assign dither_mask = (16'd1 << alpha) - 16'd1;
+
+  // Dither is the low alpha bits of the spectrum count in reverse order, so that successive
+  // spectra spread it over its range and a periodic input cannot settle on one part of it.
+  always_comb begin
+    for (int i = 0; i < 16; i++) count_reversed[i] = spectrum_count[picked_lane][15 - i];
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -167,7 +172,7 @@ module bin_arbiter (
     first            <= first_pending[picked_lane];
     last             <= picked_data[40];
     restart          <= first_pending[picked_lane] ? restart_pending[picked_lane] : restart_active[picked_lane];
-    dither           <= 15'(spectrum_count[picked_lane] & dither_mask);
+    dither           <= 15'(count_reversed >> (5'd16 - 5'(alpha)));
     bin_alpha        <= alpha;
   end
 
