@@ -210,14 +210,17 @@ read registers sit with the loop logic, not at the macro pins. The read path has
 spare at balance, which pays for the wire from the pins to the loop. ``alpha`` is CONTROL[3:0] and
 is sampled with every bin.
 
-Each lane counts its completed spectra in a 16-bit counter, reset to 0 by ``rst_core_n``. The
-counter is incremented when a TLAST beat of that lane passes the Welch stage. Beats that the core
-side drops after a FIFO reset do not count. The dither d is the low alpha bits of the counter in
-reverse order, d[alpha-1-i] = counter[i] for i < alpha, with d = 0 for alpha = 0, and every bin of a
-spectrum sees the same d. The reversed order spreads d over its whole range within a few spectra.
-With the counter bits in their own order d would ramp slowly, and a periodic input could line up
-with it: an input alternating between 100 and 300 at alpha = 8 then swings between about 200 and
-248 instead of settling at 200.
+Each lane keeps a 16-bit dither accumulator w, reset to 0 by ``rst_core_n``. When a TLAST beat of
+that lane passes the Welch stage, w advances by the odd constant 0x9E37 (2^16 divided by the golden
+ratio), modulo 2^16. Beats that the core side drops after a FIFO reset do not advance it. The dither
+is d = w[alpha-1:0], with d = 0 for alpha = 0, and every bin of a spectrum sees the same d.
+
+Because the step is odd, d takes every value of 0 to 2^alpha - 1 exactly once in any 2^alpha
+successive spectra, and within each residue class of the spectrum number modulo 2^k it is spread
+evenly at a spacing of 2^k. We chose this sequence over two simpler ones. The low bits of a plain
+spectrum count ramp slowly, and an input alternating between 100 and 300 at alpha = 8 then swings
+between about 200 and 248. The same bits in reverse order line up with any input of period two, and
+leave a band around the mean in which the average never moves (it stopped at 232).
 
 The average update is::
 
@@ -542,12 +545,12 @@ too, and uses it as a synchronous clear.
   that lane's restart bit.
 - A capture in waiting or capturing is aborted in both lanes of every partition. The lanes become
   done with count 0, and the partition freezes. Lanes in idle, armed or done keep their state.
-- The Welch SRAM contents, the spectrum counters, the top and the APB side keep their state.
+- The Welch SRAM contents, the dither accumulators, the top and the APB side keep their state.
 
 ``rst_core_n`` alone:
 
 - Every ``clk_core`` flop with a reset is reset, at both levels. Capture lanes return to idle, the restart bits
-  are set, the spectrum counters, CONTROL, IRQ_STATUS and IRQ_ENABLE take their reset values, and a
+  are set, the dither accumulators, CONTROL, IRQ_STATUS and IRQ_ENABLE take their reset values, and a
   running job is dropped.
 - The write side of every ingress FIFO is cleared by the synchronized reset, and ``tready`` is low
   until both sides are released. The core side then drops beats up to the first TLAST as above.
