@@ -175,10 +175,12 @@ spectrum. The synchronizers and the registered ``tready`` add to that.
    * - total
      - 15.6
 
-We use 16 entries, the next power of two, which leaves 0.4 entries of margin. The margin is small,
-so a bench run drives that burst from empty FIFOs and checks that ``tready`` stays high. If it
-drops, the depth goes to 32. In steady operation each remote delivers 51.2 M bins/s and the
-partition runs at 2 x 51.2 / 117.5 = 87.1% of its bin rate.
+Sixteen entries, the next power of two, would leave 0.4 entries of margin and none for a
+synchronizer that resolves a cycle late. The burst run at the nominal clocks peaked at 13 stored
+entries and a write-side count of 15, and with the core period lengthened by 0.04% (8.514 ns)
+``tready`` fell in 4 to 32 beats of the burst. We therefore use 32 entries: the same sweep out to
+9.0 ns drops no beat. The cost is about 1,300 flops a partition. In steady operation each remote
+delivers 51.2 M bins/s and the partition runs at 2 x 51.2 / 117.5 = 87.1% of its bin rate.
 
 Arbiter
 -------
