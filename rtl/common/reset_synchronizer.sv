@@ -19,7 +19,13 @@ module reset_synchronizer (
     end
   end
 
-  // Scan controls the reset directly from its pin
-  assign reset_out_n = scan_mode ? reset_in_n : stage2;
+  // Scan controls the reset directly from its pin. A mux cell, not gates, so the clear cannot
+  // glitch while the select is steady.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (reset_in_n),
+    .S  (scan_mode),
+    .X  (reset_out_n)
+  );
 
 endmodule
