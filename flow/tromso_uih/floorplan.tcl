@@ -85,29 +85,30 @@ foreach placement $placements {
 }
 
 # RESULT SRAM
-# The four partitions' spine pins meet at the centre, and an SRAM there closes Metal1 to Metal4 under
-# the snapshot and configuration buses: the spine then overflowed in global routing. The SRAM sits
-# halfway between the west margin and the pin strip instead, a halo below the north partitions, with
-# its pins facing south so that no net crosses it. The crossbar keeps the centre.
-set spine_pins {snapshot_* config_* capture_* event_*}
-set strip_west 1e12
-foreach pair $pairs {
-    set strip_west [expr {min($strip_west, [lindex [pin_span $pair $spine_pins x] 0])}]
+# The SRAM sits at the west end of the spine, against the north partitions, with its pins facing
+# south. Its pin field then opens east to the engines and crossbar, and no logic lies behind it.
+# Placed further east, it left about 70 um below it for the pin field and for all that the west end
+# sends to the centre, and global routing overflowed there.
+set result_x $west_x
+set result_y [expr {$north_y - $partition_halo - $result_height}]
+lassign [place_macro_at $result $result_x $result_y R0] result_x0 result_y0 result_x1 result_y1
+set result_field_y [expr {$result_y0 - $sram_halo}]
+if {$result_field_y - $spine_y0 < $sram_field_least} {
+    error [format "the result SRAM leaves a pin field of %.1f um" [expr {$result_field_y - $spine_y0}]]
 }
-set result_x [expr {($west_x + $strip_west - $result_width) / 2}]
-if {$result_x < $west_x + $sram_halo} { error "the result SRAM does not fit west of the partitions' spine pins" }
-set result_y [expr {$north_y - $sram_halo - $result_height}]
-place_macro_at $result $result_x $result_y R0
 
 # HALOS
-block_halo $result $sram_halo
+# The halo stands on the pin edge and the east end. The north side keeps the partition halo, since
+# no pin and no cell needs room there.
+set block [ord::get_db_block]
+odb::dbBlockage_create $block [dbu $result_x0] [dbu $result_field_y] \
+    [dbu [expr {$result_x1 + $sram_halo}]] [dbu [expr {$result_y1 + $partition_halo}]]
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
 # CHANNEL AND MARGINS
 # The centre channel between the partitions is kept for routing alone, so its rows go. Cells in the
 # side margins would take the tracks that the ingress and read-back nets need, so the placer keeps
 # out of them and only port buffers land there.
-set block [ord::get_db_block]
 set channel_x0 [expr {$west_x + $pair_width}]
 set channel_x1 $east_x
 foreach row [$block getRows] {
@@ -121,6 +122,12 @@ set east_margin [odb::dbBlockage_create $block [dbu [expr {$east_x + $pair_width
     [dbu [expr {$die_width - $margin_x}]] [dbu $core_y1]]
 $west_margin setSoft
 $east_margin setSoft
+
+# The APB requests leave the channel at the spine's south edge and fan out there among the
+# partitions' spine pins, so the mouth is kept clear of logic.
+set mouth [odb::dbBlockage_create $block [dbu [expr {$channel_x0 - $centre_channel}]] [dbu $spine_y0] \
+    [dbu [expr {$channel_x1 + $centre_channel}]] [dbu [expr {$spine_y0 + $centre_channel}]]]
+$mouth setSoft
 
 # PINS
 # Each remote enters level with its partition's ingress pins, on the die edge that the partition's
@@ -136,7 +143,7 @@ foreach index {0 1 2 3} edge {left left right right} {
 }
 
 # Clocks, resets and scan reach the spine from the side edges. Partitions 0 and 1 and the first top
-# chains take the west, the rest the east.
+# chains take the west, below the result SRAM, the rest the east.
 set spine_y1 [expr {$spine_y0 + $spine}]
 set west_bits {0 1 2 3 4 5 6 7 8 9 10 11 24 25 26 27}
 set east_bits {12 13 14 15 16 17 18 19 20 21 22 23 28 29 30}
@@ -144,7 +151,7 @@ set west_scan [lmap bit $west_bits { list scan_in\[$bit\] scan_out\[$bit\] }]
 set east_scan [lmap bit $east_bits { list scan_in\[$bit\] scan_out\[$bit\] }]
 set west_spine [concat [ports_matching {clk_core clk_rx scan_clk rst_core_n rst_rx_n scan_mode scan_en}] {*}$west_scan]
 set east_spine [concat {*}$east_scan]
-set_io_pin_constraint -pin_names $west_spine -region left:$spine_y0-$spine_y1
+set_io_pin_constraint -pin_names $west_spine -region left:$spine_y0-$result_field_y
 set_io_pin_constraint -pin_names $east_spine -region right:$spine_y0-$spine_y1
 lappend sides {*}$west_spine {*}$east_spine
 

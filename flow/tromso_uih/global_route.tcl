@@ -2,7 +2,8 @@ source flow/lib/common.tcl
 load_stage detail_place
 
 # GLOBAL ROUTE
-# Every layer keeps back 30% of its tracks for the detailed router.
+# Metal2 and Metal3 keep back 30% of their tracks for the detailed router, which needs them for pin
+# access. Above them 15% is enough.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -31,6 +31,7 @@ set edge_margin        15.0         ;# west, east and south, die edge to partiti
 set centre_channel     25.0
 set partition_halo     1.0
 set sram_halo          20.0
+set sram_field_least   60.0         ;# spine left below the result SRAM's halo
 set signal_layers      {Metal1 TopMetal1}
 set side_pin_layers    {Metal3 Metal5}
 set south_pin_layers   {Metal2 Metal4}
@@ -64,4 +65,4 @@ set place_timing_driven 1
 set place_seed          1
 
 # ROUTING
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
