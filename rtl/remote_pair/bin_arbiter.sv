@@ -38,16 +38,17 @@ module bin_arbiter (
   output logic        event_error
 );
 
-  localparam logic [1:0] OPERATION_AVERAGE_READ = 2'd2;
-  localparam logic [1:0] OPERATION_PEAK_READ    = 2'd3;
-  localparam int         FORCE_WAIT             = 61;
+  localparam logic [1:0]  OPERATION_AVERAGE_READ = 2'd2;
+  localparam logic [1:0]  OPERATION_PEAK_READ    = 2'd3;
+  localparam int          FORCE_WAIT             = 61;
+  localparam logic [15:0] DITHER_STEP            = 16'h9E37;   // 2^16 over the golden ratio
 
   // LANE STATE
   logic [1:0]  dropping;
   logic [1:0]  first_pending;
   logic [1:0]  restart_pending;
   logic [1:0]  restart_active;
-  logic [15:0] spectrum_count [2];
+  logic [15:0] dither_accumulator [2];
 
   // INTERLOCK
   logic [1:0] conflict;
@@ -105,7 +106,7 @@ module bin_arbiter (
     else if (picked) last_lane <= picked_lane;
   end
 
-  // DROP, RESTART AND SPECTRUM COUNT
+  // DROP, RESTART AND DITHER
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic tlast;
 
@@ -113,11 +114,11 @@ module bin_arbiter (
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
-        dropping[lane]        <= 1'b1;
-        first_pending[lane]   <= 1'b1;
-        restart_pending[lane] <= 1'b1;
-        restart_active[lane]  <= 1'b0;
-        spectrum_count[lane]  <= '0;
+        dropping[lane]           <= 1'b1;
+        first_pending[lane]      <= 1'b1;
+        restart_pending[lane]    <= 1'b1;
+        restart_active[lane]     <= 1'b0;
+        dither_accumulator[lane] <= '0;
       end else begin
         if (!fifo_ready[lane]) begin
           dropping[lane] <= 1'b1;
@@ -138,22 +139,18 @@ module bin_arbiter (
           restart_pending[lane] <= 1'b0;
         end
 
-        if (pick[lane] && tlast) spectrum_count[lane] <= spectrum_count[lane] + 16'd1;
+        // The step is odd, so the low alpha bits run through every value once in 2^alpha spectra
+        if (pick[lane] && tlast) dither_accumulator[lane] <= dither_accumulator[lane] + DITHER_STEP;
       end
     end
   end
 
   // STAGE 1 REGISTER
   logic [40:0] picked_data;
-  logic [15:0] count_reversed;
+  logic [14:0] dither_mask;
 
   assign picked_data = head_data[picked_lane];
-
-  // Dither is the low alpha bits of the spectrum count in reverse order, so that successive
-  // spectra spread it over its range and a periodic input cannot settle on one part of it.
-  always_comb begin
-    for (int i = 0; i < 16; i++) count_reversed[i] = spectrum_count[picked_lane][15 - i];
-  end
+  assign dither_mask = ~(15'h7FFF << alpha);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -172,7 +169,7 @@ module bin_arbiter (
     first            <= first_pending[picked_lane];
     last             <= picked_data[40];
     restart          <= first_pending[picked_lane] ? restart_pending[picked_lane] : restart_active[picked_lane];
-    dither           <= 15'(count_reversed >> (5'd16 - 5'(alpha)));
+    dither           <= dither_accumulator[picked_lane][14:0] & dither_mask;
     bin_alpha        <= alpha;
   end
 
