@@ -1,0 +1,76 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5%
+OCV and the specification's uncertainties, clocks ideal (no tree yet), so hold figures before the
+clock tree are not a verdict. Utilization is standard-cell area over core less macros (and, at the
+top, less the partitions). Overflow is global-route tracks over capacity. The records below the
+table give cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - die (um)
+     - utilization
+   * - r01
+     - partition
+     - 4ae8249
+     - detailed placement
+     - +0.899
+     - 0
+     - -0.905
+     - not routed
+     - not routed
+     - 706,400
+     - 1,550.4 x 1,220.9
+     - 49.2%
+   * - r02
+     - top
+     - da48a76
+     - global route
+     - +0.754
+     - 0
+     - -0.544
+     - 20 (spine)
+     - not routed
+     - not recorded
+     - 3,157.0 x 2,838.8
+     - 49.5%
+   * - r03
+     - top
+     - 2a91ee2
+     - global route
+     - -0.012
+     - -0.017
+     - -0.469
+     - 1,867 (spine 1,809, channel 2)
+     - not routed
+     - 476,427
+     - 3,157.0 x 2,763.2
+     - 50.1%
+   * - r04
+     - partition
+     - b44d71b
+     - detailed placement
+     - +0.807
+     - 0
+     - -0.725
+     - not routed
+     - not routed
+     - 829,683
+     - 1,653.1 x 1,304.1
+     - 48.9%
+
+Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
+``r04-partition-fifo32.rst``. The project's own checks and the runs that showed them failing on a bad
+input are in ``checks.rst``.
