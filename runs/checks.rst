@@ -29,6 +29,3 @@ and failed as it should. The sign-off command's own checks are not listed here.
    * - bench, ``test=reset_all``
      - the run without the random-start plusargs (an all-zero start)
      - BENCH FAIL, as the run requires a random start state
-   * - bench, ``test=repeat``
-     - (in the partition's own smoke test) the interlock against writes in flight removed
-     - average and peak mismatches
