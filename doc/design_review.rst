@@ -106,7 +106,7 @@ to a later flow stage.
      - 54 control, address, write-data and ``irq`` nets use the channel, and the 34 read-back nets
        use the south, west and east margins.
      - top global-route congestion map, CI pin-side check
-     - planned (map), flow run (pin sides)
+     - flow run (map and pin sides), open: spine overflow
    * - R11
      - A late offset of 1.0 ns on a 1.8 ns partition tree reaches 2.8 ns, over the 2.7 ns limit. An
        offset built from buffers as 1.0 ns at the slow corner is about 0.47 ns at the fast corner,
@@ -188,5 +188,5 @@ to a later flow stage.
 The first pass also noted a margin that is not a fault. A 16-entry ingress FIFO keeps less than one
 entry to spare when both remotes burst a whole spectrum at one beat per ``clk_rx`` cycle (0.4
 entries by the derivation in the specification, section Ingress). test=saturation starts that
-burst from empty FIFOs and checks that ``tready`` stays high, and the depth goes to 32 if it does
-not.
+burst from empty FIFOs and checks that ``tready`` stays high. It failed at depth 16 (``tready`` fell
+at beats 235 to 248), and the FIFO now has 32 entries; the run passes.
