@@ -35,6 +35,15 @@ set west_x     [snap $edge_margin 0.48]
 set east_x     [snap [expr {$west_x + $pair_width + $centre_channel}] 0.48]
 set die_width  [snap [expr {$east_x + $pair_width + $edge_margin}] 0.48]
 set south_y    [expr {$margin_y + [snap [expr {$edge_margin - $margin_y}] 3.78]}]
+
+# The south partitions' spine pins lie along their north edge. Where that edge falls high in a gcell
+# row, the router sees only the sliver of spine above it and crowds the pins' nets through it, so
+# the partitions rise by whole rows until the edge sits low in its gcell.
+set rise 0
+while {fmod($south_y + $pair_height, $gcell_size) > $gcell_edge_max} {
+    if {[incr rise] > 4} { error "four rows do not bring the south partitions' north edge low in a gcell" }
+    set south_y [expr {$south_y + 3.78}]
+}
 set core_width [expr {$die_width - 2 * $margin_x}]
 
 lassign [netlist_areas] scan_cell_area macro_area
@@ -107,8 +116,8 @@ cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
 # CHANNEL AND MARGINS
 # The centre channel between the partitions is kept for routing alone, so its rows go. Cells in the
-# side margins would take the tracks that the ingress and read-back nets need, so the placer keeps
-# out of them and only port buffers land there.
+# margins would take the tracks that the ingress and APB nets need, so the placer keeps out of them
+# and only port buffers land there.
 set channel_x0 [expr {$west_x + $pair_width}]
 set channel_x1 $east_x
 foreach row [$block getRows] {
@@ -120,8 +129,11 @@ foreach row [$block getRows] {
 set west_margin [odb::dbBlockage_create $block [dbu $margin_x] [dbu $margin_y] [dbu $west_x] [dbu $core_y1]]
 set east_margin [odb::dbBlockage_create $block [dbu [expr {$east_x + $pair_width}]] [dbu $margin_y] \
     [dbu [expr {$die_width - $margin_x}]] [dbu $core_y1]]
+set south_margin [odb::dbBlockage_create $block [dbu $west_x] [dbu $margin_y] \
+    [dbu [expr {$east_x + $pair_width}]] [dbu $south_y]]
 $west_margin setSoft
 $east_margin setSoft
+$south_margin setSoft
 
 # The APB requests leave the channel at the spine's south edge and fan out there among the
 # partitions' spine pins, so the mouth is kept clear of logic.

@@ -60,10 +60,13 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
 # The stock grid does not reach the SRAM, whose supply pins run upright on Metal4. Metal5 straps
-# cross every one of them and join the TopMetal1 straps above.
+# cross every one of them and join the TopMetal1 straps above. They are centred on the SRAM's
+# height, since the SRAM sits a partition halo below the north partitions and an offset of half a
+# pitch cut the last strap to a sliver there.
+set sram_height [lindex [macro_size [find_instance u_result.u_macro]] 1]
 define_pdn_grid -macro -name sram -cells $macro_names -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_metal5_width -pitch $sram_metal5_pitch \
-    -offset [expr {$sram_metal5_pitch / 2}]
+    -offset [expr {fmod($sram_height, $sram_metal5_pitch) / 2}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

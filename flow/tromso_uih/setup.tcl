@@ -32,6 +32,8 @@ set centre_channel     25.0
 set partition_halo     1.0
 set sram_halo          20.0
 set sram_field_least   60.0         ;# spine left below the result SRAM's halo
+set gcell_size         7.2          ;# the router's grid, 15 Metal2 pitches
+set gcell_edge_max     2.0          ;# south partitions' top edge above a gcell boundary
 set signal_layers      {Metal1 TopMetal1}
 set side_pin_layers    {Metal3 Metal5}
 set south_pin_layers   {Metal2 Metal4}
