@@ -70,7 +70,19 @@ table give cause and fix.
      - 829,683
      - 1,653.1 x 1,304.1
      - 48.9%
+   * - r05
+     - top
+     - 1b822e8
+     - global route
+     - +0.783
+     - 0
+     - -0.627
+     - 1 (spine), 0 in the channel and margins
+     - not routed
+     - 472,180
+     - 3,362.4 x 2,910.6
+     - 49.2%
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
-``r04-partition-fifo32.rst``. The project's own checks and the runs that showed them failing on a bad
+``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``. The project's own checks and the runs that showed them failing on a bad
 input are in ``checks.rst``.
