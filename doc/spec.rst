@@ -686,29 +686,44 @@ the channel and the margins, and its spine height by the top's own cells::
 The table holds the figures in force. The first full-size scan synthesis replaces the provisional
 netlist areas, and the outlines are then recomputed from the formulas.
 
-.. list-table:: Outline figures (provisional)
+.. list-table:: Outline figures (run r04 and r05, commit b44d71b RTL)
    :header-rows: 1
 
    * - quantity
-     - value
+     - plan
+     - measured
    * - A_macro, partition (2 x 150,650 + 88,482 + 45,309)
+     - 435,091 um2
      - 435,091 um2
    * - growth g
      - 15 to 20%
-   * - A_netlist, partition (about 4,500 scan flops take 205,200 um2 of it)
+     - 17.5% assumed
+   * - A_netlist, partition (scan netlist)
      - about 387,000 um2
+     - 806,289 um2
    * - A_core, partition
      - 1,247,400 um2
-   * - partition outline W x H (aspect 1.27)
+     - 2,130,889 um2
+   * - partition core W x H (aspect 1.27)
      - 1,260 x 990 um
+     - 1,643.5 x 1,296.5 um
    * - A_result
      - 150,075 um2
-   * - (1 + g_top) x A_netlist_top at the top
-     - about 431,000 um2
+     - 150,075 um2
+   * - A_netlist_top (scan netlist)
+     - about 367,000 um2
+     - 452,074 um2
    * - spine height H_spine
      - about 300 um
-   * - top outline W_top x H_top (2 x 990 + 300 + 15 = 2,295, rounded)
+     - 283.5 um
+   * - top die W_top x H_top
      - 2,575 x 2,300 um
+     - 3,362.4 x 2,910.6 um (aspect 1.16)
+
+The partition's netlist is 2.8 times and the top's 1.3 times the plan's cell estimate (39,150 and
+22,549 cells without buffers), so both outlines are larger than planned. The detector lanes'
+17-entry windows and CFAR sums, capture and the 32-entry ingress FIFOs take most of the
+partition.
 
 Both outlines lie between 1:1 and 1.6:1.
 
@@ -738,10 +753,14 @@ The top is arranged as follows:
 - Partition 0 is placed south-west in R0, 1 north-west in MX, 2 south-east in MY and 3 north-east in
   R180. Each partition's north edge faces the spine and its west edge faces the die edge. The
   channel between the west and east partitions is 25 um.
-- The spine between the rows holds the result SRAM in the centre, the crossbar and engines around
-  it, and the scheduler and register file south of it. The partitions' read channel and clock pins
-  meet at the spine's centre.
-- A 15 um margin on the west, east and south edges holds port buffers and routing.
+- The spine between the rows holds the result SRAM, the crossbar, the engines, the scheduler and
+  the register file. The partitions' read channel and clock pins meet at the spine's centre, so the
+  SRAM sits at the west end of the spine, just below the north partitions, with its pins facing
+  south into a pin field that opens east to the engines. In the centre it blocked Metal1 to Metal4
+  under the snapshot and configuration buses, and the spine overflowed in global routing.
+- A 15 um margin on the west, east and south edges holds port buffers and routing. The margins and
+  the centre channel's mouth are kept free of logic. The south margin may grow by up to four rows
+  so that the south partitions' spine edge lies just above a global-routing cell boundary.
 - Remotes 0 to 3 enter on the west edge and remotes 4 to 7 on the east edge. APB and ``irq`` use the
   south edge around the centre channel. Clocks, resets and scan ports are on the west and east edges
   at the spine.
