@@ -9,6 +9,7 @@ include tools/tools.mk
 export PLATFORM_DIR SRAM_DIR
 
 .PHONY: all synth synth-top floorplan scan_swap pdn global_place detail_place place picture \
+        clock_tree timing_repair \
         counts equiv equiv-place early check-floorplan ci-flow clean-remote_pair FORCE
 all: place
 
@@ -71,16 +72,19 @@ counts: $(RP)/synth/remote_pair.v $(TOP)/synth/tromso_uih.v
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and is redone only when the content of its
 # inputs changes. A block takes its settings from flow/BLOCK and its constraints as named.
-LAYOUT_STAGES := floorplan scan_swap pdn global_place detail_place
+LAYOUT_STAGES := floorplan scan_swap pdn global_place detail_place clock_tree timing_repair
 LAYOUT_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_procs.tcl tools/tools.mk
 
-# $(1) block, $(2) its constraints
+# $(1) block, $(2) its constraints, $(3) what the stages after placement read besides: the scene
+# loader, the clock settings and the constraints of every mode
 define layout_stages
 $(BUILD)/$(1)/floorplan.inputs    := $(BUILD)/$(1)/synth/$(1).v flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl
 $(BUILD)/$(1)/scan_swap.inputs    := $(BUILD)/$(1)/floorplan.odb flow/lib/scan_swap.tcl
 $(BUILD)/$(1)/pdn.inputs          := $(BUILD)/$(1)/scan_swap.odb flow/lib/pdn.tcl
 $(BUILD)/$(1)/global_place.inputs := $(BUILD)/$(1)/pdn.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl
 $(BUILD)/$(1)/detail_place.inputs := $(BUILD)/$(1)/global_place.odb flow/lib/detail_place.tcl
+$(BUILD)/$(1)/clock_tree.inputs    := $(BUILD)/$(1)/detail_place.odb flow/lib/clock_tree.tcl $(3)
+$(BUILD)/$(1)/timing_repair.inputs := $(BUILD)/$(1)/clock_tree.odb flow/lib/timing_repair.tcl $(3)
 
 $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).hash): $(BUILD)/$(1)/%.hash: FORCE $$$$($(BUILD)/$(1)/$$$$*.inputs)
 	@mkdir -p $$(@D)
@@ -93,13 +97,16 @@ $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).odb): $(BUILD)/$(1)/%.od
 endef
 
 .SECONDEXPANSION:
-$(eval $(call layout_stages,remote_pair,constraints/remote_pair_func.sdc))
+$(eval $(call layout_stages,remote_pair,constraints/remote_pair_func.sdc,\
+    flow/lib/scenes.tcl flow/remote_pair/clock.tcl constraints/remote_pair_shift.sdc))
 
 floorplan:    $(RP)/floorplan.odb
 scan_swap:    $(RP)/scan_swap.odb
 pdn:          $(RP)/pdn.odb
 global_place: $(RP)/global_place.odb
 detail_place: $(RP)/detail_place.odb
+clock_tree:    $(RP)/clock_tree.odb
+timing_repair: $(RP)/timing_repair.odb
 place: detail_place picture
 
 # PICTURE

@@ -5,6 +5,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set sram_dir     $::env(SRAM_DIR)
 set netlist      $build_dir/synth/remote_pair.v
 set sdc_file     constraints/remote_pair_func.sdc
+set shift_sdc_file constraints/remote_pair_shift.sdc
 
 # LIBRARIES
 set tech_lef   $platform_dir/lef/sg13g2_tech.lef
@@ -52,3 +53,8 @@ set scan_buffer sg13g2_buf_8
 set place_density       0.66
 set place_timing_driven 1
 set place_seed          1
+
+# TIMING REPAIR
+# The SRAMs' fast-corner hold times are long and their data pins sit close to the read registers, so
+# hold is repaired with a margin of its own.
+set hold_margin       0.1
