@@ -5,7 +5,6 @@
     "rtl/common/clock_mux.sv",
     "rtl/common/reset_synchronizer.sv",
     "rtl/common/sram_1p_512x16.sv",
-    "rtl/common/sram_1p_512x64.sv",
     "rtl/common/sram_2p_512x16.sv",
     "rtl/common/sram_2p_512x32.sv",
     "rtl/common/synchronizer.sv",
@@ -48,6 +47,7 @@
   "bench": {
     "top": "tb_tromso_uih",
     "files": [
+      "rtl/common/sram_1p_512x64.sv",
       "rtl/tromso_uih/apb_slave.sv",
       "rtl/tromso_uih/bridge_core.sv",
       "rtl/tromso_uih/capture_control.sv",

@@ -15,6 +15,10 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# The top's result SRAM, which the bench around the partition needs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/remote_pair_func.sdc"]

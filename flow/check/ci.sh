@@ -31,7 +31,7 @@ signoff_step() {
     step "$name" sh -c 'signoff run "$@"; status=$?; test $status -eq 0' signoff "$@"
 }
 
-signoff_step signoff_partition_bench signoff/remote_pair.toml --only lock,design --out build/signoff/ci_remote_pair
+signoff_step signoff_partition_bench signoff/remote_pair.toml --only lock,design,bench --out build/signoff/ci_remote_pair
 signoff_step signoff_top_bench signoff/tromso_uih.toml --only lock,design,bench --out build/signoff/ci_tromso_uih
 step partition_flow make ci-flow
 step partition_targets make check-floorplan
