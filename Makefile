@@ -9,7 +9,7 @@ include tools/tools.mk
 export PLATFORM_DIR SRAM_DIR
 
 .PHONY: all synth synth-top floorplan scan_swap pdn global_place detail_place place picture \
-        clock_tree timing_repair \
+        clock_tree timing_repair global_route detail_route fill final \
         counts equiv equiv-place early check-floorplan ci-flow clean-remote_pair FORCE
 all: place
 
@@ -72,7 +72,8 @@ counts: $(RP)/synth/remote_pair.v $(TOP)/synth/tromso_uih.v
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and is redone only when the content of its
 # inputs changes. A block takes its settings from flow/BLOCK and its constraints as named.
-LAYOUT_STAGES := floorplan scan_swap pdn global_place detail_place clock_tree timing_repair
+LAYOUT_STAGES := floorplan scan_swap pdn global_place detail_place clock_tree timing_repair global_route \
+                 detail_route fill
 LAYOUT_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_procs.tcl tools/tools.mk
 
 # $(1) block, $(2) its constraints, $(3) what the stages after placement read besides: the scene
@@ -85,6 +86,9 @@ $(BUILD)/$(1)/global_place.inputs := $(BUILD)/$(1)/pdn.odb flow/lib/global_place
 $(BUILD)/$(1)/detail_place.inputs := $(BUILD)/$(1)/global_place.odb flow/lib/detail_place.tcl
 $(BUILD)/$(1)/clock_tree.inputs    := $(BUILD)/$(1)/detail_place.odb flow/lib/clock_tree.tcl $(3)
 $(BUILD)/$(1)/timing_repair.inputs := $(BUILD)/$(1)/clock_tree.odb flow/lib/timing_repair.tcl $(3)
+$(BUILD)/$(1)/global_route.inputs  := $(BUILD)/$(1)/timing_repair.odb flow/lib/global_route.tcl $(3)
+$(BUILD)/$(1)/detail_route.inputs  := $(BUILD)/$(1)/global_route.odb flow/lib/detail_route.tcl $(3)
+$(BUILD)/$(1)/fill.inputs          := $(BUILD)/$(1)/detail_route.odb flow/lib/fill.tcl $(3)
 
 $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).hash): $(BUILD)/$(1)/%.hash: FORCE $$$$($(BUILD)/$(1)/$$$$*.inputs)
 	@mkdir -p $$(@D)
@@ -107,7 +111,26 @@ global_place: $(RP)/global_place.odb
 detail_place: $(RP)/detail_place.odb
 clock_tree:    $(RP)/clock_tree.odb
 timing_repair: $(RP)/timing_repair.odb
+global_route:  $(RP)/global_route.odb
+detail_route:  $(RP)/detail_route.odb
+fill:          $(RP)/fill.odb
 place: detail_place picture
+
+# GDS
+# The fill stage writes the final database, DEF and netlist. KLayout then streams the DEF with the
+# cells' and the SRAMs' own layouts.
+RP_FINAL := $(RP)/final
+RP_GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(PARTITION_SRAMS),$(SRAM_DIR)/gds/$(macro).gds)
+GDS_EMPTY_ALLOWED := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$$[0-9]+)?
+
+$(RP_FINAL)/remote_pair.gds: $(RP)/fill.odb flow/lib/merge_gds.py
+	$(PYTHON_EXE) flow/lib/merge_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	    $(RP_FINAL)/remote_pair.def $(@:.gds=.part.gds) remote_pair '$(GDS_EMPTY_ALLOWED)' \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(PARTITION_SRAMS)) \
+	    --gds $(RP_GDS_CELLS) > $(RP)/logs/gds.log 2>&1 || { tail -20 $(RP)/logs/gds.log; exit 1; }
+	mv $(@:.gds=.part.gds) $@
+
+final: $(RP_FINAL)/remote_pair.gds
 
 # PICTURE
 $(RP)/remote_pair_placed.png: $(RP)/detail_place.odb flow/lib/picture.tcl

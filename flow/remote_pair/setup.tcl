@@ -55,6 +55,15 @@ set place_timing_driven 1
 set place_seed          1
 
 # TIMING REPAIR
-# The SRAMs' fast-corner hold times are long and their data pins sit close to the read registers, so
-# hold is repaired with a margin of its own.
+# The SRAMs ask up to 0.34 ns of hold at the fast corner, and routed wires move it, so hold is
+# repaired with 0.1 ns in hand everywhere.
 set hold_margin       0.1
+
+# ROUTING
+# Metal2 and Metal3 carry the pin access under the dense rows and get the largest cuts.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    10           ;# percent under the LEF's ratios
+
+# FILL
+set filler_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
