@@ -23,11 +23,14 @@ proc load_scenes {stage} {
     }
     read_db $::build_dir/$stage.odb
 
+    # Each scene exists before its SDC is read: at_mean_arrival finds the reference register by timing
+    # in the current scene, and without one it leaves the port delays on the ideal clock.
     foreach {mode sdc} $::scene_modes {
         foreach corner [dict keys $::scene_corners] {
-            set ::env(SIGNOFF_ROLE) $corner
-            read_sdc -mode ${mode}_$corner $sdc
+            set_mode ${mode}_$corner
             define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [corner_libraries $corner]
+            set ::env(SIGNOFF_ROLE) $corner
+            read_sdc $sdc
         }
     }
     unset ::env(SIGNOFF_ROLE)

@@ -5,6 +5,11 @@ source flow/lib/scenes.tcl
 set ::clock_tree_built 1
 load_scenes clock_tree
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic, flops that drive outputs too.
+buffer_ports
+detailed_placement
+
 # DESIGN RULES
 estimate_parasitics -placement
 repair_design
@@ -16,6 +21,22 @@ repair_timing -setup
 # HOLD
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+
+# Repairs may take a port's buffer out again where its loads sit close (the raw resets), so an input
+# that meets any load other than a buffer, delay cell or antenna diode gets one back.
+foreach port [all_inputs -no_clocks] {
+    set net [get_nets -of_objects $port]
+    set logic_loads 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} continue
+        if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        incr logic_loads
+    }
+    if {$logic_loads == 0} continue
+    puts "port buffer for [get_full_name $port]"
+    insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_1 -buffer_name port_buffer -net_name port_net
+}
 
 detailed_placement
 check_placement -verbose -report_file_name [report_file timing_repair_check.rpt]
