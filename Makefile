@@ -267,6 +267,44 @@ clean-tromso_uih:
 .PHONY: views top-floorplan top-scan_swap top-pdn top-global_place top-detail_place top-global_route \
         top-place top-picture top-congestion-map top-check-route top-early clean-tromso_uih
 
+# SCAN SHIFT
+# A testbench built from the chain reports shifts a pattern through every chain of the stitched
+# netlist and checks that it leaves each scan_out after exactly that chain's length. The top runs
+# with the partition's own netlist in each of its four instances.
+include tools/simulation.mk
+
+SCAN_STAGE     ?= global_place
+TOP_SCAN_STAGE ?= global_place
+SCAN_SHIFT     := python3 flow/check/scan_shift.py
+CELL_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_CORE_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+sram_models = $(foreach macro,$(1),$(SRAM_DIR)/verilog/$(macro).v)
+
+# $(1) testbench folder
+define scan_shift_run
+$(SIMULATE_NETLIST) -f $(1)/files.f --top scan_shift_tb > $(1)/shift.log 2>&1; status=$$?; \
+$(SCAN_SHIFT) verdict --testbench $(1) --log $(1)/shift.log && test $$status -eq 0
+endef
+
+scan-shift: $(RP)/$(SCAN_STAGE).odb flow/check/scan_shift.py
+	$(SCAN_SHIFT) testbench --netlist $(RP)/$(SCAN_STAGE).v --top remote_pair \
+	    --models $(CELL_MODELS) $(call sram_models,$(PARTITION_SRAMS)) $(SRAM_CORE_MODELS) \
+	    --chains $(RP)/reports/scan_chains.rpt \
+	    --clocks clk_core clk_rx --high rst_core_n rst_rx_n scan_mode scan_en --out $(RP)/scan_shift
+	$(call scan_shift_run,$(RP)/scan_shift)
+
+top-scan-shift: $(TOP)/$(TOP_SCAN_STAGE).odb $(RP)/$(RP_VIEW_STAGE).odb flow/check/scan_shift.py
+	$(SCAN_SHIFT) testbench --netlist $(TOP)/$(TOP_SCAN_STAGE).v --top tromso_uih \
+	    --netlists $(RP)/$(RP_VIEW_STAGE).v \
+	    --models $(CELL_MODELS) $(call sram_models,$(PARTITION_SRAMS) $(TOP_SRAMS)) $(SRAM_CORE_MODELS) \
+	    --chains $(TOP)/reports/scan_chains.rpt --instance-chains $(RP)/reports/scan_chains.rpt 4 \
+	    --clocks scan_clk --high rst_core_n rst_rx_n rst_apb_n scan_mode scan_en --out $(TOP)/scan_shift
+	$(call scan_shift_run,$(TOP)/scan_shift)
+
+.PHONY: scan-shift top-scan-shift
+
 # CONTINUOUS INTEGRATION
 # The top's constraints are judged on its synthesized netlist, since CI does not place the top, with
 # the placed partition's timing views.
