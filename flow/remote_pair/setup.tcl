@@ -20,7 +20,7 @@ set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # FLOORPLAN
 set site              CoreSite
 set target_utilization 0.56
-set cell_growth       1.175      ;# clock tree and repairs, 15 to 20%
+set cell_growth       1.065      ;# tree and repairs: 7.2% measured from scan netlist to routed design, less a margin so routing lands at or above 56%
 set aspect_ratio      1.27
 set frozen_core       {}         ;# width and height in um once the outline is frozen, else derived
 set core_margin       {4.8 3.78}   ;# x, y: ten sites and one row
