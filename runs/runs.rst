@@ -82,7 +82,20 @@ table give cause and fix.
      - 472,180
      - 3,362.4 x 2,910.6
      - 49.2%
+   * - r06
+     - partition
+     - ddec4e8
+     - GDS
+     - +1.099
+     - 0
+     - +0.116
+     - 4 edges of 1 track
+     - 0
+     - 869,689
+     - 1,591.2 x 1,255.0
+     - 56.6%
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
-``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``. The project's own checks and the runs that showed them failing on a bad
+``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
+``r06-partition-routed.rst``. The project's own checks and the runs that showed them failing on a bad
 input are in ``checks.rst``.
