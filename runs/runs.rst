@@ -97,5 +97,5 @@ table give cause and fix.
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
-``r06-partition-routed.rst``. The project's own checks and the runs that showed them failing on a bad
+``r06-partition-routed.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The project's own checks and the runs that showed them failing on a bad
 input are in ``checks.rst``.
