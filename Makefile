@@ -167,12 +167,12 @@ clean-remote_pair:
 	rm -rf $(RP)
 
 # PARTITION VIEWS
-# The top places the partition as an abstract of its placed database: a LEF, and a timing view for
-# each corner written in a session of its own.
+# The top places the partition as an abstract of its routed database: a LEF, and a timing view for
+# each corner written in a session of its own, with the partition's clock latency in its arcs.
 TOP_THREADS := 4
 TOP_LAYOUT   = $(LAYOUT_TOOL) -no_splash -threads $(TOP_THREADS) -exit
 RP_VIEWS    := $(RP)/views
-RP_VIEW_STAGE := detail_place
+RP_VIEW_STAGE := fill
 
 RP_VIEW_INPUTS := $(RP)/$(RP_VIEW_STAGE).odb flow/lib/abstract.tcl flow/remote_pair/setup.tcl \
                   constraints/remote_pair_func.sdc
@@ -200,21 +200,35 @@ views: $(RP_VIEWS)/remote_pair.lef $(RP_VIEWS)/remote_pair_typ.lib $(RP_VIEWS)/r
 # inputs changes. The partition's views count as inputs of every stage.
 TOP_FLOW_COMMON := $(LAYOUT_COMMON) flow/tromso_uih/setup.tcl constraints/tromso_uih_func.sdc \
                    $(RP_VIEWS)/remote_pair.lef $(RP_VIEWS)/remote_pair_slow.lib
-TOP_STAGES := floorplan scan_swap pdn global_place detail_place global_route
+TOP_STAGES := floorplan scan_swap pdn global_place detail_place clock_tree timing_repair global_route \
+              detail_route fill
 
-$(TOP)/floorplan.script    := flow/lib/floorplan.tcl
-$(TOP)/scan_swap.script    := flow/lib/scan_swap.tcl
-$(TOP)/pdn.script          := flow/tromso_uih/pdn.tcl
-$(TOP)/global_place.script := flow/lib/global_place.tcl
-$(TOP)/detail_place.script := flow/lib/detail_place.tcl
-$(TOP)/global_route.script := flow/tromso_uih/global_route.tcl
+$(TOP)/floorplan.script     := flow/lib/floorplan.tcl
+$(TOP)/scan_swap.script     := flow/lib/scan_swap.tcl
+$(TOP)/pdn.script           := flow/tromso_uih/pdn.tcl
+$(TOP)/global_place.script  := flow/lib/global_place.tcl
+$(TOP)/detail_place.script  := flow/lib/detail_place.tcl
+$(TOP)/clock_tree.script    := flow/tromso_uih/clock_tree.tcl
+$(TOP)/timing_repair.script := flow/tromso_uih/timing_repair.tcl
+$(TOP)/global_route.script  := flow/tromso_uih/global_route.tcl
+$(TOP)/detail_route.script  := flow/lib/detail_route.tcl
+$(TOP)/fill.script          := flow/lib/fill.tcl
 
-$(TOP)/floorplan.inputs    := $(TOP)/synth/tromso_uih.v flow/tromso_uih/floorplan.tcl
-$(TOP)/scan_swap.inputs    := $(TOP)/floorplan.odb
-$(TOP)/pdn.inputs          := $(TOP)/scan_swap.odb
-$(TOP)/global_place.inputs := $(TOP)/pdn.odb flow/lib/scan_stitch.tcl
-$(TOP)/detail_place.inputs := $(TOP)/global_place.odb
-$(TOP)/global_route.inputs := $(TOP)/detail_place.odb
+# The stages after placement time both modes at the slow and the fast corner, with the partition's
+# view of each.
+TOP_SCENES := flow/lib/scenes.tcl flow/tromso_uih/clock.tcl constraints/tromso_uih_shift.sdc \
+              $(RP_VIEWS)/remote_pair_fast.lib
+
+$(TOP)/floorplan.inputs     := $(TOP)/synth/tromso_uih.v flow/tromso_uih/floorplan.tcl
+$(TOP)/scan_swap.inputs     := $(TOP)/floorplan.odb
+$(TOP)/pdn.inputs           := $(TOP)/scan_swap.odb
+$(TOP)/global_place.inputs  := $(TOP)/pdn.odb flow/lib/scan_stitch.tcl
+$(TOP)/detail_place.inputs  := $(TOP)/global_place.odb
+$(TOP)/clock_tree.inputs    := $(TOP)/detail_place.odb $(TOP_SCENES)
+$(TOP)/timing_repair.inputs := $(TOP)/clock_tree.odb flow/lib/timing_repair.tcl $(TOP_SCENES)
+$(TOP)/global_route.inputs  := $(TOP)/timing_repair.odb flow/lib/global_route.tcl $(TOP_SCENES)
+$(TOP)/detail_route.inputs  := $(TOP)/global_route.odb $(TOP_SCENES)
+$(TOP)/fill.inputs          := $(TOP)/detail_route.odb $(TOP_SCENES)
 
 $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).hash): $(TOP)/%.hash: FORCE $(RP_VIEWS)/remote_pair.lef \
                                                        $$($(TOP)/$$*.inputs) $$($(TOP)/$$*.script)
@@ -231,8 +245,35 @@ top-scan_swap:    $(TOP)/scan_swap.odb
 top-pdn:          $(TOP)/pdn.odb
 top-global_place: $(TOP)/global_place.odb
 top-detail_place: $(TOP)/detail_place.odb
+top-clock_tree:    $(TOP)/clock_tree.odb
+top-timing_repair: $(TOP)/timing_repair.odb
 top-global_route: $(TOP)/global_route.odb
+top-detail_route:  $(TOP)/detail_route.odb
+top-fill:          $(TOP)/fill.odb
 top-place: top-detail_place top-picture
+
+# TOP GDS
+# The partition comes in as its own merged GDS, with its cells and SRAMs inside.
+TOP_FINAL := $(TOP)/final
+TOP_GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(macro).gds) \
+                 $(RP_FINAL)/remote_pair.gds
+
+$(TOP_FINAL)/tromso_uih.gds: $(TOP)/fill.odb $(RP_FINAL)/remote_pair.gds flow/lib/merge_gds.py
+	$(PYTHON_EXE) flow/lib/merge_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	    $(TOP_FINAL)/tromso_uih.def $(@:.gds=.part.gds) tromso_uih '$(GDS_EMPTY_ALLOWED)' \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	        $(call sram_lefs,$(TOP_SRAMS)) $(RP_VIEWS)/remote_pair.lef \
+	    --gds $(TOP_GDS_CELLS) > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	mv $(@:.gds=.part.gds) $@
+
+top-final: $(TOP_FINAL)/tromso_uih.gds
+
+# CLOCK REPORT
+# Partition pin arrivals and whole-path latencies of the final layout, at both corners.
+top-clock-report: $(TOP)/fill.odb
+	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_STAGE=fill FLOW_ABSTRACT=$(RP_VIEWS) \
+	$(TOP_LAYOUT) flow/tromso_uih/clock_report.tcl > $(TOP)/logs/clock_report.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/clock_report.log; exit 1; }
 
 $(TOP)/tromso_uih_placed.png: $(TOP)/detail_place.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_ABSTRACT=$(RP_VIEWS) \
@@ -264,7 +305,8 @@ top-early: $(TOP)/detail_place.odb
 clean-tromso_uih:
 	rm -rf $(TOP) $(RP_VIEWS)
 
-.PHONY: views top-floorplan top-scan_swap top-pdn top-global_place top-detail_place top-global_route \
+.PHONY: views top-floorplan top-scan_swap top-pdn top-global_place top-detail_place top-clock_tree \
+        top-timing_repair top-global_route top-detail_route top-fill top-final top-clock-report \
         top-place top-picture top-congestion-map top-check-route top-early clean-tromso_uih
 
 # SCAN SHIFT

@@ -33,10 +33,18 @@ set out [open $view_sdc w]
 puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
 close $out
 
+# From the clock tree on, the view carries the partition's own clock latency in its arcs, and from
+# detailed routing on, the wires are extracted.
+if {$stage in {clock_tree timing_repair global_route detail_route fill}} { set ::clock_tree_built 1 }
 set ::env(SIGNOFF_CORNER) $cell_corner
 read_sdc $view_sdc
 source $rc_script
-estimate_parasitics -placement
+if {$stage in {detail_route fill}} {
+    set_extraction_rules_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -for_timing
+} else {
+    estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name ${design}_$corner $abstract_dir/${design}_$corner.lib

@@ -5,10 +5,15 @@
 set scene_corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 set scene_modes   [list func $sdc_file shift $shift_sdc_file]
 
+# A hardened block's views are named by corner alone (NAME_slow.lib, NAME_fast.lib).
 proc corner_libraries {corner} {
     lassign [dict get $::scene_corners $corner] cell_corner sram_corner
     set libraries {}
     foreach lib $::liberty_files {
+        if {[string match *_slow.lib $lib]} {
+            lappend libraries [string range $lib 0 end-9]_$corner.lib
+            continue
+        }
         set corner_name [expr {[string match $::sram_dir/* $lib] ? $sram_corner : $cell_corner}]
         lappend libraries [string map [list slow_1p08V_125C $corner_name] $lib]
     }
@@ -64,16 +69,18 @@ proc report_scene_timing {stage} {
     puts [exec head -[llength [scene_names]] $file]
 }
 
-# Clock arrival at every register and macro clock pin, slow corner, late edge.
+# Clock arrival at every register and macro clock pin, slow corner, late edge. A clock that reaches
+# no register here (one that the top only passes on) is left out.
 proc report_clock_arrivals {stage} {
     set out [open [report_file ${stage}_clocks.rpt] w]
     puts $out "clock sinks min_ns mean_ns max_ns spread_ns"
-    foreach clock {clk_core clk_rx} {
+    foreach clock [lmap clock [all_clocks] { get_name $clock }] {
         set arrivals {}
-        foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] {
+        foreach pin [get_pins -quiet -of_objects [all_registers -clock $clock] -filter "is_clock"] {
             set arrival [get_property $pin arrival_max_rise]
             if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend arrivals $arrival }
         }
+        if {![llength $arrivals]} continue
         set arrivals [lsort -real $arrivals]
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         puts $out [format "%s %d %.3f %.3f %.3f %.3f" $clock [llength $arrivals] [lindex $arrivals 0] $mean \

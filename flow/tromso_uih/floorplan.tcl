@@ -41,7 +41,7 @@ set south_y    [expr {$margin_y + [snap [expr {$edge_margin - $margin_y}] 3.78]}
 # the partitions rise by whole rows until the edge sits low in its gcell.
 set rise 0
 while {fmod($south_y + $pair_height, $gcell_size) > $gcell_edge_max} {
-    if {[incr rise] > 4} { error "four rows do not bring the south partitions' north edge low in a gcell" }
+    if {[incr rise] > 8} { error "eight rows do not bring the south partitions' north edge low in a gcell" }
     set south_y [expr {$south_y + 3.78}]
 }
 set core_width [expr {$die_width - 2 * $margin_x}]
@@ -49,7 +49,7 @@ set core_width [expr {$die_width - 2 * $margin_x}]
 lassign [netlist_areas] scan_cell_area macro_area
 set cell_core   [expr {$scan_cell_area * $cell_growth / $target_utilization}]
 set spine_fit   [expr {($cell_core + $macro_area) / $core_width - ($south_y - $margin_y) - 2 * $pair_height}]
-set spine_least [expr {$result_height + 2 * $sram_halo}]
+set spine_least [expr {$result_height + $partition_halo + $sram_halo + $sram_field_least}]
 set spine       [snap [expr {max($spine_fit, $spine_least)}] 3.78]
 
 set spine_y0   [expr {$south_y + $pair_height}]

@@ -1,15 +1,5 @@
-source flow/lib/common.tcl
-load_stage detail_place
-
-# GLOBAL ROUTE
-# Metal2 and Metal3 keep back 30% of their tracks for the detailed router, which needs them for pin
-# access. Above them 15% is enough.
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/lib/global_route.tcl
 set congestion_file [report_file global_route_congestion.rpt]
-global_route -allow_congestion -verbose -congestion_report_file $congestion_file \
-    -guide_file $build_dir/global_route.guide
 
 # CONGESTION BY REGION
 # Each overflowing gcell edge of the report is counted in the region that holds its centre. The
@@ -51,8 +41,3 @@ puts $out "region edges tracks"
 dict for {region counts} $overflow { puts $out "$region [join $counts { }]" }
 close $out
 puts [read [open [report_file global_route_regions.rpt]]]
-
-estimate_parasitics -global_routing
-report_stage global_route
-report_timing_summary global_route
-save_stage global_route

@@ -6,6 +6,7 @@ set sram_dir     $::env(SRAM_DIR)
 set abstract_dir $::env(FLOW_ABSTRACT)
 set netlist      $build_dir/synth/tromso_uih.v
 set sdc_file     constraints/tromso_uih_func.sdc
+set shift_sdc_file constraints/tromso_uih_shift.sdc
 
 # LIBRARIES
 # The partition stands as its abstract: a LEF and the slow-corner timing view of its placed database.
@@ -27,7 +28,7 @@ set target_utilization 0.56
 set cell_growth        1.175      ;# clock tree and repairs, 15 to 20%
 set aspect_limits      {1.0 1.6}
 set core_margin        {4.8 3.78}   ;# x, y: ten sites and one row
-set edge_margin        15.0         ;# west, east and south, die edge to partition
+set edge_margin        40.0         ;# west, east and south, die edge to partition
 set centre_channel     25.0
 set partition_halo     1.0
 set sram_halo          20.0
@@ -66,5 +67,14 @@ set place_density       0.66
 set place_timing_driven 1
 set place_seed          1
 
+# TIMING REPAIR
+# The result SRAM asks up to 0.34 ns of hold at the fast corner, as in the partition.
+set hold_margin        0.1
+
 # ROUTING
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10           ;# percent under the LEF's ratios
+
+# FILL
+set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,34 @@
+source flow/lib/common.tcl
+source flow/lib/scenes.tcl
+source flow/$block/clock.tcl
+load_scenes detail_place
+
+# CLOCK TREE
+# Each tree starts at its clock mux. The partitions' clock pins are sinks whose views carry the
+# partition's own latency, so the tree reaches them that much earlier than the top's own flops.
+set roots [lmap mux $tree_roots { get_full_name [get_nets -of_objects [get_pins $mux/X]] }]
+set tree_options [list -buf_list $tree_buffers -root_buf $tree_root_buffer -sink_clustering_size $tree_cluster \
+    -max_skew $tree_build_skew -max_slew $tree_slew]
+estimate_parasitics -placement
+
+# A net behind a clock gate is built only when it is named. Built in the same call as the roots, the
+# gated branch came 1.3 ns late, so it is built first and the root trees then count its latency.
+set gated {}
+foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*"] {
+    lappend gated [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+}
+if {[llength $gated]} { clock_tree_synthesis -clk_nets $gated {*}$tree_options }
+clock_tree_synthesis -clk_nets $roots {*}$tree_options
+report_cts -out_file [report_file clock_tree_cts.rpt]
+detailed_placement
+check_placement -verbose -report_file_name [report_file clock_tree_check.rpt]
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_arrivals clock_tree
+report_clock_skew > [report_file clock_tree_skew.rpt]
+report_clock_skew -include_internal_latency >> [report_file clock_tree_skew.rpt]
+report_partition_clocks clock_tree
+report_stage clock_tree
+report_scene_timing clock_tree
+save_stage clock_tree

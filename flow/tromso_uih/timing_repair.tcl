@@ -1,0 +1,89 @@
+source flow/lib/timing_repair.tcl
+
+# LONG PORT NETS
+# The port buffers put back after repair are the smallest, and those of the APB requests then drive
+# the whole centre channel, past the slew and capacitance limits. The design rules are repaired again.
+estimate_parasitics -placement
+repair_design
+
+# INGRESS CELLS
+# The ingress ports face their partition's pins across the side margin. Repair placed their buffers
+# and hold cells in the spine, and every such net then ran along the margin and back, which
+# overflowed the margins. The cells between port and partition pin move beside the port, and the
+# legalizer spreads them along the margin rows.
+set block [ord::get_db_block]
+proc chain_cell {net direction} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {$direction eq "in" && ![$iterm isInputSignal]} continue
+        if {$direction eq "out" && ![$iterm isOutputSignal]} continue
+        lappend found [$iterm getInst]
+    }
+    if {[llength $found] != 1} { return NULL }
+    set inst [lindex $found 0]
+    if {[[$inst getMaster] isBlock] || [llength [$inst getITerms]] > 4} { return NULL }
+    return $inst
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match rx* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] - x y
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+    set x [expr {$x < [[$block getDieArea] xCenter] ? [dbu $edge_margin] / 2 : [[$block getDieArea] xMax] - [dbu $edge_margin] / 2}]
+    while {[set inst [chain_cell $net $direction]] ne "NULL"} {
+        $inst setLocation [expr {int($x)}] $y
+        incr moved
+        set next NULL
+        foreach iterm [$inst getITerms] {
+            if {($direction eq "in" && [$iterm isOutputSignal]) || ($direction eq "out" && [$iterm isInputSignal])} {
+                set next [$iterm getNet]
+            }
+        }
+        if {$next eq "NULL" || $next eq $net} break
+        set net $next
+    }
+}
+puts "ingress cells moved to the margins: $moved"
+detailed_placement
+
+# PARTITION DIODES
+# The partition's abstract has no antenna areas, so the router cannot see the gates behind its pins
+# and repair_antennas misses the nets that cross its edge. Every such net gets a diode beside the
+# partition pin that it enters and beside each top gate that a partition pin drives.
+set diode [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+proc add_diode {net x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] $::diode partition_diode_$::diodes]
+    incr ::diodes
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+}
+foreach pair [get_cells -filter "ref_name == $partition"] {
+    foreach iterm [[[ord::get_db_block] findInst [get_full_name $pair]] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            add_diode $net [$box xCenter] [$box yCenter]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                lassign [$inst getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+puts "partition diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose -report_file_name [report_file timing_repair_check.rpt]
+
+estimate_parasitics -placement
+report_stage timing_repair
+report_scene_timing timing_repair
+save_stage timing_repair
