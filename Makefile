@@ -253,16 +253,17 @@ top-fill:          $(TOP)/fill.odb
 top-place: top-detail_place top-picture
 
 # TOP GDS
-# The partition comes in as its own merged GDS, with its cells and SRAMs inside.
+# The partition comes in as its own merged GDS, with its cells and SRAMs inside. Its LEF and GDS are
+# given with absolute paths, since KLayout looks for relative ones beside the DEF.
 TOP_FINAL := $(TOP)/final
 TOP_GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(macro).gds) \
-                 $(RP_FINAL)/remote_pair.gds
+                 $(abspath $(RP_FINAL)/remote_pair.gds)
 
 $(TOP_FINAL)/tromso_uih.gds: $(TOP)/fill.odb $(RP_FINAL)/remote_pair.gds flow/lib/merge_gds.py
 	$(PYTHON_EXE) flow/lib/merge_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
 	    $(TOP_FINAL)/tromso_uih.def $(@:.gds=.part.gds) tromso_uih '$(GDS_EMPTY_ALLOWED)' \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	        $(call sram_lefs,$(TOP_SRAMS)) $(RP_VIEWS)/remote_pair.lef \
+	        $(call sram_lefs,$(TOP_SRAMS)) $(abspath $(RP_VIEWS)/remote_pair.lef) \
 	    --gds $(TOP_GDS_CELLS) > $(TOP)/logs/gds.log 2>&1 || { tail -20 $(TOP)/logs/gds.log; exit 1; }
 	mv $(@:.gds=.part.gds) $@
 
