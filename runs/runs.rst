@@ -94,8 +94,20 @@ table give cause and fix.
      - 869,689
      - 1,591.2 x 1,255.0
      - 56.6%
+   * - r07
+     - top
+     - ee92e16
+     - GDS
+     - +1.353
+     - 0
+     - +0.085
+     - 2 edges of 1 track (spine)
+     - 0
+     - 510,393
+     - 3,288.5 x 2,831.2
+     - 45.5%
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
-``r06-partition-routed.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The project's own checks and the runs that showed them failing on a bad
+``r06-partition-routed.rst``, r07 in ``r07-top-routed.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The project's own checks and the runs that showed them failing on a bad
 input are in ``checks.rst``.
