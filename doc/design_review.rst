@@ -89,16 +89,17 @@ to a later flow stage.
      - medium
      - Clock muxes only at the top's roots. The partition's shift constraints create ``scan_clk`` on
        its clock ports.
-     - flat-timing script (shift, fast corner), scan shift simulation
-     - planned
+     - flat-timing script (shift, fast corner), scan shift simulation (``make scan-shift``,
+       ``make top-scan-shift``)
+     - flow run (scan shift, every chain passes at both levels); planned (flat timing)
    * - R9
      - The 1,150 x 900 um partition left 599,909 um2 of free core, room for 335,950 um2 of cells at
        56%. The scan flops alone take 205,200 um2, so the partition would have landed at 61 to 75%.
      - high
      - The outline is sized from the first full-size scan netlist, provisionally 1,260 x 990 um, and
        the top is re-derived from it.
-     - utilization script
-     - flow run
+     - utilization script (``make check-floorplan``) and the sign-off placement figures
+     - flow run (partition routed at 56.6%; top at 45.5%, open)
    * - R10
      - The 88 APB nets do not fit the 25 um centre channel. It has 52 Metal2 and 52 Metal4 tracks,
        62 to 73 after global-route adjustment, so 15 to 26 nets overflow along 900 um.
