@@ -825,7 +825,10 @@ The minimum delays are held at 0 or below. The sign-off configuration holds each
 at every corner, so the fast corner's input minimum of 0.2 ns and the ``tready`` minimums of 2.8 to
 4.1 ns, which the formula gives, are written as 0 (a harder hold check, never an easier one).
 
-The trunk latencies are the plan's figures and are replaced by the top's clock tree results. A
+The trunk latencies are the plan's figures and are replaced by the top's clock tree results. The
+first routed top (run r07) reaches the partitions' ``clk_rx`` pins 1.14 to 1.27 ns after the root
+at the slow corner and 0.55 to 0.61 ns at the fast corner, so the budgets above are conservative
+for hold and optimistic for the input maximum, and are re-derived from those figures. A
 negative minimum input delay means the data can change before the partition's clock edge. The hold
 padding for it sits inside the partition on the ingress inputs, so a partition that is clean alone
 is also clean in the top. The flat timing of the top checks the real wire delays.
