@@ -109,5 +109,6 @@ table give cause and fix.
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
-``r06-partition-routed.rst``, r07 in ``r07-top-routed.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The project's own checks and the runs that showed them failing on a bad
+``r06-partition-routed.rst``, r07 in ``r07-top-routed.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
+in ``r06-partition-signoff.txt`` and ``r08-top-signoff.txt``. The project's own checks and the runs that showed them failing on a bad
 input are in ``checks.rst``.
