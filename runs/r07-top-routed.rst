@@ -72,7 +72,7 @@ each ingress net ran up the margin and back::
   tracks over in the partitions' pin row.
 
 Each net that crosses the partition's edge gets a diode beside the partition pin, or beside each
-top gate that a partition output drives (1,144 diodes). The laypnr abstract gives antenna areas
+top gate that a partition output drives (1,144 diodes). The layout tool's abstract gives antenna areas
 for most pins, but 64 pins have none (``ANT-9312``), so the diodes stay.
 
 .. list-table::
