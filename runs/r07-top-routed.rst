@@ -116,3 +116,5 @@ The worst setup path is inside a correlator engine (``sum_valid`` to ``result_da
 and the worst hold is the result SRAM's data input at the fast corner. The other groups were not
 run, KLayout's DRC and LVS among them. The slack is read through the partition's views and not
 flat, and the stricter antenna deck from the sign-off notes has not been run on this GDS.
+
+.. image:: r07-tromso_uih-routed.png

@@ -106,6 +106,18 @@ table give cause and fix.
      - 510,393
      - 3,288.5 x 2,831.2
      - 45.5%
+   * - r08
+     - top
+     - 8d231b7
+     - whole sign-off on r07
+     - +0.988 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - as r07
+     - 26 (NW.b1)
+     - as r07
+     - 3,288.5 x 2,831.2
+     - 45.5%
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
