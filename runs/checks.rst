@@ -29,3 +29,97 @@ and failed as it should. The sign-off command's own checks are not listed here.
    * - bench, ``test=reset_all``
      - the run without the random-start plusargs (an all-zero start)
      - BENCH FAIL, as the run requires a random start state
+   * - ``tb/tb_reset_states.sv`` (``make reset-simulation``, ``make reset-simulation-netlist``)
+     - the reset of ``request`` taken out of a copy of ``apb_slave.sv``, and the same flop's
+       ``RESET_B`` tied high in a copy of the routed top
+     - 23 and 388 failures, exit 1 (see Reset states below)
+
+Reset states
+------------
+
+The top runs in four states from an unknown start (no initial values). The clocks run on the
+unknown state for 204 ns, then the three resets are asserted together and released after their
+minimum lengths: ``rst_rx_n`` after 66 ns, ``rst_core_n`` and ``rst_apb_n`` after 80 ns. Every
+input is idle and known, with ``scan_mode`` and ``scan_en`` at 0. The testbench is
+``tb/tb_reset_states.sv``, and the same testbench runs on the RTL and on the routed netlists
+(``build/tromso_uih/fill.v`` with ``build/remote_pair/fill.v`` in its four instances, the kit's cell
+and SRAM models, no specify blocks).
+
+It checks the signals below three times: 2 ns before the first release, 16 ``clk_rx`` cycles after
+the last release, and again after the register reads. In reset every control output must be 0, as
+the interface document requires under Ports in reset. After the release every ``rxN_tready`` must be
+1 and everything else known. The reads are ID, STATUS, IRQ_STATUS, IRQ_ENABLE and the CONTROL
+(0x0000_0204) and STATUS words of each partition, each with PSLVERR low and its reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - why
+   * - ``apb_pready``, ``apb_pslverr``, ``irq``, ``rx0_tready`` to ``rx7_tready``
+     - the control outputs of the chip
+   * - at each partition: ``rx0_tready``, ``rx1_tready``, ``capture_frozen``, ``capture_marker``,
+       ``capture_count0``, ``capture_count1``, ``config_acknowledge``, ``event_trigger``,
+       ``event_overflow``, ``event_error``
+     - the partition's control outputs, which the top samples every cycle
+   * - at each partition: ``capture_arm``, ``capture_start``, ``capture_freeze``,
+       ``config_request``, ``snapshot_a_read``, ``snapshot_b_read``
+     - the top's strobes into the partition, where an unknown one would start a capture, an access
+       or a read
+   * - the top's registers in ``flow/check/reset_states.txt``: reset synchronizer outputs, bridge
+       handshake and its synchronizers, access engine state and strobes, IRQ_STATUS and IRQ_ENABLE,
+       configuration master state and request, capture control pulses, flags and settle counts,
+       the correlator's running flag and the valid bits of its pipeline
+     - the state that decides what the top does next, so an unknown bit spreads to everything it
+       enables
+
+Data is not control and is left unchecked: ``apb_prdata`` outside a read, ``snapshot_a_data`` and
+``snapshot_b_data``, ``config_read_data`` (valid only with the acknowledge), the bridge and
+configuration bus payloads, the correlator's data path and counts, and the SRAM contents.
+``scan_out`` carries unreset flops once the chains are stitched, so it is left out too.
+
+In the netlist the listed registers are found by their flop instances, which synthesis names after
+the RTL registers (one flop a bit, 209 bits against 84 RTL names). The generator
+``flow/check/reset_states.py`` stops when a listed register has no flop. The netlist target reads
+the netlists that are in the build folder and does not rebuild them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+     - time (make target, 2 simulator threads)
+   * - RTL
+     - 501
+     - pass
+     - 0.6 s
+   * - routed netlists
+     - 876
+     - pass
+     - 3.0 s
+
+The bad input on the RTL is a copy of ``apb_slave.sv`` without ``request <= 1'b0`` in its reset
+branch::
+
+    make reset-simulation TROMSO_UIH_RTL="$(ls rtl/tromso_uih/*.sv | grep -v apb_slave) build/reset/bad/apb_slave.sv"
+
+    ERROR: tb/tb_reset_states.sv:203: in reset: u_apb_slave.request is unknown (x)
+    ERROR: tb/tb_reset_states.sv:203: after release: u_bridge_core.access_start is unknown (x)
+    ERROR: tb/tb_reset_states.sv:226: read of ID at 0000: no PREADY after 100 cycles (0)
+    reset_states: 466 passed, 23 failed
+
+The chip's own control outputs stayed known with this fault, because ``pready`` is cleared every
+cycle. Only the top's control state showed it before the first access, which then never ended.
+
+The bad input on the netlist is a copy of the routed top with ``RESET_B`` of the flop
+``u_apb_slave.request`` tied to 1::
+
+    make reset-simulation-netlist RESET_NETLISTS="build/reset/bad/tromso_uih_fill.v build/remote_pair/fill.v"
+
+    ERROR: tb/tb_reset_states.sv:203: in reset: u_apb_slave.request is unknown (x)
+    ERROR: tb/tb_reset_states.sv:114: after release: irq is unknown (0000000000000000000000000000000x)
+    reset_states: 476 passed, 388 failed
+
+Gates pass the unknown on where the RTL's ``if`` takes its else branch, so the netlist fails far
+more widely, up to ``irq`` and every partition's strobes.
