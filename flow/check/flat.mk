@@ -49,4 +49,18 @@ flat-clock-%:
 	FLOW_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) FLOW_OFFSET_LIMIT=$(OFFSET_LIMIT) FLOW_OFFSET_TOLERANCE=$(OFFSET_TOLERANCE) \
 	FLOW_OFFSET_TABLE=$(OFFSET_TABLE) $(FLAT_ENV) $(call flat_session,flow/check/clock_flat.tcl,$(FLAT)/clock/$*)
 
-.PHONY: flat-clock
+# HOLD CELL AREA
+# The final database of each level, as the flow left it; nothing is rebuilt here.
+HOLD_AREA_LIMIT ?= 10
+HOLD_AREA_STAGE ?= fill
+
+hold-area: hold-area-remote_pair hold-area-tromso_uih
+
+hold-area-%: THREADS = 1
+hold-area-%:
+	@mkdir -p $(FLAT)/hold/$*
+	FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_ABSTRACT=$(RP_VIEWS) FLOW_DB=$(BUILD)/$*/$(HOLD_AREA_STAGE).odb \
+	FLOW_REPORTS=$(FLAT)/hold/$* FLOW_HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) \
+	$(call flat_session,flow/check/hold_area.tcl,$(FLAT)/hold/$*)
+
+.PHONY: flat-clock hold-area
