@@ -64,3 +64,55 @@ hold-area-%:
 	$(call flat_session,flow/check/hold_area.tcl,$(FLAT)/hold/$*)
 
 .PHONY: flat-clock hold-area
+
+# HAND-OFF VIEWS
+# Each level's GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the SDC of each
+# mode, from what the flow and the sign-off runs left; nothing is rebuilt here. The partition's LEF
+# and Liberty are its views for the top, and the top's are written here, one corner a session. The
+# netlist (physical cells left out) and the SPEF files are the sign-off run's own export and
+# extraction of the final layout, so the run must be newer than that layout.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SPEF    := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# $(1) block, $(2) its sign-off run, $(3) its final folder
+define handoff_copy
+@for file in $(3)/$(1).gds $(3)/$(1).def $(2)/layout/final.v constraints/$(1)_func.sdc constraints/$(1)_shift.sdc; do \
+    test -r $$file || { echo "FAIL missing input $$file"; exit 1; }; done
+@for pair in $(HANDOFF_SPEF); do spef=$(2)/parasitics/$${pair#*:}.spef; \
+    test -r $$spef || { echo "FAIL missing input $$spef"; exit 1; }; \
+    test ! $(3)/$(1).def -nt $$spef || { echo "FAIL $$spef is older than $(3)/$(1).def"; exit 1; }; \
+    cp $$spef $(HANDOFF)/$(1)/$(1)_$${pair%%:*}.spef; done
+cp $(3)/$(1).gds constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+cp $(2)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+endef
+
+handoff: handoff-remote_pair handoff-tromso_uih
+	@for block in remote_pair tromso_uih; do (cd $(HANDOFF)/$$block && sha256sum * > SHA256SUMS); \
+	    echo "$(HANDOFF)/$$block:"; ls $(HANDOFF)/$$block; done
+
+handoff-remote_pair:
+	rm -rf $(HANDOFF)/remote_pair
+	@mkdir -p $(HANDOFF)/remote_pair
+	@for file in $(RP_VIEWS)/remote_pair.lef $(foreach corner,$(HANDOFF_CORNERS),$(RP_VIEWS)/remote_pair_$(corner).lib); do \
+	    test -r $$file || { echo "FAIL missing input $$file"; exit 1; }; \
+	    test ! $(RP)/$(RP_VIEW_STAGE).odb -nt $$file || { echo "FAIL $$file is older than $(RP)/$(RP_VIEW_STAGE).odb"; exit 1; }; done
+	cp $(RP_VIEWS)/remote_pair.lef $(foreach corner,$(HANDOFF_CORNERS),$(RP_VIEWS)/remote_pair_$(corner).lib) $(HANDOFF)/remote_pair/
+	$(call handoff_copy,remote_pair,$(PARTITION_SIGNOFF),$(RP_FINAL))
+
+handoff-tromso_uih: $(addprefix handoff-view-,$(HANDOFF_CORNERS))
+	$(call handoff_copy,tromso_uih,$(TOP_SIGNOFF),$(TOP_FINAL))
+
+# The views are written into a fresh folder, so the slow session clears it first.
+handoff-view-typ handoff-view-fast: handoff-view-slow
+
+handoff-view-%: THREADS = 1
+handoff-view-%:
+	@test -r $(TOP)/fill.odb || { echo "FAIL missing input $(TOP)/fill.odb"; exit 1; }
+	@if [ $* = slow ]; then rm -rf $(HANDOFF)/tromso_uih; fi
+	@mkdir -p $(HANDOFF)/tromso_uih $(FLAT)/handoff
+	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_STAGE=fill FLOW_CORNER=$* FLOW_ABSTRACT=$(RP_VIEWS) \
+	FLOW_HANDOFF=$(HANDOFF)/tromso_uih FLOW_SCRATCH=$(FLAT)/handoff \
+	$(LAYOUT) flow/lib/handoff.tcl > $(FLAT)/handoff/$*.log 2>&1 || { tail -20 $(FLAT)/handoff/$*.log; exit 1; }
+
+.PHONY: handoff handoff-remote_pair handoff-tromso_uih
