@@ -10,7 +10,7 @@ export PLATFORM_DIR SRAM_DIR
 
 .PHONY: all synth synth-top floorplan scan_swap pdn global_place detail_place place picture \
         clock_tree timing_repair global_route detail_route fill final \
-        counts equiv equiv-place early check-floorplan ci-flow clean-remote_pair FORCE
+        counts equiv equiv-place early check-floorplan check-outline ci-flow clean-remote_pair FORCE
 all: place
 
 # SOURCES
@@ -154,6 +154,11 @@ equiv-place: $(RP)/global_place.odb
 check-floorplan: $(RP)/detail_place.odb flow/check/floorplan_targets.tcl
 	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_DB=$(RP)/detail_place.odb \
 	$(LAYOUT) flow/check/floorplan_targets.tcl
+
+# Utilization, outline and channels of the routed layout.
+check-outline: $(RP)/fill.odb flow/check/outline_targets.tcl
+	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_DB=$(RP)/fill.odb \
+	$(LAYOUT) flow/check/outline_targets.tcl
 
 early: $(RP)/detail_place.odb
 	signoff run signoff/remote_pair.toml --early $(RP)/detail_place.def --out $(BUILD)/signoff/remote_pair.early
@@ -300,6 +305,10 @@ top-check-route: $(TOP)/global_route.odb
 	           if (bad != "") { print "global route overflows in" bad; exit 1 } \
 	           print "centre channel and margins route without overflow" }' $(TOP_ROUTE_REGIONS)
 
+top-check-outline: $(TOP)/fill.odb flow/check/outline_targets.tcl
+	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_ABSTRACT=$(RP_VIEWS) FLOW_DB=$(TOP)/fill.odb \
+	$(TOP_LAYOUT) flow/check/outline_targets.tcl
+
 top-early: $(TOP)/detail_place.odb
 	signoff run signoff/tromso_uih.toml --early $(TOP)/detail_place.def --out $(BUILD)/signoff/tromso_uih.early
 
@@ -308,7 +317,7 @@ clean-tromso_uih:
 
 .PHONY: views top-floorplan top-scan_swap top-pdn top-global_place top-detail_place top-clock_tree \
         top-timing_repair top-global_route top-detail_route top-fill top-final top-clock-report \
-        top-place top-picture top-congestion-map top-check-route top-early clean-tromso_uih
+        top-place top-picture top-congestion-map top-check-route top-check-outline top-early clean-tromso_uih
 
 # SCAN SHIFT
 # A testbench built from the chain reports shifts a pattern through every chain of the stitched
@@ -358,3 +367,7 @@ ci:
 	sh flow/check/ci.sh
 
 .PHONY: top-early-synth ci
+
+# OWN CHECKS
+include flow/check/flat.mk
+include flow/check/reset.mk
