@@ -123,3 +123,52 @@ The bad input on the netlist is a copy of the routed top with ``RESET_B`` of the
 
 Gates pass the unknown on where the RTL's ``if`` takes its else branch, so the netlist fails far
 more widely, up to ``irq`` and every partition's strobes.
+
+Flat checks and hand-off
+------------------------
+
+The flat checks take the partition's and the top's sign-off folders from make variables, so each
+bad input below is a scratch folder or file under ``build/flat/bad`` named on the command line. The
+figures of the good runs are in ``flat-checks.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``flow/check/flat_timing.tcl`` (``make flat-timing``)
+     - the top's ``func`` SDC with ``core_period`` 7.0 ns instead of 8.5106
+     - setup slack -0.522 ns, exit 1
+   * - ``flow/check/flat_timing.tcl``
+     - a top sign-off folder without its fast-corner SPEF
+     - missing input, exit 1
+   * - ``flow/check/clock_flat.tcl`` (``make flat-clock``)
+     - a copy of the specification with a made-up offset entry for ``u_pair0/u_average.u_macro/A_CLK``
+       (-0.5, -0.4 and -0.3 ns)
+     - offset 0.203 ns from its planned value at the fast corner, exit 1
+   * - ``flow/check/hold_area.tcl`` (``make hold-area``)
+     - the limit lowered from 10% to 3%
+     - 4.04% at the top, exit 1
+   * - ``make handoff``
+     - the partition's hand-off from a sign-off folder without its typical SPEF
+     - missing input, exit 1
+
+The commands and their failing lines::
+
+    make flat-timing-func-slow FLAT_CONSTRAINTS=build/flat/bad/constraints FLAT=build/flat/bad/out
+    FAIL setup slack -0.522 ns
+
+    make flat-timing-func-fast TOP_SIGNOFF=build/flat/bad/top_run FLAT=build/flat/bad/out
+    FAIL missing input build/flat/bad/top_run/parasitics/fast_1p32V_m40C.spef
+
+    make flat-clock-func-fast OFFSET_TABLE=build/flat/bad/spec.rst FLAT=build/flat/bad/out
+    FAIL offset at u_pair0/u_average.u_macro/A_CLK -0.097 ns, planned -0.300 ns
+
+    make hold-area-tromso_uih HOLD_AREA_LIMIT=3 FLAT=build/flat/bad/out
+    FAIL hold cells take 4.04% of the standard-cell area, limit 3%
+
+    make handoff-remote_pair PARTITION_SIGNOFF=build/flat/bad/top_run HANDOFF=build/flat/bad/handoff
+    FAIL missing input build/flat/bad/top_run/parasitics/typ_1p20V_25C.spef
+
+Each make call ended with exit status 2 from its failed session.

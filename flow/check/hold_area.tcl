@@ -12,7 +12,7 @@ read_db $db_file
 
 # HOLD CELLS
 # Hold repair names its buffers and delay cells hold1, hold2 and so on. Only that exact form counts,
-# since the design has registers of its own named after the peak hold.
+# so that no other instance whose name starts with hold is taken for one.
 set count 0
 set area 0.0
 set masters {}

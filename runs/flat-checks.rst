@@ -1,0 +1,228 @@
+Flat checks of the r06 partition and the r08 top
+================================================
+
+The chip holds four copies of the hardened ``remote_pair`` (``u_pair0`` to ``u_pair3``) in
+``tromso_uih``. Sign-off times each level alone, and the top sees the partition only through its
+Liberty views, so paths that run from the top's clock port through a partition to a flop, and
+paths that cross the partition edge, are timed whole nowhere else. We link both levels flat in the
+layout tool: the top's ``final.v`` with the partition's in each instance (``link_design -hier``),
+the top's SPEF, the partition's SPEF once per instance (``read_spef -path u_pairN``), the kit's
+Liberty of one corner, and the top's SDC of one mode with the tree built, read after the wires as
+sign-off reads it. Each session takes about 30 s on one thread, and four run side by side.
+
+The inputs are the sign-off folders of r06 (``build/signoff/remote_pair.full``) and r08
+(``build/signoff/tromso_uih.full``), with the scripts at commit 7363170 plus the three commits that
+add them. The commands were::
+
+    make -j4 flat-timing
+    make -j4 flat-clock hold-area
+    make -j3 handoff
+
+All four pass. The figures of each session are in ``build/flat/*/*/figures.txt``.
+
+Timing
+------
+
+Every session has 0 violating endpoints and a TNS of 0, every loaded net is annotated, and no
+endpoint is unconstrained. The byte offset ``apb_paddr[1:0]``, which drives nothing, is counted
+apart as two unread inputs. Slack in ns, flat against each level's own sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, flat
+     - setup, partition alone
+     - setup, top alone
+     - hold, flat
+     - hold, partition alone
+     - hold, top alone
+     - worst crossing, setup / hold
+   * - func, slow
+     - 0.989
+     - 1.065
+     - 0.988
+     - 0.251
+     - 0.209
+     - 0.251
+     - 1.415 / 0.414
+   * - func, fast
+     - 3.019
+     - 2.269
+     - 3.047
+     - 0.098
+     - 0.115
+     - 0.098
+     - 3.019 / 0.210
+   * - shift, slow
+     - 0.252
+     - 0.113
+     - 2.357
+     - 0.200
+     - 0.341
+     - 0.251
+     - 0.252 / 0.414
+   * - shift, fast
+     - 6.156
+     - 1.807
+     - 6.951
+     - 0.066
+     - 0.115
+     - 0.098
+     - 6.156 / 0.210
+
+In ``func`` at the slow corner the worst path is the top's own, from
+``u_correlator.gen_engine[1].u_mac_engine.sum_valid`` to ``result_data[44]``, as in the top's run.
+The worst path over the partition edge leaves a detector register of ``u_pair0`` for
+``scan_out[0]`` with 1.415 ns. The worst crossing hold path runs from ``u_pair3/u_channel_b.read_data``
+into ``u_correlator.u_snapshot_crossbar.capture`` with 0.210 ns at the fast corner.
+
+Two figures are found only flat. In ``shift`` at the slow corner the raw reset ``rst_core_n``
+reaches ``u_pair3/u_welch.config_result[23]`` with 0.252 ns left of the 10 ns bound, a recovery
+check that starts at the chip's pin and ends inside the partition::
+
+    Startpoint: rst_core_n (input port clocked by scan_clk)
+    Endpoint: u_pair3/u_welch.config_result[23]$_DFF_PN0_
+              (recovery check against rising-edge clock scan_clk)
+                0.252   slack (MET)
+
+In ``shift`` at the fast corner the worst hold path is
+``u_pair1/u_fifo0.core_active`` to ``u_core_active_sync.stage1`` with 0.066 ns, against 0.115 in
+the partition alone. Both flops run on ``scan_clk`` in shift, but the launch comes through the top's
+``clk_core`` mux and tree and the capture through its ``clk_rx`` tree, which reaches the partition
+60 ps later. The partition alone has ``scan_clk`` on both clock ports with no trunk in front.
+
+Note that the port budgets of the flat run count from the mean arrival over the flops of both
+levels, since ``at_mean_arrival`` sees them all, so the port paths differ from the top's own run.
+The partition's own SDC is not read flat. Its exceptions are the clock crossings, which the top's
+SDC bounds by clock as well, and the bound on its raw resets.
+
+Clocks
+------
+
+Late rising arrival at every clock pin in ``func``, from the chip's clock port. Skew is the spread
+over all flops of one clock at both levels, path skew the largest launch against capture difference
+over the worst path to each flop. Clock gates are left out, and the SRAM clock pins are shown apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - insertion (limit)
+     - inside a partition (limit)
+     - flops
+     - skew
+     - path skew
+     - SRAM pins, balanced flop arrival
+   * - ``clk_core``, slow
+     - 2.849 (5.1)
+     - 1.251 (2.7)
+     - 24,165
+     - 0.306
+     - 0.249
+     - 29 at 2.373 to 2.454, 2.659
+   * - ``clk_core``, fast
+     - 1.151 (5.1)
+     - 0.546 (2.7)
+     - 24,165
+     - 0.114
+     - 0.109
+     - 29 at 0.994 to 1.030, 1.104
+   * - ``clk_rx``, slow
+     - 2.291 (4.6)
+     - 0.876
+     - 10,760
+     - 0.057
+     - 0.024
+     - none
+   * - ``clk_rx``, fast
+     - 1.070 (4.6)
+     - 0.391
+     - 10,760
+     - 0.034
+     - 0.023
+     - none
+   * - ``clk_apb``, slow
+     - 1.776 (2.7)
+     - not used
+     - 91
+     - 0.034
+     - 0.034
+     - none
+   * - ``clk_apb``, fast
+     - 0.723 (2.7)
+     - not used
+     - 91
+     - 0.021
+     - 0.018
+     - none
+
+Every figure is within the specification's clock plan, and the skew is within 0.6 ns. The offset
+table is empty, so no offset was checked and both sessions say ``offset table empty``. Note that the
+SRAM clock pins arrive 0.21 to 0.29 ns before the balanced flops at the slow corner (0.07 to 0.11
+at the fast corner) with no entry in the table. That is the tree's own imbalance, not a scheduled
+offset, and it lies well inside the 1.0 ns that an offset may take.
+
+Hold cells
+----------
+
+Hold repair names its cells ``hold1``, ``hold2`` and so on, and only that exact form is counted.
+The share is over the standard-cell
+area of the final database (``build/NAME/fill.odb``), and the limit is 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold cells
+     - area (um2)
+     - standard-cell area (um2)
+     - share
+   * - ``remote_pair``
+     - 1,265
+     - 13,865.6
+     - 869,689.1
+     - 1.59%
+   * - ``tromso_uih``
+     - 1,367
+     - 20,613.4
+     - 510,392.5
+     - 4.04%
+
+The flow's report after timing repair gave 1.16% and 3.67%. The rest comes from the hold repair
+after global routing. At the top 1,120 of the cells are ``sg13g2_dlygate4sd3_1``.
+
+Hand-off views
+--------------
+
+``make handoff`` fills ``build/handoff/remote_pair`` and ``build/handoff/tromso_uih``, each with a
+``SHA256SUMS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - source
+   * - ``NAME.gds``
+     - the flow's final GDS, copied
+   * - ``NAME.lef``, ``NAME_{slow,typ,fast}.lib``
+     - the partition's views from ``make views``, and the top's written by ``flow/lib/handoff.tcl``
+       from ``fill.odb``, one corner a session, with the partition's view of that corner
+   * - ``NAME.v``
+     - the sign-off run's ``layout/final.v`` (physical cells left out)
+   * - ``NAME_{slow,typ,fast}.spef``
+     - the sign-off run's own extraction, copied
+   * - ``NAME_{func,shift}.sdc``
+     - ``constraints/``, copied; they source the sign-off helper for the port budgets
+
+The SPEF files are taken from the sign-off runs, not extracted again, because those carry the
+corner's RC and via resistances that sign-off judged. The target refuses a run whose SPEF is older
+than the level's final DEF. The top's views warn that ``write_timing_model`` leaves out exceptions
+with ``-through`` or ``-to``, so the model may be too tight.
+
+Not checked
+-----------
+
+- The typical corner is not timed flat, and the clock figures are for ``func`` only.
+- The hand-off files were not read back by another tool.
+- Path skew uses the worst path to each flop only, not every launch and capture pair.
