@@ -57,12 +57,14 @@ set_output_delay {*}$core_clock -max $core_outside $core_outputs
 set_output_delay {*}$core_clock -min 0.0           $core_outputs
 
 # INGRESS PORTS
-# The chip budget of 7.3 ns counts from the chip's clk_rx pin. The top adds 1.5 ns of wires and port
-# buffers, and its clk_rx trunk delays the partition's clock pin, by about 2.6 ns at the slow corner
-# and half that at the fast one, so inputs lose the trunk and the tready outputs gain it. The clk_rx
-# scan chain ports share these budgets.
+# The chip budget of 7.3 ns counts from the chip's clk_rx pin, and the top adds at most 1.5 ns of
+# wires and port buffers. The port delays here count from the mean clock arrival at this partition's
+# registers, which the chip's edge reaches after the top's clk_rx trunk and the partition's own tree,
+# so inputs lose that arrival and the tready outputs gain it. The figures are those of the placed top
+# with the routed partition (2.36 to 2.46 ns at the slow corner, 1.23 to 1.29 ns at the fast one),
+# rounded up, since a late arrival asks more hold padding here. The clk_rx scan chain ports share
+# the maximums.
 set rx_chip_max 7.3
-set rx_chip_min 0.0
 set rx_wires    1.5
 
 set rx_corner slow
@@ -72,22 +74,26 @@ foreach name {SIGNOFF_ROLE SIGNOFF_CORNER} {
         break
     }
 }
-set rx_trunk [dict get {slow 2.6 typ 1.8 fast 1.3} $rx_corner]
+set rx_arrival [dict get {slow 2.5 typ 1.8 fast 1.3} $rx_corner]
 
 set rx_inputs [get_ports {
     rx0_tdata[*] rx0_tuser[*] rx0_tlast rx0_tvalid
     rx1_tdata[*] rx1_tuser[*] rx1_tlast rx1_tvalid
-    scan_in[4] scan_in[5]
 }]
+set rx_scan_inputs [get_ports {scan_in[4] scan_in[5]}]
 set rx_outputs [get_ports {rx0_tready rx1_tready scan_out[4] scan_out[5]}]
 
-# A minimum above 0 would ask less hold of a port at the fast corner than of the core side, so the
-# minimums are held at 0 or below.
+# The chip's data may change at the edge of its clock pin and the top's wires may be short, so an
+# input can arrive the whole clock arrival ahead of the registers' edge. The hold padding for it
+# sits here, on the ingress inputs, where the rows have room.
 set rx_clock [at_mean_arrival clk_rx]
-set_input_delay  {*}$rx_clock -max [expr {$rx_chip_max + $rx_wires - $rx_trunk}] $rx_inputs
-set_input_delay  {*}$rx_clock -min [expr {min(0.0, $rx_chip_min + $rx_wires - $rx_trunk)}] $rx_inputs
-set_output_delay {*}$rx_clock -max [expr {$rx_chip_max + $rx_wires + $rx_trunk}] $rx_outputs
-set_output_delay {*}$rx_clock -min [expr {min(0.0, $rx_chip_min + $rx_wires + $rx_trunk)}] $rx_outputs
+set_input_delay  {*}$rx_clock -max [expr {$rx_chip_max + $rx_wires - $rx_arrival}] $rx_inputs
+set_input_delay  {*}$rx_clock -min [expr {-$rx_arrival}] $rx_inputs
+# The scan inputs are quiet in operation, so they take no padding and keep a minimum of 0.
+set_input_delay  {*}$rx_clock -max [expr {$rx_chip_max + $rx_wires - $rx_arrival}] $rx_scan_inputs
+set_input_delay  {*}$rx_clock -min 0.0 $rx_scan_inputs
+set_output_delay {*}$rx_clock -max [expr {$rx_chip_max + $rx_wires + $rx_arrival}] $rx_outputs
+set_output_delay {*}$rx_clock -min 0.0 $rx_outputs
 
 # RESETS
 # The input delays only anchor the resets to their clocks, the bounds below set their timing.

@@ -36,8 +36,6 @@ set scan_inside 3.0
 set scan_outside [expr {$scan_period - 1.2 - $scan_inside}]
 
 set clocked_inputs [get_ports {
-    rx0_tdata[*] rx0_tuser[*] rx0_tlast rx0_tvalid
-    rx1_tdata[*] rx1_tuser[*] rx1_tlast rx1_tvalid
     snapshot_a_read snapshot_a_address[*] snapshot_b_read snapshot_b_address[*]
     capture_arm capture_start capture_freeze
     config_request config_write config_address[*] config_write_data[*]
@@ -55,6 +53,16 @@ set clocked_outputs [get_ports {
 set scan_clock [at_mean_arrival scan_clk]
 set_input_delay  {*}$scan_clock -max $scan_outside $clocked_inputs
 set_input_delay  {*}$scan_clock -min 0.0           $clocked_inputs
+
+# The ingress inputs carry the hold padding that operation asks for, about 3 ns at the slow corner,
+# ahead of the FIFO's write decode, so they keep 9.0 ns inside, about what operation gives them.
+set ingress_inside 9.0
+set ingress_inputs [get_ports {
+    rx0_tdata[*] rx0_tuser[*] rx0_tlast rx0_tvalid
+    rx1_tdata[*] rx1_tuser[*] rx1_tlast rx1_tvalid
+}]
+set_input_delay  {*}$scan_clock -max [expr {$scan_period - 1.2 - $ingress_inside}] $ingress_inputs
+set_input_delay  {*}$scan_clock -min 0.0 $ingress_inputs
 set_output_delay {*}$scan_clock -max $scan_outside $clocked_outputs
 set_output_delay {*}$scan_clock -min 0.0           $clocked_outputs
 

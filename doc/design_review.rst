@@ -173,9 +173,10 @@ to a later flow stage.
        its own would fail in the top, with ``tready`` at the chip port at 11.09 ns against 8.49 ns
        allowed and the ingress flops clocked about 4.1 ns late for hold.
      - high
-     - The ingress budgets are referenced to the chip's ``clk_rx`` port at each corner, and the
-       hold padding sits inside the partition.
-     - the partition's ingress constraints
+     - The ingress budgets are referenced to the chip's ``clk_rx`` port at each corner, through
+       the trunk and the partition's own tree as measured on the placed top (2.5 ns slow, 1.3 ns
+       fast), and the hold padding sits inside the partition.
+     - the partition's ingress constraints, flat timing of the top
      - flow run
    * - C6
      - After an APB reset alone, an old partition acknowledge could answer a new access. Mask word X

@@ -619,7 +619,7 @@ Clock plan
    * - ``clk_rx``
      - 4.6
      - within the whole path
-     - balanced trunk to the four partitions' west pins, about 2.6 ns, partition about 1.5 ns
+     - balanced trunk to the four partitions' west pins, 1.45 ns placed, partition about 0.95 ns
    * - ``clk_apb``
      - 2.7
      - not used
@@ -785,53 +785,58 @@ On the core side the partition keeps 3.0 ns of the cycle next to its registers a
 and output delays are therefore 8.5106 - 0.25 - 3.0 = 5.26 ns (max) and 0 ns (min) of ``clk_core``
 at the partition's clock port.
 
-The ingress budgets are referenced to the chip's ``clk_rx`` port at each corner, because the top's
-``clk_rx`` trunk delays the partition's clock port. The chip budget is 7.3 ns max and 0 ns min, and
-the top adds 1.5 ns of wires and port buffers. Inputs lose the trunk latency and ``tready`` gains
-it:
+The ingress budgets are referenced to the chip's ``clk_rx`` port at each corner. The partition's
+port delays count from the mean clock arrival at its own registers, which the chip's clock edge
+reaches after the top's ``clk_rx`` trunk and the partition's own tree. The chip budget is 7.3 ns max
+and 0 ns min, and the top adds at most 1.5 ns of wires and port buffers and may add none. Inputs
+lose the register arrival and ``tready`` gains it:
 
-- input delay = chip budget + 1.5 - trunk
-- ``tready`` output delay = chip budget + 1.5 + trunk
+- input delay max = 7.3 + 1.5 - arrival
+- input delay min = -arrival
+- ``tready`` output delay max = 7.3 + 1.5 + arrival
+- ``tready`` output delay min = 0
 
-.. list-table:: Ingress budgets at the partition's ``clk_rx`` port (ns)
+.. list-table:: Ingress budgets at the partition's registers (ns)
    :header-rows: 1
 
    * - corner
-     - trunk latency
+     - register arrival
      - input max
      - input min
      - ``tready`` max
      - ``tready`` min
    * - slow
-     - 2.6
-     - 6.2
-     - -1.1
-     - 11.4
+     - 2.5
+     - 6.3
+     - -2.5
+     - 11.3
      - 0
    * - typical
      - 1.8
      - 7.0
-     - -0.3
+     - -1.8
      - 10.6
      - 0
    * - fast
      - 1.3
      - 7.5
-     - 0
+     - -1.3
      - 10.1
      - 0
 
-The minimum delays are held at 0 or below. The sign-off configuration holds each port to one budget
-at every corner, so the fast corner's input minimum of 0.2 ns and the ``tready`` minimums of 2.8 to
-4.1 ns, which the formula gives, are written as 0 (a harder hold check, never an easier one).
+The register arrivals are those of the placed top with the routed partition (run r14): the chip's
+edge reaches the partitions' ingress registers 2.36 to 2.46 ns later at the slow corner and 1.23 to
+1.29 ns later at the fast corner, rounded up, because a later arrival asks more hold padding inside
+the partition and a shorter input budget. The typical figure lies between them. The plan assumed a
+2.6 ns trunk and left out the partition's own tree. The first routed top (run r07) reached the
+partitions' pins after 1.14 to 1.27 ns, and a top whose partition took only that trunk (run r10)
+padded every ingress input in its side margins and overflowed there.
 
-The trunk latencies are the plan's figures and are replaced by the top's clock tree results. The
-first routed top (run r07) reaches the partitions' ``clk_rx`` pins 1.14 to 1.27 ns after the root
-at the slow corner and 0.55 to 0.61 ns at the fast corner, so the budgets above are conservative
-for hold and optimistic for the input maximum, and are re-derived from those figures. A
-negative minimum input delay means the data can change before the partition's clock edge. The hold
-padding for it sits inside the partition on the ingress inputs, so a partition that is clean alone
-is also clean in the top. The flat timing of the top checks the real wire delays.
+The negative input minimum means that the data can change up to the whole arrival ahead of the
+registers' edge. The hold padding for it sits inside the partition on the ingress inputs, so a
+partition that is clean alone is also clean in the top. The sign-off configuration holds each port
+to one budget at every corner, so it takes the smallest input maximum (6.3 ns, slow) and the
+smallest ``tready`` maximum (10.1 ns, fast). The flat timing of the top checks the real wire delays.
 
 Scan
 ====

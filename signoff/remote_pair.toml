@@ -33,8 +33,9 @@ sdc = ["constraints/remote_pair_shift.sdc"]
 
 # PORT BUDGETS
 # Core-side ports keep 3.0 ns inside the partition at each end. The ingress budgets are the chip's
-# 7.3 ns plus the top's 1.5 ns of wires, referred to the partition's own clk_rx pin through the
-# top's clk_rx trunk; the fast corner's trunk gives the tightest tready figure.
+# 7.3 ns plus the top's 1.5 ns of wires, referred to the partition's registers through the top's
+# clk_rx trunk and the partition's own tree (2.5 ns slow, 1.3 ns fast). The slow corner gives the
+# tightest input figure and the fast corner the tightest tready figure.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 5.2606]
@@ -46,7 +47,7 @@ against = "mean"
 [[timing.port]]
 name = "rx*"
 modes = ["func"]
-input_ns = [0.0, 6.2]
+input_ns = [0.0, 6.3]
 output_ns = [0.0, 10.1]
 
 # CROSSINGS

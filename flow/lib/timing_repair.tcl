@@ -18,6 +18,23 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup
 
+# INPUT PADDING
+# Inputs whose data may change well ahead of their registers' edge get a delay chain right behind
+# the port, ahead of their port buffer and fanout. Hold repair would pad each load on its own.
+if {[info exists input_padding]} {
+    lassign $input_padding patterns padding_cell padding_count
+    set padded 0
+    foreach port [get_ports $patterns] {
+        set net [get_full_name [get_nets -of_objects $port]]
+        for {set step 0} {$step < $padding_count} {incr step} {
+            insert_buffer -net $net -buffer_cell $padding_cell -buffer_name input_padding -net_name input_padding_net
+            incr padded
+        }
+    }
+    puts "input padding: $padded delay cells"
+    detailed_placement
+}
+
 # HOLD
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

@@ -20,7 +20,7 @@ set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # FLOORPLAN
 set site              CoreSite
 set target_utilization 0.56
-set cell_growth       1.065      ;# tree and repairs: 7.2% measured from scan netlist to routed design, less a margin so routing lands at or above 56%
+set cell_growth       1.050      ;# tree and repairs: 5.9% measured from scan netlist to routed design, less a margin so routing lands at or above 56%
 set aspect_ratio      1.27
 set frozen_core       {}         ;# width and height in um once the outline is frozen, else derived
 set core_margin       {4.8 3.78}   ;# x, y: ten sites and one row
@@ -58,6 +58,11 @@ set place_seed          1
 # The SRAMs ask up to 0.34 ns of hold at the fast corner, and routed wires move it, so hold is
 # repaired with 0.1 ns in hand everywhere.
 set hold_margin       0.1
+# The ingress data may change 2.5 ns ahead of the registers' edge at the slow corner and 1.3 ns at
+# the fast one. Each ingress input gets one chain of four delay cells (0.7 ns each, slow) behind its
+# port, ahead of the port buffer and the 32 FIFO words that it fans out to.
+set input_padding {{rx0_tdata[*] rx0_tuser[*] rx0_tlast rx0_tvalid rx1_tdata[*] rx1_tuser[*] rx1_tlast rx1_tvalid}
+    sg13g2_dlygate4sd3_1 4}
 
 # ROUTING
 # Metal2 and Metal3 carry the pin access under the dense rows and get the largest cuts.
