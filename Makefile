@@ -371,3 +371,15 @@ ci:
 # OWN CHECKS
 include flow/check/flat.mk
 include flow/check/reset.mk
+
+# SIGN-OFF
+# Every level from its RTL to GDS, a whole sign-off run of each (the partition first, since the top
+# reads its result), then the project's own checks of what the sign-off command does not measure.
+# Sign-off's configurations name the default build folder, so this runs with BUILD = build. Each step
+# runs even after an earlier one failed, and the tally fails at the end.
+SIGNOFF_RECORD ?=
+signoff:
+	@test "$(BUILD)" = build || { echo "make signoff runs in the default build folder"; exit 1; }
+	sh flow/check/signoff.sh "$(SIGNOFF_RECORD)"
+
+.PHONY: signoff

@@ -1,0 +1,56 @@
+#!/bin/sh
+# Called by make signoff with the optional --record flag for both sign-off runs.
+cd "$(dirname "$0")/../.." || exit 2
+record=$1
+
+passed=0
+failed=0
+failures=""
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+
+step() {
+    name=$1
+    shift
+    echo "=== $name"
+    start=$(date +%s)
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name: passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        tail -30 "$log_dir/$name.log"
+        echo "--- $name: FAILED after $(( $(date +%s) - start )) s"
+    fi
+}
+
+# LAYOUT
+step partition_layout make final views
+step top_layout make top-final
+
+# SIGN-OFF RUNS
+# Only SIGNOFF PASS passes here, whatever the command's exit status.
+signoff_level() {
+    signoff run "signoff/$1.toml" $record --out "build/signoff/$1.full" | tee "$log_dir/$1.out"
+    grep -q '^SIGNOFF PASS' "$log_dir/$1.out"
+}
+step signoff_partition signoff_level remote_pair
+grep -h '^SIGNOFF' "$log_dir/remote_pair.out"
+step signoff_top signoff_level tromso_uih
+grep -h '^SIGNOFF' "$log_dir/tromso_uih.out"
+
+# OWN CHECKS
+step partition_outline make check-outline
+step top_outline make top-check-outline
+step partition_scan_shift make scan-shift SCAN_STAGE=fill
+step top_scan_shift make top-scan-shift TOP_SCAN_STAGE=fill
+step reset_rtl make reset-simulation
+step reset_netlist make reset-simulation-netlist
+step hold_area make hold-area
+step flat_timing make -j4 flat-timing
+step flat_clock make -j2 flat-clock
+step handoff make -j3 handoff
+
+echo "$passed passed, $failed failed"
+test $failed -eq 0 || { echo "failed:$failures"; exit 1; }
