@@ -31,8 +31,9 @@ signoff_step() {
     step "$name" sh -c 'signoff run "$@"; status=$?; test $status -eq 0' signoff "$@"
 }
 
-signoff_step signoff_partition_bench signoff/remote_pair.toml --only lock,design,bench --out build/signoff/ci_remote_pair
-signoff_step signoff_top_bench signoff/tromso_uih.toml --only lock,design,bench,mutants --out build/signoff/ci_tromso_uih
+# Coverage runs from the RTL freeze on.
+signoff_step signoff_partition_bench signoff/remote_pair.toml --only lock,design,bench,coverage --out build/signoff/ci_remote_pair
+signoff_step signoff_top_bench signoff/tromso_uih.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tromso_uih
 step reset_simulation make reset-simulation
 step partition_flow make ci-flow
 step partition_scan_shift make scan-shift
