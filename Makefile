@@ -174,7 +174,7 @@ clean-remote_pair:
 # PARTITION VIEWS
 # The top places the partition as an abstract of its routed database: a LEF, and a timing view for
 # each corner written in a session of its own, with the partition's clock latency in its arcs.
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_LAYOUT   = $(LAYOUT_TOOL) -no_splash -threads $(TOP_THREADS) -exit
 RP_VIEWS    := $(RP)/views
 RP_VIEW_STAGE := fill

@@ -32,17 +32,17 @@ proc pin_span {inst patterns axis} {
 # utilization of the core left beside the partitions and the result SRAM.
 lassign $core_margin margin_x margin_y
 set west_x     [snap $edge_margin 0.48]
-set east_x     [snap [expr {$west_x + $pair_width + $centre_channel}] 0.48]
+set east_x     [snap_down [expr {$west_x + $pair_width + $centre_channel}] 0.48]
 set die_width  [snap [expr {$east_x + $pair_width + $edge_margin}] 0.48]
-set south_y    [expr {$margin_y + [snap [expr {$edge_margin - $margin_y}] 3.78]}]
+set south_y    [expr {$margin_y + [snap [expr {$south_edge_margin - $margin_y}] 0.42]}]
 
 # The south partitions' spine pins lie along their north edge. Where that edge falls high in a gcell
 # row, the router sees only the sliver of spine above it and crowds the pins' nets through it, so
-# the partitions rise by whole rows until the edge sits low in its gcell.
+# the partitions rise by Metal3 pitches until the edge sits low in its gcell.
 set rise 0
 while {fmod($south_y + $pair_height, $gcell_size) > $gcell_edge_max} {
-    if {[incr rise] > 8} { error "eight rows do not bring the south partitions' north edge low in a gcell" }
-    set south_y [expr {$south_y + 3.78}]
+    if {[incr rise] > 18} { error "a gcell of rise does not bring the south partitions' north edge low in a gcell" }
+    set south_y [expr {$south_y + 0.42}]
 }
 set core_width [expr {$die_width - 2 * $margin_x}]
 
@@ -75,8 +75,8 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 set_routing_layers -signal Metal2-[lindex $signal_layers 1] -clock Metal2-[lindex $signal_layers 1]
 
-puts [format "outline: partition %.1f x %.1f um, scan cell area %.0f um2, spine %.1f um (fit %.1f, least %.1f), die %.1f x %.1f um, aspect %.2f" \
-    $pair_width $pair_height $scan_cell_area $spine $spine_fit $spine_least $die_width $die_height $aspect]
+puts [format "outline: partition %.1f x %.1f um, scan cell area %.0f um2, south margin %.2f um, spine %.1f um (fit %.1f, least %.1f), die %.1f x %.1f um, aspect %.2f" \
+    $pair_width $pair_height $scan_cell_area $south_y $spine $spine_fit $spine_least $die_width $die_height $aspect]
 
 # PARTITIONS
 # Mirrored two by two so that every north edge faces the spine and every west edge faces the die edge.
@@ -122,9 +122,10 @@ set channel_x0 [expr {$west_x + $pair_width}]
 set channel_x1 $east_x
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set row_y [microns [$box yMin]]
+    set row_y0 [microns [$box yMin]]
+    set row_y1 [microns [$box yMax]]
     if {[microns [$box xMin]] < $channel_x0 - 0.01 || [microns [$box xMax]] > $channel_x1 + 0.01} continue
-    if {($row_y >= $south_y && $row_y < $spine_y0) || $row_y >= $north_y} { odb::dbRow_destroy $row }
+    if {($row_y1 > $south_y && $row_y0 < $spine_y0) || $row_y1 > $north_y} { odb::dbRow_destroy $row }
 }
 set west_margin [odb::dbBlockage_create $block [dbu $margin_x] [dbu $margin_y] [dbu $west_x] [dbu $core_y1]]
 set east_margin [odb::dbBlockage_create $block [dbu [expr {$east_x + $pair_width}]] [dbu $margin_y] \

@@ -1,3 +1,6 @@
+# The router writes its congestion report only where some edge is congested, so an old report is
+# removed first and a finished route without one has no congested edge.
+file delete -force $::env(FLOW_BUILD)/reports/global_route_congestion.rpt
 source flow/lib/global_route.tcl
 set congestion_file [report_file global_route_congestion.rpt]
 
@@ -27,9 +30,12 @@ set overflow [dict create]
 foreach region {centre_channel west_margin east_margin south_margin spine partition_edges} {
     dict set overflow $region {0 0}
 }
-set in [open $congestion_file]
-set text [read $in]
-close $in
+set text ""
+if {[file exists $congestion_file]} {
+    set in [open $congestion_file]
+    set text [read $in]
+    close $in
+}
 set pattern {congestion:(\d+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
 foreach {- tracks x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
     set region [region_of [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]

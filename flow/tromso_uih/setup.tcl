@@ -25,21 +25,22 @@ set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # FLOORPLAN
 set site               CoreSite
 set target_utilization 0.56
-set cell_growth        1.175      ;# clock tree and repairs, 15 to 20%
+set cell_growth        1.085      ;# clock tree and repairs: 9.0% measured from scan netlist to global route (run r16), less the spine's rounding up to whole rows
 set aspect_limits      {1.0 1.6}
 set core_margin        {4.8 3.78}   ;# x, y: ten sites and one row
-set edge_margin        40.0         ;# west, east and south, die edge to partition
+set edge_margin        17.0         ;# west and east, die edge to partition
+set south_edge_margin  12.0         ;# die edge to the south partitions, before gcell alignment
 set centre_channel     25.0
-set partition_halo     1.0
+set partition_halo     2.5          ;# wells of the top's rows stay 1.8 um from the partitions' wells
 set sram_halo          20.0
-set sram_field_least   60.0         ;# spine left below the result SRAM's halo
+set sram_field_least   58.0         ;# spine left below the result SRAM's halo
 set gcell_size         7.2          ;# the router's grid, 15 Metal2 pitches
 set gcell_edge_max     2.0          ;# south partitions' top edge above a gcell boundary
 set signal_layers      {Metal1 TopMetal1}
 set side_pin_layers    {Metal3 Metal5}
 set south_pin_layers   {Metal2 Metal4}
 set apb_centre_width   60.0         ;# south pin span centred on the channel
-set apb_flank_width    60.0         ;# read-back pins at each end of the south edge
+set apb_flank_width    40.0         ;# read-back pins at each end of the south edge
 set track_pitch        {x 0.48 y 0.42}
 
 # POWER GRID
@@ -72,7 +73,10 @@ set place_seed          1
 set hold_margin        0.1
 
 # ROUTING
-set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The side margins and the channel carry the read-back, ingress and APB request wires upright on
+# Metal2 and Metal4 beside the TopMetal1 straps. Metal2 at 0.3 and Metal4 at 0.15 left them a few
+# tracks short, and Metal3 at 0.2 the spine (runs r14 to r18).
+set route_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     10           ;# percent under the LEF's ratios
 
