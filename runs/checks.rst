@@ -29,6 +29,10 @@ and failed as it should. The sign-off command's own checks are not listed here.
    * - bench, ``test=reset_all``
      - the run without the random-start plusargs (an all-zero start)
      - BENCH FAIL, as the run requires a random start state
+   * - ``flow/check/outline_targets.tcl`` (``make check-outline``, ``make top-check-outline``)
+     - the routed top of run r07, and the partition of run r09
+     - top: utilization 45.54% and both channels 25.4 um, 3 failures; partition: utilization
+       55.48%, 1 failure; exit 1 each
    * - ``tb/tb_reset_states.sv`` (``make reset-simulation``, ``make reset-simulation-netlist``)
      - the reset of ``request`` taken out of a copy of ``apb_slave.sv``, and the same flop's
        ``RESET_B`` tied high in a copy of the routed top
