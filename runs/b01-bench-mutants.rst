@@ -60,3 +60,51 @@ One coverage run at 961ee43 (no exclusions): lines 99.6% (1,230 of 1,235), branc
 a job with only some partitions armed, an APB access arriving while the core side is not alive,
 the configuration slot held at its forced limit, and the job cycle counter at its ceiling. The
 first two are functions still without a test.
+
+Bench of 6dab9af
+----------------
+
+The bench gained the capture cut by ``rst_rx_n`` in the waiting and the capturing state (the
+armed partitions freeze with count 0 and the job runs on empty lists), jobs with one to three
+partitions armed (ARM 0xb, 0x1, 0x3 and 0x6, whose left-out partitions count as empty), reads of
+bin 255 taken as the lane's last beat goes in, resets in every APB cycle of an access, the three
+resets together at their minimum lengths in four orders, and monitors that hold PREADY, PSLVERR
+and ``irq`` at 0 in their resets. MASK, PEAK, CONTROL and status reads are compared in all 32
+bits. Still twelve runs, 14.4 s under the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - control logic
+     - time
+   * - partition mutants (bars 26 and 14)
+     - 26 of 30
+     - 18 of 20
+     - 3 min 45 s
+   * - top mutants (bars 26 and 14)
+     - 27 of 30
+     - 18 of 20
+     - 6 min 38 s
+
+The two new catches at the partition are the slot conflict of ``bin_arbiter.sv:73`` (a read
+against the lane's last beat) and the window entry whose valid bit loses its reset (a second
+``rst_core_n`` in the first spectrum). The partition's survivors, each read:
+
+- ``welch_update.sv:114``, bit 29 of the default case, used only for mask writes: it shows on
+  ``config_read_data`` after a write, which the interface leaves undefined, and the top returns 0
+  for every write.
+- ``reset_synchronizer.sv:24``, the rx bypass select stuck at 0: it matters only in scan mode,
+  where ``tready`` rises after the FIFO's handshake through the core side, later than the two
+  cycles that the mutant adds. A scan-mode run with and without it gave the same outputs.
+- ``sram_1p_512x16.sv:16``, the mask macro read during writes: the written word only rides with
+  the write's own empty slot, and every reader samples the mask a cycle after its own read.
+- ``snapshot_capture.sv:75``, the slot compare with bit 1 of the constant inverted: bin 0 may then
+  also land in slot 6 of a list of 5 or 6, beyond the count, where the words are undefined.
+- ``detector_lane.sv:61`` and ``:72``, the flush count (control draw): both give at least the 8
+  flush steps that the window needs, and the extra steps only add invalid entries between spectra.
+
+Coverage on the top at 6dab9af, no exclusions: lines 100% (1,235 of 1,235), branches 99.78% (455 of
+456). The one branch left is the job cycle counter at its ceiling of 65,535 (``correlator.sv:113``),
+which no job of at most 4,400 cycles reaches.

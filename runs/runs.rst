@@ -118,9 +118,59 @@ table give cause and fix.
      - as r07
      - 3,288.5 x 2,831.2
      - 45.5%
+   * - r10
+     - top
+     - working tree before c0e7420
+     - global route (failed)
+     - +0.894
+     - 0
+     - +0.058
+     - 27,935 tracks (margins)
+     - not routed
+     - 518,341
+     - 3,218.9 x 2,810.2
+     - 54.7%
+   * - r14
+     - partition
+     - working tree before c0e7420
+     - GDS
+     - +1.017
+     - 0
+     - +0.084
+     - 3 edges of 1 track
+     - 0
+     - 854,944
+     - 1,581.6 x 1,247.4
+     - 56.5%
+   * - r16
+     - partition
+     - c0e7420
+     - GDS
+     - +1.183
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 858,006
+     - 1,582.1 x 1,247.4
+     - 56.7%
+   * - r19
+     - top
+     - 4cbd92f
+     - GDS
+     - +1.007
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 490,349
+     - 3,223.7 x 2,783.8
+     - 56.1%
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
-``r06-partition-routed.rst``, r07 in ``r07-top-routed.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
+``r06-partition-routed.rst``, r07 in ``r07-top-routed.rst``, r09 to r16 (the partition's ingress
+budgets) in ``r09-partition-ingress-budgets.rst``, r10 to r19 (the top's outline) in
+``r10-top-outline.rst``. The flat checks across both levels are in ``flat-checks.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
 in ``r06-partition-signoff.txt`` and ``r08-top-signoff.txt``. The project's own checks and the runs that showed them failing on a bad
 input are in ``checks.rst``.
