@@ -680,13 +680,15 @@ growth from the clock tree and the repairs. The width is set by the two macro ro
 for the north pins, and the height follows from A_core. The top's width is set by the partitions,
 the channel and the margins, and its spine height by the top's own cells::
 
-    W_top = 2 x W + 25 + 2 x 15
-    W_top x (2 x H + H_spine + 15) - 4 x W x H - A_result = (1 + g_top) x A_netlist_top / 0.56
+    W_top = 2 x W + 25 + 2 x 17
+    W_top x (2 x H + H_spine + 13) - 4 x W x H - A_result = (1 + g_top) x A_netlist_top / 0.56
 
-The table holds the figures in force. The first full-size scan synthesis replaces the provisional
-netlist areas, and the outlines are then recomputed from the formulas.
+The spine is at least the result SRAM's height, its halos and a 58 um pin field below it (271.8
+um), and it is rounded up to whole rows. The table holds the figures in force. The first full-size
+scan synthesis replaced the provisional netlist areas, and the growth allowances were then set
+from the routed runs, a little under the measured growth, so that routing lands at or above 56%.
 
-.. list-table:: Outline figures (run r04 and r05, commit b44d71b RTL)
+.. list-table:: Outline figures (RTL of b44d71b, runs r16 and r19)
    :header-rows: 1
 
    * - quantity
@@ -695,30 +697,30 @@ netlist areas, and the outlines are then recomputed from the formulas.
    * - A_macro, partition (2 x 150,650 + 88,482 + 45,309)
      - 435,091 um2
      - 435,091 um2
-   * - growth g
+   * - growth g, partition
      - 15 to 20%
-     - 17.5% assumed
+     - 5.0% allowed, 6.4% measured to routing
    * - A_netlist, partition (scan netlist)
      - about 387,000 um2
-     - 806,289 um2
-   * - A_core, partition
-     - 1,247,400 um2
-     - 2,130,889 um2
+     - 806,051 um2
    * - partition core W x H (aspect 1.27)
      - 1,260 x 990 um
-     - 1,643.5 x 1,296.5 um
+     - 1,572.5 x 1,239.8 um, die 1,582.1 x 1,247.4 um
    * - A_result
      - 150,075 um2
      - 150,075 um2
+   * - growth g_top
+     - 15 to 20%
+     - 8.5% allowed, 8.5% measured to routing
    * - A_netlist_top (scan netlist)
      - about 367,000 um2
      - 452,074 um2
    * - spine height H_spine
      - about 300 um
-     - 283.5 um
+     - 272.2 um
    * - top die W_top x H_top
      - 2,575 x 2,300 um
-     - 3,362.4 x 2,910.6 um (aspect 1.16)
+     - 3,223.7 x 2,783.8 um (aspect 1.16)
 
 The partition's netlist is 2.8 times and the top's 1.3 times the plan's cell estimate (39,150 and
 22,549 cells without buffers), so both outlines are larger than planned. The detector lanes'
@@ -758,9 +760,11 @@ The top is arranged as follows:
   SRAM sits at the west end of the spine, just below the north partitions, with its pins facing
   south into a pin field that opens east to the engines. In the centre it blocked Metal1 to Metal4
   under the snapshot and configuration buses, and the spine overflowed in global routing.
-- A 15 um margin on the west, east and south edges holds port buffers and routing. The margins and
-  the centre channel's mouth are kept free of logic. The south margin may grow by up to four rows
-  so that the south partitions' spine edge lies just above a global-routing cell boundary.
+- A 17 um margin on the west and east edges and a 13 um margin on the south edge hold port
+  buffers and routing. The margins and the centre channel's mouth are kept free of logic. The south
+  margin may grow by Metal3 pitches so that the south partitions' spine edge lies just above a
+  global-routing cell boundary. The top's rows stop 2.5 um from every partition, so that their
+  wells keep the 1.8 um that rule NW.b1 asks from the partitions' edge rows.
 - Remotes 0 to 3 enter on the west edge and remotes 4 to 7 on the east edge. APB and ``irq`` use the
   south edge around the centre channel. Clocks, resets and scan ports are on the west and east edges
   at the spine.
