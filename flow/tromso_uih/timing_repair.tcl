@@ -47,6 +47,32 @@ foreach bterm [$block getBTerms] {
 puts "ingress cells moved to the margins: $moved"
 detailed_placement
 
+# PARTITION INPUT BUFFERS
+# The layout tool's antenna check passed a long spine wire into a partition's config_address[3] that
+# sign-off's check put at a ratio of 296 against 200 (run r20). Every input of a partition that the
+# spine drives gets a buffer beside its pin, so that the long wire ends on a cell gate that both
+# checks see. Clocks keep their tree, and the ingress comes straight from its port.
+set buffered 0
+foreach pair [get_cells -filter "ref_name == $partition"] {
+    set inst [[ord::get_db_block] findInst [get_full_name $pair]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set name [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[string match clk_* $name] || [string match rx* $name]} continue
+        set box [$iterm getBBox]
+        set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]/$name]]
+        insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 \
+            -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+            -buffer_name partition_input -net_name partition_input_net
+        incr buffered
+    }
+}
+puts "partition input buffers: $buffered"
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+
 # PARTITION DIODES
 # The partition's abstract has no antenna areas, so the router cannot see the gates behind its pins
 # and repair_antennas misses the nets that cross its edge. Every such net gets a diode beside the
