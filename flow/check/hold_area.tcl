@@ -11,13 +11,20 @@ if {![file readable $db_file]} {
 read_db $db_file
 
 # HOLD CELLS
-# Hold repair names its buffers and delay cells hold1, hold2 and so on. Only that exact form counts,
-# so that no other instance whose name starts with hold is taken for one.
+# Hold repair names its buffers and delay cells hold1, hold2 and so on, and the ingress inputs' delay
+# chains are input_padding1 and so on. Only those exact forms count, so that no other instance
+# whose name starts alike is taken for one.
 set count 0
+set padding 0
 set area 0.0
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    set name [$inst getName]
+    if {[regexp {^input_padding[0-9]+$} $name]} {
+        incr padding
+    } elseif {![regexp {^hold[0-9]+$} $name]} {
+        continue
+    }
     set master [$inst getMaster]
     incr count
     set area [expr {$area + [master_area $master]}]
@@ -30,6 +37,7 @@ set out [open $report_dir/figures.txt w]
 puts $out "design $design"
 puts $out "database $db_file"
 puts $out "hold_cells $count"
+puts $out "input_padding_cells $padding"
 dict for {name number} $masters { puts $out "hold_cells_$name $number" }
 puts $out [format "hold_cell_area_um2 %.1f" $area]
 puts $out [format "standard_cell_area_um2 %.1f" $cell_area]
