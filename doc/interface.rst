@@ -499,12 +499,13 @@ listed read 0 and ignore writes.
      - COUNTS_LOW
      - ro
      - 0x0000_0000
-     - [5r+4:5r] capture count of remote r, r = 0 to 3
+     - [5r+4:5r] capture count of remote r, r = 0 to 3 (0 for the remotes of a partition that
+       the last job did not arm)
    * - 0x0020
      - COUNTS_HIGH
      - ro
      - 0x0000_0000
-     - [5(r-4)+4:5(r-4)] capture count of remote r, r = 4 to 7
+     - [5(r-4)+4:5(r-4)] capture count of remote r, r = 4 to 7 (as COUNTS_LOW)
    * - 0x0080 + 4p
      - PAIR_COUNT
      - ro
