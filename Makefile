@@ -288,6 +288,14 @@ $(TOP)/tromso_uih_placed.png: $(TOP)/detail_place.odb flow/lib/picture.tcl
 
 top-picture: $(TOP)/tromso_uih_placed.png
 
+# The routed top for the README, 640 pixels wide.
+$(TOP)/tromso_uih_routed.png: $(TOP_FINAL)/tromso_uih.gds flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_ABSTRACT=$(RP_VIEWS) \
+	FLOW_DEF=$(TOP_FINAL)/tromso_uih.def FLOW_IMAGE=$@ FLOW_RESOLUTION=5.04 \
+	openroad -no_splash -threads $(TOP_THREADS) -exit flow/lib/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
+
+top-picture-routed: $(TOP)/tromso_uih_routed.png
+
 # CONGESTION MAP
 $(TOP)/tromso_uih_congestion.png: $(TOP)/global_route.odb flow/tromso_uih/congestion_map.py
 	python3 flow/tromso_uih/congestion_map.py $(TOP)/global_route.def $(TOP)/reports/global_route_congestion.rpt $@ \
@@ -317,7 +325,7 @@ clean-tromso_uih:
 
 .PHONY: views top-floorplan top-scan_swap top-pdn top-global_place top-detail_place top-clock_tree \
         top-timing_repair top-global_route top-detail_route top-fill top-final top-clock-report \
-        top-place top-picture top-congestion-map top-check-route top-check-outline top-early clean-tromso_uih
+        top-place top-picture top-picture-routed top-congestion-map top-check-route top-check-outline top-early clean-tromso_uih
 
 # SCAN SHIFT
 # A testbench built from the chain reports shifts a pattern through every chain of the stitched

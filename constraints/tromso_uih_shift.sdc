@@ -50,8 +50,11 @@ set_output_delay {*}$scan_clock -min 0.0     $clocked_outputs
 # RESETS
 # The input delays only anchor the resets to the clock, the bounds below set their timing.
 set_input_delay {*}$scan_clock 0.0 [get_ports {rst_core_n rst_rx_n rst_apb_n}]
-# With the bypass on, the raw resets reach every flop as asynchronous inputs: bound the reset trees
-# to a quarter of the shift period.
-set_max_delay $tester -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
+# With the bypass on, the raw resets reach every flop as asynchronous inputs. The tester holds each
+# reset for many shift cycles, so half a shift period bounds the whole path from the chip's pin to
+# the last flop of a partition, whose own tree keeps a quarter. Flat timing found the top's quarter
+# 1.1 ns short once the partition's tree was added (run r23).
+set reset_bound [expr {$scan_period / 2}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
 # A hold check on an asynchronous input has no meaning, since its bound above covers it.
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
