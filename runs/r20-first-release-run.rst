@@ -59,3 +59,26 @@ Fixes
 Other figures of the run: partition setup +0.848 ns (``shift``, slow), hold +0.053 ns; top setup
 +0.451 ns, hold +0.088 ns; flat ``clk_core`` skew 0.234 ns (slow), insertion 2.415 ns, 1.177 ns
 inside a partition.
+
+r23: the second make signoff
+----------------------------
+
+Commit 1d0849f, cloned afresh, the same command. Both levels' layouts came out equal to runs r22
+(partition 56.75%, top 57.20%). The partition ended SIGNOFF OPEN (27 passed, ``rtl`` open by the
+command's fault), and the top SIGNOFF OPEN (28 passed, antenna and DRC among them, ``levels`` open
+behind the partition). Of the project's checks, all passed but flat timing, which failed in
+``shift`` at the slow corner on 465 reset paths::
+
+    rst_core_n (in)                                      2.802   input external delay
+    partition_input9333/X (sg13g2_buf_2)                 6.043
+    u_pair3/u_fifo1.read_pointer[3]$_DFFE_PN0P_/RESET_B  10.849  data arrival time
+    10.000 max_delay, -0.284 recovery                    -1.134  slack (VIOLATED)
+
+The top bounded its raw resets in the shift mode by a quarter of the shift period, as the partition
+does its own, so the two levels together had only the one quarter. The tester holds each reset for
+many shift cycles, so the top's bound is now half the shift period, the whole path from the chip's
+pin to a partition's last flop. On the r23 layout the flat shift-mode setup slack is then +8.866 ns.
+
+Sign-off figures of the top in r23: setup +0.941 ns (``func``, slow), hold +0.081 ns (``func``,
+fast), IR drop 0.058%, power 215.6 mW, mutants 27 of 30 and 18 of 20, coverage 100% of lines and
+99.78% of branches, no DRC marker, LVS clean.
