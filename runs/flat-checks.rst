@@ -226,3 +226,72 @@ Not checked
 - The typical corner is not timed flat, and the clock figures are for ``func`` only.
 - The hand-off files were not read back by another tool.
 - Path skew uses the worst path to each flop only, not every launch and capture pair.
+
+Run r24
+-------
+
+The same checks at the end of ``make signoff`` on commit 6bbef32 (run r24), on its own sign-off
+folders. Earlier runs of it failed twice, and each miss led to a fix (``r20-first-release-run.rst``):
+hold -0.015 ns in ``shift`` at the fast corner on the partitions' synchronizer first stages (r20),
+and the raw resets in ``shift`` at the slow corner, -1.134 ns against the top's bound (r23). In
+r24 all sessions pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - hold (ns)
+     - worst crossing, setup / hold (ns)
+   * - func, slow
+     - 0.629
+     - 0.219
+     - 0.736 / 0.503
+   * - func, fast
+     - 2.999
+     - 0.052
+     - 2.999 / 0.240
+   * - shift, slow
+     - 9.803
+     - 0.219
+     - 9.803 / 0.503
+   * - shift, fast
+     - 16.061
+     - 0.040
+     - 16.061 / 0.240
+
+.. list-table:: Clocks, flat, ``func`` (ns)
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - limit
+   * - ``clk_core`` insertion to any sink
+     - 2.441
+     - 1.039
+     - 5.1
+   * - ``clk_core`` inside a partition
+     - 1.179
+     - 0.528
+     - 2.7
+   * - ``clk_core`` flop skew (max less min) / path skew
+     - 0.178 / 0.146
+     - 0.079 / 0.061
+     - 0.6
+   * - ``clk_rx`` insertion / flop skew
+     - 2.205 / 0.058
+     - 1.037 / 0.045
+     - 4.6 / 0.6
+   * - ``clk_apb`` insertion / flop skew
+     - 1.216 / 0.079
+     - 0.521 / 0.024
+     - 2.7 / 0.6
+   * - SRAM clock pins (``clk_core``)
+     - 2.047 to 2.138
+     - 0.885 to 0.912
+     - no offset entered
+
+The offset table is empty. Hold cells, the ingress delay chains included: partition 1.39%, top
+0.62% of the standard-cell area. Not run: flat timing at the typical corner, and the clock figures
+in ``shift``.

@@ -166,11 +166,62 @@ table give cause and fix.
      - 490,349
      - 3,223.7 x 2,783.8
      - 56.1%
+   * - r20
+     - both, ``make signoff``
+     - 4cbd92f
+     - whole sign-off of both
+     - partition +0.848, top +0.451 (sign-off)
+     - 0
+     - partition +0.053, top +0.088 (sign-off)
+     - as r16 and r19
+     - 0 (top: 1 antenna net)
+     - as r16 and r19
+     - as r16 and r19
+     - as r16 and r19
+   * - r22
+     - both
+     - 071fbe7
+     - GDS
+     - partition +1.179, top +1.334
+     - 0
+     - partition +0.040, top +0.093
+     - top 1 edge of 1 track (spine)
+     - 0
+     - 859,449 and 499,593
+     - 1,582.1 x 1,247.4 and 3,223.7 x 2,783.8
+     - 56.75% and 57.20%
+   * - r23
+     - both, ``make signoff``
+     - 1d0849f
+     - whole sign-off of both
+     - partition +1.164, top +0.941 (sign-off)
+     - 0
+     - partition +0.040, top +0.081 (sign-off)
+     - as r22
+     - 0
+     - as r22
+     - as r22
+     - as r22
+   * - r24
+     - both, ``make signoff``
+     - 6bbef32
+     - whole sign-off of both
+     - partition +1.164, top +0.629 (sign-off)
+     - 0
+     - partition +0.040, top +0.085 (sign-off)
+     - top 2 edges of 1 track (spine)
+     - 0
+     - 859,449 and 493,816
+     - 1,582.1 x 1,247.4 and 3,223.7 x 2,783.8
+     - 56.75% and 56.53%
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
 ``r06-partition-routed.rst``, r07 in ``r07-top-routed.rst``, r09 to r16 (the partition's ingress
 budgets) in ``r09-partition-ingress-budgets.rst``, r10 to r19 (the top's outline) in
-``r10-top-outline.rst``. The flat checks across both levels are in ``flat-checks.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
+``r10-top-outline.rst``, r20 and r23 in ``r20-first-release-run.rst``. The flat checks across
+both levels are in ``flat-checks.rst``. Run r24 is the last ``make signoff``; its sign-off lines
+are excerpted in ``r24-signoff.txt``, and ``signoff.csv`` holds its figures, as written by
+``signoff run --record``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
 in ``r06-partition-signoff.txt`` and ``r08-top-signoff.txt``. The project's own checks and the runs that showed them failing on a bad
 input are in ``checks.rst``.
