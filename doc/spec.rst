@@ -775,6 +775,10 @@ The top is arranged as follows:
   the final split.
 - Signals route up to TopMetal1. TopMetal2 carries power only and feeds each partition's TopMetal1
   supply pins.
+- Every partition input that the spine drives has a buffer beside its pin, and every top gate that
+  a partition output drives has an antenna diode beside it. The partition's abstract gives the
+  antenna checks too little of the gates behind its pins, and a long spine wire into one pin broke
+  the Metal4 ratio in sign-off while the layout tool's check passed it.
 
 Hold buffers stay below 10% of the standard-cell area at each level. The static IR drop limit of 3%
 per rail is shared as 1.5% inside the partition and 1.5% at the top.

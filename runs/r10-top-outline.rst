@@ -95,7 +95,9 @@ Fixes
      - 0
      - +1.007 / +0.095
 
-The r19 top (die 8.974 mm2, aspect 1.16) is the one that goes to sign-off. Its region check had
+The r19 top (die 8.974 mm2, aspect 1.16) went to the first whole sign-off (r20), which found one
+antenna net. The tops of r22 and r24 add a buffer beside every spine-driven partition input on the
+same outline (``r20-first-release-run.rst``). Its region check had
 read a stale congestion report in one run, since the router writes none when no edge is
 congested. The report is now removed before each global route, and a finished route without one
 counts as free of overflow.
