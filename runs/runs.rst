@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5%
-OCV and the specification's uncertainties, clocks ideal (no tree yet), so hold figures before the
-clock tree are not a verdict. Utilization is standard-cell area over core less macros (and, at the
+OCV and the specification's uncertainties. Runs that stop before the clock tree (r01 to r05) have
+ideal clocks, so their hold figures are not a verdict; later runs give the worst hold of both
+corners on the propagated tree, from the flow's reports or, where marked, from sign-off. Utilization is standard-cell area over core less macros (and, at the
 top, less the partitions). Overflow is global-route tracks over capacity. The records below the
 table give cause and fix.
 
@@ -178,6 +179,18 @@ table give cause and fix.
      - as r16 and r19
      - as r16 and r19
      - as r16 and r19
+   * - r21
+     - top
+     - 58ce0e0
+     - GDS
+     - +1.022
+     - 0
+     - +0.092
+     - 2 tracks (spine)
+     - 0 (OpenROAD antenna check: 0 nets)
+     - 492,724
+     - 3,223.7 x 2,783.8
+     - 56.4%
    * - r22
      - both
      - 071fbe7
@@ -219,7 +232,8 @@ Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-rou
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
 ``r06-partition-routed.rst``, r07 in ``r07-top-routed.rst``, r09 to r16 (the partition's ingress
 budgets) in ``r09-partition-ingress-budgets.rst``, r10 to r19 (the top's outline) in
-``r10-top-outline.rst``, r20 and r23 in ``r20-first-release-run.rst``. The flat checks across
+``r10-top-outline.rst``, r20, r21 and r23 in ``r20-first-release-run.rst``. The intermediate
+runs r11 to r13, r15, r17 and r18 are in the tables of those records, not in this one. The flat checks across
 both levels are in ``flat-checks.rst``. Run r24 is the last ``make signoff``; its sign-off lines
 are excerpted in ``r24-signoff.txt``, and ``signoff.csv`` holds its figures, as written by
 ``signoff run --record``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
