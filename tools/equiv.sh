@@ -16,8 +16,11 @@ mkdir -p "$work/in"
 cp "$reference" "$work/in/reference.v"
 cp "$reference.boxes" "$work/in/reference.v.boxes"
 cp "$netlist" "$work/in/netlist.v"
-if [ -d "$(dirname "$reference")/stages" ]; then
-    cp -r "$(dirname "$reference")/stages" "$work/in/stages"
+# The netlist's synthesis stages serve as hints; they lie beside the reference unless EQUIV_STAGES
+# names them, as where the reference comes from another RTL.
+stages=${EQUIV_STAGES:-$(dirname "$reference")/stages}
+if [ -d "$stages" ]; then
+    cp -r "$stages" "$work/in/stages"
 fi
 
 # The stitched chains drive scan_out, which the RTL ties low: compare without those outputs.

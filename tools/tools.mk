@@ -11,5 +11,6 @@ SYNTHESIZE = $(SYNTHESIS_TOOL) tools/synth.tcl
 LAYOUT = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit
 
 # EQUIVALENCE
-# tools/equiv.sh DIR REFERENCE NETLIST TOP CLOCKS LIBS [SCAN_OUTPUTS]
+# tools/equiv.sh DIR REFERENCE NETLIST TOP CLOCKS LIBS [SCAN_OUTPUTS]; EQUIV_STAGES names the
+# netlist's synthesis stages where they do not lie beside the reference
 EQUIVALENCE = sh tools/equiv.sh
