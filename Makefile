@@ -10,7 +10,7 @@ export PLATFORM_DIR SRAM_DIR
 
 .PHONY: all synth synth-top floorplan scan_swap pdn global_place detail_place place picture \
         clock_tree timing_repair global_route detail_route fill final \
-        counts equiv equiv-place early check-floorplan check-outline ci-flow clean-remote_pair FORCE
+        counts equiv equiv-place equiv-frozen early check-floorplan check-outline ci-flow clean-remote_pair FORCE
 all: place
 
 # SOURCES
@@ -149,6 +149,31 @@ equiv-place: $(RP)/global_place.odb
 	EQUIV_SOURCES="$(REMOTE_PAIR_RTL) $(COMMON_RTL)" \
 	$(EQUIVALENCE) $(RP)/equiv_place $(RP)/synth/reference.v $(RP)/global_place.v remote_pair \
 	    "clk_core clk_rx" "$(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))" "scan_out"
+
+# RTL AGAINST THE FREEZE
+# After the freeze at $(RTL_FREEZE), the detector lane's single-bit window arrays became packed
+# vectors, with the same logic. Each RTL is proved equal to the other's synthesized netlist: the
+# recoded RTL to the frozen netlist, and the frozen RTL to the new one.
+RTL_FREEZE := b44d71b
+FROZEN     := $(BUILD)/frozen
+RP_LIBS     = $(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))
+
+$(FROZEN)/rtl/$(RTL_FREEZE):
+	rm -rf $(FROZEN)/rtl && mkdir -p $(FROZEN)/rtl
+	git archive $(RTL_FREEZE) rtl | tar -x -C $(FROZEN)
+	touch $@
+
+$(FROZEN)/remote_pair/synth/remote_pair.v: $(FROZEN)/rtl/$(RTL_FREEZE)
+	$(MAKE) BUILD=$(FROZEN) COMMON_RTL="$(sort $(wildcard $(FROZEN)/rtl/common/*.sv))" \
+	    REMOTE_PAIR_RTL="$(sort $(wildcard $(FROZEN)/rtl/remote_pair/*.sv))" synth
+
+equiv-frozen: $(RP)/synth/remote_pair.v $(FROZEN)/remote_pair/synth/remote_pair.v
+	EQUIV_STAGES=$(FROZEN)/remote_pair/synth/stages \
+	$(EQUIVALENCE) $(RP)/equiv_recoded_rtl $(RP)/synth/reference.v $(FROZEN)/remote_pair/synth/remote_pair.v \
+	    remote_pair "clk_core clk_rx" "$(RP_LIBS)"
+	EQUIV_STAGES=$(RP)/synth/stages \
+	$(EQUIVALENCE) $(RP)/equiv_frozen_rtl $(FROZEN)/remote_pair/synth/reference.v $(RP)/synth/remote_pair.v \
+	    remote_pair "clk_core clk_rx" "$(RP_LIBS)"
 
 # CHECKS
 check-floorplan: $(RP)/detail_place.odb flow/check/floorplan_targets.tcl

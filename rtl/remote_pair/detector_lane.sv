@@ -38,15 +38,16 @@ module detector_lane (
   assign above_mask = average_code > bin_mask;
 
   // WINDOW
-  // Entries past the centre keep only what the neighbour sum needs.
-  logic        window_valid   [SIZE];
+  // Entries past the centre keep only what the neighbour sum needs. The single-bit entries are
+  // packed vectors, indexed as the arrays are, so that each bit keeps its element's name.
+  logic [SIZE-1:0]   window_valid;
   logic [31:0] window_average [SIZE];
   logic [1:0]  window_tag     [SIZE];
   logic [31:0] window_raw     [CENTRE+1];
   logic [7:0]  window_bin     [CENTRE+1];
-  logic        window_first   [CENTRE+1];
-  logic        window_last    [CENTRE+1];
-  logic        window_above   [CENTRE+1];
+  logic [CENTRE:0]   window_first;
+  logic [CENTRE:0]   window_last;
+  logic [CENTRE:0]   window_above;
   logic [1:0]  tag;
   logic [1:0]  entry_tag;
   logic [3:0]  flush_count;
