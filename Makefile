@@ -8,7 +8,7 @@ include tools/tools.mk
 
 export PLATFORM_DIR SRAM_DIR
 
-.PHONY: all synth synth-top floorplan scan_swap pdn global_place detail_place place picture \
+.PHONY: all synth synth-top floorplan scan_swap pdn global_place detail_place place picture picture-routed \
         clock_tree timing_repair global_route detail_route fill final \
         counts equiv equiv-place equiv-frozen early check-floorplan check-outline ci-flow clean-remote_pair FORCE
 all: place
@@ -138,6 +138,18 @@ $(RP)/remote_pair_placed.png: $(RP)/detail_place.odb flow/lib/picture.tcl
 	openroad -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(RP)/logs/picture.log 2>&1
 
 picture: $(RP)/remote_pair_placed.png
+
+# Routed pictures leave the supply grid out, which hides the design, and are cut to 64 colours to
+# stay under 300 kB.
+shrink_picture = magick $(1) +dither -colors 64 PNG8:$(2) && rm $(1)
+
+$(RP)/remote_pair_routed.png: $(RP)/fill.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_DEF=$(RP_FINAL)/remote_pair.def \
+	FLOW_IMAGE=$(@:.png=.full.png) FLOW_WIDTH=800 FLOW_PICTURE_SUPPLY=0 \
+	openroad -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(RP)/logs/picture_routed.log 2>&1
+	$(call shrink_picture,$(@:.png=.full.png),$@)
+
+picture-routed: $(RP)/remote_pair_routed.png
 
 # EQUIVALENCE
 equiv: $(RP)/synth/remote_pair.v
@@ -313,11 +325,14 @@ $(TOP)/tromso_uih_placed.png: $(TOP)/detail_place.odb flow/lib/picture.tcl
 
 top-picture: $(TOP)/tromso_uih_placed.png
 
-# The routed top for the README, 640 pixels wide.
+# The routed top for the README. At 4 um a pixel the signal wires cover the spine's cells as well,
+# so only the clock wires are drawn.
 $(TOP)/tromso_uih_routed.png: $(TOP_FINAL)/tromso_uih.gds flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_ABSTRACT=$(RP_VIEWS) \
-	FLOW_DEF=$(TOP_FINAL)/tromso_uih.def FLOW_IMAGE=$@ FLOW_RESOLUTION=5.04 \
+	FLOW_DEF=$(TOP_FINAL)/tromso_uih.def FLOW_IMAGE=$(@:.png=.full.png) FLOW_WIDTH=800 \
+	FLOW_PICTURE_SUPPLY=0 FLOW_PICTURE_SIGNALS=0 \
 	openroad -no_splash -threads $(TOP_THREADS) -exit flow/lib/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
+	$(call shrink_picture,$(@:.png=.full.png),$@)
 
 top-picture-routed: $(TOP)/tromso_uih_routed.png
 
