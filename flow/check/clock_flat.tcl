@@ -50,15 +50,111 @@ foreach row [lrange $rows 1 end] {
 # Late rising arrival at every clock pin of a clock's registers, from the chip's clock port.
 proc arrival {pin} { get_property $pin arrival_max_rise }
 
+proc connected_pins {net} {
+    set pins {}
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} { lappend pins [$iterator next] }
+    $iterator finish
+    return $pins
+}
+
+proc clock_outputs {cell} {
+    set outputs {}
+    foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $out]} { lappend outputs $out }
+    }
+    return $outputs
+}
+
+# Register clock pins reached from a root cell through buffers, inverters and clock gates, across the
+# partition boundary.
+proc tree_sinks {root} {
+    set sinks {}
+    set queue [clock_outputs $root]
+    set passed {}
+    while {[llength $queue]} {
+        set queue [lassign $queue driver]
+        foreach pin [connected_pins [get_nets -of_objects $driver]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set cell [get_cells -of_objects $pin]
+            set outputs [clock_outputs $cell]
+            if {[llength $outputs]} {
+                set name [get_full_name $cell]
+                if {![dict exists $passed $name]} {
+                    dict set passed $name 1
+                    lappend queue {*}$outputs
+                }
+            } elseif {[get_property $pin is_register_clock]} {
+                lappend sinks [get_full_name $pin]
+            }
+        }
+    }
+    return $sinks
+}
+
+# TREES
+# In func every functional clock has a tree of its own. In shift the scan clock drives all three
+# trees through the top's clock muxes, so each tree is found from the mux on its functional port and
+# keeps that clock's name.
+set trees [dict keys $insertion_limits]
 set figures [list mode $mode corner $cell_corner offset_entries [dict size $offsets]]
+if {$mode eq "shift"} {
+    set scan_clock scan_clk
+    if {[get_clocks -quiet $scan_clock] eq ""} {
+        puts "FAIL no clock $scan_clock in $mode_sdc"
+        exit 1
+    }
+    set path_clocks [list $scan_clock]
+    set tree_of {}
+    set tree_pins {}
+    foreach tree $trees {
+        set roots {}
+        foreach pin [connected_pins [get_nets -of_objects [get_ports $tree]]] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $pin direction] eq "input" && [llength [clock_outputs $cell]]} {
+                lappend roots $cell
+            }
+        }
+        if {[llength $roots] != 1} {
+            puts "FAIL port $tree feeds [llength $roots] clock muxes, not one"
+            exit 1
+        }
+        lappend figures ${tree}_root [get_full_name [lindex $roots 0]]
+        foreach name [tree_sinks [lindex $roots 0]] { dict set tree_of $name $tree }
+    }
+    set behind_no_mux 0
+    foreach pin [all_registers -clock $scan_clock -clock_pins] {
+        set name [get_full_name $pin]
+        if {[dict exists $tree_of $name]} {
+            dict lappend tree_pins [dict get $tree_of $name] $pin
+        } else {
+            incr behind_no_mux
+        }
+    }
+    if {$behind_no_mux} { lappend failures "$behind_no_mux $scan_clock registers sit behind no clock mux" }
+} else {
+    set path_clocks $trees
+}
+
 set offset_report {}
 set matched {}
 set flop_arrival {}
-foreach {clock limit} $insertion_limits {
+set all_sinks {}
+foreach clock $trees {
+    # The clock plan bounds each functional clock from its own port and gives the scan clock no
+    # limit, so shift reports the whole path without one. The limit inside a partition bounds the
+    # partition's tree, which both modes share, so it applies in shift as well.
+    if {$mode eq "shift"} {
+        set limit none
+        set sink_pins [expr {[dict exists $tree_pins $clock] ? [dict get $tree_pins $clock] : {}}]
+    } else {
+        set limit [dict get $insertion_limits $clock]
+        set sink_pins [all_registers -clock $clock -clock_pins]
+    }
     set flops {}
     set srams {}
     set offset_pins {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
+    foreach pin $sink_pins {
         set name [get_full_name $pin]
         set cell [get_cells -of_objects $pin]
         set time [arrival $pin]
@@ -89,8 +185,11 @@ foreach {clock limit} $insertion_limits {
     set balanced [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set every [concat $times [dict values $srams] [lmap {name entry} $offset_pins { lindex $entry 1 }]]
     set insertion [tcl::mathfunc::max {*}$every]
+    lappend all_sinks {*}$every
     lappend figures ${clock}_insertion_ns [format %.3f $insertion] ${clock}_insertion_limit_ns $limit
-    if {$insertion > $limit} { lappend failures "$clock insertion [format %.3f $insertion] ns over $limit ns" }
+    if {$limit ne "none" && $insertion > $limit} {
+        lappend failures "$clock insertion [format %.3f $insertion] ns over $limit ns"
+    }
 
     set inside ""
     foreach instance $instances {
@@ -147,10 +246,26 @@ foreach sink [dict keys $offsets] {
     if {![dict exists $matched $sink]} { lappend failures "offset entry $sink matches no clock pin" }
 }
 
+# SCAN CLOCK
+# In shift the three trees are one clock, so the skew limit holds over every flop of both levels.
+if {$mode eq "shift" && [dict size $flop_arrival]} {
+    set times [lsort -real [dict values $flop_arrival]]
+    set balanced [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set skew [expr {[lindex $times end] - [lindex $times 0]}]
+    lappend figures ${scan_clock}_insertion_ns [format %.3f [tcl::mathfunc::max {*}$all_sinks]] \
+        ${scan_clock}_insertion_limit_ns none ${scan_clock}_flops [llength $times] \
+        ${scan_clock}_flop_min_ns [format %.3f [lindex $times 0]] \
+        ${scan_clock}_flop_max_ns [format %.3f [lindex $times end]] \
+        ${scan_clock}_balanced_ns [format %.3f $balanced] ${scan_clock}_skew_ns [format %.3f $skew]
+    if {$skew > $skew_limit} {
+        lappend failures "$scan_clock skew over every tree [format %.3f $skew] ns over $skew_limit ns"
+    }
+}
+
 # PATH SKEW
 # Launch against capture arrival for the worst path to each flop, where both ends are flops of one
 # clock without an offset. Ports, SRAMs, clock gates and bounded crossings are left out.
-foreach clock [dict keys $insertion_limits] { set path_skew($clock) 0.0 }
+foreach clock $path_clocks { set path_skew($clock) 0.0 }
 foreach side {max min} {
     foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
         if {[$end is_path_delay] || ![$end is_check]} continue
@@ -165,7 +280,7 @@ foreach side {max min} {
         if {$skew > $path_skew($clock)} { set path_skew($clock) $skew }
     }
 }
-foreach clock [dict keys $insertion_limits] {
+foreach clock $path_clocks {
     lappend figures ${clock}_path_skew_ns [format %.3f $path_skew($clock)]
     if {$path_skew($clock) > $skew_limit} {
         lappend failures "$clock skew between launch and capture [format %.3f $path_skew($clock)] ns over $skew_limit ns"

@@ -28,14 +28,15 @@ flat-timing-%:
 .PHONY: flat-timing
 
 # CLOCKS
-# The limits of the specification's clock plan. The offset table is read from the specification.
+# The limits of the specification's clock plan. The offset table is read from the specification. In
+# shift the scan clock is measured over the three trees together, and each tree on its own.
 CLOCK_INSERTION_LIMITS ?= clk_core 5.1 clk_rx 4.6 clk_apb 2.7
 CLOCK_PARTITION_LIMITS ?= clk_core 2.7
 CLOCK_SKEW_LIMIT       ?= 0.6
 OFFSET_LIMIT           ?= 1.0
 OFFSET_TOLERANCE       ?= 0.15
 OFFSET_TABLE           ?= doc/spec.rst
-FLAT_CLOCK_SESSIONS    := func-slow func-fast
+FLAT_CLOCK_SESSIONS    := func-slow func-typ func-fast shift-slow shift-typ shift-fast
 
 flat-clock: $(addprefix flat-clock-,$(FLAT_CLOCK_SESSIONS))
 	@for session in $(FLAT_CLOCK_SESSIONS); do echo "$$session:" $$(cat $(FLAT)/clock/$$session/figures.txt); \
