@@ -659,7 +659,53 @@ The rules are:
      -
      -
 
-No placed timing has asked for an offset yet.
+No offset is entered. Flat timing of the sign-off layouts of run r24 (commit 6bbef32, ``make
+flat-offset-paths``) finds every path that an offset would move positive at both corners on the
+balanced trees, so the first rule leaves the table empty. The figures are the worst slack in ns
+over the four partitions, and for the SRAM groups over all 17 SRAMs of both levels:
+
+.. list-table:: SRAM path slack without offsets (run r24, func mode)
+   :header-rows: 1
+
+   * - group
+     - worst path
+     - slow
+     - fast
+   * - average loop, setup
+     - ``u_welch.average[1]`` to ``u_average`` ``B_DIN[25]``
+     - 1.632
+     - 5.494
+   * - peak loop, setup
+     - ``u_welch.peak`` to ``u_peak`` ``B_DIN[5]``
+     - 5.223
+     - 7.039
+   * - SRAM read, setup
+     - ``u_snapshot`` ``B_DOUT[0]`` to ``u_channel_b.sram_word[0]``
+     - 1.164
+     - 5.670
+   * - SRAM inputs, setup
+     - the average loop path
+     - 1.632
+     - 5.494
+   * - SRAM inputs, hold
+     - ``u_power.stage3_address[5]`` to ``u_average`` ``B_ADDR[5]`` (fast), ``u_result`` ``A_DIN[14]`` (slow)
+     - 0.219
+     - 0.052
+
+In the shift mode the hold figures are the same, because the clock muxes feed the scan clock into
+the same trees, and every setup figure is above 31 ns at the 40 ns scan period.
+
+We also see no offset that would gain anything:
+
+- An early SRAM clock moves slack from the write side to the read side. At the slow corner the
+  read path (1.164 ns) and the average loop (1.632 ns) are 0.47 ns apart, so no more than about
+  0.23 ns could be traded, and neither side is short.
+- A late SRAM clock eases the loops but takes the same time from hold at the SRAM inputs, which
+  has 0.052 ns left at the fast corner.
+
+Note that the balanced trees already reach the SRAM clock pins before the flops. At the slow corner
+the ``clk_core`` SRAM pins see 2.047 to 2.138 ns against a mean flop arrival of 2.323 ns (run r24,
+``make flat-clock``), and the figures above include that lead.
 
 Floorplan
 =========
