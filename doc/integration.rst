@@ -1,0 +1,885 @@
+=============================
+Tromso-UIH integration notes
+=============================
+
+Tromso-UIH goes into the chip as one hard block, ``tromso_uih``, built in IHP SG13G2 for a
+117.5 MHz core clock. The block holds four copies of the hardened ``remote_pair`` partition
+(``u_pair0`` to ``u_pair3``) and 17 SRAM macros, 16 in the partitions and the result SRAM in the
+top's spine. The chip sees only the top's pins. The function behind them is in the Tromso-UIH
+specification and the Tromso-UIH interface document.
+
+Figures come from run r24, ``make signoff`` from a clean checkout of commit 6bbef32, unless a row
+names another run. Release 1.0 will come from a later run, which lays both levels out again from
+the recoded detector windows of run r25 and adds the scan clock delay cells described under
+Clocks. Its rows read "to be measured" until that run is recorded.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views of both levels from the final layouts and the sign-off runs,
+and rebuilds nothing. It refuses a SPEF older than the level's final DEF and a partition view older
+than the partition's final database. Each folder holds a ``SHA256SUMS``.
+
+.. list-table:: Views in ``build/handoff/remote_pair`` and ``build/handoff/tromso_uih``
+   :header-rows: 1
+
+   * - file
+     - partition
+     - top
+     - basis
+   * - ``NAME.gds``
+     - routed partition with its cells and SRAMs
+     - routed top with the partition's GDS in each of its four places and the result SRAM
+     - full layout
+   * - ``NAME.lef``
+     - outline, pins, supply pins on TopMetal1, obstruction over Metal1 to TopMetal1
+     - outline, pins, supply pins on TopMetal2, obstruction over Metal1 to TopMetal2
+     - abstract
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - timing model of the routed partition
+     - timing model of the routed top, built on the partition's model of the same corner
+     - model (partition), estimate (top)
+   * - ``NAME.v``
+     - sign-off netlist, physical cells left out
+     - the same, with the partitions as instances of ``remote_pair``
+     - full netlist
+   * - ``NAME_slow.spef``, ``NAME_typ.spef``, ``NAME_fast.spef``
+     - sign-off extraction of the partition's nets
+     - sign-off extraction of the top's own nets
+     - full extraction
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the partition's constraints of each mode
+     - the top's constraints of each mode
+     - as committed
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+
+   * - view
+     - standard cells
+     - SRAM models
+     - SPEF capacitance
+   * - ``slow``
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+     - nominal x 1.12
+   * - ``typ``
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+     - nominal
+   * - ``fast``
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - nominal x 0.88
+
+The kit has Liberty models of all four SRAM macros at slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m55C, so no view rests on a typical-only SRAM model. It has no SRAM model at -40 C,
+and the fast views and the fast sign-off corner pair -40 C cells with -55 C SRAMs.
+
+Things to know before using the views:
+
+- The top's Liberty views are estimates, because they rest on the partition's timing model and not
+  on its netlist. For chip sign-off we recommend timing the block flat, as our flat checks do: the
+  top's netlist with the partition's netlist in each of ``u_pair0`` to ``u_pair3``, the top's SPEF,
+  the partition's SPEF once per instance (``read_spef -path u_pairN``), the kit's Liberty of the
+  corner and the top's SDC of the mode.
+- Each Liberty view is written from the ``func`` constraints. Shift-mode timing needs the flat set
+  and ``NAME_shift.sdc``.
+- The Liberty writer (``write_timing_model``) leaves out exceptions with ``-through`` or ``-to``, so
+  the views can be tighter than the design on the clock crossings and the reset bounds.
+- The view sessions extract the wires with the kit's nominal rule file and apply no corner scaling
+  of their own. The SPEF files are sign-off's extraction with the capacitance scaled per corner.
+- Each SDC begins by sourcing the sign-off command's SDC procedures, which place the port budgets
+  against the mean clock arrival (see Port budgets). A chip timer needs that file, or the reference
+  pins written out as the effective constraints of a sign-off run.
+
+Outline and pins
+================
+
+.. list-table:: Outline (run r24)
+   :header-rows: 1
+
+   * - quantity
+     - top
+     - partition
+   * - die
+     - 3,223.68 x 2,783.76 um (8.974 mm2, aspect 1.16)
+     - 1,582.08 x 1,247.4 um (1.973 mm2, aspect 1.27)
+   * - core inset from the die edge
+     - 4.8 um west and east, 3.78 um south and north
+     - 4.8 um west and east, 3.78 um south and north
+   * - utilization, routed
+     - 56.53%
+     - 56.75%
+   * - signal routing
+     - Metal2 to TopMetal1
+     - Metal2 to Metal5
+   * - supply layers
+     - TopMetal1 straps, TopMetal2 straps and pins
+     - TopMetal1 straps and pins
+
+The partitions are placed 2x2 around the spine, ``u_pair0`` south-west in R0, ``u_pair1``
+north-west in MX, ``u_pair2`` south-east in MY and ``u_pair3`` north-east in R180. The abstract
+obstructs all layers from Metal1 to TopMetal2 over the whole outline, so no chip wire may cross
+the block.
+
+The block has 501 signal pins. Each sits on the die edge as a shape 0.72 um deep and 0.20 um
+wide, and each port meets a buffer before any logic.
+
+.. list-table:: Pin sides (run r24)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - span along the edge (um)
+   * - west
+     - remotes 0 and 1 (``rx0_*``, ``rx1_*``), level with the ingress pins of ``u_pair0``
+     - Metal3
+     - y 416 to 1,015
+   * - west
+     - ``clk_core``, ``clk_rx``, ``scan_clk``, ``rst_core_n``, ``rst_rx_n``, ``scan_mode``,
+       ``scan_en``, ``scan_in`` and ``scan_out`` bits 0 to 11 and 24 to 27
+     - Metal3 and Metal5
+     - y 1,261 to 1,318
+   * - west
+     - remotes 2 and 3, level with the ingress pins of ``u_pair1``
+     - Metal3 (one bit of ``rx3_tdata`` on Metal5)
+     - y 1,778 to 2,377
+   * - east
+     - remotes 4 and 5, level with ``u_pair2``
+     - Metal5 (one bit of ``rx4_tdata`` on Metal3)
+     - y 416 to 1,015
+   * - east
+     - ``scan_in`` and ``scan_out`` bits 12 to 23 and 28 to 30
+     - Metal3 and Metal5
+     - y 1,260 to 1,532
+   * - east
+     - remotes 6 and 7, level with ``u_pair3``
+     - Metal5 (one bit of ``rx7_tuser`` on Metal3)
+     - y 1,778 to 2,377
+   * - south
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``clk_apb``,
+       ``rst_apb_n``, ``irq``
+     - Metal2 and Metal4
+     - x 1,582 to 1,642
+   * - south, west end
+     - ``apb_pready``, ``apb_prdata[15:0]``
+     - Metal2 and Metal4
+     - x 37 to 45
+   * - south, east end
+     - ``apb_prdata[31:16]``, ``apb_pslverr``
+     - Metal2 and Metal4
+     - x 3,179 to 3,193
+   * - north
+     - no signal pin
+     -
+     -
+
+The APB read-back pins sit at the ends of the south edge because the centre channel has too few
+tracks for all 88 APB nets (the specification, section Floorplan). Note that ``clk_core`` (Metal3) and
+``clk_rx`` (Metal5) share one position on the west edge, at y 1,269.66 um, on different layers.
+
+Supply
+======
+
+The block has one supply, VDD and VSS, with the SRAMs' array supply tied to VDD inside. Its pins
+are the TopMetal2 straps, which run east to west across the whole core.
+
+.. list-table:: TopMetal2 supply pins (run r24)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - centre lines
+     - extent
+   * - VSS
+     - 46
+     - 6.0 um
+     - y = 33.78 + 60 k um, k = 0 to 45
+     - x 4.8 to 3,218.88 um
+   * - VDD
+     - 46
+     - 6.0 um
+     - y = 63.78 + 60 k um, k = 0 to 45
+     - x 4.8 to 3,218.88 um
+
+VDD and VSS straps alternate at 30 um. TopMetal2 is the kit's top metal, so the chip's grid cannot
+pass over the block. It has to meet each strap on TopMetal2 at the strap's west or east end, across
+the 4.8 um between the end and the die edge. Inside, the straps feed TopMetal1 straps down to the
+cell rails and the result SRAM, and land directly on the partitions' TopMetal1 supply pins.
+
+The specification allows a static IR drop of 3% per rail, shared as 1.5% inside the partition and
+1.5% at the top. Each level was analysed alone with ideal supplies on all shapes of its supply
+pins. Their sum gives the drop from the top's straps to the worst cell in a partition, taken as if
+the two worst points lined up.
+
+.. list-table:: Static IR drop (1.20 V, typical corner, ``func``, bench run ``test=workload``)
+   :header-rows: 1
+
+   * - run
+     - rail
+     - top alone
+     - partition alone
+     - block
+     - left to the chip (3% less the block)
+   * - r24
+     - VDD
+     - 0.051% (0.613 mV)
+     - 0.043% (0.516 mV)
+     - 0.094% (1.13 mV)
+     - 2.91% (34.9 mV)
+   * - r24
+     - VSS
+     - 0.057% (0.681 mV)
+     - 0.030% (0.357 mV)
+     - 0.087% (1.04 mV)
+     - 2.91% (35.0 mV)
+   * - release 1.0
+     - VDD and VSS
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+
+The top's own analysis fed the straps along their whole length. A chip that feeds the straps only at
+their ends adds the drop along each 3.2 mm strap, which we have not analysed.
+
+The block draws 215.6 mW at the typical corner in ``func`` under ``test=workload`` (run r24), about
+180 mA at 1.20 V. Of that, each partition takes 49.17 mW, and the top's own cells and the result
+SRAM take the remaining 18.9 mW. The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+Clocks
+======
+
+Each functional clock enters at its own pin and passes a clock mux at the top's root. The mux is a
+``sg13g2_mux2_2`` with the functional clock on A0, ``scan_clk`` on A1 and ``scan_mode`` on S, and
+each tree starts at the mux output. The partitions have no clock mux. They take the muxed
+``clk_core`` and ``clk_rx`` at their own pins.
+
+.. list-table:: Clock entry
+   :header-rows: 1
+
+   * - clock
+     - pin position (um)
+     - period (ns)
+     - mux
+     - sinks
+   * - ``clk_core``
+     - west, Metal3, y 1,269.66
+     - 8.5106
+     - ``u_clock_mux_core.u_mux``
+     - the top's core logic and result SRAM, and ``clk_core`` of the four partitions (24,165
+       flops and 29 SRAM clock pins in all)
+   * - ``clk_rx``
+     - west, Metal5, y 1,269.66
+     - 16.276
+     - ``u_clock_mux_rx.u_mux``
+     - ``clk_rx`` of the four partitions (10,760 flops), no flop of the top
+   * - ``clk_apb``
+     - south, Metal2, x 1,582.56
+     - 20.0
+     - ``u_clock_mux_apb.u_mux``
+     - the APB slave and the APB side of the bridge (91 flops)
+   * - ``scan_clk``
+     - west, Metal3, y 1,266.30
+     - 40.0
+     - A1 of all three
+     - all three trees, in ``shift`` only
+
+In ``shift`` the scan clock reaches the ``clk_rx`` and ``clk_apb`` muxes through delay cells on
+their A1 pins. The cells bring those two trees' arrival to that of the ``clk_core`` tree, so the
+scan clock reaches the three trees balanced. The functional clocks never pass them, and ``func`` is
+unchanged. Run r24 predates the cells.
+
+The muxes are plain multiplexer cells. ``scan_mode`` must therefore change only while the clocks on
+both legs are held low, to avoid a clock glitch.
+
+.. list-table:: Case analysis of each mode
+   :header-rows: 1
+
+   * - control
+     - ``func``, top
+     - ``shift``, top
+     - ``func``, partition
+     - ``shift``, partition
+   * - ``scan_mode``
+     - 0
+     - 1
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+     - 1
+   * - ``scan_clk``
+     - 0, held low
+     - 25 MHz
+     - no port
+     - no port
+   * - ``clk_core``, ``clk_rx``
+     - running
+     - 0, held low
+     - running
+     - carry ``scan_clk``, which the partition's constraints create on both pins
+   * - ``clk_apb``
+     - running
+     - 0, held low
+     - no port
+     - no port
+
+Insertion is measured flat across both levels, as the late rising arrival at each clock pin from
+the chip's clock pin. "Inside a partition" is the latest arrival behind a partition's own clock
+pin, less the arrival at that pin. Skew is the spread over all flops of the clock at both levels,
+and path skew the largest launch to capture difference over the worst path to each flop. Clock
+gates and SRAM clock pins are left out of the flop figures. All r24 figures lie within the
+clock plan of the specification, section Clocking.
+
+.. list-table:: Flat clock figures, ``func`` (ns)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - run
+     - insertion to any sink
+     - flops, earliest to latest
+     - mean flop arrival
+     - inside a partition
+     - flop skew
+     - path skew
+   * - ``clk_core``
+     - slow
+     - r24
+     - 2.441
+     - 2.264 to 2.441
+     - 2.323
+     - 1.179
+     - 0.178
+     - 0.146
+   * - ``clk_core``
+     - typical
+     -
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``clk_core``
+     - fast
+     - r24
+     - 1.039
+     - 0.960 to 1.039
+     - 1.007
+     - 0.528
+     - 0.079
+     - 0.061
+   * - ``clk_rx``
+     - slow
+     - r24
+     - 2.205
+     - 2.147 to 2.205
+     - 2.171
+     - 0.858
+     - 0.058
+     - 0.023
+   * - ``clk_rx``
+     - typical
+     -
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+   * - ``clk_rx``
+     - fast
+     - r24
+     - 1.037
+     - 0.992 to 1.037
+     - 1.004
+     - 0.394
+     - 0.045
+     - 0.034
+   * - ``clk_apb``
+     - slow
+     - r24
+     - 1.216
+     - 1.137 to 1.216
+     - 1.192
+     - not used
+     - 0.079
+     - 0.076
+   * - ``clk_apb``
+     - typical
+     -
+     - to be measured
+     - to be measured
+     - to be measured
+     - not used
+     - to be measured
+     - to be measured
+   * - ``clk_apb``
+     - fast
+     - r24
+     - 0.521
+     - 0.497 to 0.521
+     - 0.509
+     - not used
+     - 0.024
+     - 0.021
+   * - all clocks
+     - all corners
+     - release 1.0
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+
+To balance ``clk_core`` against other blocks, the mean flop arrival is the figure to use, with the
+flop skew as the spread around it.
+
+The 29 SRAM clock pins on ``clk_core`` arrive at 2.047 to 2.138 ns at the slow corner and 0.885 to
+0.912 ns at the fast corner (run r24), ahead of the flops by the tree's own imbalance. No scheduled
+offset is used, and the offset table of the specification is empty.
+
+The shift-mode figures below are the sign-off command's own, each level timed alone, with the scan
+clock's mean arrival over the top's registers. In r24 the APB port registers came 0.554 ns before
+that mean at the slow corner, and the command's ``clock_skew_ns`` read 0.631 ns against the 0.6 ns
+target. The delay cells are meant to close that gap.
+
+.. list-table:: Scan clock in ``shift`` (ns)
+   :header-rows: 1
+
+   * - figure
+     - run
+     - slow
+     - typical
+     - fast
+   * - mean arrival over the top's registers, sign-off
+     - r24
+     - 2.491
+     - 1.562
+     - 1.032
+   * - APB port registers before that mean, sign-off
+     - r24
+     - 0.554
+     - 0.373
+     - 0.258
+   * - flat insertion and skew of each tree and of the three together
+     - with the delay cells
+     - to be measured
+     - to be measured
+     - to be measured
+   * - the figures above
+     - release 1.0
+     - to be measured
+     - to be measured
+     - to be measured
+
+Each chain stays in one functional domain, so no shift path crosses between the trees.
+
+Port budgets
+============
+
+A port budget is the time given to the chip outside the block. The sign-off configuration checks
+that the SDC gives the chip at least that much: 7.3 ns for the ingress, 10.0 ns for APB and 3.4 ns
+for ``irq`` as locked limits, and half a ``clk_core`` period (4.255 ns) for all other ports in
+``func`` and 10.0 ns in ``shift``. The minimums are all 0.
+
+Port delays count from the clock edge at the block's registers. The SDC names as reference pin the
+register whose arrival lies nearest the mean arrival of its clock at each corner. The top has no
+``clk_rx`` register of its own, so the ingress delays count from the edge at the ``clk_rx`` pin.
+
+.. list-table:: Top port budgets (ns)
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - counted from
+     - input max / min
+     - output max / min
+   * - ``rxN_tdata``, ``rxN_tuser``, ``rxN_tlast``, ``rxN_tvalid``, ``rxN_tready``
+     - ``func``
+     - ``clk_rx``
+     - the ``clk_rx`` pin
+     - 7.3 / 0
+     - 7.3 / 0
+   * - ``apb_*``
+     - ``func``
+     - ``clk_apb``
+     - mean register arrival
+     - 10.0 / 0
+     - 10.0 / 0
+   * - ``irq``
+     - ``func``
+     - ``clk_core``
+     - mean register arrival
+     -
+     - 3.4 / 0
+   * - ``scan_in``, ``scan_out`` of the ``clk_core`` chains
+     - ``func``
+     - ``clk_core``
+     - mean register arrival
+     - 4.2553 / 0
+     - 4.2553 / 0
+   * - ``scan_in``, ``scan_out`` of the ``clk_rx`` chains
+     - ``func``
+     - ``clk_rx``
+     - the ``clk_rx`` pin
+     - 8.138 / 0
+     - 8.138 / 0
+   * - ``scan_in[30]``, ``scan_out[30]``
+     - ``func``
+     - ``clk_apb``
+     - mean register arrival
+     - 10.0 / 0
+     - 10.0 / 0
+   * - all clocked ports
+     - ``shift``
+     - ``scan_clk``
+     - mean register arrival
+     - 10.0 / 0
+     - 10.0 / 0
+
+.. list-table:: Mean register arrival behind the reference pins, top timed alone (ns)
+   :header-rows: 1
+
+   * - clock, mode
+     - run
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``, ``func``
+     - r24
+     - 2.261
+     - 1.428
+     - 0.947
+   * - ``clk_apb``, ``func``
+     - r24
+     - 1.141
+     - 0.725
+     - 0.485
+   * - ``scan_clk``, ``shift``
+     - r24
+     - 2.491
+     - 1.562
+     - 1.032
+   * - all clocks
+     - release 1.0
+     - to be measured
+     - to be measured
+     - to be measured
+
+As an example, an APB input may arrive up to 10.0 ns after the ``clk_apb`` edge reaches the top's
+APB registers, which at the slow corner is 1.141 ns after the edge at the pin.
+
+The budgets assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output, with a
+2.5074 ns transition limit and a fanout limit of 8. The raw resets carry no budget. In ``func``
+each is bounded by one ``clk_core`` period (8.5106 ns) from its pin to the reset synchronizers of
+both levels, and in ``shift`` by half a shift period (20.0 ns) from its pin to each flop. Their
+hold checks are cut.
+
+The partition's budgets bind the top's own layout at the ``u_pairN`` pins, and flat timing checks
+them there. We give them for reference. Core-side ports and the ingress count from the mean
+arrival at the partition's own registers. The ingress budgets are the chip's 7.3 ns plus 1.5 ns of
+the top's wires, referred to those registers through the top's ``clk_rx`` trunk and the
+partition's tree (the specification, section Partition port budgets).
+
+.. list-table:: Partition port budgets (ns)
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input max / min
+     - output max / min
+   * - core side (snapshot, capture, configuration, events, ``scan_*[3:0]``)
+     - ``func``
+     - 5.2606 / 0
+     - 5.2606 / 0
+   * - ingress and ``rxN_tready``, slow corner
+     - ``func``
+     - 6.3 / -2.5
+     - 11.3 / 0
+   * - ingress and ``rxN_tready``, typical corner
+     - ``func``
+     - 7.0 / -1.8
+     - 10.6 / 0
+   * - ingress and ``rxN_tready``, fast corner
+     - ``func``
+     - 7.5 / -1.3
+     - 10.1 / 0
+   * - all clocked ports (ingress inputs 29.8)
+     - ``shift``
+     - 35.8 / 0
+     - 35.8 / 0
+
+The sign-off configuration holds each ingress port to one budget at all corners, 6.3 ns for the
+inputs and 10.1 ns for ``tready``. The partition bounds its raw resets to 3.0 ns in ``func`` and
+10.0 ns in ``shift``.
+
+Timing results
+--------------
+
+Flat timing reads both levels' netlists and SPEF from the sign-off runs, with the top's SDC of the
+mode. The top alone is the sign-off command's run on the top with the partition's timing views.
+
+.. list-table:: Worst slack (ns)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - run
+     - setup, flat
+     - hold, flat
+     - setup, top alone
+     - hold, top alone
+   * - ``func``
+     - slow
+     - r24
+     - 0.629
+     - 0.219
+     - 0.629
+     - 0.218
+   * - ``func``
+     - typical
+     - r24
+     - to be measured
+     - to be measured
+     - 2.314
+     - 0.135
+   * - ``func``
+     - fast
+     - r24
+     - 2.999
+     - 0.052
+     - 2.954
+     - 0.085
+   * - ``shift``
+     - slow
+     - r24
+     - 9.803
+     - 0.219
+     - 12.249
+     - 0.219
+   * - ``shift``
+     - typical
+     - r24
+     - to be measured
+     - to be measured
+     - 15.214
+     - 0.135
+   * - ``shift``
+     - fast
+     - r24
+     - 16.061
+     - 0.040
+     - 16.846
+     - 0.085
+   * - both modes
+     - all corners
+     - release 1.0
+     - to be measured
+     - to be measured
+     - to be measured
+     - to be measured
+
+Resets
+======
+
+The three resets are active low, asserted asynchronously and released through a two-flop
+synchronizer in each domain that uses them. ``rst_core_n`` and ``rst_rx_n`` reach the partitions
+raw, and each partition synchronizes them itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pin
+     - clocks that must run while it is held
+     - minimum length
+     - synchronized in
+   * - ``rst_core_n``
+     - west, Metal5, y 1,312.50
+     - ``clk_core``, ``clk_rx``, ``clk_apb``
+     - 80 ns
+     - the top (``u_reset_sync_core``) and each partition
+   * - ``rst_rx_n``
+     - west, Metal3, y 1,313.34
+     - ``clk_rx``, ``clk_core``
+     - 66 ns
+     - each partition
+   * - ``rst_apb_n``
+     - south, Metal2, x 1,619.04
+     - ``clk_apb``, ``clk_core``
+     - 80 ns
+     - the top (``u_reset_sync_apb``)
+
+The clocks must run during the reset because a domain that keeps running takes another domain's
+reset through its own synchronizer, on assertion too. The minimum lengths are derived in the
+specification, section Resets.
+
+The resets may be asserted together and in any order. Neither document fixes an order of release.
+Each domain may be reset alone, and no port accepts a transfer until the logic behind it is out of
+reset, so we take any order of release to be allowed. What each port does after its release is in
+the interface document, section Ports in reset. In short:
+
+- ``rxN_tready`` rises at most 8 ``clk_rx`` cycles after the later of the two FIFO sides is
+  released, and beats up to the first TLAST are dropped.
+- An APB access that starts within 5 APB cycles after the release of ``rst_core_n`` may end with
+  PSLVERR. From the sixth cycle on, accesses complete normally.
+- After ``rst_apb_n`` an access waits until the core side has finished any access it had taken.
+
+In ``shift`` the reset synchronizers are bypassed and each reset acts directly on its flops. The
+tester must hold all three resets high while it shifts.
+
+Scan
+====
+
+All flops except the synchronizer stages are scan flops, and the flow stitches the chains after
+global placement. Each chain stays within one functional clock domain, so it needs no lockup latch.
+The SRAMs are not in the chains, and their BIST inputs are tied off. ``scan_en`` also opens the
+clock gate of the top's flag table through its test enable.
+
+``scan_in[6p+c]`` and ``scan_out[6p+c]`` belong to chain c of partition p, and bits 24 to 30 to
+the top's own chains, 31 chains in all.
+
+.. list-table:: Scan chains (run r24)
+   :header-rows: 1
+
+   * - bits
+     - chains
+     - domain
+     - length (flops)
+   * - 6p
+     - partition p, chain 0
+     - ``clk_core``
+     - 1,244
+   * - 6p+1 to 6p+3
+     - partition p, chains 1 to 3
+     - ``clk_core``
+     - 1,245 each
+   * - 6p+4, 6p+5
+     - partition p, chains 4 and 5
+     - ``clk_rx``
+     - 1,328 each
+   * - 24
+     - top
+     - ``clk_core``
+     - 681
+   * - 25 to 29
+     - top
+     - ``clk_core``
+     - 682 each
+   * - 30
+     - top
+     - ``clk_apb``
+     - 85
+
+That makes 34,716 scan flops, 7,635 in each partition and 4,176 in the top. The shift clock is
+25 MHz, so a load of the longest chain (1,328 flops) takes 53.1 us. In r24 the scan shift
+simulation of the routed netlists shifted a pattern through all 31 chains and saw each leave its
+``scan_out`` after exactly its length.
+
+The controls in each mode are those of the case analysis table under Clocks. ``scan_mode`` and
+``scan_en`` are static in each mode, and the chip must hold both at 0 in operation.
+
+Known limits and open items
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 10 20
+
+   * - item
+     - figure
+     - run
+     - state
+   * - Partition RTL register check open, a fault of the sign-off command's RTL reader, which
+       reads the unpacked ``window_valid`` array reversed. Both levels end SIGNOFF OPEN (the top
+       only by its levels check).
+     - 58 of 7,707 registers differ. The equivalence proof finds the netlist equal to the RTL.
+     - r24
+     - recoded as packed vectors and proved equal to the frozen RTL (r25). Sign-off of the
+       recoded layout to be measured.
+   * - Top skew in ``shift`` by the sign-off command, above the 0.6 ns target, from the scan
+       clock driving the ``clk_apb`` and ``clk_core`` trees
+     - 0.631 ns, APB port registers 0.554 ns early (slow)
+     - r24
+     - delay cells on the scan leg, to be measured
+   * - Flat timing at the typical corner not run
+     - none
+     - r24
+     - to be measured
+   * - Flat clock figures at the typical corner and in ``shift`` not run
+     - none
+     - r24
+     - to be measured
+   * - Hand-off files not read back by any tool other than the layout tool
+     - none
+     - r24
+     - open
+   * - Liberty views leave out exceptions with ``-through`` or ``-to`` and use nominal wires
+     - none
+     - r24
+     - open, use the flat set for sign-off
+   * - Fast views and the fast sign-off corner use -55 C SRAM models with -40 C cells
+     - none
+     - r24
+     - kit limit
+   * - Global route leaves spine edges one track over, which detailed routing clears
+     - 2 gcell edges of 1 track, no router or DRC marker
+     - r24
+     - open
+   * - DRC ran the kit's main rules only, with the partitions and SRAMs as black boxes at the top.
+       The extra rules and density were not checked.
+     - 0 markers at each level
+     - r24
+     - density and a flat DRC of the chip remain to be run
+   * - Drop along the TopMetal2 straps when fed only at their ends not analysed
+     - block 0.094% (VDD) with ideal straps
+     - r24
+     - open
+   * - Glitch power left out (activity without cell delays)
+     - 215.6 mW
+     - r24
+     - open
+   * - Cell counts above the plan's estimate, so the outlines are larger than planned
+     - 39,272 and 22,547 cells without buffers against 14,000 and 17,000
+     - r24
+     - known limit
+   * - Only ``func`` and ``shift`` are constrained. A capture cycle (``scan_mode`` 1, ``scan_en`` 0)
+       has no constraints of its own, and no test patterns have been generated.
+     - none
+     -
+     - open
+   * - Path skew counts the worst path to each flop only, not all launch and capture pairs
+     - 0.146 ns (``clk_core``, slow)
+     - r24
+     - open
+   * - The lock check found no lock in the clean clone and ran in the working copy instead
+     - passes at both levels
+     - r24
+     - passes in the working copy
+   * - Release 1.0 figures
+     - all rows marked above
+     - release 1.0
+     - to be measured
+
+Open questions for the chip team:
+
+- The interface document gives no order of release for the resets. We read the design as allowing
+  any order, and a sentence there would settle it.
+- The abstract obstructs TopMetal2 over the whole outline, pins included. Whether the chip's grid
+  tool accepts a connection onto the strap ends inside that obstruction has not been tried.
+- The outputs were timed with 10 fF and the inputs with an ``sg13g2_buf_4`` driver. Chip wires
+  longer than that need a buffer near the pin, or new budgets.
+- The SDC files depend on the sign-off command's SDC procedures for their reference pins.
+- A capture-mode constraint set and test patterns depend on the chip's test plan, which is outside
+  these notes.
