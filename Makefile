@@ -69,6 +69,15 @@ counts: $(RP)/synth/remote_pair.v $(TOP)/synth/tromso_uih.v
 	@sh flow/lib/count_cells.sh remote_pair 14000 $(RP)/synth/reports/cells.rpt
 	@sh flow/lib/count_cells.sh tromso_uih 17000 $(TOP)/synth/reports/cells.rpt
 
+# The partition's cells by unit, as a table for the README. Only registers keep their unit's name,
+# so the other cells are given a unit by what they connect to.
+unit-counts: $(RP)/synth/remote_pair.v flow/lib/unit_cells.py
+	@python3 flow/lib/unit_cells.py --netlist $(RP)/synth/remote_pair.v \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(PARTITION_SRAMS)) \
+	    --report $(RP)/synth/reports/cells.rpt --estimate 14000
+
+.PHONY: unit-counts
+
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and is redone only when the content of its
 # inputs changes. A block takes its settings from flow/BLOCK and its constraints as named.
