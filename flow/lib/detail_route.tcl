@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/scenes.tcl
+source flow/$block/clock.tcl
 set ::clock_tree_built 1
 load_scenes global_route
 
@@ -9,6 +10,14 @@ set route_options [list -bottom_routing_layer Metal2 -top_routing_layer [lindex 
 detailed_route -output_drc [report_file detail_route_drc.rpt] {*}$route_options
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+
+# EDITS ON EXTRACTED WIRES
+# A block may edit its routed design where only extracted wires are close enough (the top's scan
+# clock legs). The changed nets are routed again.
+if {[llength [info procs routed_edits]] && [routed_edits]} {
+    detailed_route -output_drc [report_file detail_route_drc.rpt] {*}$route_options
+    extract_parasitics -for_timing
+}
 
 # HOLD ON EXTRACTED WIRES
 # Short port paths can lose their hold margin once the wires are extracted. Such ends get their cells

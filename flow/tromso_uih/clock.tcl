@@ -44,3 +44,112 @@ proc report_partition_clocks {stage} {
     }
     puts [read [open $file]]
 }
+
+# SCAN LEG
+# In shift mode scan_clk enters all three trees at their muxes, and the shorter trees would see it
+# up to 0.7 ns before the core tree. Delay cells on the scan input (A1) of those muxes bring each
+# tree's centre to the core tree's, to within the tolerance at the slow corner. Functional clocks
+# never pass them. The cells go in after the tree is built, and again on the extracted wires, since
+# the estimates put the long clk_rx and clk_apb wires up to 0.3 ns later than extraction does.
+set scan_leg_reference {u_clock_mux_core.u_mux clk_core}
+set scan_leg_trees     {u_clock_mux_rx.u_mux clk_rx u_clock_mux_apb.u_mux clk_apb}
+set scan_leg_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set scan_leg_tolerance 0.1
+set tree_derates       {0.95 1.05}   ;# early and late, as in the constraints
+
+# The scan clock enters at the west edge and the APB mux sits at the spine's centre, 1.5 mm away.
+# Later repairs gave that wire a 1 ns slew and moved the leg by 0.8 ns, so the legs get a strong
+# port buffer and repeaters, and no repair may touch them.
+set scan_leg_driver    sg13g2_buf_8
+set scan_leg_span      400.0        ;# um between repeaters
+
+# Late arrival at the centre of a tree's window of sinks, with the partitions' own latency, taken
+# from the early and late latency with their derates divided out.
+proc tree_centre {scene clock} {
+    with_output_to_variable text \
+        [list report_clock_latency -scenes $scene -clock [get_clocks $clock] -include_internal_latency -digits 4]
+    if {![regexp {rise -> rise.*?-{5,}\s*\n\s*([-\d.]+)\s+([-\d.]+) latency} $text - early late]} {
+        error "no latency window of $clock in $scene"
+    }
+    lassign $::tree_derates early_derate late_derate
+    expr {$late_derate * ($early / $early_derate + $late / $late_derate) / 2}
+}
+
+proc pin_arrival {scene pin} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text - early late]} {
+        error "no rising arrival at $pin in $scene"
+    }
+    return $late
+}
+
+# A tree's centre in shift is its func centre moved by the change of arrival at its mux output.
+proc shift_centre {mux clock} {
+    expr {[tree_centre func_slow $clock] - [pin_arrival func_slow $mux/X] + [pin_arrival shift_slow $mux/X]}
+}
+
+proc keep_cells {cells} {
+    foreach cell $cells {
+        set_dont_touch [get_cells [$cell getName]]
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { set_dont_touch [get_nets [[$iterm getNet] getName]] }
+        }
+    }
+}
+
+# Cells go on a mux's scan input one at a time beside the mux, each the longest that does not
+# overshoot the core tree's centre by more than the tolerance. refresh brings the wires' parasitics
+# up to date. The new cells are returned and the steps written to the stage's report.
+proc balance_scan_legs {stage refresh} {
+    set block [ord::get_db_block]
+    lassign $::scan_leg_reference reference_mux reference_clock
+    eval $refresh
+    set reference [shift_centre $reference_mux $reference_clock]
+    set report [list "reference $reference_mux $reference_clock centre_ns [format %.3f $reference]"]
+    set cells {}
+    foreach {mux clock} $::scan_leg_trees {
+        set deficit [expr {$reference - [shift_centre $mux $clock]}]
+        lappend report "tree $mux $clock deficit_ns [format %.3f $deficit]"
+        set location [lmap value [[$block findInst $mux] getLocation] { ord::dbu_to_microns $value }]
+        set index 0
+        while {$deficit > $::scan_leg_tolerance} {
+            set before [pin_arrival shift_slow $mux/X]
+            set name scan_leg_${clock}_${stage}_$index
+            unset_dont_touch [get_nets -of_objects [get_pins $mux/A1]]
+            set cell [insert_buffer -buffer_cell [lindex $::scan_leg_cells 0] -load_pins [get_pins $mux/A1] \
+                -location $location -buffer_name $name -net_name $name]
+            foreach master $::scan_leg_cells {
+                $cell swapMaster [[ord::get_db] findMaster $master]
+                eval $refresh
+                set delay [expr {[pin_arrival shift_slow $mux/X] - $before}]
+                if {$delay <= $deficit + $::scan_leg_tolerance} break
+            }
+            set deficit [expr {$deficit - $delay}]
+            lappend cells $cell
+            lappend report "  [$cell getName] $master delay_ns [format %.3f $delay] left_ns [format %.3f $deficit]"
+            incr index
+        }
+    }
+    keep_cells $cells
+    set out [open [report_file ${stage}_scan_leg.rpt] w]
+    puts $out [join $report \n]
+    close $out
+    puts [join $report \n]
+    return $cells
+}
+
+# On the extracted wires of the routed design the legs are trimmed again. The nets that change lose
+# their wires and are routed again; the caller routes them.
+proc routed_edits {} {
+    global_route -start_incremental
+    set cells [balance_scan_legs detail_route {extract_parasitics -for_timing}]
+    foreach cell $cells {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    if {[llength $cells]} { detailed_placement }
+    global_route -end_incremental
+    return [llength $cells]
+}

@@ -20,6 +20,30 @@ foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*"] {
 if {[llength $gated]} { clock_tree_synthesis -clk_nets $gated {*}$tree_options }
 clock_tree_synthesis -clk_nets $roots {*}$tree_options
 report_cts -out_file [report_file clock_tree_cts.rpt]
+
+# SCAN LEG
+set block [ord::get_db_block]
+set scan_port [$block findBTerm scan_clk]
+lassign [$scan_port getFirstPinLocation] - port_x port_y
+lassign [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]] start_x start_y
+set leg_cells [list [insert_buffer -buffer_cell $scan_leg_driver -net scan_clk -location [list $start_x $start_y] \
+    -buffer_name scan_leg_port -net_name scan_leg_port]]
+foreach mux [concat [lindex $scan_leg_reference 0] [dict keys $scan_leg_trees]] {
+    lassign [lmap value [[$block findInst $mux] getLocation] { ord::dbu_to_microns $value }] mux_x mux_y
+    set length [expr {abs($mux_x - $start_x) + abs($mux_y - $start_y)}]
+    set spans [expr {int(ceil($length / $scan_leg_span))}]
+    set load [get_pins $mux/A1]
+    for {set step [expr {$spans - 1}]} {$step > 0} {incr step -1} {
+        set point [list [expr {$start_x + ($mux_x - $start_x) * $step / $spans}] \
+            [expr {$start_y + ($mux_y - $start_y) * $step / $spans}]]
+        set repeater [insert_buffer -buffer_cell $scan_leg_driver -load_pins $load -location $point \
+            -buffer_name scan_leg_repeater -net_name scan_leg_repeater]
+        lappend leg_cells $repeater
+        set load [get_pins [$repeater getName]/A]
+    }
+}
+keep_cells $leg_cells
+balance_scan_legs clock_tree {estimate_parasitics -placement}
 detailed_placement
 check_placement -verbose -report_file_name [report_file clock_tree_check.rpt]
 
