@@ -427,6 +427,7 @@ ci:
 
 # OWN CHECKS
 include flow/check/flat.mk
+include flow/check/offsets.mk
 include flow/check/reset.mk
 
 # SIGN-OFF

@@ -49,7 +49,8 @@ step reset_rtl make reset-simulation
 step reset_netlist make reset-simulation-netlist
 step hold_area make hold-area
 step flat_timing make -j4 flat-timing
-step flat_clock make -j2 flat-clock
+step flat_clock make -j4 flat-clock
+step flat_offset_paths make -j4 flat-offset-paths
 step handoff make -j3 handoff
 
 echo "$passed passed, $failed failed"
