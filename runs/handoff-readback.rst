@@ -1,0 +1,217 @@
+Hand-off read-back of run r24
+=============================
+
+The hand-off of run r24 (commit 6bbef32) holds one folder for each level, ``handoff/remote_pair``
+and ``handoff/tromso_uih`` in the release build. We read every view back with other readers than
+the ones that wrote it. KLayout's Python module (0.30.12) reads the GDS and the LEF of each level,
+and OpenROAD's timer (``openroad`` 26Q2 on one thread) loads the netlist, SPEF, SDC and Liberty
+views. Each level is read from its own hand-off folder, with only the kit's cell and SRAM views and
+the sign-off helper that the SDC sources taken from outside it. The check is at commit a6ec30b::
+
+    make -j4 -f Makefile -f flow/check/readback.mk BUILD=/var/cache/tromso-uih/release-build handoff-readback
+
+It passes in 1 min 39 s, with ten sessions run four at a time. The figures are written to
+``flat/readback/layout/BLOCK/figures.txt`` and ``flat/readback/timing/BLOCK-MODE-CORNER/figures.txt``
+in the build folder.
+
+Layout views
+------------
+
+A pin of the GDS is a label on a metal's text layer (datatype 25) that sits on a shape of the same
+metal's pin layer (datatype 2) in the top cell. The layer names are taken from the platform's
+KLayout layer properties. In the LEF, KLayout's reader gives every pin shape the name of its pin.
+The outline is the single ``prBoundary.boundary`` shape (189/4) of the GDS and the macro's SIZE in
+the LEF, and in both views it equals the bounding box.
+
+Every bit of a netlist port must have a pin shape in both views, and every signal pin must be a
+port. VDD and VSS must have pins, and a pin must lie on the same metals in the GDS and the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - top cell, GDS and LEF
+     - outline (um)
+     - ports
+     - signal pins, GDS / LEF
+     - pins by layer
+     - supplies
+   * - ``remote_pair``
+     - ``remote_pair``
+     - 1,582.08 x 1,247.40
+     - 286
+     - 286 / 286
+     - Metal2 113, Metal3 88, Metal4 85
+     - TopMetal1
+   * - ``tromso_uih``
+     - ``tromso_uih``
+     - 3,223.68 x 2,783.76
+     - 501
+     - 501 / 501
+     - Metal2 43, Metal3 208, Metal4 45, Metal5 205
+     - TopMetal2
+
+Both levels pass with no missing or extra pin, and the outlines match the sign-off runs' die sizes.
+The GDS labels VDD and VSS once each, so 39 TopMetal1 shapes of the partition and 90 TopMetal2
+shapes of the top are pin shapes without a label. They are counted and not judged.
+
+Timing views
+------------
+
+Each session reads the technology and cell LEFs, the SRAM LEFs and, at the top, the partition's
+LEF from ``handoff/remote_pair``. It then reads the cell and SRAM Liberty of the corner (the SRAMs
+at ``fast_1p32V_m55C`` for the fast corner) and, at the top, the partition's Liberty of the corner
+from ``handoff/remote_pair``. The netlist is linked, the SPEF is read, and the SDC of the mode is
+read with ``::clock_tree_built`` set to 1 and the sign-off corner, role and mode set. Sign-off's
+OCV, recovery and removal, and gated-clock settings follow, and the SPEF is read a second time as
+sign-off does. Last, the level's own Liberty view of the corner is read and its pins are compared
+with the netlist's ports. A warning or an error at any loading step fails the session.
+
+The timer needs no LEF for delays, but the LEFs are read anyway. The sign-off helper behind
+``at_mean_arrival`` can leave the SRAMs and partitions out of the mean clock arrival only when the
+database holds their masters. A first version in plain ``sta`` without LEFs picked another
+reference register for the port budgets, and the top's ``shift`` setup slack at the slow corner came
+out 0.002 ns above sign-off's.
+
+.. list-table:: Worst slack (ns), read back and sign-off
+   :header-rows: 1
+
+   * - level, mode, corner
+     - setup
+     - setup, sign-off
+     - hold
+     - hold, sign-off
+   * - ``remote_pair``, func, slow
+     - 1.164
+     - 1.164
+     - 0.265
+     - 0.265
+   * - ``remote_pair``, func, fast
+     - 2.294
+     - 2.294
+     - 0.052
+     - 0.052
+   * - ``remote_pair``, shift, slow
+     - 1.178
+     - 1.178
+     - 0.265
+     - 0.265
+   * - ``remote_pair``, shift, fast
+     - 2.291
+     - 2.291
+     - 0.040
+     - 0.040
+   * - ``tromso_uih``, func, slow
+     - 0.629
+     - 0.629
+     - 0.218
+     - 0.218
+   * - ``tromso_uih``, func, fast
+     - 2.954
+     - 2.954
+     - 0.085
+     - 0.085
+   * - ``tromso_uih``, shift, slow
+     - 12.249
+     - 12.249
+     - 0.219
+     - 0.219
+   * - ``tromso_uih``, shift, fast
+     - 16.846
+     - 16.846
+     - 0.085
+     - 0.085
+
+The read-back slacks lie at most 0.000001 ns from sign-off's (top, ``shift``, fast corner, setup),
+against a tolerance of 0.005 ns. All eight sessions pass with these results:
+
+- Every view loads and links without a warning.
+- No net with a load lacks parasitics, and no net is partly annotated.
+- No endpoint is unconstrained.
+- The ports equal the pins of the level's own Liberty view (286 and 501).
+
+Drivers whose net reaches no load are counted apart. These are 70 in the partition
+(``config_write_data[31:16]``, 48 unread ``B_DOUT`` bits of the two SRAMs and six buffers with an
+open output) and 9 at the top (``apb_paddr[1:0]`` and seven buffers with an open output).
+
+Cell Liberty revision
+---------------------
+
+The flow, the views and sign-off use the platform's cell Liberty (revision 0.1.3). The kit in
+``$PDK_ROOT`` carries revision 0.1.4, whose timing differs. The check therefore reads the cell
+Liberty from ``PLATFORM_DIR``. The SRAM Liberty comes from the kit, as in sign-off. We also ran the
+timing sessions once with the kit's revision, with ``PLATFORM_DIR`` pointing at a folder that holds
+the kit's cell Liberty beside the platform's LEFs:
+
+.. list-table:: Worst slack (ns) with the kit's cell Liberty, change against sign-off
+   :header-rows: 1
+
+   * - level, mode, corner
+     - setup
+     - hold
+   * - ``remote_pair``, func, slow
+     - 0.869 (-0.295)
+     - 0.207 (-0.058)
+   * - ``remote_pair``, func, fast
+     - 2.280 (-0.014)
+     - 0.031 (-0.021)
+   * - ``remote_pair``, shift, slow
+     - 1.126 (-0.053)
+     - 0.207 (-0.058)
+   * - ``remote_pair``, shift, fast
+     - 2.256 (-0.034)
+     - 0.016 (-0.024)
+   * - ``tromso_uih``, func, slow
+     - 0.537 (-0.092)
+     - 0.206 (-0.013)
+   * - ``tromso_uih``, func, fast
+     - 2.932 (-0.022)
+     - 0.078 (-0.007)
+   * - ``tromso_uih``, shift, slow
+     - 12.192 (-0.057)
+     - 0.206 (-0.013)
+   * - ``tromso_uih``, shift, fast
+     - 16.809 (-0.037)
+     - 0.074 (-0.011)
+
+Every slack stays positive. Note that the top's figures mix the kit's revision with partition
+views that were written with the platform's. A receiver of the hand-off must use revision 0.1.3 to
+reproduce the signed-off figures.
+
+Bad views
+---------
+
+Two copies of the r24 hand-off in ``/var/cache/tromso-uih/readback_bad`` were checked with
+``HANDOFF`` and ``READBACK`` pointing at them. Both runs exit with 2, and every other session passes.
+
+- ``lef_pin``: ``PIN capture_arm`` is removed from ``remote_pair.lef``. The partition's layout
+  session fails, and so do the four top sessions, which read that LEF::
+
+      FAIL lef: port capture_arm has no pin shape
+      FAIL read_spef tromso_uih_slow.spef: [WARNING STA-1652] .../tromso_uih_slow.spef line 94440, pin u_pair0:capture_arm not found.
+      FAIL read_spef tromso_uih_slow.spef: and 47 more messages
+
+  The link itself gives no warning, because the timer silently drops a connection to a pin that
+  the LEF master lacks. The SPEF then names the pin.
+
+- ``liberty_port``: ``pin("capture_arm")`` is removed from ``remote_pair_fast.lib``. The two
+  partition sessions and the two top sessions at the fast corner fail::
+
+      FAIL read_liberty remote_pair_fast.lib: [WARNING ORD-2002] Liberty cell remote_pair pin capture_arm missing from LEF macro.
+      FAIL port capture_arm has no pin in remote_pair_fast.lib
+
+  The top sessions stop after the first line. Before loading stopped at the first warning, these
+  sessions went on into the SDC and the timer crashed (signal 11 in ``findRegClkPins``). The rule
+  still failed them with ``FAIL session ... ended with 139``.
+
+Not read
+--------
+
+- The typical-corner Liberty and SPEF of both levels, since only the slow and fast corners are timed.
+- The top's Liberty and LEF as a macro in a larger design. They are compared with the top's
+  netlist by port only.
+- The LEFs' antenna figures, obstructions and pin directions, and the GDS beyond the top cell's
+  pins and boundary. DRC and LVS stay with sign-off.
+- The ``SHA256SUMS`` of each folder.
+- The SDC files source ``/opt/signoff/sdc.tcl``, which the hand-off does not contain, so a receiver
+  needs that helper to read them.
