@@ -428,6 +428,7 @@ ci:
 # OWN CHECKS
 include flow/check/flat.mk
 include flow/check/offsets.mk
+include flow/check/readback.mk
 include flow/check/reset.mk
 
 # SIGN-OFF

@@ -52,6 +52,7 @@ step flat_timing make -j4 flat-timing
 step flat_clock make -j4 flat-clock
 step flat_offset_paths make -j4 flat-offset-paths
 step handoff make -j3 handoff
+step handoff_readback make -j4 handoff-readback
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0 || { echo "failed:$failures"; exit 1; }
