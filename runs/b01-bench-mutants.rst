@@ -108,3 +108,120 @@ against the lane's last beat) and the window entry whose valid bit loses its res
 Coverage on the top at 6dab9af, no exclusions: lines 100% (1,235 of 1,235), branches 99.78% (455 of
 456). The one branch left is the job cycle counter at its ceiling of 65,535 (``correlator.sv:113``),
 which no job of at most 4,400 cycles reaches.
+
+Bench of 2a4ea88 on the RTL of ca87c23
+--------------------------------------
+
+The RTL of ca87c23 declares the detector lane's single-bit window arrays as packed vectors, so we
+drew the mutants again at both levels, first with the bench of 6dab9af and then with the bench of
+2a4ea88. The draw names the same places as the last section, with the flush counter now at
+``detector_lane.sv:62`` and ``:73``. The top's reset synchronizer survivor is the top's own core
+synchronizer (``u_reset_sync_core``), not a partition's.
+
+The top's control draw held one survivor that a test can see, ``apb_slave.sv:67``, where
+``request_address`` is loaded at every ``clk_apb`` edge. The core side can still take a request for
+about two core cycles after ``rst_apb_n`` has cut it, and the mutant then hands it whatever address
+is on the bus. The bench's master had kept PADDR steady through its resets, so the reloaded address
+was the old one. It now leaves the address of partition 3's CONTROL and other data on the bus
+during every ``rst_apb_n``, and ``test=reset_apb`` checks that register after its APB reset sweeps.
+Twelve CONTROL writes cut 9 to 18 ns into their access phase were added, so that some reset falls
+just before the ``clk_apb`` edge that reloads the payload while the request is still in the core
+side's synchronizer. In the design 9 of the 12 are taken and complete whole. With the mutant::
+
+    MISMATCH CONTROL of partition 3 after the cut writes (0xf800): expected 0x204 got 0xfff
+    MISMATCH CONTROL of partition 3 after trial 0 (0xf800): expected 0x204 got 0xfff
+
+The twelve writes catch it on their own too, from the second trial on, as a run with the bus left
+alone in the other sweeps showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - all modules
+     - control logic
+     - time
+   * - partition mutants (bars 26 and 14)
+     - 6dab9af
+     - 26 of 30
+     - 18 of 20
+     - 5 min 21 s
+   * - partition mutants
+     - 2a4ea88
+     - 26 of 30
+     - 18 of 20
+     - 5 min 49 s
+   * - top mutants (bars 26 and 14)
+     - 6dab9af
+     - 27 of 30
+     - 18 of 20
+     - 10 min 14 s
+   * - top mutants
+     - 2a4ea88
+     - 27 of 30
+     - 19 of 20
+     - 9 min 41 s
+
+The bench still has twelve runs, which take 9.5 s together under the sign-off command (9.7 s
+before, ``test=reset_apb`` 0.41 s instead of 0.33 s). Bench and coverage pass at both levels
+(64 s and 70 s with the build). Coverage is 100% of lines and of branches at the partition, and at
+the top 100% of lines and 99.78% of branches, the job cycle counter's ceiling still left out.
+
+The partition's survivors, each read:
+
+- ``welch_update.sv:114``, bit 29 of the default arm of the configuration result, which only a
+  mask write takes. ``config_read_data`` then holds 0x2000_0000 after a mask write instead of 0.
+  The interface leaves it undefined after a write, and the top returns PRDATA = 0 for every write.
+- ``reset_synchronizer.sv:24``, the rx bypass select stuck at 0. It acts only in scan mode, where
+  the rx side of both FIFOs then leaves reset two ``scan_clk`` edges after the pin instead of with
+  it. ``tready`` also waits for the core side's running level, which takes five edges to come back
+  in either case. A scan-mode run with ``rst_rx_n`` alone, ``rst_core_n`` alone and both released
+  together showed every ``tready`` rising at the sixth edge after the release, with and without the
+  mutant. The core side's ready comes at the sixth edge instead of the fourth, still three edges
+  before the first beat can reach it. Its only other user is the capture abort, which then also
+  takes a ``capture_start`` in those two cycles, and the documents do not say how long after a
+  release an ingress reset still aborts a capture.
+- ``sram_1p_512x16.sv:16``, the mask macro's read enable kept high during writes. The macro output
+  changes in the cycle after a mask write. Every bin and every configuration read samples the
+  output one edge after its own read, and the write's slot carries no bin, so no reader sees it.
+- ``snapshot_capture.sv:75``, lane 1's slot compare with slot 6 compared as 4. Slot 6 then counts
+  as listed in a list of 5 or 6, where its entry is 0, so a bin 0 that is not listed is also
+  written to slot 6 in capture spectra 1 to 15. That word lies at or above the count, which the
+  interface leaves undefined, and the top reads only slots below the count.
+- ``detector_lane.sv:62`` and ``:73``, bit 1 of lane 1's flush count inverted at the flop, or
+  forced to 1 where the count holds (control draw). The first gives 10 idle steps after a TLAST
+  instead of 8, and the second keeps stepping until the next spectrum's first bin. The first 8
+  shifts after the TLAST bin are unchanged, and they carry bins 248 to 255 through the centre. The
+  extra steps add entries with valid = 0 after the spectrum has been judged, the next spectrum
+  carries a new tag, and idle steps take no pipeline slot, so no flag, marker or capture changes.
+
+The top's survivors, each read:
+
+- ``snapshot_channel.sv:33``, partition 0's channel A with its SRAM enable kept during list reads.
+  Port A of the snapshot is then read and the word discarded. The top reads lists over channel A
+  only at job start and only from armed partitions, which are then frozen, so the write queue is
+  empty and no snapshot write waits for the port.
+- ``snapshot_channel.sv:33``, the same in partition 2's channel B (control draw). Port B is read
+  during list reads and the word discarded, which changes only the macro's pins.
+- ``config_master.sv:89``, the release state left while the acknowledge is still high. The master
+  then shows idle about three cycles early. A new partition request needs the bridge to take an
+  access, start it and start the configuration access, at least three core cycles, and by then the
+  partition has dropped its acknowledge (two cycles after the request fell) and the master's
+  sample shows it low. Every access runs as before, and after an APB reset, when the next access
+  can be taken at once, it may end a few core cycles sooner. The number of APB wait states is not
+  defined.
+- ``reset_synchronizer.sv:24``, the top's core reset synchronizer with its bypass select
+  inverted. In operation the top's ``clk_core`` logic then leaves reset at the first edge after
+  the pin instead of the third, and in scan mode two ``scan_clk`` edges after the pin instead of
+  with it. The partitions release through their own synchronizers, so ``tready`` and every
+  partition port are unchanged. Only the first APB access that completes normally moves, by two
+  core or scan cycles. The interface lets every access that starts within 5 APB cycles of the
+  release end with PSLVERR or complete, and requires completion only from the sixth cycle on. In
+  scan mode, where ``clk_apb`` is ``scan_clk``, the mutant completes from accesses that start in
+  the fifth cycle, and no port is given an earliest time after a release.
+
+Still unchecked: the bench in the four-state simulator. Two runs fail there on the bench's own
+check for known read data, at the bench of 6dab9af as well: ``test=reset_apb`` reads a mask word
+that it never writes (0x8518), and ``test=reset_all`` reads result entry 500, which no job writes.
+Only Verilator runs the bench in the project, where both pass.
