@@ -75,8 +75,10 @@ set hold_margin        0.1
 # ROUTING
 # The side margins and the channel carry the read-back, ingress and APB request wires upright on
 # Metal2 and Metal4 beside the TopMetal1 straps. Metal2 at 0.3 and Metal4 at 0.15 left them a few
-# tracks short, and Metal3 at 0.2 the spine (runs r14 to r18).
-set route_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.15 TopMetal1 0.15}
+# tracks short, and Metal3 at 0.2 the spine (runs r14 to r18). The spine's east-west wires run on
+# Metal3 and Metal5, and its lowest gcell row, which the south partitions' edge and pins share, was
+# still one track over at 0.15 on both (runs r24 and r26); at 0.1 the route ends with no overflow.
+set route_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.1 TopMetal1 0.15}
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     10           ;# percent under the LEF's ratios
 

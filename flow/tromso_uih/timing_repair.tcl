@@ -3,8 +3,10 @@ source flow/lib/timing_repair.tcl
 # LONG PORT NETS
 # The port buffers put back after repair are the smallest, and those of the APB requests then drive
 # the whole centre channel, past the slew and capacitance limits. The design rules are repaired again.
+# Sign-off reads the wires at 1.12 times their nominal capacitance, and a result writer flop drove
+# 305.8 fF against its 300 fF limit (run r26), so the capacitance limits are kept with 20% to spare.
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 20
 
 # INGRESS CELLS
 # The ingress ports face their partition's pins across the side margin. Repair placed their buffers
