@@ -228,14 +228,54 @@ table give cause and fix.
      - 1,582.1 x 1,247.4 and 3,223.7 x 2,783.8
      - 56.75% and 56.53%
 
+   * - r25
+     - both, development
+     - ca87c23 to 5c38c6f
+     - fill, no sign-off
+     - partition +1.148, top +0.987 (flow, after detailed routing)
+     - 0
+     - partition +0.069, top +0.083 (flow)
+     - 0
+     - 0
+     - 858,073 and 494,600
+     - 1,582.6 x 1,247.4 and 3,224.6 x 2,783.8
+     - 56.63% and 56.61% (flow)
+   * - r26
+     - both, ``make signoff``
+     - a5eb68f
+     - whole sign-off of both
+     - partition +1.083, top +0.888 (sign-off)
+     - 0
+     - partition +0.053, top +0.086 (sign-off)
+     - top 1 edge of 1 track (spine)
+     - 0
+     - 858,073 and 497,459
+     - 1,582.6 x 1,247.4 and 3,224.6 x 2,783.8
+     - 56.63% and 56.93%
+   * - r27
+     - both, ``make signoff``
+     - 5c38c6f
+     - whole sign-off of both, SIGNOFF PASS
+     - partition +1.083, top +0.330 (sign-off)
+     - 0
+     - partition +0.053, top +0.091 (sign-off)
+     - 0
+     - 0
+     - 858,073 and 494,600
+     - 1,582.6 x 1,247.4 and 3,224.6 x 2,783.8
+     - 56.63% and 56.61%
+
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
 ``r06-partition-routed.rst``, r07 in ``r07-top-routed.rst``, r09 to r16 (the partition's ingress
 budgets) in ``r09-partition-ingress-budgets.rst``, r10 to r19 (the top's outline) in
 ``r10-top-outline.rst``, r20, r21 and r23 in ``r20-first-release-run.rst``. The intermediate
 runs r11 to r13, r15, r17 and r18 are in the tables of those records, not in this one. The flat checks across
-both levels are in ``flat-checks.rst``. Run r24 is the last ``make signoff``; its sign-off lines
-are excerpted in ``r24-signoff.txt``, and ``signoff.csv`` holds its figures, as written by
-``signoff run --record``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
+both levels are in ``flat-checks.rst``. Run r24's sign-off lines are excerpted in
+``r24-signoff.txt``. r25 (the recoded detector windows and the balanced scan clock legs) is in
+``r25-recoded-window.rst``, r26 and r27 in ``r26-signoff-closure.rst``. Run r27 is the last
+``make signoff``; its sign-off lines are in ``r27-signoff.txt``, and ``signoff.csv`` holds its
+figures, as written by ``signoff run --record``. The hand-off read-back is in
+``handoff-readback.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
 in ``r06-partition-signoff.txt`` and ``r08-top-signoff.txt``. The project's own checks and the runs that showed them failing on a bad
 input are in ``checks.rst``.
