@@ -8,10 +8,12 @@ Tromso-UIH goes into the chip as one hard block, ``tromso_uih``, built in IHP SG
 top's spine. The chip sees only the top's pins. The function behind them is in the Tromso-UIH
 specification and the Tromso-UIH interface document.
 
-Figures come from run r24, ``make signoff`` from a clean checkout of commit 6bbef32, unless a row
-names another run. Release 1.0 will come from a later run, which lays both levels out again from
-the recoded detector windows of run r25 and adds the scan clock delay cells described under
-Clocks. Its rows read "to be measured" until that run is recorded.
+Figures come from run r27, ``make signoff`` from a clean checkout of commit 5c38c6f, unless a row
+names another run. In r27 both levels were built from RTL to GDS and signed off with SIGNOFF PASS
+(partition 28 checks passed, top 29), and all 16 steps of ``make signoff`` passed.
+Release 1.0 will be a later run from a later commit that changes no design or flow file, and it is
+expected to reproduce r27's figures exactly. Its rows therefore point to r27's figures. The release
+run itself is recorded in the Tromso-UIH README, section Release 1.0.
 
 Hand-off views
 ==============
@@ -89,28 +91,42 @@ Things to know before using the views:
   the views can be tighter than the design on the clock crossings and the reset bounds.
 - The view sessions extract the wires with the kit's nominal rule file and apply no corner scaling
   of their own. The SPEF files are sign-off's extraction with the capacitance scaled per corner.
-- Each SDC begins by sourcing the sign-off command's SDC procedures, which place the port budgets
-  against the mean clock arrival (see Port budgets). A chip timer needs that file, or the reference
-  pins written out as the effective constraints of a sign-off run.
+- Each SDC begins by sourcing the sign-off command's file of SDC procedures
+  (``source /opt/signoff/sdc.tcl``), which place the port budgets against the mean clock arrival
+  (see Port budgets). The hand-off does not contain that file. A chip timer needs it, or the
+  reference pins written out as the effective constraints of a sign-off run.
+- The flow and sign-off use the platform's cell Liberty, revision 0.1.3. The kit's own revision
+  0.1.4 gives up to 0.295 ns less slack (partition, ``func`` setup at the slow corner), and every
+  slack stays positive. These figures were taken on r24's views (Hand-off read-back of run r27,
+  section Cell Liberty revision). A receiver must use revision 0.1.3 to reproduce the signed-off
+  figures.
+
+In r27 the views were read back by readers other than the ones that wrote them, all but the
+typical-corner Liberty and SPEF. KLayout read the GDS and LEF, and OpenROAD's timer the netlist,
+SPEF, SDC and Liberty, each level from its own hand-off folder. The pins of the GDS and the LEF
+equal the netlist's ports bit by bit, the outlines equal the die sizes, every net with a load is
+annotated, no endpoint is unconstrained, and the worst slacks of both modes at the slow and fast
+corners lie within 0.0022 ns of sign-off's (Hand-off read-back of run r27, sections Layout views
+and Timing views).
 
 Outline and pins
 ================
 
-.. list-table:: Outline (run r24)
+.. list-table:: Outline (run r27)
    :header-rows: 1
 
    * - quantity
      - top
      - partition
    * - die
-     - 3,223.68 x 2,783.76 um (8.974 mm2, aspect 1.16)
-     - 1,582.08 x 1,247.4 um (1.973 mm2, aspect 1.27)
+     - 3,224.64 x 2,783.76 um (8.977 mm2, aspect 1.16)
+     - 1,582.56 x 1,247.4 um (1.974 mm2, aspect 1.27)
    * - core inset from the die edge
      - 4.8 um west and east, 3.78 um south and north
      - 4.8 um west and east, 3.78 um south and north
    * - utilization, routed
-     - 56.53%
-     - 56.75%
+     - 56.61%
+     - 56.63%
    * - signal routing
      - Metal2 to TopMetal1
      - Metal2 to Metal5
@@ -126,7 +142,7 @@ the block.
 The block has 501 signal pins. Each sits on the die edge as a shape 0.72 um deep and 0.20 um
 wide, and each port meets a buffer before any logic.
 
-.. list-table:: Pin sides (run r24)
+.. list-table:: Pin sides (run r27)
    :header-rows: 1
 
    * - edge
@@ -136,7 +152,7 @@ wide, and each port meets a buffer before any logic.
    * - west
      - remotes 0 and 1 (``rx0_*``, ``rx1_*``), level with the ingress pins of ``u_pair0``
      - Metal3
-     - y 416 to 1,015
+     - y 336 to 1,016
    * - west
      - ``clk_core``, ``clk_rx``, ``scan_clk``, ``rst_core_n``, ``rst_rx_n``, ``scan_mode``,
        ``scan_en``, ``scan_in`` and ``scan_out`` bits 0 to 11 and 24 to 27
@@ -144,25 +160,25 @@ wide, and each port meets a buffer before any logic.
      - y 1,261 to 1,318
    * - west
      - remotes 2 and 3, level with the ingress pins of ``u_pair1``
-     - Metal3 (one bit of ``rx3_tdata`` on Metal5)
-     - y 1,778 to 2,377
+     - Metal3 (one bit of ``rx2_tuser`` on Metal5)
+     - y 1,777 to 2,457
    * - east
      - remotes 4 and 5, level with ``u_pair2``
-     - Metal5 (one bit of ``rx4_tdata`` on Metal3)
-     - y 416 to 1,015
+     - Metal5 (one bit of ``rx5_tuser`` on Metal3)
+     - y 336 to 1,016
    * - east
      - ``scan_in`` and ``scan_out`` bits 12 to 23 and 28 to 30
      - Metal3 and Metal5
      - y 1,260 to 1,532
    * - east
      - remotes 6 and 7, level with ``u_pair3``
-     - Metal5 (one bit of ``rx7_tuser`` on Metal3)
-     - y 1,778 to 2,377
+     - Metal5 (one bit of ``rx6_tuser`` on Metal3)
+     - y 1,777 to 2,457
    * - south
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``clk_apb``,
        ``rst_apb_n``, ``irq``
      - Metal2 and Metal4
-     - x 1,582 to 1,642
+     - x 1,583 to 1,642
    * - south, west end
      - ``apb_pready``, ``apb_prdata[15:0]``
      - Metal2 and Metal4
@@ -170,7 +186,7 @@ wide, and each port meets a buffer before any logic.
    * - south, east end
      - ``apb_prdata[31:16]``, ``apb_pslverr``
      - Metal2 and Metal4
-     - x 3,179 to 3,193
+     - x 3,180 to 3,205
    * - north
      - no signal pin
      -
@@ -178,7 +194,7 @@ wide, and each port meets a buffer before any logic.
 
 The APB read-back pins sit at the ends of the south edge because the centre channel has too few
 tracks for all 88 APB nets (the specification, section Floorplan). Note that ``clk_core`` (Metal3) and
-``clk_rx`` (Metal5) share one position on the west edge, at y 1,269.66 um, on different layers.
+``clk_rx`` (Metal5) share one position on the west edge, at y 1,270.50 um, on different layers.
 
 Supply
 ======
@@ -186,7 +202,7 @@ Supply
 The block has one supply, VDD and VSS, with the SRAMs' array supply tied to VDD inside. Its pins
 are the TopMetal2 straps, which run east to west across the whole core.
 
-.. list-table:: TopMetal2 supply pins (run r24)
+.. list-table:: TopMetal2 supply pins (run r27)
    :header-rows: 1
 
    * - net
@@ -198,12 +214,12 @@ are the TopMetal2 straps, which run east to west across the whole core.
      - 46
      - 6.0 um
      - y = 33.78 + 60 k um, k = 0 to 45
-     - x 4.8 to 3,218.88 um
+     - x 4.8 to 3,219.84 um
    * - VDD
      - 46
      - 6.0 um
      - y = 63.78 + 60 k um, k = 0 to 45
-     - x 4.8 to 3,218.88 um
+     - x 4.8 to 3,219.84 um
 
 VDD and VSS straps alternate at 30 um. TopMetal2 is the kit's top metal, so the chip's grid cannot
 pass over the block. It has to meet each strap on TopMetal2 at the strap's west or east end, across
@@ -224,31 +240,31 @@ the two worst points lined up.
      - partition alone
      - block
      - left to the chip (3% less the block)
-   * - r24
+   * - r27
      - VDD
-     - 0.051% (0.613 mV)
-     - 0.043% (0.516 mV)
-     - 0.094% (1.13 mV)
-     - 2.91% (34.9 mV)
-   * - r24
+     - 0.059% (0.708 mV)
+     - 0.050% (0.597 mV)
+     - 0.109% (1.31 mV)
+     - 2.89% (34.7 mV)
+   * - r27
      - VSS
-     - 0.057% (0.681 mV)
-     - 0.030% (0.357 mV)
-     - 0.087% (1.04 mV)
-     - 2.91% (35.0 mV)
+     - 0.063% (0.758 mV)
+     - 0.031% (0.377 mV)
+     - 0.095% (1.14 mV)
+     - 2.91% (34.9 mV)
    * - release 1.0
      - VDD and VSS
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - as r27
+     - as r27
+     - as r27
 
 The top's own analysis fed the straps along their whole length. A chip that feeds the straps only at
 their ends adds the drop along each 3.2 mm strap, which we have not analysed.
 
-The block draws 215.6 mW at the typical corner in ``func`` under ``test=workload`` (run r24), about
-180 mA at 1.20 V. Of that, each partition takes 49.17 mW, and the top's own cells and the result
-SRAM take the remaining 18.9 mW. The activity comes from a simulation without cell delays, so
+The block draws 215.2 mW at the typical corner in ``func`` under ``test=workload`` (run r27), about
+179 mA at 1.20 V. Of that, each partition takes 49.11 mW, and the top's own cells and the result
+SRAM take the remaining 18.7 mW. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
 Clocks
@@ -259,7 +275,7 @@ Each functional clock enters at its own pin and passes a clock mux at the top's 
 each tree starts at the mux output. The partitions have no clock mux. They take the muxed
 ``clk_core`` and ``clk_rx`` at their own pins.
 
-.. list-table:: Clock entry
+.. list-table:: Clock entry (run r27)
    :header-rows: 1
 
    * - clock
@@ -268,31 +284,73 @@ each tree starts at the mux output. The partitions have no clock mux. They take 
      - mux
      - sinks
    * - ``clk_core``
-     - west, Metal3, y 1,269.66
+     - west, Metal3, y 1,270.50
      - 8.5106
      - ``u_clock_mux_core.u_mux``
      - the top's core logic and result SRAM, and ``clk_core`` of the four partitions (24,165
        flops and 29 SRAM clock pins in all)
    * - ``clk_rx``
-     - west, Metal5, y 1,269.66
+     - west, Metal5, y 1,270.50
      - 16.276
      - ``u_clock_mux_rx.u_mux``
      - ``clk_rx`` of the four partitions (10,760 flops), no flop of the top
    * - ``clk_apb``
-     - south, Metal2, x 1,582.56
+     - south, Metal2, x 1,590.24
      - 20.0
      - ``u_clock_mux_apb.u_mux``
      - the APB slave and the APB side of the bridge (91 flops)
    * - ``scan_clk``
-     - west, Metal3, y 1,266.30
+     - west, Metal3, y 1,267.14
      - 40.0
      - A1 of all three
      - all three trees, in ``shift`` only
 
-In ``shift`` the scan clock reaches the ``clk_rx`` and ``clk_apb`` muxes through delay cells on
-their A1 pins. The cells bring those two trees' arrival to that of the ``clk_core`` tree, so the
-scan clock reaches the three trees balanced. The functional clocks never pass them, and ``func`` is
-unchanged. Run r24 predates the cells.
+In ``shift`` the scan clock leaves its pin through a port buffer, which drives the ``clk_core`` mux
+and the ``clk_rx`` leg beside it and, through three repeaters, the 1.5 mm leg to the ``clk_apb``
+mux at the spine's centre. Delay cells on the A1 pins of the ``clk_rx`` and ``clk_apb`` muxes bring
+those two trees' arrival to that of the ``clk_core`` tree, so the scan clock reaches the three trees
+balanced. The functional clocks never pass them, and ``func`` is unchanged. The flow places delay
+cells once the tree is built (one in r27) and trims each leg again on the extracted wires of the
+routed top.
+
+.. list-table:: Scan clock leg cells in the top's final DEF (run r27)
+   :header-rows: 1
+
+   * - cell
+     - master
+     - placed at (um)
+     - drives
+     - delay at the slow corner (ns)
+   * - ``scan_leg_port7387``
+     - ``sg13g2_buf_8``
+     - 8.64, 1,266.30
+     - A1 of ``u_clock_mux_core.u_mux``, the ``clk_rx`` delay cell and the first repeater
+     -
+   * - ``scan_leg_repeater7392``, ``scan_leg_repeater7390``, ``scan_leg_repeater7388``
+     - ``sg13g2_buf_8``
+     - x 441.60, 813.12 and 1,184.64
+     - each the next, the last the first ``clk_apb`` delay cell
+     -
+   * - ``scan_leg_clk_apb_clock_tree_07393``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1,554.72, 1,277.64
+     - the second ``clk_apb`` delay cell
+     - 0.601, after the tree, on estimated wires
+   * - ``scan_leg_clk_apb_detail_route_09588``
+     - ``sg13g2_dlygate4sd2_1``
+     - 1,580.64, 1,277.64
+     - A1 of ``u_clock_mux_apb.u_mux``
+     - 0.246, after routing, on extracted wires
+   * - ``scan_leg_clk_rx_detail_route_09587``
+     - ``sg13g2_dlygate4sd2_1``
+     - 16.80, 1,270.08
+     - A1 of ``u_clock_mux_rx.u_mux``
+     - 0.227, after routing, on extracted wires
+
+The delays are the flow's own estimates as each cell went in. After the tree the ``clk_rx`` leg was
+0.044 ns short of the ``clk_core`` tree's centre, within the flow's 0.1 ns tolerance, so it took its
+cell only in the trim, where the extracted wires put it 0.271 ns short. After the trim the flow
+puts the ``clk_rx`` leg 0.044 ns short of that centre and the ``clk_apb`` leg 0.003 ns past it.
 
 The muxes are plain multiplexer cells. ``scan_mode`` must therefore change only while the clocks on
 both legs are held low, to avoid a clock glitch.
@@ -335,7 +393,7 @@ Insertion is measured flat across both levels, as the late rising arrival at eac
 the chip's clock pin. "Inside a partition" is the latest arrival behind a partition's own clock
 pin, less the arrival at that pin. Skew is the spread over all flops of the clock at both levels,
 and path skew the largest launch to capture difference over the worst path to each flop. Clock
-gates and SRAM clock pins are left out of the flop figures. All r24 figures lie within the
+gates and SRAM clock pins are left out of the flop figures. All r27 figures lie within the
 clock plan of the specification, section Clocking.
 
 .. list-table:: Flat clock figures, ``func`` (ns)
@@ -352,108 +410,237 @@ clock plan of the specification, section Clocking.
      - path skew
    * - ``clk_core``
      - slow
-     - r24
-     - 2.441
-     - 2.264 to 2.441
-     - 2.323
-     - 1.179
-     - 0.178
-     - 0.146
+     - r27
+     - 2.637
+     - 2.294 to 2.637
+     - 2.377
+     - 1.173
+     - 0.343
+     - 0.275
    * - ``clk_core``
      - typical
-     -
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - r27
+     - 1.630
+     - 1.441 to 1.630
+     - 1.500
+     - 0.747
+     - 0.189
+     - 0.154
    * - ``clk_core``
      - fast
-     - r24
-     - 1.039
-     - 0.960 to 1.039
-     - 1.007
-     - 0.528
-     - 0.079
-     - 0.061
+     - r27
+     - 1.072
+     - 0.950 to 1.072
+     - 1.002
+     - 0.515
+     - 0.122
+     - 0.114
    * - ``clk_rx``
      - slow
-     - r24
-     - 2.205
-     - 2.147 to 2.205
-     - 2.171
-     - 0.858
+     - r27
+     - 2.194
+     - 2.126 to 2.194
+     - 2.163
+     - 0.864
+     - 0.067
+     - 0.032
+   * - ``clk_rx``
+     - typical
+     - r27
+     - 1.445
+     - 1.387 to 1.445
+     - 1.418
+     - 0.559
      - 0.058
-     - 0.023
-   * - ``clk_rx``
-     - typical
-     -
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - 0.025
    * - ``clk_rx``
      - fast
-     - r24
-     - 1.037
-     - 0.992 to 1.037
-     - 1.004
-     - 0.394
-     - 0.045
-     - 0.034
+     - r27
+     - 1.032
+     - 0.969 to 1.032
+     - 0.997
+     - 0.396
+     - 0.063
+     - 0.031
    * - ``clk_apb``
      - slow
-     - r24
-     - 1.216
-     - 1.137 to 1.216
-     - 1.192
+     - r27
+     - 1.349
+     - 1.323 to 1.349
+     - 1.339
      - not used
-     - 0.079
-     - 0.076
+     - 0.026
+     - 0.024
    * - ``clk_apb``
      - typical
-     -
-     - to be measured
-     - to be measured
-     - to be measured
+     - r27
+     - 0.859
+     - 0.819 to 0.859
+     - 0.837
      - not used
-     - to be measured
-     - to be measured
+     - 0.040
+     - 0.028
    * - ``clk_apb``
      - fast
-     - r24
-     - 0.521
-     - 0.497 to 0.521
-     - 0.509
+     - r27
+     - 0.578
+     - 0.532 to 0.578
+     - 0.548
      - not used
-     - 0.024
-     - 0.021
+     - 0.046
+     - 0.040
    * - all clocks
      - all corners
      - release 1.0
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - as r27
+     - as r27
+     - as r27
+     - as r27
+     - as r27
 
 To balance ``clk_core`` against other blocks, the mean flop arrival is the figure to use, with the
 flop skew as the spread around it.
 
-The 29 SRAM clock pins on ``clk_core`` arrive at 2.047 to 2.138 ns at the slow corner and 0.885 to
-0.912 ns at the fast corner (run r24), ahead of the flops by the tree's own imbalance. No scheduled
-offset is used, and the offset table of the specification is empty.
+The 29 SRAM clock pins on ``clk_core`` arrive at 2.092 to 2.330 ns at the slow corner, 1.329 to
+1.441 ns at the typical corner and 0.897 to 0.929 ns at the fast corner (run r27), ahead of the
+mean flop arrival by the tree's own imbalance. No scheduled offset is used, and the offset table of
+the specification is empty.
 
-The shift-mode figures below are the sign-off command's own, each level timed alone, with the scan
-clock's mean arrival over the top's registers. In r24 the APB port registers came 0.554 ns before
+In ``shift`` the same check times the three trees from ``scan_clk``, through the scan legs and the
+muxes, and takes the skew over all 35,016 flops of both levels as one clock. It gives path skew
+for the three trees together only.
+
+.. list-table:: Flat clock figures, ``shift`` (run r27, ns)
+   :header-rows: 1
+
+   * - tree
+     - corner
+     - insertion to any sink
+     - flops, earliest to latest
+     - mean flop arrival
+     - inside a partition
+     - flop skew
+     - path skew
+   * - ``clk_core``
+     - slow
+     - 2.809
+     - 2.466 to 2.809
+     - 2.549
+     - 1.173
+     - 0.343
+     -
+   * - ``clk_rx``
+     - slow
+     - 2.671
+     - 2.603 to 2.671
+     - 2.640
+     - 0.864
+     - 0.067
+     -
+   * - ``clk_apb``
+     - slow
+     - 2.661
+     - 2.635 to 2.661
+     - 2.651
+     - not used
+     - 0.026
+     -
+   * - all three
+     - slow
+     - 2.809
+     - 2.466 to 2.809
+     - 2.577
+     -
+     - 0.343
+     - 0.275
+   * - ``clk_core``
+     - typical
+     - 1.731
+     - 1.542 to 1.731
+     - 1.601
+     - 0.747
+     - 0.189
+     -
+   * - ``clk_rx``
+     - typical
+     - 1.737
+     - 1.679 to 1.737
+     - 1.709
+     - 0.559
+     - 0.058
+     -
+   * - ``clk_apb``
+     - typical
+     - 1.678
+     - 1.638 to 1.678
+     - 1.655
+     - not used
+     - 0.040
+     -
+   * - all three
+     - typical
+     - 1.737
+     - 1.542 to 1.737
+     - 1.634
+     -
+     - 0.195
+     - 0.169
+   * - ``clk_core``
+     - fast
+     - 1.138
+     - 1.016 to 1.138
+     - 1.067
+     - 0.515
+     - 0.122
+     -
+   * - ``clk_rx``
+     - fast
+     - 1.226
+     - 1.163 to 1.226
+     - 1.191
+     - 0.396
+     - 0.063
+     -
+   * - ``clk_apb``
+     - fast
+     - 1.138
+     - 1.092 to 1.138
+     - 1.107
+     - not used
+     - 0.046
+     -
+   * - all three
+     - fast
+     - 1.226
+     - 1.016 to 1.226
+     - 1.105
+     -
+     - 0.211
+     - 0.180
+   * - all trees
+     - all corners
+     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - as r27
+     - as r27
+     - as r27
+     - as r27
+     - as r27
+
+The skew over all flops is within the 0.6 ns target at every corner. At the slow corner it equals
+the ``clk_core`` tree's own spread, so the legs add nothing there. At the fast corner the
+``clk_rx`` tree's mean lies 0.124 ns after that of the ``clk_core`` tree. On r24's layouts, before
+the delay cells, the same check found 0.663 ns at the slow corner, 0.429 ns typical and 0.332 ns
+fast (run record r25, the detector lane's window bits as packed vectors, section Shift-mode clock
+balance).
+
+The sign-off command times each level alone and takes the scan clock's mean arrival over the top's
+registers as the reference of the port budgets. In r24 the APB port registers came 0.554 ns before
 that mean at the slow corner, and the command's ``clock_skew_ns`` read 0.631 ns against the 0.6 ns
-target. The delay cells are meant to close that gap.
+target. In r27, with the delay cells, the farthest port register lies 0.061 ns from the mean at the
+slow corner, and the top's ``clock_skew_ns`` reads 0.327 ns.
 
-.. list-table:: Scan clock in ``shift`` (ns)
+.. list-table:: Scan clock in ``shift``, sign-off (ns)
    :header-rows: 1
 
    * - figure
@@ -461,26 +648,21 @@ target. The delay cells are meant to close that gap.
      - slow
      - typical
      - fast
-   * - mean arrival over the top's registers, sign-off
-     - r24
-     - 2.491
-     - 1.562
-     - 1.032
-   * - APB port registers before that mean, sign-off
-     - r24
-     - 0.554
-     - 0.373
-     - 0.258
-   * - flat insertion and skew of each tree and of the three together
-     - with the delay cells
-     - to be measured
-     - to be measured
-     - to be measured
+   * - mean arrival over the top's registers
+     - r27
+     - 2.563
+     - 1.586
+     - 1.031
+   * - farthest port register from that mean
+     - r27
+     - 0.061 early (``u_correlator.u_flag_table.lists[1134]``)
+     - 0.036 early
+     - 0.054 late (``u_apb_slave.prdata[1]``)
    * - the figures above
      - release 1.0
-     - to be measured
-     - to be measured
-     - to be measured
+     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - as r27
+     - as r27
 
 Each chain stays in one functional domain, so no shift path crosses between the trees.
 
@@ -557,28 +739,28 @@ register whose arrival lies nearest the mean arrival of its clock at each corner
      - typical
      - fast
    * - ``clk_core``, ``func``
-     - r24
-     - 2.261
-     - 1.428
-     - 0.947
+     - r27
+     - 2.399
+     - 1.491
+     - 0.968
    * - ``clk_apb``, ``func``
-     - r24
-     - 1.141
-     - 0.725
-     - 0.485
+     - r27
+     - 1.281
+     - 0.801
+     - 0.522
    * - ``scan_clk``, ``shift``
-     - r24
-     - 2.491
-     - 1.562
-     - 1.032
+     - r27
+     - 2.563
+     - 1.586
+     - 1.031
    * - all clocks
      - release 1.0
-     - to be measured
-     - to be measured
-     - to be measured
+     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - as r27
+     - as r27
 
 As an example, an APB input may arrive up to 10.0 ns after the ``clk_apb`` edge reaches the top's
-APB registers, which at the slow corner is 1.141 ns after the edge at the pin.
+APB registers, which at the slow corner is 1.281 ns after the edge at the pin.
 
 The budgets assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output, with a
 2.5074 ns transition limit and a fanout limit of 8. The raw resets carry no budget. In ``func``
@@ -629,6 +811,8 @@ Timing results
 
 Flat timing reads both levels' netlists and SPEF from the sign-off runs, with the top's SDC of the
 mode. The top alone is the sign-off command's run on the top with the partition's timing views.
+Flat timing was not run at the typical corner in r27, because ``make signoff`` times flat at the
+slow and fast corners only. At the typical corner each level was timed alone by sign-off.
 
 .. list-table:: Worst slack (ns)
    :header-rows: 1
@@ -642,53 +826,60 @@ mode. The top alone is the sign-off command's run on the top with the partition'
      - hold, top alone
    * - ``func``
      - slow
-     - r24
-     - 0.629
-     - 0.219
-     - 0.629
-     - 0.218
+     - r27
+     - 0.474
+     - 0.223
+     - 0.330
+     - 0.227
    * - ``func``
      - typical
-     - r24
-     - to be measured
-     - to be measured
-     - 2.314
-     - 0.135
+     - r27
+     - not run
+     - not run
+     - 1.847
+     - 0.139
    * - ``func``
      - fast
-     - r24
-     - 2.999
-     - 0.052
-     - 2.954
-     - 0.085
+     - r27
+     - 2.700
+     - 0.053
+     - 2.682
+     - 0.091
    * - ``shift``
      - slow
-     - r24
-     - 9.803
-     - 0.219
-     - 12.249
-     - 0.219
+     - r27
+     - 8.723
+     - 0.223
+     - 11.589
+     - 0.227
    * - ``shift``
      - typical
-     - r24
-     - to be measured
-     - to be measured
-     - 15.214
-     - 0.135
+     - r27
+     - not run
+     - not run
+     - 14.848
+     - 0.139
    * - ``shift``
      - fast
-     - r24
-     - 16.061
-     - 0.040
-     - 16.846
-     - 0.085
+     - r27
+     - 15.613
+     - 0.024
+     - 16.673
+     - 0.091
    * - both modes
      - all corners
      - release 1.0
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
+     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - as r27
+     - as r27
+     - as r27
+
+The worst ``func`` setup path at the slow corner is the same in both sets, from ``scan_in[24]`` to
+the scan input of the flag table flop ``u_correlator.u_flag_table.lists[69]``. Flat hold is
+tightest in ``shift`` at the fast corner, on the core-to-rx crossings into the partitions'
+synchronizer first stages (``u_fifo0.read_gray[5]`` to ``u_fifo0.u_read_pointer_sync.stage1[5]``),
+which ``shift`` times as one clock. In ``func`` it is tightest at an SRAM input in each partition
+(``u_capture.queue[0][6]`` to ``u_snapshot`` ``A_DIN[6]``).
 
 Resets
 ======
@@ -716,7 +907,7 @@ raw, and each partition synchronizes them itself.
      - 66 ns
      - each partition
    * - ``rst_apb_n``
-     - south, Metal2, x 1,619.04
+     - south, Metal2, x 1,620.00
      - ``clk_apb``, ``clk_core``
      - 80 ns
      - the top (``u_reset_sync_apb``)
@@ -750,7 +941,7 @@ clock gate of the top's flag table through its test enable.
 ``scan_in[6p+c]`` and ``scan_out[6p+c]`` belong to chain c of partition p, and bits 24 to 30 to
 the top's own chains, 31 chains in all.
 
-.. list-table:: Scan chains (run r24)
+.. list-table:: Scan chains (run r27)
    :header-rows: 1
 
    * - bits
@@ -783,7 +974,7 @@ the top's own chains, 31 chains in all.
      - 85
 
 That makes 34,716 scan flops, 7,635 in each partition and 4,176 in the top. The shift clock is
-25 MHz, so a load of the longest chain (1,328 flops) takes 53.1 us. In r24 the scan shift
+25 MHz, so a load of the longest chain (1,328 flops) takes 53.1 us. In r27 the scan shift
 simulation of the routed netlists shifted a pattern through all 31 chains and saw each leave its
 ``scan_out`` after exactly its length.
 
@@ -801,58 +992,54 @@ Known limits and open items
      - figure
      - run
      - state
-   * - Partition RTL register check open, a fault of the sign-off command's RTL reader, which
-       reads the unpacked ``window_valid`` array reversed. Both levels end SIGNOFF OPEN (the top
-       only by its levels check).
-     - 58 of 7,707 registers differ. The equivalence proof finds the netlist equal to the RTL.
-     - r24
-     - recoded as packed vectors and proved equal to the frozen RTL (r25). Sign-off of the
-       recoded layout to be measured.
-   * - Top skew in ``shift`` by the sign-off command, above the 0.6 ns target, from the scan
-       clock driving the ``clk_apb`` and ``clk_core`` trees
-     - 0.631 ns, APB port registers 0.554 ns early (slow)
-     - r24
-     - delay cells on the scan leg, to be measured
+   * - Flat hold in ``shift`` is thin on the core-to-rx crossings into the partitions'
+       synchronizer first stages, which ``shift`` times as one clock
+     - +0.024 ns (fast)
+     - r27
+     - positive, open
+   * - The sign-off RTL check is not a full proof. Some compare points rest on random simulation
+       only, with no difference found in 64 runs of 20,000 cycles.
+     - 74 of 24,135 compare points (partition), 293 of 13,555 (top)
+     - r27
+     - open
    * - Flat timing at the typical corner not run
      - none
-     - r24
-     - to be measured
-   * - Flat clock figures at the typical corner and in ``shift`` not run
+     - r27
+     - open, the top alone is timed there
+   * - The flow and sign-off use the platform's cell Liberty, revision 0.1.3. The kit's revision
+       0.1.4 gives less slack.
+     - up to 0.295 ns less, every slack positive
+     - r24 views
+     - use revision 0.1.3 to reproduce sign-off
+   * - The SDC files source the sign-off command's SDC procedure file, which the hand-off does not
+       contain
      - none
-     - r24
-     - to be measured
-   * - Hand-off files not read back by any tool other than the layout tool
-     - none
-     - r24
+     - r27
      - open
    * - Liberty views leave out exceptions with ``-through`` or ``-to`` and use nominal wires
      - none
-     - r24
+     - r27
      - open, use the flat set for sign-off
    * - Fast views and the fast sign-off corner use -55 C SRAM models with -40 C cells
      - none
-     - r24
+     - r27
      - kit limit
-   * - Global route leaves spine edges one track over, which detailed routing clears
-     - 2 gcell edges of 1 track, no router or DRC marker
-     - r24
-     - open
    * - DRC ran the kit's main rules only, with the partitions and SRAMs as black boxes at the top.
        The extra rules and density were not checked.
      - 0 markers at each level
-     - r24
+     - r27
      - density and a flat DRC of the chip remain to be run
    * - Drop along the TopMetal2 straps when fed only at their ends not analysed
-     - block 0.094% (VDD) with ideal straps
-     - r24
+     - block 0.109% (VDD) with ideal straps
+     - r27
      - open
    * - Glitch power left out (activity without cell delays)
-     - 215.6 mW
-     - r24
+     - 215.2 mW
+     - r27
      - open
    * - Cell counts above the plan's estimate, so the outlines are larger than planned
-     - 39,272 and 22,547 cells without buffers against 14,000 and 17,000
-     - r24
+     - 39,282 and 22,547 cells without buffers against 14,000 and 17,000
+     - r27
      - known limit
    * - Only ``func`` and ``shift`` are constrained. A capture cycle (``scan_mode`` 1, ``scan_en`` 0)
        has no constraints of its own, and no test patterns have been generated.
@@ -860,17 +1047,21 @@ Known limits and open items
      -
      - open
    * - Path skew counts the worst path to each flop only, not all launch and capture pairs
-     - 0.146 ns (``clk_core``, slow)
-     - r24
+     - 0.275 ns (``clk_core``, slow)
+     - r27
      - open
-   * - The lock check found no lock in the clean clone and ran in the working copy instead
-     - passes at both levels
-     - r24
-     - passes in the working copy
-   * - Release 1.0 figures
-     - all rows marked above
+   * - The lock check is not applicable in a clean checkout with no lock beside it
+     - none
+     - r27
+     - the release run is made beside the lock
+   * - Release 1.0 run
+     - expected to reproduce r27's figures exactly
      - release 1.0
-     - to be measured
+     - recorded in the README, section Release 1.0
+
+Run r27 closed four items of r24. The partition's RTL register check passes on the recoded
+detector windows, the scan clock's skew in ``shift`` is within the 0.6 ns target, the top's global
+route ends with no gcell edge over capacity, and the hand-off views were read back.
 
 Open questions for the chip team:
 
