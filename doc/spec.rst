@@ -659,12 +659,12 @@ The rules are:
      -
      -
 
-No offset is entered. Flat timing of the sign-off layouts of run r24 (commit 6bbef32, ``make
+No offset is entered. Flat timing of the sign-off layouts of run r27 (commit 5c38c6f, ``make
 flat-offset-paths``) finds every path that an offset would move positive at both corners on the
 balanced trees, so the first rule leaves the table empty. The figures are the worst slack in ns
 over the four partitions, and for the SRAM groups over all 17 SRAMs of both levels:
 
-.. list-table:: SRAM path slack without offsets (run r24, func mode)
+.. list-table:: SRAM path slack without offsets (run r27, func mode)
    :header-rows: 1
 
    * - group
@@ -672,25 +672,26 @@ over the four partitions, and for the SRAM groups over all 17 SRAMs of both leve
      - slow
      - fast
    * - average loop, setup
-     - ``u_welch.average[1]`` to ``u_average`` ``B_DIN[25]``
-     - 1.632
-     - 5.494
+     - ``u_welch.average[1]`` to ``u_average`` ``B_DIN[28]``
+     - 1.495
+     - 5.437
    * - peak loop, setup
-     - ``u_welch.peak`` to ``u_peak`` ``B_DIN[5]``
-     - 5.223
-     - 7.039
+     - ``u_welch.peak[2]`` to ``u_peak`` ``B_DIN[1]``
+     - 4.718
+     - 6.787
    * - SRAM read, setup
-     - ``u_snapshot`` ``B_DOUT[0]`` to ``u_channel_b.sram_word[0]``
-     - 1.164
-     - 5.670
+     - ``u_snapshot`` ``A_DOUT[10]`` to ``u_channel_a.sram_word[10]`` (slow), ``u_snapshot``
+       ``B_DOUT[4]`` to ``u_channel_b.sram_word[4]`` (fast)
+     - 1.182
+     - 5.672
    * - SRAM inputs, setup
-     - the average loop path
-     - 1.632
-     - 5.494
+     - ``u_power.stage3_power[17]`` to ``u_peak`` ``B_DIN[1]`` (slow), the average loop path (fast)
+     - 1.453
+     - 5.437
    * - SRAM inputs, hold
-     - ``u_power.stage3_address[5]`` to ``u_average`` ``B_ADDR[5]`` (fast), ``u_result`` ``A_DIN[14]`` (slow)
-     - 0.219
-     - 0.052
+     - ``u_capture.queue[0][6]`` to ``u_snapshot`` ``A_DIN[6]``
+     - 0.223
+     - 0.053
 
 In the shift mode the hold figures are the same, because the clock muxes feed the scan clock into
 the same trees, and every setup figure is above 31 ns at the 40 ns scan period.
@@ -698,13 +699,14 @@ the same trees, and every setup figure is above 31 ns at the 40 ns scan period.
 We also see no offset that would gain anything:
 
 - An early SRAM clock moves slack from the write side to the read side. At the slow corner the
-  read path (1.164 ns) and the average loop (1.632 ns) are 0.47 ns apart, so no more than about
-  0.23 ns could be traded, and neither side is short.
+  loop SRAMs have both sides close together (``u_average`` 1.198 ns read and 1.495 ns write,
+  ``u_peak`` 1.386 ns and 1.453 ns), so no more than about 0.15 ns could be traded there. The
+  tightest read path (1.182 ns, ``u_snapshot``) is not short either.
 - A late SRAM clock eases the loops but takes the same time from hold at the SRAM inputs, which
-  has 0.052 ns left at the fast corner.
+  has 0.060 ns (``u_average``) and 0.109 ns (``u_peak``) left at the fast corner.
 
 Note that the balanced trees already reach the SRAM clock pins before the flops. At the slow corner
-the ``clk_core`` SRAM pins see 2.047 to 2.138 ns against a mean flop arrival of 2.323 ns (run r24,
+the ``clk_core`` SRAM pins see 2.092 to 2.330 ns against a mean flop arrival of 2.377 ns (run r27,
 ``make flat-clock``), and the figures above include that lead.
 
 Floorplan
