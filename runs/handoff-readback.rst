@@ -1,18 +1,23 @@
-Hand-off read-back of run r24
+Hand-off read-back of run r27
 =============================
 
-The hand-off of run r24 (commit 6bbef32) holds one folder for each level, ``handoff/remote_pair``
-and ``handoff/tromso_uih`` in the release build. We read every view back with other readers than
-the ones that wrote it. KLayout's Python module (0.30.12) reads the GDS and the LEF of each level,
-and OpenROAD's timer (``openroad`` 26Q2 on one thread) loads the netlist, SPEF, SDC and Liberty
-views. Each level is read from its own hand-off folder, with only the kit's cell and SRAM views and
-the sign-off helper that the SDC sources taken from outside it. The check is at commit a6ec30b::
+The hand-off of run r27 (commit 5c38c6f) holds one folder for each level, ``handoff/remote_pair``
+and ``handoff/tromso_uih`` in the build folder. Every view but the typical-corner Liberty and SPEF
+is read back with other readers than the ones that wrote it. KLayout's Python module (0.30.12) reads
+the GDS and the LEF of each level, and OpenROAD's timer (``openroad`` 26Q2 on one thread) loads the
+netlist, SPEF, SDC and Liberty views. Each level is read from its own hand-off folder, with only the
+kit's cell and SRAM views and the sign-off command's SDC procedure file, which the SDC sources,
+taken from outside it.
 
-    make -j4 -f Makefile -f flow/check/readback.mk BUILD=/var/cache/tromso-uih/release-build handoff-readback
+The check runs in ``make signoff`` as the step ``handoff_readback``, after the views are collected,
+and can be run alone on the default build folder::
 
-It passes in 1 min 39 s, with ten sessions run four at a time. The figures are written to
+    make -j4 handoff-readback
+
+In r27 it passed in 87 s, with ten sessions run four at a time. The figures are written to
 ``flat/readback/layout/BLOCK/figures.txt`` and ``flat/readback/timing/BLOCK-MODE-CORNER/figures.txt``
-in the build folder.
+in the build folder. The first read-back, of run r24 (commit 6bbef32) with the check at commit
+a6ec30b, gave the same verdicts, and its figures are kept in the tables below.
 
 Layout views
 ------------
@@ -26,34 +31,49 @@ the LEF, and in both views it equals the bounding box.
 Every bit of a netlist port must have a pin shape in both views, and every signal pin must be a
 port. VDD and VSS must have pins, and a pin must lie on the same metals in the GDS and the LEF.
 
-.. list-table::
+.. list-table:: Layout views read back
    :header-rows: 1
 
    * - level
-     - top cell, GDS and LEF
+     - run
      - outline (um)
      - ports
      - signal pins, GDS / LEF
      - pins by layer
      - supplies
    * - ``remote_pair``
-     - ``remote_pair``
+     - r27
+     - 1,582.56 x 1,247.40
+     - 286
+     - 286 / 286
+     - Metal2 109, Metal3 88, Metal4 89
+     - TopMetal1
+   * - ``remote_pair``
+     - r24
      - 1,582.08 x 1,247.40
      - 286
      - 286 / 286
      - Metal2 113, Metal3 88, Metal4 85
      - TopMetal1
    * - ``tromso_uih``
-     - ``tromso_uih``
+     - r27
+     - 3,224.64 x 2,783.76
+     - 501
+     - 501 / 501
+     - Metal2 49, Metal3 209, Metal4 39, Metal5 204
+     - TopMetal2
+   * - ``tromso_uih``
+     - r24
      - 3,223.68 x 2,783.76
      - 501
      - 501 / 501
      - Metal2 43, Metal3 208, Metal4 45, Metal5 205
      - TopMetal2
 
-Both levels pass with no missing or extra pin, and the outlines match the sign-off runs' die sizes.
-The GDS labels VDD and VSS once each, so 39 TopMetal1 shapes of the partition and 90 TopMetal2
-shapes of the top are pin shapes without a label. They are counted and not judged.
+The top cell of the GDS and the macro of the LEF carry the level's name in both runs. Both levels
+pass with no missing or extra pin, and the outlines match the sign-off runs' die sizes. The GDS
+labels VDD and VSS once each, so 39 TopMetal1 shapes of the partition and 90 TopMetal2 shapes of
+the top are pin shapes without a label. They are counted and not judged.
 
 Timing views
 ------------
@@ -67,70 +87,86 @@ OCV, recovery and removal, and gated-clock settings follow, and the SPEF is read
 sign-off does. Last, the level's own Liberty view of the corner is read and its pins are compared
 with the netlist's ports. A warning or an error at any loading step fails the session.
 
-The timer needs no LEF for delays, but the LEFs are read anyway. The sign-off helper behind
+The timer needs no LEF for delays, but the LEFs are read anyway. The sign-off procedure behind
 ``at_mean_arrival`` can leave the SRAMs and partitions out of the mean clock arrival only when the
 database holds their masters. A first version in plain ``sta`` without LEFs picked another
 reference register for the port budgets, and the top's ``shift`` setup slack at the slow corner came
-out 0.002 ns above sign-off's.
+out 0.002 ns above sign-off's (on r24's views).
 
 .. list-table:: Worst slack (ns), read back and sign-off
    :header-rows: 1
 
    * - level, mode, corner
-     - setup
-     - setup, sign-off
-     - hold
-     - hold, sign-off
+     - setup, r27
+     - setup, r27 sign-off
+     - hold, r27
+     - hold, r27 sign-off
+     - r24 setup / hold, read back and sign-off alike
    * - ``remote_pair``, func, slow
-     - 1.164
-     - 1.164
-     - 0.265
-     - 0.265
+     - 1.083
+     - 1.083
+     - 0.223
+     - 0.223
+     - 1.164 / 0.265
    * - ``remote_pair``, func, fast
-     - 2.294
-     - 2.294
-     - 0.052
-     - 0.052
+     - 2.217
+     - 2.217
+     - 0.053
+     - 0.053
+     - 2.294 / 0.052
    * - ``remote_pair``, shift, slow
-     - 1.178
-     - 1.178
-     - 0.265
-     - 0.265
+     - 1.192
+     - 1.192
+     - 0.223
+     - 0.223
+     - 1.178 / 0.265
    * - ``remote_pair``, shift, fast
-     - 2.291
-     - 2.291
-     - 0.040
-     - 0.040
+     - 2.385
+     - 2.382
+     - 0.053
+     - 0.053
+     - 2.291 / 0.040
    * - ``tromso_uih``, func, slow
-     - 0.629
-     - 0.629
-     - 0.218
-     - 0.218
+     - 0.330
+     - 0.330
+     - 0.227
+     - 0.227
+     - 0.629 / 0.218
    * - ``tromso_uih``, func, fast
-     - 2.954
-     - 2.954
-     - 0.085
-     - 0.085
+     - 2.682
+     - 2.682
+     - 0.091
+     - 0.091
+     - 2.954 / 0.085
    * - ``tromso_uih``, shift, slow
-     - 12.249
-     - 12.249
-     - 0.219
-     - 0.219
+     - 11.589
+     - 11.589
+     - 0.227
+     - 0.227
+     - 12.249 / 0.219
    * - ``tromso_uih``, shift, fast
-     - 16.846
-     - 16.846
-     - 0.085
-     - 0.085
+     - 16.673
+     - 16.673
+     - 0.091
+     - 0.091
+     - 16.846 / 0.085
 
-The read-back slacks lie at most 0.000001 ns from sign-off's (top, ``shift``, fast corner, setup),
-against a tolerance of 0.005 ns. All eight sessions pass with these results:
+The tolerance is 0.005 ns. Seven of the eight r27 sessions lie within 0.000001 ns of sign-off. The
+partition's ``shift`` setup at the fast corner lies 0.0022 ns above it. Both runs report the same
+worst path, ``u_capture.count[2]`` to the output ``capture_count1[2]``, with the same reference
+register (``u_fifo0.u_write_pointer_sync.stage2[3]``) and the same required time (3.475 ns). The
+data arrives at 1.090 ns in the read-back and at 1.093 ns in sign-off. The stages agree up to the
+output buffer that drives the port, which takes 0.130 ns in the read-back and 0.132 ns in
+sign-off. We have not traced the cause further. In r24 every session lay within 0.000001 ns.
+
+All eight r27 sessions pass with these results:
 
 - Every view loads and links without a warning.
 - No net with a load lacks parasitics, and no net is partly annotated.
 - No endpoint is unconstrained.
 - The ports equal the pins of the level's own Liberty view (286 and 501).
 
-Drivers whose net reaches no load are counted apart. These are 70 in the partition
+Drivers whose net reaches no load are counted apart. As in r24, these are 70 in the partition
 (``config_write_data[31:16]``, 48 unread ``B_DOUT`` bits of the two SRAMs and six buffers with an
 open output) and 9 at the top (``apb_paddr[1:0]`` and seven buffers with an open output).
 
@@ -139,11 +175,12 @@ Cell Liberty revision
 
 The flow, the views and sign-off use the platform's cell Liberty (revision 0.1.3). The kit in
 ``$PDK_ROOT`` carries revision 0.1.4, whose timing differs. The check therefore reads the cell
-Liberty from ``PLATFORM_DIR``. The SRAM Liberty comes from the kit, as in sign-off. We also ran the
-timing sessions once with the kit's revision, with ``PLATFORM_DIR`` pointing at a folder that holds
-the kit's cell Liberty beside the platform's LEFs:
+Liberty from ``PLATFORM_DIR``. The SRAM Liberty comes from the kit, as in sign-off. On r24's views
+we also ran the timing sessions once with the kit's revision, with ``PLATFORM_DIR`` pointing at a
+folder that holds the kit's cell Liberty beside the platform's LEFs. This was not repeated on r27's
+views.
 
-.. list-table:: Worst slack (ns) with the kit's cell Liberty, change against sign-off
+.. list-table:: Worst slack (ns) with the kit's cell Liberty on r24's views, change against sign-off
    :header-rows: 1
 
    * - level, mode, corner
@@ -181,8 +218,8 @@ reproduce the signed-off figures.
 Bad views
 ---------
 
-Two copies of the r24 hand-off in ``/var/cache/tromso-uih/readback_bad`` were checked with
-``HANDOFF`` and ``READBACK`` pointing at them. Both runs exit with 2, and every other session passes.
+Two copies of the r24 hand-off, each with one view damaged, were checked with ``HANDOFF`` and
+``READBACK`` pointing at them. Both runs exit with 2, and every other session passes.
 
 - ``lef_pin``: ``PIN capture_arm`` is removed from ``remote_pair.lef``. The partition's layout
   session fails, and so do the four top sessions, which read that LEF::
@@ -214,4 +251,4 @@ Not read
   pins and boundary. DRC and LVS stay with sign-off.
 - The ``SHA256SUMS`` of each folder.
 - The SDC files source ``/opt/signoff/sdc.tcl``, which the hand-off does not contain, so a receiver
-  needs that helper to read them.
+  needs that file to read them.
