@@ -213,7 +213,7 @@ Hand-off views
    * - ``NAME_{slow,typ,fast}.spef``
      - the sign-off run's own extraction, copied
    * - ``NAME_{func,shift}.sdc``
-     - ``constraints/``, copied; they source the sign-off helper for the port budgets
+     - ``constraints/``, copied; they source the sign-off command's procedures file for the port budgets
 
 The SPEF files are taken from the sign-off runs, not extracted again, because those carry the
 corner's RC and via resistances that sign-off judged. The target refuses a run whose SPEF is older
