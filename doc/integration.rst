@@ -11,9 +11,10 @@ specification and the Tromso-UIH interface document.
 Figures come from run r27, ``make signoff`` from a clean checkout of commit 5c38c6f, unless a row
 names another run. In r27 both levels were built from RTL to GDS and signed off with SIGNOFF PASS
 (partition 28 checks passed, top 29), and all 16 steps of ``make signoff`` passed.
-Release 1.0 will be a later run from a later commit that changes no design or flow file, and it is
-expected to reproduce r27's figures exactly. Its rows therefore point to r27's figures. The release
-run itself is recorded in the Tromso-UIH README, section Release 1.0.
+Release 1.0 is commit 2bb94d5, made in run r28 from a clean checkout beside the locked limits. It
+changes no design or flow file after r27, and every figure of its sign-off reports and flat checks
+equals r27's, so the release rows point to r27's figures. The release run is recorded in the
+Tromso-UIH README, section Release 1.0.
 
 Hand-off views
 ==============
@@ -254,7 +255,7 @@ the two worst points lined up.
      - 2.91% (34.9 mV)
    * - release 1.0
      - VDD and VSS
-     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
      - as r27
      - as r27
      - as r27
@@ -492,7 +493,7 @@ clock plan of the specification, section Clocking.
    * - all clocks
      - all corners
      - release 1.0
-     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
      - as r27
      - as r27
      - as r27
@@ -620,7 +621,7 @@ for the three trees together only.
      - 0.180
    * - all trees
      - all corners
-     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
      - as r27
      - as r27
      - as r27
@@ -660,7 +661,7 @@ slow corner, and the top's ``clock_skew_ns`` reads 0.327 ns.
      - 0.054 late (``u_apb_slave.prdata[1]``)
    * - the figures above
      - release 1.0
-     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
      - as r27
      - as r27
 
@@ -755,7 +756,7 @@ register whose arrival lies nearest the mean arrival of its clock at each corner
      - 1.031
    * - all clocks
      - release 1.0
-     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
      - as r27
      - as r27
 
@@ -869,7 +870,7 @@ slow and fast corners only. At the typical corner each level was timed alone by 
    * - both modes
      - all corners
      - release 1.0
-     - r27's figures, which the release run is expected to reproduce (README, section Release 1.0)
+     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
      - as r27
      - as r27
      - as r27
@@ -1053,11 +1054,11 @@ Known limits and open items
    * - The lock check is not applicable in a clean checkout with no lock beside it
      - none
      - r27
-     - the release run is made beside the lock
+     - passed in the release run r28, made beside the lock
    * - Release 1.0 run
-     - expected to reproduce r27's figures exactly
-     - release 1.0
-     - recorded in the README, section Release 1.0
+     - reproduced r27's figures exactly, both levels SIGNOFF PASS with ``--release``
+     - r28
+     - closed, recorded in the README, section Release 1.0
 
 Run r27 closed four items of r24. The partition's RTL register check passes on the recoded
 detector windows, the scan clock's skew in ``shift`` is within the 0.6 ns target, the top's global

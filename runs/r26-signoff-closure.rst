@@ -1,5 +1,5 @@
-r26 and r27: both levels to SIGNOFF PASS
-========================================
+r26 to r28: both levels to SIGNOFF PASS, and release 1.0
+========================================================
 
 Both runs are ``make signoff`` from a clean checkout: r26 of a5eb68f, r27 of 5c38c6f with
 ``SIGNOFF_RECORD=--record``. They carry the recoded detector windows and the balanced scan clock
@@ -89,3 +89,15 @@ the core side into the rx synchronizers' first stages of the partitions, which `
 one clock. The balanced legs put the rx tree's mean 0.12 ns after the core tree's at the fast
 corner, against 0.01 ns before, and the partitions pad those stages for 0.3 ns of extra hold
 uncertainty in ``shift``, which leaves +0.024 ns.
+
+r28, release 1.0
+----------------
+
+r28 is ``make signoff`` from a clean checkout of 2bb94d5 beside the locked limits, then
+``signoff run signoff/NAME.toml --release`` at both levels. The commits after 5c38c6f change
+records, documents and the bench's record only, so the layouts are r27's. ``make signoff`` took
+36.7 minutes and ended with both levels SIGNOFF PASS (partition 30 checks passed, top 31), the
+lock and record checks passing now that the lock lies beside the checkout and ``signoff.csv``
+holds r27's figures, and all 16 steps passing. Both release runs ended SIGNOFF PASS with nothing
+open. A comparison of the two runs' reports and flat figures found all 202 figures equal. The
+lines are in ``r28-release-signoff.txt``.

@@ -264,6 +264,18 @@ table give cause and fix.
      - 858,073 and 494,600
      - 1,582.6 x 1,247.4 and 3,224.6 x 2,783.8
      - 56.63% and 56.61%
+   * - r28
+     - both, release 1.0
+     - 2bb94d5
+     - ``make signoff`` beside the lock, then ``--release`` at both levels, all SIGNOFF PASS
+     - as r27
+     - 0
+     - as r27
+     - 0
+     - 0
+     - as r27
+     - as r27
+     - as r27
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
@@ -273,7 +285,8 @@ budgets) in ``r09-partition-ingress-budgets.rst``, r10 to r19 (the top's outline
 runs r11 to r13, r15, r17 and r18 are in the tables of those records, not in this one. The flat checks across
 both levels are in ``flat-checks.rst``. Run r24's sign-off lines are excerpted in
 ``r24-signoff.txt``. r25 (the recoded detector windows and the balanced scan clock legs) is in
-``r25-recoded-window.rst``, r26 and r27 in ``r26-signoff-closure.rst``. Run r27 is the last
+``r25-recoded-window.rst``, r26 to r28 in ``r26-signoff-closure.rst``; r28 is release 1.0, with
+its lines in ``r28-release-signoff.txt``. Run r27 is the last
 ``make signoff``; its sign-off lines are in ``r27-signoff.txt``, and ``signoff.csv`` holds its
 figures, as written by ``signoff run --record``. The hand-off read-back is in
 ``handoff-readback.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
