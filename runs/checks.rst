@@ -157,6 +157,24 @@ figures of the good runs are in ``flat-checks.rst``.
    * - ``make handoff``
      - the partition's hand-off from a sign-off folder without its typical SPEF
      - missing input, exit 1
+   * - ``flow/check/clock_flat.tcl``, ``shift`` sessions
+     - the sign-off runs of r24, before the scan clock legs were balanced
+     - skew over all flops 0.663 ns against 0.6 ns at the slow corner, exit 1
+   * - ``flow/check/offset_paths.tcl`` (``make flat-offset-paths``)
+     - a loop SRAM that no partition holds (``u_peaks.u_macro``), an unpaired loop list, and a loop
+       SRAM without a write port
+     - nothing to time, an unreadable list, no write pins; exit 1 each
+   * - ``flow/check/readback_layout.py`` and ``readback_timing.tcl`` (``make handoff-readback``)
+     - a copy of the hand-off without the LEF pin ``capture_arm``, and one without that port in the
+       partition's fast Liberty
+     - missing pin shape, unannotated SPEF pins and a Liberty warning; exit 2 each
+       (``handoff-readback.rst``)
+   * - ``make equiv-frozen``
+     - the recoded detector lane with ``judge`` reading ``window_valid[CENTRE]``
+     - not equivalent, exit 2 (``r25-recoded-window.rst``)
+   * - ``flow/lib/unit_cells.py`` (``make unit-counts``)
+     - a netlist with one cell removed, an unknown pin, the SRAM LEFs left out, a missing netlist
+     - exit 1 each
 
 The commands and their failing lines::
 
