@@ -430,6 +430,7 @@ include flow/check/flat.mk
 include flow/check/offsets.mk
 include flow/check/readback.mk
 include flow/check/reset.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # Every level from its RTL to GDS, a whole sign-off run of each (the partition first, since the top

@@ -506,6 +506,12 @@ listed read 0 and ignore writes.
      - ro
      - 0x0000_0000
      - [5(r-4)+4:5(r-4)] capture count of remote r, r = 4 to 7 (as COUNTS_LOW)
+   * - 0x0024
+     - EVENT_SOURCE
+     - rw1c
+     - 0x0000_0000
+     - [p] ingress overflow in partition p, [4+p] protocol error in partition p, p = 0 to 3
+       (from release 1.1)
    * - 0x0080 + 4p
      - PAIR_COUNT
      - ro
@@ -538,6 +544,12 @@ Notes on the fields:
 - The whole partition window is decoded by the top, so a word that the partition does not map reads
   0 without PSLVERR.
 - ``irq`` is 1 while (IRQ_STATUS & IRQ_ENABLE) is not 0, driven from a ``clk_core`` flop.
+- EVENT_SOURCE[p] and EVENT_SOURCE[4+p] are set in the cycle in which IRQ_STATUS[2] or IRQ_STATUS[3]
+  is set by an event of partition p, and are cleared only by writing 1 to them or by
+  ``rst_core_n``. They have no enable and do not drive ``irq``, so an interrupt handler reads
+  EVENT_SOURCE after IRQ_STATUS to find the partitions, and clears both.
+- EVENT_SOURCE exists from release 1.1. In release 1.0, 0x0024 is not mapped and an access to it
+  ends with PSLVERR = 1, so firmware can tell the releases apart by reading it.
 
 Ports in reset
 ==============
@@ -630,6 +642,11 @@ Where requests meet
      - PSLVERR = 1, PRDATA = 0, no effect, within 3 APB cycles of the access phase.
    * - An event and a write-one-to-clear of its IRQ_STATUS bit in the same cycle
      - The event wins and the bit stays 1.
+   * - An event of partition p and a write-one-to-clear of its EVENT_SOURCE bit in the same cycle
+     - The event wins and the bit stays 1. Other bits written 1 in that write are cleared.
+   * - A write-one-to-clear of IRQ_STATUS[2] or [3] while EVENT_SOURCE bits are set
+     - Only IRQ_STATUS changes. The EVENT_SOURCE bits stay set until they are written 1 themselves,
+       and a write to EVENT_SOURCE leaves IRQ_STATUS unchanged.
    * - ``capture_arm``, ``capture_start`` and ``capture_freeze`` at one partition in one cycle
      - The top never sends two. The partition takes the arm over the freeze and the freeze over the
        start.
