@@ -526,6 +526,10 @@ its IRQ_ENABLE bit. The status bits are:
 
 Each bit is cleared by writing 1, and an event in the same cycle wins over the clear.
 
+From release 1.1, EVENT_SOURCE keeps one overflow bit and one error bit for each partition. They are
+set by the same samples of ``event_overflow`` and ``event_error`` that set IRQ_STATUS[2] and [3],
+cleared in the same way, and reset by ``rst_core_n`` only. They do not drive ``irq``.
+
 Resets
 ======
 
@@ -920,3 +924,101 @@ bypassed under ``scan_mode``. The flow stitches the chains, and the RTL ties the
 
 At the top, ``scan_in[6p+c]`` and ``scan_out[6p+c]`` connect chain c of partition p, 31 chains in
 all.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 adds EVENT_SOURCE to the released top as a functional ECO. The partitions and every
+target stay as they are. The RTL change is a patch of ``register_file``, and the bench change a
+patch of the bench. Both are applied to a copy, so the release 1.0 sources still rebuild the 1.0
+databases. The ECO runs on the routed and filled 1.0 database of the top.
+
+Logic
+-----
+
+The patched RTL is synthesized with the script and settings of release 1.0. The patch is then
+derived by comparing that netlist with the routed one. Both are simulated from the same random
+values on their common boundary (ports, register, SRAM and partition outputs, with ``scan_en`` and
+``scan_mode`` at 0), and every equality that the patch rests on is proved by an SMT solver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - registers
+     - count
+     - change
+   * - ``u_register_file.event_source[7:0]``
+     - 8 added
+     - scan flops on ``clk_core``, cleared by the register file's core reset
+   * - ``u_register_file.access_read_data[7:0]``
+     - 8 changed
+     - next state reads EVENT_SOURCE at word 9
+   * - ``u_register_file.access_error``
+     - 1 changed
+     - word 9 is mapped, so the source of PSLVERR changes
+   * - every other register of the register file
+     - 149
+     - next state proved unchanged
+   * - every other register and output of the top
+     - 4,030
+     - unchanged, from the same simulation values
+
+The fan-in cones of the changed and added registers are copied from the new netlist, down to the
+first nets whose functions the routed database already has. Gates of the old cones that then drive
+nothing are removed. The read data above bit 7 keeps its cone, since word 9 reads 0 there as an
+unmapped word did before. A dry run of the derivation on the 1.0 database gives the estimates below.
+
+Layout
+------
+
+- Placement. The register file lies along the spine between x = 1,313 and 2,233 um, with the
+  read-data flops near x = 1,927 um and the event samples at x = 1,455 to 1,765 um. Each new cell
+  starts at the centre of the cells that it connects to, and detailed placement legalizes it into
+  the free sites there, with every 1.0 cell locked. The 120 x 120 um window around the register
+  file has about 3,700 um2 of fill, against about 1,400 um2 of new cells, and the removed cells free
+  more in the same rows. Fill cells are removed before placement and inserted again after routing.
+- Clock. A new flop joins the ``clk_core`` leaf net of the read-data flop that reads it, where that
+  leaf drives fewer than 8 sinks. Otherwise the leaf buffer is copied next to the flop, on the same
+  parent net. No other clock tree cell changes.
+- Scan. A new flop is stitched into the chain of the read-data flop that reads it, right after that
+  flop, so no chain changes clock and none ends on a synchronizer. The chain lengths grow by 8 in
+  all, and the chain report is written again for the scan shift simulation.
+- Routing. The changed nets lose their wires and are routed again by incremental global routing and
+  detailed routing. Setup, hold, slew, capacitance and antennas are then repaired on extracted
+  wires, and only the nets that the repairs touch are routed again.
+
+Estimates
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - goal (twice the estimate)
+   * - cells added (8 flops, 130 gates, up to 12 repair cells)
+     - 150
+     - 300
+   * - cells removed
+     - 91
+     - 182
+   * - nets rerouted (about 310 changed nets and their neighbours)
+     - 400
+     - 800
+   * - start cells moved
+     - 0
+     - 0
+
+Timing and hazards
+------------------
+
+- The new paths are ``clk_core`` register to register. The sample flops reach the new flops across
+  up to about 500 um of the spine, well inside the 8.51 ns period. Hold is repaired at the fast
+  corner, where the scan connection from the read-data flop to its new neighbour is the shortest
+  path.
+- The reply to the APB side is still launched from ``access_read_data`` and ``access_error``, which
+  are held until the acknowledge falls, so the qualified crossing of the bridge is unchanged.
+- A ``clk_apb`` reset alone leaves EVENT_SOURCE as it is. A ``clk_core`` reset clears it together
+  with IRQ_STATUS. In ``shift`` the new flops are on the scan clock like every other core flop.
+
