@@ -21,3 +21,21 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.hash
 eco-sources: $(ECO_SRC)/applied
 
 .PHONY: eco-sources
+
+# SYNTHESIS OF THE PATCHED TOP
+# The same script and settings as the top of release 1.0. Its netlist is the reference of the ECO's
+# equivalence checks and the source of the cells that the ECO brings in.
+ECO_SYNTH   := $(ECO_BUILD)/synth
+ECO_TOP_RTL  = $(addprefix $(ECO_SRC)/,$(TROMSO_UIH_RTL) rtl/remote_pair/remote_pair.sv $(COMMON_RTL))
+
+$(ECO_SYNTH)/tromso_uih.v: $(ECO_SRC)/applied constraints/tromso_uih_func.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	SYNTH_TOP=tromso_uih SYNTH_DIR=$(ECO_SYNTH) SYNTH_THREADS=$(THREADS) \
+	SYNTH_SOURCES="$(ECO_TOP_RTL)" SYNTH_SDC=constraints/tromso_uih_func.sdc \
+	SYNTH_MACRO_LIBS="$(call sram_libs,$(TOP_SRAMS))" SYNTH_MACRO_LEFS="$(call sram_lefs,$(TOP_SRAMS))" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="remote_pair" \
+	$(SYNTHESIZE) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH)/synth.log; exit 1; }
+
+eco-synth: $(ECO_SYNTH)/tromso_uih.v
+
+.PHONY: eco-synth
