@@ -629,7 +629,11 @@ Clock plan
      - not used
      - top only
 
-Skew among flops without a scheduled offset is at most 0.6 ns, measured flat across both levels.
+The SRAM clock pins are balanced sinks of ``clk_core``, like the flops. The skew over the flops and
+SRAM clock pins of one clock that carry no scheduled offset is at most 0.6 ns, measured flat across
+both levels in both modes and at every corner. In ``shift`` the clock is ``scan_clk`` over all
+three trees. An SRAM clock pin may therefore arrive before or after the mean flop arrival, as long
+as the spread stays within the limit.
 
 Scheduled offsets
 -----------------
@@ -709,9 +713,13 @@ We also see no offset that would gain anything:
 - A late SRAM clock eases the loops but takes the same time from hold at the SRAM inputs, which
   has 0.060 ns (``u_average``) and 0.109 ns (``u_peak``) left at the fast corner.
 
-Note that the balanced trees already reach the SRAM clock pins before the flops. At the slow corner
-the ``clk_core`` SRAM pins see 2.092 to 2.330 ns against a mean flop arrival of 2.377 ns (run r27,
-``make flat-clock``), and the figures above include that lead.
+Note that the balanced trees reach the SRAM clock pins ahead of the mean flop arrival. At the slow
+corner the ``clk_core`` SRAM pins see 2.092 to 2.330 ns against a mean flop arrival of 2.377 ns
+(run r27, ``make flat-clock``), up to 0.285 ns early, and the spread over flops and SRAM pins is
+0.545 ns. That lead is the tree's own imbalance inside the skew limit of the clock plan, not a
+scheduled offset, so it has no entry in the table. The slack figures above were timed on these
+routed trees and already contain it. An offset entered later counts from the mean flop arrival, so
+its planned value would include the lead.
 
 Floorplan
 =========

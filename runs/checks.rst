@@ -132,8 +132,9 @@ Flat checks and hand-off
 ------------------------
 
 The flat checks take the partition's and the top's sign-off folders from make variables, so each
-bad input below is a scratch folder or file under ``build/flat/bad`` named on the command line. The
-figures of the good runs are in ``flat-checks.rst``.
+bad input below is a scratch folder or file under ``build/flat/bad`` (``build/h_sram/bad`` for the
+SRAM clock pins) named on the command line. The figures of the good runs are in
+``flat-checks.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +176,15 @@ figures of the good runs are in ``flat-checks.rst``.
    * - ``flow/lib/unit_cells.py`` (``make unit-counts``)
      - a netlist with one cell removed, an unknown pin, the SRAM LEFs left out, a missing netlist
      - exit 1 each
+   * - ``flow/check/clock_flat.tcl``, SRAM clock pins
+     - the skew limit lowered from 0.6 to 0.5 ns, and a copy of the top's ``func`` SDC that puts
+       ``u_result.u_macro/A_CLK`` behind a 1.0 ns net (``set_assigned_delay -net``)
+     - skew over flops and SRAM clock pins 0.545 ns at the slow corner in both modes, and 1.288 ns
+       with the late pin; exit 1 each
+   * - ``flow/check/clock_flat.tcl``, SRAM clock pins without an arrival
+     - copies of the top's SDCs that stop the clocks (``set_sense -type clock -stop_propagation``)
+       at every SRAM clock pin in ``func``, and at ``u_result.u_macro/A_CLK`` alone in ``shift``
+     - none of the 29 pins timed, and the one pin without an arrival; exit 1 each
 
 The commands and their failing lines::
 
@@ -192,5 +202,21 @@ The commands and their failing lines::
 
     make handoff-remote_pair PARTITION_SIGNOFF=build/flat/bad/top_run HANDOFF=build/flat/bad/handoff
     FAIL missing input build/flat/bad/top_run/parasitics/typ_1p20V_25C.spef
+
+    make flat-clock-func-slow CLOCK_SKEW_LIMIT=0.5 FLAT=build/h_sram/bad/limit
+    FAIL clk_core skew over flops and SRAM clock pins 0.545 ns over 0.5 ns
+
+    make flat-clock-shift-slow CLOCK_SKEW_LIMIT=0.5 FLAT=build/h_sram/bad/limit
+    FAIL clk_core skew over flops and SRAM clock pins 0.545 ns over 0.5 ns
+    FAIL scan_clk skew over flops and SRAM clock pins of every tree 0.545 ns over 0.5 ns
+
+    make flat-clock-func-slow FLAT_CONSTRAINTS=build/h_sram/bad/late_sram FLAT=build/h_sram/bad/late_sram_out
+    FAIL clk_core skew over flops and SRAM clock pins 1.288 ns over 0.6 ns
+
+    make flat-clock-func-slow FLAT_CONSTRAINTS=build/h_sram/bad/no_sram FLAT=build/h_sram/bad/no_sram_out
+    FAIL none of the 29 SRAM clock pins has an arrival in func at slow
+
+    make flat-clock-shift-fast FLAT_CONSTRAINTS=build/h_sram/bad/one_sram FLAT=build/h_sram/bad/one_sram_out
+    FAIL SRAM clock pin u_result.u_macro/A_CLK has no arrival
 
 Each make call ended with exit status 2 from its failed session.

@@ -161,7 +161,8 @@ Every figure is within the specification's clock plan, and the skew is within 0.
 table is empty, so no offset was checked and both sessions say ``offset table empty``. Note that the
 SRAM clock pins arrive 0.21 to 0.29 ns before the balanced flops at the slow corner (0.07 to 0.11
 at the fast corner) with no entry in the table. That is the tree's own imbalance, not a scheduled
-offset, and it lies well inside the 1.0 ns that an offset may take.
+offset, and it lies well inside the 1.0 ns that an offset may take. The script now holds the SRAM
+clock pins to the skew limit together with the flops (section SRAM clock pins, release 1.0).
 
 Hold cells
 ----------
@@ -295,3 +296,100 @@ r24 all sessions pass.
 The offset table is empty. Hold cells, the ingress delay chains included: partition 1.39%, top
 0.62% of the standard-cell area. Not run: flat timing at the typical corner, and the clock figures
 in ``shift``.
+
+SRAM clock pins, release 1.0
+----------------------------
+
+Before this change the flat clock script reported the 29 SRAM clock pins (17 SRAMs, the 2P macros
+with two pins each) but held them to no limit. At the slow corner they arrive up to 0.285 ns before
+the mean flop arrival, and the offset table is empty. The specification (section Clock plan) now
+makes them balanced sinks, so the 0.6 ns skew limit holds over the flops and SRAM clock pins of one
+clock together, in both modes and at every corner. In ``shift`` it holds for each tree and for
+``scan_clk`` over all three trees. The layout is unchanged.
+
+The script fails when that skew is over the limit, and also when any SRAM clock pin of the design
+has no clock arrival, since such a pin would otherwise drop out of the figures. We ran it on the
+sign-off folders of release 1.0 (run r28, ``build/signoff/*.full``, whose figures equal r27's),
+with the outputs in a folder of their own::
+
+    make -j4 flat-clock FLAT=build/h_sram
+
+All six sessions pass in under a minute, and all 29 SRAM clock pins are timed in each. The flop
+figures are those of r27. Arrivals in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, clock
+     - SRAM pins, earliest to latest
+     - flops, earliest to latest
+     - mean flop arrival
+     - SRAM lead on the mean
+     - skew, flops and SRAM pins (limit 0.6)
+   * - func, slow, ``clk_core``
+     - 2.092 to 2.330
+     - 2.294 to 2.637
+     - 2.377
+     - 0.285
+     - 0.545
+   * - func, typical, ``clk_core``
+     - 1.329 to 1.441
+     - 1.441 to 1.630
+     - 1.500
+     - 0.171
+     - 0.301
+   * - func, fast, ``clk_core``
+     - 0.897 to 0.929
+     - 0.950 to 1.072
+     - 1.002
+     - 0.105
+     - 0.175
+   * - shift, slow, ``clk_core`` tree
+     - 2.264 to 2.503
+     - 2.466 to 2.809
+     - 2.549
+     - 0.285
+     - 0.545
+   * - shift, slow, ``scan_clk``
+     - 2.264 to 2.503
+     - 2.466 to 2.809
+     - 2.577
+     - 0.313
+     - 0.545
+   * - shift, typical, ``clk_core`` tree
+     - 1.430 to 1.542
+     - 1.542 to 1.731
+     - 1.601
+     - 0.171
+     - 0.301
+   * - shift, typical, ``scan_clk``
+     - 1.430 to 1.542
+     - 1.542 to 1.737
+     - 1.634
+     - 0.205
+     - 0.308
+   * - shift, fast, ``clk_core`` tree
+     - 0.962 to 0.995
+     - 1.016 to 1.138
+     - 1.067
+     - 0.105
+     - 0.175
+   * - shift, fast, ``scan_clk``
+     - 0.962 to 0.995
+     - 1.016 to 1.226
+     - 1.105
+     - 0.143
+     - 0.264
+
+The SRAMs sit only on ``clk_core``, so ``clk_rx`` and ``clk_apb`` keep their flop skew alone. The
+worst case is the slow corner in both modes, from the earliest SRAM pin at 2.092 ns to the latest
+flop at 2.637 ns (2.264 and 2.809 ns in ``shift``), 0.055 ns inside the limit. The new figures in
+``figures.txt`` are ``CLOCK_sram_lead_ns``, ``CLOCK_sink_skew_ns``, ``scan_clk_sram_pins``,
+``sram_clock_pins`` and ``sram_clock_pins_timed``.
+
+The bad inputs that made the check fail, a lowered limit, a late SRAM clock pin and SRAM pins that
+no clock reaches, are listed in Own checks and their failing inputs, section Flat checks and
+hand-off.
+
+Not checked: path skew still leaves the SRAMs out, because their launch and capture are timed in the
+SRAM path slacks of the specification (section Scheduled offsets).

@@ -92,6 +92,22 @@ proc tree_sinks {root} {
     return $sinks
 }
 
+# SRAM CLOCK PINS
+# Every clock pin of every SRAM is listed here, so that a pin without an arrival, which the sink
+# loop below passes over, still fails.
+set sram_clock_pins {}
+foreach name $srams {
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name == $name"] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin is_register_clock]} { lappend sram_clock_pins [get_full_name $pin] }
+        }
+    }
+}
+if {![llength $sram_clock_pins]} {
+    puts "FAIL no SRAM clock pin in the design"
+    exit 1
+}
+
 # TREES
 # In func every functional clock has a tree of its own. In shift the scan clock drives all three
 # trees through the top's clock muxes, so each tree is found from the mux on its functional port and
@@ -139,6 +155,8 @@ if {$mode eq "shift"} {
 set offset_report {}
 set matched {}
 set flop_arrival {}
+set sram_arrival {}
+set sram_seen {}
 set all_sinks {}
 foreach clock $trees {
     # The clock plan bounds each functional clock from its own port and gives the scan clock no
@@ -167,9 +185,12 @@ foreach clock $trees {
                 dict set matched $sink 1
             }
         }
+        set sram [is_sram $cell]
+        if {$sram} { dict set sram_seen $name 1 }
         if {$scheduled} continue
-        if {[is_sram $cell]} {
+        if {$sram} {
             dict set srams $name $time
+            dict set sram_arrival $name $time
         } elseif {![is_clock_gate $cell]} {
             dict set flops $name $time
             dict set flop_arrival [get_full_name $cell] $time
@@ -220,12 +241,19 @@ foreach clock $trees {
         ${clock}_skew_ns [format %.3f $skew]
     if {$skew > $skew_limit} { lappend failures "$clock skew [format %.3f $skew] ns over $skew_limit ns" }
 
-    # SRAM clock pins, reported apart from the flops.
+    # SRAM clock pins without an offset are balanced sinks, held to the skew limit with the flops.
     if {[dict size $srams]} {
         set sram_times [lsort -real [dict values $srams]]
+        set sinks [lsort -real [concat $times $sram_times]]
+        set sink_skew [expr {[lindex $sinks end] - [lindex $sinks 0]}]
         lappend figures ${clock}_sram_pins [llength $sram_times] \
             ${clock}_sram_min_ns [format %.3f [lindex $sram_times 0]] \
-            ${clock}_sram_max_ns [format %.3f [lindex $sram_times end]]
+            ${clock}_sram_max_ns [format %.3f [lindex $sram_times end]] \
+            ${clock}_sram_lead_ns [format %.3f [expr {$balanced - [lindex $sram_times 0]}]] \
+            ${clock}_sink_skew_ns [format %.3f $sink_skew]
+        if {$sink_skew > $skew_limit} {
+            lappend failures "$clock skew over flops and SRAM clock pins [format %.3f $sink_skew] ns over $skew_limit ns"
+        }
     }
 
     # Scheduled offsets against their planned values.
@@ -246,8 +274,18 @@ foreach sink [dict keys $offsets] {
     if {![dict exists $matched $sink]} { lappend failures "offset entry $sink matches no clock pin" }
 }
 
+# SRAM pins without an arrival
+set unclocked [lmap name $sram_clock_pins { if {[dict exists $sram_seen $name]} continue; set name }]
+if {[llength $unclocked] == [llength $sram_clock_pins]} {
+    lappend failures "none of the [llength $sram_clock_pins] SRAM clock pins has an arrival in $mode at $corner"
+} else {
+    foreach name $unclocked { lappend failures "SRAM clock pin $name has no arrival" }
+}
+lappend figures sram_clock_pins [llength $sram_clock_pins] sram_clock_pins_timed [dict size $sram_seen]
+
 # SCAN CLOCK
-# In shift the three trees are one clock, so the skew limit holds over every flop of both levels.
+# In shift the three trees are one clock, so the skew limit holds over every flop and SRAM clock pin
+# of both levels.
 if {$mode eq "shift" && [dict size $flop_arrival]} {
     set times [lsort -real [dict values $flop_arrival]]
     set balanced [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -259,6 +297,18 @@ if {$mode eq "shift" && [dict size $flop_arrival]} {
         ${scan_clock}_balanced_ns [format %.3f $balanced] ${scan_clock}_skew_ns [format %.3f $skew]
     if {$skew > $skew_limit} {
         lappend failures "$scan_clock skew over every tree [format %.3f $skew] ns over $skew_limit ns"
+    }
+    if {[dict size $sram_arrival]} {
+        set sinks [lsort -real [concat $times [dict values $sram_arrival]]]
+        set sink_skew [expr {[lindex $sinks end] - [lindex $sinks 0]}]
+        set sram_first [tcl::mathfunc::min {*}[dict values $sram_arrival]]
+        lappend figures ${scan_clock}_sram_pins [dict size $sram_arrival] \
+            ${scan_clock}_sram_lead_ns [format %.3f [expr {$balanced - $sram_first}]] \
+            ${scan_clock}_sink_skew_ns [format %.3f $sink_skew]
+        if {$sink_skew > $skew_limit} {
+            lappend failures [format "%s skew over flops and SRAM clock pins of every tree %.3f ns over %s ns" \
+                $scan_clock $sink_skew $skew_limit]
+        }
     }
 }
 
