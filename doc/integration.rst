@@ -23,6 +23,15 @@ Hand-off views
 and rebuilds nothing. It refuses a SPEF older than the level's final DEF and a partition view older
 than the partition's final database. Each folder holds a ``SHA256SUMS``.
 
+The SDC files of the hand-off are plain SDC and stand alone. They source no file and call no
+procedure, and every port delay is a number. ``make handoff`` writes them with the timer's
+``write_sdc``, on the routed database with the sign-off extraction of the corner and the committed
+constraints read as sign-off reads them, and then checks that every committed constraint is in the
+written file and that the file holds nothing else. The reasons of the exceptions, case analysis
+and port delays are carried over as comments. There is one file for each mode and corner, because
+the reference pin of the port delays is chosen at each corner and the partition's ingress budgets
+change with the corner (see Port budgets).
+
 .. list-table:: Views in ``build/handoff/remote_pair`` and ``build/handoff/tromso_uih``
    :header-rows: 1
 
@@ -50,10 +59,10 @@ than the partition's final database. Each folder holds a ``SHA256SUMS``.
      - sign-off extraction of the partition's nets
      - sign-off extraction of the top's own nets
      - full extraction
-   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - the partition's constraints of each mode
-     - the top's constraints of each mode
-     - as committed
+   * - ``NAME_func_slow.sdc`` to ``NAME_shift_fast.sdc``
+     - the partition's constraints of each mode at each corner, in plain SDC
+     - the top's constraints of each mode at each corner, in plain SDC
+     - written from the committed constraints
 
 .. list-table:: Corners of the views
    :header-rows: 1
@@ -85,17 +94,17 @@ Things to know before using the views:
   on its netlist. For chip sign-off we recommend timing the block flat, as our flat checks do: the
   top's netlist with the partition's netlist in each of ``u_pair0`` to ``u_pair3``, the top's SPEF,
   the partition's SPEF once per instance (``read_spef -path u_pairN``), the kit's Liberty of the
-  corner and the top's SDC of the mode.
+  corner and the top's SDC of the mode and corner. Its reference pins are the top registers
+  nearest the mean clock arrival with the top timed alone, and flat timing keeps them.
 - Each Liberty view is written from the ``func`` constraints. Shift-mode timing needs the flat set
-  and ``NAME_shift.sdc``.
+  and ``NAME_shift_CORNER.sdc``.
 - The Liberty writer (``write_timing_model``) leaves out exceptions with ``-through`` or ``-to``, so
   the views can be tighter than the design on the clock crossings and the reset bounds.
 - The view sessions extract the wires with the kit's nominal rule file and apply no corner scaling
   of their own. The SPEF files are sign-off's extraction with the capacitance scaled per corner.
-- Each SDC begins by sourcing the sign-off command's file of SDC procedures
-  (``source /opt/signoff/sdc.tcl``), which place the port budgets against the mean clock arrival
-  (see Port budgets). The hand-off does not contain that file. A chip timer needs it, or the
-  reference pins written out as the effective constraints of a sign-off run.
+- An SDC file holds the constraints of one corner. Timing a corner with another corner's file
+  moves the port delays to another reference pin and, in the partition's ``func`` file, to the
+  ingress budgets of that corner.
 - The flow and sign-off use the platform's cell Liberty, revision 0.1.3. The kit's own revision
   0.1.4 gives up to 0.295 ns less slack (partition, ``func`` setup at the slow corner), and every
   slack stays positive. These figures were taken on r24's views (Hand-off read-back of run r27,
@@ -109,6 +118,12 @@ equal the netlist's ports bit by bit, the outlines equal the die sizes, every ne
 annotated, no endpoint is unconstrained, and the worst slacks of both modes at the slow and fast
 corners lie within 0.0022 ns of sign-off's (Hand-off read-back of run r27, sections Layout views
 and Timing views).
+
+The hand-off of the release 1.0 databases, rebuilt by ``make handoff`` with the plain SDC files,
+was read back the same way, with no file or procedure of ours beside the hand-off folder. All
+eight timing sessions pass. Seven lie within 0.00022 ns of sign-off's worst slacks, and the
+partition's ``shift`` setup at the fast corner lies 0.0022 ns above it, as in r27 (Hand-off
+read-back of run r27, section Plain SDC files).
 
 Outline and pins
 ================
@@ -1012,11 +1027,11 @@ Known limits and open items
      - up to 0.295 ns less, every slack positive
      - r24 views
      - use revision 0.1.3 to reproduce sign-off
-   * - The SDC files source the sign-off command's SDC procedure file, which the hand-off does not
-       contain
-     - none
-     - r27
-     - open
+   * - The SDC files sourced the sign-off command's SDC procedure file, which the hand-off does not
+       contain. The hand-off SDC files are now plain SDC, one for each mode and corner.
+     - read back within 0.0022 ns of sign-off's worst slacks
+     - release 1.0 databases, rebuilt by ``make handoff``
+     - closed
    * - Liberty views leave out exceptions with ``-through`` or ``-to`` and use nominal wires
      - none
      - r27
@@ -1072,6 +1087,5 @@ Open questions for the chip team:
   tool accepts a connection onto the strap ends inside that obstruction has not been tried.
 - The outputs were timed with 10 fF and the inputs with an ``sg13g2_buf_4`` driver. Chip wires
   longer than that need a buffer near the pin, or new budgets.
-- The SDC files depend on the sign-off command's SDC procedures for their reference pins.
 - A capture-mode constraint set and test patterns depend on the chip's test plan, which is outside
   these notes.

@@ -133,7 +133,7 @@ Flat checks and hand-off
 
 The flat checks take the partition's and the top's sign-off folders from make variables, so each
 bad input below is a scratch folder or file under ``build/flat/bad`` (``build/h_sram/bad`` for the
-SRAM clock pins) named on the command line. The figures of the good runs are in
+SRAM clock pins, ``build/h_handoff/bad`` for the hand-off SDC files) named on the command line. The figures of the good runs are in
 ``flat-checks.rst``.
 
 .. list-table::
@@ -170,6 +170,16 @@ SRAM clock pins) named on the command line. The figures of the good runs are in
        partition's fast Liberty
      - missing pin shape, unannotated SPEF pins and a Liberty warning; exit 2 each
        (``handoff-readback.rst``)
+   * - ``flow/check/readback_timing.tcl``, hand-off SDC files
+     - a copy of the hand-off with ``source /opt/signoff/sdc.tcl`` put back at the head of
+       ``remote_pair_func_slow.sdc``, and the committed ``tromso_uih_shift.sdc`` without its
+       ``source`` line as ``tromso_uih_shift_fast.sdc``
+     - ``source`` and ``at_mean_arrival`` unknown to the timer, the other eight sessions pass; exit 2
+       (``handoff-readback.rst``)
+   * - ``flow/lib/handoff_sdc.tcl`` (``make handoff``, plain SDC files)
+     - a copy of the constraints whose partition ``func`` file adds ``set_ideal_network`` on
+       ``rst_core_n``, which ``write_sdc`` leaves out
+     - committed line not written, exit 2
    * - ``make equiv-frozen``
      - the recoded detector lane with ``judge`` reading ``window_valid[CENTRE]``
      - not equivalent, exit 2 (``r25-recoded-window.rst``)
@@ -218,5 +228,12 @@ The commands and their failing lines::
 
     make flat-clock-shift-fast FLAT_CONSTRAINTS=build/h_sram/bad/one_sram FLAT=build/h_sram/bad/one_sram_out
     FAIL SRAM clock pin u_result.u_macro/A_CLK has no arrival
+
+    make -k -j4 handoff-readback HANDOFF=build/h_handoff/bad/source/handoff READBACK=build/h_handoff/bad/source/readback
+    FAIL read_sdc remote_pair_func_slow.sdc: Error: remote_pair_func_slow.sdc, 1 invalid command name "source"
+    FAIL read_sdc tromso_uih_shift_fast.sdc: Error: tromso_uih_shift_fast.sdc, 43 invalid command name "at_mean_arrival"
+
+    make handoff-sdc-remote_pair-func-slow FLAT_CONSTRAINTS=build/h_handoff/bad/ideal/constraints FLAT=build/h_handoff/bad/ideal/out
+    FAIL set_ideal_network [get_ports rst_core_n] is not written for 1 of 1 names, first rst_core_n
 
 Each make call ended with exit status 2 from its failed session.

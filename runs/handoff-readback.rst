@@ -215,6 +215,105 @@ Every slack stays positive. Note that the top's figures mix the kit's revision w
 views that were written with the platform's. A receiver of the hand-off must use revision 0.1.3 to
 reproduce the signed-off figures.
 
+Plain SDC files
+---------------
+
+The committed SDC files source the sign-off command's procedures file, which places the port
+delays against the registers' mean clock arrival. The hand-off now holds plain SDC in their place,
+one file for each mode and corner (``NAME_func_slow.sdc`` to ``NAME_shift_fast.sdc``), since the
+reference pin is chosen at each corner and the partition's ingress budgets change with the corner.
+``make handoff`` writes each file in a layout session of its own (``flow/lib/handoff_sdc.tcl``) on
+the level's ``fill.odb`` with the sign-off run's SPEF of the corner. The committed SDC is read as
+sign-off reads it, and ``write_sdc`` writes the result.
+
+Before a file is kept, the session runs both files in a safe interpreter that records every SDC
+command with its objects as names. Every written line must belong to a committed command of the
+same name, side and numbers, and every object of every committed command must appear in a written
+line. The comment above a committed command goes above the written lines that belong to it. The
+session also adds ``set_units`` with the units it read the constraints in.
+
+The written constraints equal sign-off's own effective constraints, save the line breaks, the last
+digit of a few numbers and the reference pins. The layout tool's timer picks another register as
+the nearest to the mean than sign-off does in 9 of the 12 files. Only the partition's three
+``shift`` files name sign-off's register.
+
+The read-back now sets no variable and reads no procedure of ours. ``source`` is hidden while the
+SDC is read, so a file that still sources another one fails, as does a command that the timer does
+not know. The SPEF is read once, before the SDC, because no arrival search runs while a plain SDC is
+read. The LEFs are still read, so that a pin that a LEF and its Liberty do not share stops the
+session.
+
+We rebuilt the hand-off of the release 1.0 databases (the build of run r28) with ``make handoff``
+into a folder of our own and read it back with ``make -j4 handoff-readback``. Both passed, in 46 s
+(three sessions side by side) and 61 s.
+
+.. list-table:: Worst setup slack (ns) of the plain SDC files against sign-off's, release 1.0 databases
+   :header-rows: 1
+
+   * - level, mode, corner
+     - setup, plain SDC
+     - setup, sign-off
+     - apart, plain SDC
+     - apart, committed SDC (r28)
+   * - ``remote_pair``, func, slow
+     - 1.083
+     - 1.083265
+     - -0.000218
+     - 0.000000
+   * - ``remote_pair``, func, fast
+     - 2.217
+     - 2.216586
+     - -0.000034
+     - 0.000000
+   * - ``remote_pair``, shift, slow
+     - 1.192
+     - 1.192120
+     - 0.000000
+     - 0.000000
+   * - ``remote_pair``, shift, fast
+     - 2.385
+     - 2.382327
+     - 0.002196
+     - 0.002196
+   * - ``tromso_uih``, func, slow
+     - 0.330
+     - 0.330087
+     - -0.000167
+     - 0.000000
+   * - ``tromso_uih``, func, fast
+     - 2.682
+     - 2.682450
+     - -0.000123
+     - 0.000000
+   * - ``tromso_uih``, shift, slow
+     - 11.590
+     - 11.589488
+     - 0.000013
+     - 0.000001
+   * - ``tromso_uih``, shift, fast
+     - 16.673
+     - 16.673431
+     - -0.000016
+     - 0.000000
+
+Every hold slack equals sign-off's within 0.000001 ns. The other results are those of r27: every
+view loads without a warning, no loaded net lacks parasitics, no endpoint is unconstrained, and the
+ports equal the pins of the own Liberty views. The partition's ``shift`` setup at the fast corner
+lies 0.0022 ns above sign-off's with both kinds of SDC, so that gap does not come from the
+constraints.
+
+A copy of this hand-off with two SDC files made bad was read back with ``HANDOFF`` and
+``READBACK`` pointing at it and ``make -k``. It exits with 2, the two sessions fail, and the other
+eight pass:
+
+- ``source /opt/signoff/sdc.tcl`` put back at the head of ``remote_pair_func_slow.sdc``::
+
+      FAIL read_sdc remote_pair_func_slow.sdc: Error: remote_pair_func_slow.sdc, 1 invalid command name "source"
+
+- the committed ``tromso_uih_shift.sdc`` without its ``source`` line as ``tromso_uih_shift_fast.sdc``::
+
+      FAIL read_sdc tromso_uih_shift_fast.sdc: Error: tromso_uih_shift_fast.sdc, 43 invalid command name "at_mean_arrival"
+
 Bad views
 ---------
 
@@ -244,11 +343,10 @@ Two copies of the r24 hand-off, each with one view damaged, were checked with ``
 Not read
 --------
 
-- The typical-corner Liberty and SPEF of both levels, since only the slow and fast corners are timed.
+- The typical-corner Liberty, SPEF and SDC of both levels, since only the slow and fast corners are
+  timed.
 - The top's Liberty and LEF as a macro in a larger design. They are compared with the top's
   netlist by port only.
 - The LEFs' antenna figures, obstructions and pin directions, and the GDS beyond the top cell's
   pins and boundary. DRC and LVS stay with sign-off.
 - The ``SHA256SUMS`` of each folder.
-- The SDC files source ``/opt/signoff/sdc.tcl``, which the hand-off does not contain, so a receiver
-  needs that file to read them.

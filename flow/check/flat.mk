@@ -68,23 +68,28 @@ hold-area-%:
 
 # HAND-OFF VIEWS
 # Each level's GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and the SDC of each
-# mode, from what the flow and the sign-off runs left; nothing is rebuilt here. The partition's LEF
-# and Liberty are its views for the top, and the top's are written here, one corner a session. The
-# netlist (physical cells left out) and the SPEF files are the sign-off run's own export and
-# extraction of the final layout, so the run must be newer than that layout.
+# mode and corner, from what the flow and the sign-off runs left; nothing is rebuilt here. The
+# partition's LEF and Liberty are its views for the top, and the top's are written here, one corner a
+# session. The netlist (physical cells left out) and the SPEF files are the sign-off run's own export
+# and extraction of the final layout, so the run must be newer than that layout.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
 HANDOFF_SPEF    := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_SDC_DIR  = $(FLAT)/handoff/sdc
+
+# $(1) block; the written SDC of every mode and corner
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_DIR)/$(1)_$(mode)_$(corner).sdc))
 
 # $(1) block, $(2) its sign-off run, $(3) its final folder
 define handoff_copy
-@for file in $(3)/$(1).gds $(3)/$(1).def $(2)/layout/final.v constraints/$(1)_func.sdc constraints/$(1)_shift.sdc; do \
+@for file in $(3)/$(1).gds $(3)/$(1).def $(2)/layout/final.v $(call handoff_sdcs,$(1)); do \
     test -r $$file || { echo "FAIL missing input $$file"; exit 1; }; done
 @for pair in $(HANDOFF_SPEF); do spef=$(2)/parasitics/$${pair#*:}.spef; \
     test -r $$spef || { echo "FAIL missing input $$spef"; exit 1; }; \
     test ! $(3)/$(1).def -nt $$spef || { echo "FAIL $$spef is older than $(3)/$(1).def"; exit 1; }; \
     cp $$spef $(HANDOFF)/$(1)/$(1)_$${pair%%:*}.spef; done
-cp $(3)/$(1).gds constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+cp $(3)/$(1).gds $(call handoff_sdcs,$(1)) $(HANDOFF)/$(1)/
 cp $(2)/layout/final.v $(HANDOFF)/$(1)/$(1).v
 endef
 
@@ -92,7 +97,7 @@ handoff: handoff-remote_pair handoff-tromso_uih
 	@for block in remote_pair tromso_uih; do (cd $(HANDOFF)/$$block && sha256sum * > SHA256SUMS); \
 	    echo "$(HANDOFF)/$$block:"; ls $(HANDOFF)/$$block; done
 
-handoff-remote_pair:
+handoff-remote_pair: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-remote_pair-$(mode)-$(corner)))
 	rm -rf $(HANDOFF)/remote_pair
 	@mkdir -p $(HANDOFF)/remote_pair
 	@for file in $(RP_VIEWS)/remote_pair.lef $(foreach corner,$(HANDOFF_CORNERS),$(RP_VIEWS)/remote_pair_$(corner).lib); do \
@@ -101,7 +106,8 @@ handoff-remote_pair:
 	cp $(RP_VIEWS)/remote_pair.lef $(foreach corner,$(HANDOFF_CORNERS),$(RP_VIEWS)/remote_pair_$(corner).lib) $(HANDOFF)/remote_pair/
 	$(call handoff_copy,remote_pair,$(PARTITION_SIGNOFF),$(RP_FINAL))
 
-handoff-tromso_uih: $(addprefix handoff-view-,$(HANDOFF_CORNERS))
+handoff-tromso_uih: $(addprefix handoff-view-,$(HANDOFF_CORNERS)) \
+                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-tromso_uih-$(mode)-$(corner)))
 	$(call handoff_copy,tromso_uih,$(TOP_SIGNOFF),$(TOP_FINAL))
 
 # The views are written into a fresh folder, so the slow session clears it first.
@@ -115,5 +121,26 @@ handoff-view-%:
 	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_STAGE=fill FLOW_CORNER=$* FLOW_ABSTRACT=$(RP_VIEWS) \
 	FLOW_HANDOFF=$(HANDOFF)/tromso_uih FLOW_SCRATCH=$(FLAT)/handoff \
 	$(LAYOUT) flow/lib/handoff.tcl > $(FLAT)/handoff/$*.log 2>&1 || { tail -20 $(FLAT)/handoff/$*.log; exit 1; }
+
+# SDC of each block, mode and corner (remote_pair-func-slow), written in plain SDC on the routed
+# database and the sign-off extraction of that corner. The port delays name the reference pin that
+# the sign-off procedures pick at each corner, and the partition's ingress delays change with the
+# corner, so one file cannot serve all three.
+handoff_sdc_part = $(word $(1),$(subst -, ,$*))
+handoff_sdc_run  = $(if $(filter tromso_uih,$(1)),$(TOP_SIGNOFF),$(PARTITION_SIGNOFF))
+
+handoff-sdc-%: THREADS = 1
+handoff-sdc-%:
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@spef=$(call handoff_sdc_run,$(call handoff_sdc_part,1))/parasitics/$(word 2,$(subst :, ,$(filter $(call handoff_sdc_part,3):%,$(HANDOFF_SPEF)))).spef; \
+	database=$(BUILD)/$(call handoff_sdc_part,1)/fill.odb; \
+	for file in $$database $$spef; do test -r $$file || { echo "FAIL missing input $$file"; exit 1; }; done; \
+	test ! $$database -nt $$spef || { echo "FAIL $$spef is older than $$database"; exit 1; }
+	FLOW_BLOCK=$(call handoff_sdc_part,1) FLOW_MODE=$(call handoff_sdc_part,2) FLOW_CORNER=$(call handoff_sdc_part,3) \
+	FLOW_BUILD=$(BUILD)/$(call handoff_sdc_part,1) FLOW_ABSTRACT=$(RP_VIEWS) \
+	FLOW_SIGNOFF=$(call handoff_sdc_run,$(call handoff_sdc_part,1)) FLOW_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
+	FLOW_SDC=$(HANDOFF_SDC_DIR)/$(subst -,_,$*).sdc \
+	$(LAYOUT) flow/lib/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$*.log 2>&1 \
+	    || { grep -h '^FAIL' $(HANDOFF_SDC_DIR)/$*.log || tail -20 $(HANDOFF_SDC_DIR)/$*.log; exit 1; }
 
 .PHONY: handoff handoff-remote_pair handoff-tromso_uih

@@ -11,7 +11,6 @@ file mkdir $report_dir
 
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-set role        [dict get {slow slow typ typical fast fast} $corner]
 
 # FILES
 # A hardened block below this level is read as its LEF and Liberty views from its own hand-off folder.
@@ -20,7 +19,7 @@ set sram_dir     $::env(SRAM_DIR)
 set folder       $handoff_dir/$block
 set netlist      $folder/$block.v
 set spef         $folder/${block}_$corner.spef
-set sdc          $folder/${block}_$mode.sdc
+set sdc          $folder/${block}_${mode}_$corner.sdc
 set own_view     $folder/${block}_$corner.lib
 set lefs [concat $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
     [lmap name $::env(FLOW_SRAMS) { string cat $sram_dir/lef/$name.lef }] \
@@ -64,8 +63,8 @@ proc load_step {label script {stop 1}} {
 }
 
 # DESIGN
-# The LEFs give the timer's database its masters, so that the port budgets of the SDC leave the
-# SRAMs and partitions out of the mean clock arrival, as sign-off does.
+# The timer needs no LEF for delays. The LEFs are read so that a pin that a LEF and its Liberty do
+# not share stops the session.
 foreach lef $lefs { load_step "read_lef [file tail $lef]" [list read_lef $lef] }
 foreach lib $libraries { load_step "read_liberty [file tail $lib]" [list read_liberty $lib] }
 load_step "read_verilog $block.v" [list read_verilog $netlist]
@@ -81,21 +80,15 @@ fail_on $failures
 load_step "read_spef [file tail $spef]" [list read_spef $spef]
 
 # CONSTRAINTS
-# Read as sign-off reads them, with the tree built and after the wires, so that the port budgets
-# count from the registers' mean arrival.
-set ::clock_tree_built 1
-foreach {name value} [list SIGNOFF_CORNER $cell_corner SIGNOFF_ROLE $role SIGNOFF_MODE $mode] {
-    set ::$name $value
-    set ::env($name) $value
-}
+# Read as a chip team would, with no variable or procedure of ours. The SDC must stand alone, so
+# source is hidden while it is read, and a file that still sources another one fails here, as does
+# a command that the timer does not know.
+interp hide {} source
 load_step "read_sdc [file tail $sdc]" [list read_sdc $sdc]
+interp expose {} source
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
-
-# The arrival search in the SDC leaves each net with a reduced model that the later set_load on the
-# outputs does not reach. Reading the wires again rebuilds them, as sign-off does.
-load_step "read_spef [file tail $spef], again" [list read_spef $spef]
 write_sdc -no_timestamp -digits 6 $report_dir/effective.sdc
 
 # OWN LIBERTY VIEW
