@@ -39,3 +39,55 @@ $(ECO_SYNTH)/tromso_uih.v: $(ECO_SRC)/applied constraints/tromso_uih_func.sdc to
 eco-synth: $(ECO_SYNTH)/tromso_uih.v
 
 .PHONY: eco-synth
+
+# PATCH
+# Derived from the patched netlist and the routed 1.0 top. Registers outside the register file must
+# come out equal, or the derivation stops.
+ECO_PATCH_INPUTS := $(ECO_SYNTH)/tromso_uih.v $(TOP_FINAL)/tromso_uih.v $(TOP_FINAL)/tromso_uih.def \
+                    flow/lib/eco_patch.py
+
+$(ECO_BUILD)/eco.patch: $(ECO_PATCH_INPUTS)
+	python3 flow/lib/eco_patch.py --routed $(TOP_FINAL)/tromso_uih.v --new $(ECO_SYNTH)/tromso_uih.v \
+	    --def $(TOP_FINAL)/tromso_uih.def --liberty $(SLOW_CELLS) \
+	    --lef $(RP_VIEWS)/remote_pair.lef $(call sram_lefs,$(TOP_SRAMS)) \
+	    --constant scan_en=0 scan_mode=0 --ignore-output 'scan_out*' --scope 'u_register_file.*' \
+	    --scan-flop sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+	    --patch $@.part --summary $(ECO_BUILD)/eco_patch.summary > $(ECO_BUILD)/eco_patch.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/eco_patch.log; exit 1; }
+	mv $@.part $@
+
+eco-patch: $(ECO_BUILD)/eco.patch
+
+# ECO STAGE
+# The start is the filled 1.0 top, copied so that the ECO never writes into the 1.0 build.
+ECO_FINAL := $(ECO_BUILD)/final
+
+$(ECO_BUILD)/start.odb: $(TOP)/fill.odb
+	cp $< $@
+
+$(ECO_BUILD)/eco.hash: FORCE $(ECO_BUILD)/start.odb $(ECO_BUILD)/eco.patch
+	@$(STAMP) $@ $(TOP_FLOW_COMMON) $(TOP_SCENES) flow/tromso_uih/eco.tcl $(ECO_BUILD)/start.odb \
+	    $(ECO_BUILD)/eco.patch $(TOP)/reports/scan_chains.rpt
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.hash
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(ECO_BUILD) FLOW_ABSTRACT=$(RP_VIEWS) FLOW_ECO_PATCH=$(ECO_BUILD)/eco.patch \
+	FLOW_ECO_CHAINS=$(TOP)/reports/scan_chains.rpt \
+	$(TOP_LAYOUT) flow/tromso_uih/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || { tail -40 $(ECO_BUILD)/logs/eco.log; exit 1; }
+
+eco: $(ECO_BUILD)/eco.odb
+
+.PHONY: eco-patch eco
+
+# ECO GDS
+$(ECO_FINAL)/tromso_uih.gds: $(ECO_BUILD)/eco.odb $(RP_FINAL)/remote_pair.gds flow/lib/merge_gds.py
+	$(PYTHON_EXE) flow/lib/merge_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	    $(ECO_FINAL)/tromso_uih.def $(@:.gds=.part.gds) tromso_uih '$(GDS_EMPTY_ALLOWED)' \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	        $(call sram_lefs,$(TOP_SRAMS)) $(abspath $(RP_VIEWS)/remote_pair.lef) \
+	    --gds $(TOP_GDS_CELLS) > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	mv $(@:.gds=.part.gds) $@
+
+eco-final: $(ECO_FINAL)/tromso_uih.gds
+
+.PHONY: eco-final

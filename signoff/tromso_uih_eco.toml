@@ -134,3 +134,45 @@ workload = "test=workload"
 # release of more than 10,000 cells.
 [decks]
 extra_rules = false
+
+# FROZEN
+# The ECO starts from the routed and filled release 1.0 top.
+[frozen]
+start = "build/tromso_uih/final/tromso_uih.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = """The ECO adds the eight EVENT_SOURCE flops and two copies of their read-data flops' clock leaf
+buffers, and removes the gates of the old read-data and PSLVERR cones that drive nothing once the new
+cones are in; the removed gates are the 'removed' lines of the ECO's change report."""
+except = [
+    "u_register_file.event_source*", "eco_clock_leaf_*",
+    "_20417_", "_20429_", "_20430_", "_20470_", "_20471_", "_20472_", "_20486_", "_20500_",
+    "_20501_", "_20505_", "_20506_", "_20507_", "_20510_", "_20511_", "_20559_", "_20560_",
+    "_20561_", "_20578_", "_20579_", "_20580_", "_20583_", "_20592_", "_20593_", "_20595_",
+    "_20596_", "_20597_", "_20598_", "_20599_", "_20601_", "_20689_", "_20690_", "_20691_",
+    "_20692_", "_20694_", "_20695_", "_20916_", "_20917_", "_20923_", "_20924_", "_20925_",
+    "_20932_", "_20934_", "_20935_", "_20937_", "_20938_", "_20939_", "_20957_", "_20958_",
+    "_20959_", "_20986_", "_20987_", "_21057_", "_21058_", "_21059_", "_21060_", "_21061_",
+    "_21062_", "_21066_", "_21067_", "_21068_", "_21069_", "_21070_", "_21074_", "_21078_",
+    "_21097_", "_21098_", "_21099_", "_21101_", "_21104_", "_21105_", "_21109_", "_21112_",
+    "_21113_", "_21114_", "_21117_", "_21122_", "_21123_", "_21124_", "_21128_", "_21129_",
+    "_21130_", "_21131_", "_21132_", "_21133_", "_21134_", "_38589_", "_39499_", "_39500_",
+    "_39501_", "rebuffer5417", "remap8667"
+]
+
+# ECO GOALS
+# Twice the estimates of the ECO plan in the specification, and no start cell moved.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 182
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
+
+[[goal]]
+figure = "cells_moved"
+max = 0
