@@ -27,6 +27,7 @@ fi
 if [ -n "$scan_outputs" ]; then
     gatesyn ref --top "$top" $(for lib in $libs; do echo --lib "$lib"; done) \
         $(for port in $scan_outputs; do echo --remove-port "$port"; done) \
+        $(for box in $EQUIV_BLACKBOXES; do echo --blackbox "$box"; done) \
         -o "$work/in/reference.v" $EQUIV_SOURCES >"$work/reference.log" 2>&1
     python3 - "$work/in/netlist.v" $scan_outputs <<'PY'
 import re, sys
