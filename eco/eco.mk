@@ -91,3 +91,15 @@ $(ECO_FINAL)/tromso_uih.gds: $(ECO_BUILD)/eco.odb $(RP_FINAL)/remote_pair.gds fl
 eco-final: $(ECO_FINAL)/tromso_uih.gds
 
 .PHONY: eco-final
+
+# EQUIVALENCE
+# The ECO top against the patched RTL, with the partitions as boxes, scan held off and the scan
+# outputs left out.
+ECO_EQUIV_LIBS = $(SLOW_CELLS) $(call sram_libs,$(TOP_SRAMS) $(PARTITION_SRAMS))
+
+eco-equiv: $(ECO_BUILD)/eco.odb $(ECO_SYNTH)/tromso_uih.v
+	EQUIV_SOURCES="$(ECO_TOP_RTL)" EQUIV_STAGES=$(ECO_SYNTH)/stages EQUIV_BLACKBOXES=remote_pair \
+	$(EQUIVALENCE) $(ECO_BUILD)/equiv $(ECO_SYNTH)/reference.v $(ECO_FINAL)/tromso_uih.v tromso_uih \
+	    "clk_core clk_rx clk_apb scan_clk" "$(ECO_EQUIV_LIBS)" "scan_out"
+
+.PHONY: eco-equiv
