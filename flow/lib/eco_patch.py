@@ -450,10 +450,33 @@ def main():
     routed_registers = registers(routed)
     new_registers = registers(new)
     prover = Prover([new_sim, routed_sim], constants)
+
+    # A register that reads a new one is proved too, wherever it lies: a random run can miss the
+    # rare decode that selects the new register.
+    new_outputs = {pins['Q'] for name, pins in new_registers.items() if name not in routed_registers and 'Q' in pins}
+    readers = set()
+    for name, pins in new_registers.items():
+        seen, stack = set(), [pins['D']]
+        while stack:
+            net = stack.pop()
+            if net in new_outputs:
+                readers.add(name)
+                break
+            if net in seen:
+                continue
+            seen.add(net)
+            stack.extend(new_sim.inputs_of(net))
+
     changed, added, equal, proved, outside = [], [], 0, 0, []
     for name, pins in sorted(new_registers.items()):
         value = new_sim.value(pins['D'])
         in_scope = any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.scope)
+        if name in readers and name in routed_registers and not in_scope \
+                and routed_sim.value(routed_registers[name]['D']) == value \
+                and not prover.equal((0, pins['D']), (1, routed_registers[name]['D'])):
+            changed.append(name)
+            outside.append(name)
+            continue
         if name not in routed_registers:
             added.append(name)
         elif routed_sim.value(routed_registers[name]['D']) != value:
@@ -617,7 +640,7 @@ def main():
         out.write(f'cells removed: {len(removed)} {" ".join(removed)}\n')
     print(open(arguments.summary).read(), end='')
     if missing or output_changes or outside:
-        sys.exit('the new netlist drops registers or changes outputs: no patch of this kind can serve')
+        sys.exit('the new netlist changes registers outside the changed modules, drops registers or changes outputs')
 
 
 def is_inserted(name):
