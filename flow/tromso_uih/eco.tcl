@@ -320,11 +320,18 @@ global_route -end_incremental -congestion_report_file [report_file eco_congestio
 # REPAIRS
 # Setup, hold and electrical limits on the global routes of the changed nets. Start cells are
 # untouchable, so repairs add buffers only.
+# The 1.0 flow's own dont_touch marks come back before the fill. Supply nets stay free, since a
+# dont_touch supply net takes no global connections.
+set start_dont_touch [dict create]
 foreach inst [$block_db getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {[dict exists $start_cells [$inst getName]]} {
+        dict set start_dont_touch inst [$inst getName] [$inst isDoNotTouch]
+        $inst setDoNotTouch 1
+    }
 }
 foreach net [$block_db getNets] {
-    if {![dict exists $touched_nets [$net getName]]} { $net setDoNotTouch 1 }
+    dict set start_dont_touch net [$net getName] [$net isDoNotTouch]
+    if {![dict exists $touched_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 1 }
 }
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -363,6 +370,14 @@ check_antennas -report_file [report_file eco_antennas.rpt]
 
 # FILL
 lock_start_cells START
+foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    $inst setDoNotTouch [expr {[dict exists $start_dont_touch inst $name] && [dict get $start_dont_touch inst $name]}]
+}
+foreach net [$block_db getNets] {
+    set name [$net getName]
+    $net setDoNotTouch [expr {[dict exists $start_dont_touch net $name] && [dict get $start_dont_touch net $name]}]
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name [report_file eco_check.rpt]
