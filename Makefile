@@ -320,6 +320,12 @@ $(TOP_FINAL)/tromso_uih.gds: $(TOP)/fill.odb $(RP_FINAL)/remote_pair.gds flow/li
 
 top-final: $(TOP_FINAL)/tromso_uih.gds
 
+# CHECKED TOP
+# The own checks of the top read its final database from CHECK_TOP, which the ECO's checks point at
+# the ECO's build folder.
+CHECK_TOP       ?= $(TOP)
+CHECK_TOP_FINAL ?= $(TOP_FINAL)
+
 # CLOCK REPORT
 # Partition pin arrivals and whole-path latencies of the final layout, at both corners.
 top-clock-report: $(TOP)/fill.odb
@@ -362,8 +368,8 @@ top-check-route: $(TOP)/global_route.odb
 	           if (bad != "") { print "global route overflows in" bad; exit 1 } \
 	           print "centre channel and margins route without overflow" }' $(TOP_ROUTE_REGIONS)
 
-top-check-outline: $(TOP)/fill.odb flow/check/outline_targets.tcl
-	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_ABSTRACT=$(RP_VIEWS) FLOW_DB=$(TOP)/fill.odb \
+top-check-outline: $(CHECK_TOP)/fill.odb flow/check/outline_targets.tcl
+	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(CHECK_TOP) FLOW_ABSTRACT=$(RP_VIEWS) FLOW_DB=$(CHECK_TOP)/fill.odb \
 	$(TOP_LAYOUT) flow/check/outline_targets.tcl
 
 top-early: $(TOP)/detail_place.odb
@@ -404,13 +410,13 @@ scan-shift: $(RP)/$(SCAN_STAGE).odb flow/check/scan_shift.py
 	    --clocks clk_core clk_rx --high rst_core_n rst_rx_n scan_mode scan_en --out $(RP)/scan_shift
 	$(call scan_shift_run,$(RP)/scan_shift)
 
-top-scan-shift: $(TOP)/$(TOP_SCAN_STAGE).odb $(RP)/$(RP_VIEW_STAGE).odb flow/check/scan_shift.py
-	$(SCAN_SHIFT) testbench --netlist $(TOP)/$(TOP_SCAN_STAGE).v --top tromso_uih \
+top-scan-shift: $(CHECK_TOP)/$(TOP_SCAN_STAGE).odb $(RP)/$(RP_VIEW_STAGE).odb flow/check/scan_shift.py
+	$(SCAN_SHIFT) testbench --netlist $(CHECK_TOP)/$(TOP_SCAN_STAGE).v --top tromso_uih \
 	    --netlists $(RP)/$(RP_VIEW_STAGE).v \
 	    --models $(CELL_MODELS) $(call sram_models,$(PARTITION_SRAMS) $(TOP_SRAMS)) $(SRAM_CORE_MODELS) \
-	    --chains $(TOP)/reports/scan_chains.rpt --instance-chains $(RP)/reports/scan_chains.rpt 4 \
-	    --clocks scan_clk --high rst_core_n rst_rx_n rst_apb_n scan_mode scan_en --out $(TOP)/scan_shift
-	$(call scan_shift_run,$(TOP)/scan_shift)
+	    --chains $(CHECK_TOP)/reports/scan_chains.rpt --instance-chains $(RP)/reports/scan_chains.rpt 4 \
+	    --clocks scan_clk --high rst_core_n rst_rx_n rst_apb_n scan_mode scan_en --out $(CHECK_TOP)/scan_shift
+	$(call scan_shift_run,$(CHECK_TOP)/scan_shift)
 
 .PHONY: scan-shift top-scan-shift
 

@@ -69,18 +69,18 @@ $(ECO_BUILD)/eco.hash: FORCE $(ECO_BUILD)/start.odb $(ECO_BUILD)/eco.patch
 	@$(STAMP) $@ $(TOP_FLOW_COMMON) $(TOP_SCENES) flow/tromso_uih/eco.tcl $(ECO_BUILD)/start.odb \
 	    $(ECO_BUILD)/eco.patch $(TOP)/reports/scan_chains.rpt
 
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.hash
+$(ECO_BUILD)/fill.odb: $(ECO_BUILD)/eco.hash
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(ECO_BUILD) FLOW_ABSTRACT=$(RP_VIEWS) FLOW_ECO_PATCH=$(ECO_BUILD)/eco.patch \
 	FLOW_ECO_CHAINS=$(TOP)/reports/scan_chains.rpt \
 	$(TOP_LAYOUT) flow/tromso_uih/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || { tail -40 $(ECO_BUILD)/logs/eco.log; exit 1; }
 
-eco: $(ECO_BUILD)/eco.odb
+eco: $(ECO_BUILD)/fill.odb
 
 .PHONY: eco-patch eco
 
 # ECO GDS
-$(ECO_FINAL)/tromso_uih.gds: $(ECO_BUILD)/eco.odb $(RP_FINAL)/remote_pair.gds flow/lib/merge_gds.py
+$(ECO_FINAL)/tromso_uih.gds: $(ECO_BUILD)/fill.odb $(RP_FINAL)/remote_pair.gds flow/lib/merge_gds.py
 	$(PYTHON_EXE) flow/lib/merge_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
 	    $(ECO_FINAL)/tromso_uih.def $(@:.gds=.part.gds) tromso_uih '$(GDS_EMPTY_ALLOWED)' \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -97,7 +97,7 @@ eco-final: $(ECO_FINAL)/tromso_uih.gds
 # outputs left out.
 ECO_EQUIV_LIBS = $(SLOW_CELLS) $(call sram_libs,$(TOP_SRAMS) $(PARTITION_SRAMS))
 
-eco-equiv: $(ECO_BUILD)/eco.odb $(ECO_SYNTH)/tromso_uih.v
+eco-equiv: $(ECO_BUILD)/fill.odb $(ECO_SYNTH)/tromso_uih.v
 	EQUIV_SOURCES="$(ECO_TOP_RTL)" EQUIV_STAGES=$(ECO_SYNTH)/stages EQUIV_BLACKBOXES=remote_pair \
 	$(EQUIVALENCE) $(ECO_BUILD)/equiv $(ECO_SYNTH)/reference.v $(ECO_FINAL)/tromso_uih.v tromso_uih \
 	    "clk_core clk_rx clk_apb scan_clk" "$(ECO_EQUIV_LIBS)" "scan_out"

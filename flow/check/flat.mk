@@ -6,7 +6,7 @@ TOP_SIGNOFF       ?= $(BUILD)/signoff/tromso_uih.full
 FLAT_CONSTRAINTS  ?= constraints
 FLAT              := $(BUILD)/flat
 
-FLAT_ENV = FLOW_BUILD=$(TOP) FLOW_ABSTRACT=$(RP_VIEWS) \
+FLAT_ENV = FLOW_BUILD=$(CHECK_TOP) FLOW_ABSTRACT=$(RP_VIEWS) \
            FLOW_TOP_RUN=$(TOP_SIGNOFF) FLOW_PARTITION_RUN=$(PARTITION_SIGNOFF) FLOW_CONSTRAINTS=$(FLAT_CONSTRAINTS)
 
 # $(1) script, $(2) session folder; a failed session shows its FAIL lines, or the end of its log
@@ -54,13 +54,14 @@ flat-clock-%:
 # The final database of each level, as the flow left it; nothing is rebuilt here.
 HOLD_AREA_LIMIT ?= 10
 HOLD_AREA_STAGE ?= fill
+block_build      = $(if $(filter tromso_uih,$(1)),$(CHECK_TOP),$(BUILD)/$(1))
 
 hold-area: hold-area-remote_pair hold-area-tromso_uih
 
 hold-area-%: THREADS = 1
 hold-area-%:
 	@mkdir -p $(FLAT)/hold/$*
-	FLOW_BLOCK=$* FLOW_BUILD=$(BUILD)/$* FLOW_ABSTRACT=$(RP_VIEWS) FLOW_DB=$(BUILD)/$*/$(HOLD_AREA_STAGE).odb \
+	FLOW_BLOCK=$* FLOW_BUILD=$(call block_build,$*) FLOW_ABSTRACT=$(RP_VIEWS) FLOW_DB=$(call block_build,$*)/$(HOLD_AREA_STAGE).odb \
 	FLOW_REPORTS=$(FLAT)/hold/$* FLOW_HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) \
 	$(call flat_session,flow/check/hold_area.tcl,$(FLAT)/hold/$*)
 
@@ -108,17 +109,17 @@ handoff-remote_pair: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 
 handoff-tromso_uih: $(addprefix handoff-view-,$(HANDOFF_CORNERS)) \
                     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-tromso_uih-$(mode)-$(corner)))
-	$(call handoff_copy,tromso_uih,$(TOP_SIGNOFF),$(TOP_FINAL))
+	$(call handoff_copy,tromso_uih,$(TOP_SIGNOFF),$(CHECK_TOP_FINAL))
 
 # The views are written into a fresh folder, so the slow session clears it first.
 handoff-view-typ handoff-view-fast: handoff-view-slow
 
 handoff-view-%: THREADS = 1
 handoff-view-%:
-	@test -r $(TOP)/fill.odb || { echo "FAIL missing input $(TOP)/fill.odb"; exit 1; }
+	@test -r $(CHECK_TOP)/fill.odb || { echo "FAIL missing input $(CHECK_TOP)/fill.odb"; exit 1; }
 	@if [ $* = slow ]; then rm -rf $(HANDOFF)/tromso_uih; fi
 	@mkdir -p $(HANDOFF)/tromso_uih $(FLAT)/handoff
-	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_STAGE=fill FLOW_CORNER=$* FLOW_ABSTRACT=$(RP_VIEWS) \
+	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(CHECK_TOP) FLOW_STAGE=fill FLOW_CORNER=$* FLOW_ABSTRACT=$(RP_VIEWS) \
 	FLOW_HANDOFF=$(HANDOFF)/tromso_uih FLOW_SCRATCH=$(FLAT)/handoff \
 	$(LAYOUT) flow/lib/handoff.tcl > $(FLAT)/handoff/$*.log 2>&1 || { tail -20 $(FLAT)/handoff/$*.log; exit 1; }
 
@@ -133,11 +134,11 @@ handoff-sdc-%: THREADS = 1
 handoff-sdc-%:
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	@spef=$(call handoff_sdc_run,$(call handoff_sdc_part,1))/parasitics/$(word 2,$(subst :, ,$(filter $(call handoff_sdc_part,3):%,$(HANDOFF_SPEF)))).spef; \
-	database=$(BUILD)/$(call handoff_sdc_part,1)/fill.odb; \
+	database=$(call block_build,$(call handoff_sdc_part,1))/fill.odb; \
 	for file in $$database $$spef; do test -r $$file || { echo "FAIL missing input $$file"; exit 1; }; done; \
 	test ! $$database -nt $$spef || { echo "FAIL $$spef is older than $$database"; exit 1; }
 	FLOW_BLOCK=$(call handoff_sdc_part,1) FLOW_MODE=$(call handoff_sdc_part,2) FLOW_CORNER=$(call handoff_sdc_part,3) \
-	FLOW_BUILD=$(BUILD)/$(call handoff_sdc_part,1) FLOW_ABSTRACT=$(RP_VIEWS) \
+	FLOW_BUILD=$(call block_build,$(call handoff_sdc_part,1)) FLOW_ABSTRACT=$(RP_VIEWS) \
 	FLOW_SIGNOFF=$(call handoff_sdc_run,$(call handoff_sdc_part,1)) FLOW_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
 	FLOW_SDC=$(HANDOFF_SDC_DIR)/$(subst -,_,$*).sdc \
 	$(LAYOUT) flow/lib/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$*.log 2>&1 \

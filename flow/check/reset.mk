@@ -7,7 +7,7 @@ RESET_BUILD  := $(BUILD)/reset
 RESET_STATES := python3 flow/check/reset_states.py --signals flow/check/reset_states.txt --scope tb_reset_states.dut
 RESET_MODELS := $(CELL_MODELS) $(call sram_models,$(PARTITION_SRAMS) $(TOP_SRAMS)) $(SRAM_CORE_MODELS)
 RESET_RTL     = $(COMMON_RTL) $(REMOTE_PAIR_RTL) $(TROMSO_UIH_RTL)
-RESET_NETLISTS := $(TOP)/fill.v $(RP)/fill.v
+RESET_NETLISTS := $(CHECK_TOP)/fill.v $(RP)/fill.v
 
 # $(1) run folder, $(2) design files
 define reset_run

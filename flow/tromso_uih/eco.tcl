@@ -421,7 +421,7 @@ foreach line [lrange $lines 1 end] {
 close $out
 
 # SAVE
-save_stage eco
+save_stage fill
 set final_dir $build_dir/final
 file mkdir $final_dir
 write_def $final_dir/$design.def
