@@ -192,3 +192,146 @@ entry to spare when both remotes burst a whole spectrum at one beat per ``clk_rx
 entries by the derivation in the specification, section Ingress). test=saturation starts that
 burst from empty FIFOs and checks that ``tready`` stays high. It failed at depth 16 (``tready`` fell
 at beats 235 to 248), and the FIFO now has 32 entries; the run passes.
+
+Release 1.1 ECO
+===============
+
+The ECO plan (specification, section Release 1.1 ECO) was reviewed from the requirements, the
+specification and the interface document alone, before the ECO was built. The review worked through
+resets of one domain, the bridge's crossing, mode changes to ``shift``, hold at the fast corner and
+placement room, and found E1 to E17. The plan and the interface document were fixed for each, and
+the rows below say where it is checked. "sign-off" is the sign-off run of the ECO top, and "own
+check" one of our scripts on the ECO top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The plan put each new flop at the centre of its connections, about 240 um from the read-data
+       flop whose clock leaf it was to join, while its timing section assumed the flops sat at the
+       read-data end. The room figure covered a single window that did not hold the cells.
+     - medium
+     - A new flop starts on its read-data flop and only the gates float. The plan gives the two
+       groups of read-data flops and the fill along the whole register file.
+     - the ECO's change report, frozen check (no start cell moved)
+     - sign-off
+   * - E2
+     - If the register file read the bridge's payload straight from the ``clk_apb`` registers, the
+       eight new flops would be unconstrained ends of a crossing.
+     - medium
+     - No change. The payload is loaded into ``clk_core`` registers of the bridge's core side on the
+       synchronized request, so the new flops are core to core. The plan now says so.
+     - crossings check of the ECO top
+     - sign-off
+   * - E3
+     - A handler that reads IRQ_STATUS, then EVENT_SOURCE, and clears IRQ_STATUS before it clears
+       EVENT_SOURCE loses an overflow of partition 1 that arrives in between: EVENT_SOURCE[1] = 1,
+       IRQ_STATUS[2] = 0 and ``irq`` low.
+     - medium
+     - The interface document gives the handler's order: clear IRQ_STATUS[2] and [3] first, then
+       read EVENT_SOURCE and write the value back.
+     - interface document only; no bench run plays the handler sequence
+     - open
+   * - E4
+     - The rule "set in the cycle in which IRQ_STATUS[2] or [3] is set" sets nothing for a second
+       partition's overflow while IRQ_STATUS[2] is already 1, and reads as setting both bits of a
+       partition for one event.
+     - medium
+     - The interface document sets EVENT_SOURCE[p] by every ``event_overflow`` pulse and
+       EVENT_SOURCE[4+p] by every ``event_error`` pulse of partition p, whatever IRQ_STATUS holds.
+     - test=event_source
+     - bench
+   * - E5
+     - By the plan's own outline formula the top's utilization came to 52.7%, under the 56% target.
+     - medium
+     - No change. The formula counts the whole die as core. The measured utilization of the routed
+       1.0 top is 56.61% (run r27), and the ECO adds under 0.2 points.
+     - outline check of the ECO top
+     - own check
+   * - E6
+     - "An APB reset alone leaves EVENT_SOURCE as it is" is false for a write-one-to-clear that the
+       core side took before the reset: the clear is done.
+     - low
+     - Reworded: ``rst_apb_n`` does not reset EVENT_SOURCE, and a taken write is done whole.
+     - test=event_resets
+     - bench
+   * - E7
+     - Clock skew was not among the repairs, and new sinks and buffers on 1.0 leaves move the
+       arrivals of 1.0 flops, with 55 ps left of the 0.6 ns limit at the slow corner.
+     - low
+     - The flat clock checks run on the ECO top in both modes at every corner.
+     - flat clocks on the ECO top
+     - own check
+   * - E8
+     - Copied leaf buffers were not counted, and the rule read as one copy for each new flop.
+     - low
+     - One copy for each group of new flops, two in all, counted in the estimates.
+     - the ECO's change report
+     - flow run
+   * - E9
+     - Hold was planned at the fast corner only, while the shortest new path, the scan connection to
+       the new flop, exists only in ``shift``.
+     - low
+     - Repairs and checks cover both modes at both corners.
+     - slack check of the ECO top
+     - sign-off
+   * - E10
+     - The reset pins of the new flops were not covered: their driver, recovery and removal, and the
+       fanout of the reset net.
+     - low
+     - The plan names the register file's reset net behind the core reset synchronizer. Recovery and
+       removal are timed, and the load is repaired for fanout and slew.
+     - slack and electrical checks of the ECO top
+     - sign-off
+   * - E11
+     - The goal of no start cell moved did not cover resizing, and repairs could size 1.0 drivers.
+     - low
+     - Every 1.0 cell is dont_touch during the repairs, and a goal holds resized start cells at 0.
+     - frozen figures and goals
+     - sign-off
+   * - E12
+     - The order of fill and repair was unclear, so repairs might find no free sites.
+     - low
+     - Fill is removed first and placed again after the last detailed route.
+     - the ECO script
+     - flow run
+   * - E13
+     - The interface gave no outcome for a read of EVENT_SOURCE or IRQ_STATUS in the cycle of an
+       event.
+     - low
+     - A row in Where requests meet: the read returns the value before the event.
+     - test=event_same_cycle
+     - bench
+   * - E14
+     - A read of 0x0024 near a core reset ends with PSLVERR in either release, so the release probe
+       could take a 1.1 chip for 1.0.
+     - low
+     - The probe is valid once an access has completed without PSLVERR.
+     - interface document
+     - document
+   * - E15
+     - The plan gave no home for its goals, no frozen table, and no fixed seed for the derivation.
+     - low
+     - The plan names the ECO's sign-off configuration, its frozen table and goals, and the fixed
+       seed.
+     - frozen and goals checks
+     - sign-off
+   * - E16
+     - The core reset's list in section Resets did not name EVENT_SOURCE.
+     - low
+     - Added.
+     - test=event_resets
+     - bench
+   * - E17
+     - The result SRAM's area was given as 150,075 um2, against 784.48 x 191.34 = 150,102 um2.
+     - low
+     - Corrected in the outline table. The outline rests on the macro's LEF, so no figure moves.
+     - outline check
+     - own check

@@ -544,12 +544,18 @@ Notes on the fields:
 - The whole partition window is decoded by the top, so a word that the partition does not map reads
   0 without PSLVERR.
 - ``irq`` is 1 while (IRQ_STATUS & IRQ_ENABLE) is not 0, driven from a ``clk_core`` flop.
-- EVENT_SOURCE[p] and EVENT_SOURCE[4+p] are set in the cycle in which IRQ_STATUS[2] or IRQ_STATUS[3]
-  is set by an event of partition p, and are cleared only by writing 1 to them or by
-  ``rst_core_n``. They have no enable and do not drive ``irq``, so an interrupt handler reads
-  EVENT_SOURCE after IRQ_STATUS to find the partitions, and clears both.
+- EVENT_SOURCE[p] is set by every ``event_overflow`` pulse of partition p, and EVENT_SOURCE[4+p] by
+  every ``event_error`` pulse, in the cycle in which the same pulse sets IRQ_STATUS[2] or [3] and
+  whether or not that bit was already 1. The bits are cleared only by writing 1 to them or by
+  ``rst_core_n``. They have no enable and do not drive ``irq``.
+- An interrupt handler first clears IRQ_STATUS[2] and [3], then reads EVENT_SOURCE and writes the
+  value read back to it. An event after the clear then sets both registers again and raises ``irq``
+  again, which may find EVENT_SOURCE already 0. In the other order an event between the read and
+  the clear of IRQ_STATUS would be left in EVENT_SOURCE without an interrupt.
 - EVENT_SOURCE exists from release 1.1. In release 1.0, 0x0024 is not mapped and an access to it
-  ends with PSLVERR = 1, so firmware can tell the releases apart by reading it.
+  ends with PSLVERR = 1. Firmware can tell the releases apart by reading 0x0024 once an access has
+  completed without PSLVERR (a read of ID, for example), since an access near a core reset may end
+  with PSLVERR in either release.
 
 Ports in reset
 ==============
@@ -644,6 +650,8 @@ Where requests meet
      - The event wins and the bit stays 1.
    * - An event of partition p and a write-one-to-clear of its EVENT_SOURCE bit in the same cycle
      - The event wins and the bit stays 1. Other bits written 1 in that write are cleared.
+   * - A read of EVENT_SOURCE or IRQ_STATUS in the core cycle in which an event sets a bit
+     - The read returns the value before the event, and the next read shows the bit.
    * - A write-one-to-clear of IRQ_STATUS[2] or [3] while EVENT_SOURCE bits are set
      - Only IRQ_STATUS changes. The EVENT_SOURCE bits stay set until they are written 1 themselves,
        and a write to EVENT_SOURCE leaves IRQ_STATUS unchanged.

@@ -556,7 +556,8 @@ too, and uses it as a synchronous clear.
 ``rst_core_n`` alone:
 
 - Every ``clk_core`` flop with a reset is reset, at both levels. Capture lanes return to idle, the restart bits
-  are set, the dither accumulators, CONTROL, IRQ_STATUS and IRQ_ENABLE take their reset values, and a
+  are set, the dither accumulators, CONTROL, IRQ_STATUS, IRQ_ENABLE and (from release 1.1)
+  EVENT_SOURCE take their reset values, and a
   running job is dropped.
 - The write side of every ingress FIFO is cleared by the synchronized reset, and ``tready`` is low
   until both sides are released. The core side then drops beats up to the first TLAST as above.
@@ -767,8 +768,8 @@ from the routed runs, a little under the measured growth, so that routing lands 
      - 1,260 x 990 um
      - 1,572.5 x 1,239.8 um, die 1,582.1 x 1,247.4 um
    * - A_result
-     - 150,075 um2
-     - 150,075 um2
+     - 150,102 um2
+     - 150,102 um2
    * - growth g_top
      - 15 to 20%
      - 8.5% allowed, 8.5% measured to routing
@@ -980,21 +981,32 @@ unmapped word did before. A dry run of the derivation on the 1.0 database gives 
 Layout
 ------
 
-- Placement. The register file lies along the spine between x = 1,313 and 2,233 um, with the
-  read-data flops near x = 1,927 um and the event samples at x = 1,455 to 1,765 um. Each new cell
-  starts at the centre of the cells that it connects to, and detailed placement legalizes it into
-  the free sites there, with every 1.0 cell locked. The 120 x 120 um window around the register
-  file has about 3,700 um2 of fill, against about 1,400 um2 of new cells, and the removed cells free
-  more in the same rows. Fill cells are removed before placement and inserted again after routing.
-- Clock. A new flop joins the ``clk_core`` leaf net of the read-data flop that reads it, where that
-  leaf drives fewer than 8 sinks. Otherwise the leaf buffer is copied next to the flop, on the same
-  parent net. No other clock tree cell changes.
+- Placement. The read-data flops lie in two groups along the spine, near x = 1,310 to 1,365 um
+  (bits 1 to 4) and x = 1,870 to 1,960 um (bits 0 and 5 to 7), with the event samples at x = 1,455
+  to 1,765 um. Each new flop starts on the read-data flop that reads it, so that the new flops of a
+  group share a clock leaf. Each new gate starts at the centre of the cells that it connects to,
+  with its register counted twice. Detailed placement legalizes them into free sites with every 1.0
+  cell locked, from the first placement to the fill. Every 120 x 120 um window along the register
+  file has more than 3,000 um2 of fill, against about 1,400 um2 of new cells in all, and the removed
+  cells free more in the same rows.
+- Clock. Every leaf next to the read-data flops already drives the fanout limit of 8, so each group
+  of new flops gets a copy of its first read-data flop's leaf buffer, on the same parent net, at the
+  centre of the group. That adds two clock buffers and one load on each of two parent nets.
 - Scan. A new flop is stitched into the chain of the read-data flop that reads it, right after that
   flop, so no chain changes clock and none ends on a synchronizer. The chain lengths grow by 8 in
   all, and the chain report is written again for the scan shift simulation.
-- Routing. The changed nets lose their wires and are routed again by incremental global routing and
-  detailed routing. Setup, hold, slew, capacitance and antennas are then repaired on extracted
-  wires, and only the nets that the repairs touch are routed again.
+- Routing and repairs. Fill is removed first. The changed nets lose their wires and are routed again
+  by incremental global routing and detailed routing. Setup, hold, slew, capacitance, fanout and
+  antennas are repaired in both modes at both corners, first on the global routes and then on
+  extracted wires. Every 1.0 cell and every unchanged net is marked dont_touch during the repairs, so
+  they only size new cells and add buffers on changed nets, and no 1.0 cell is resized. Fill goes
+  back after the last detailed route.
+
+The derivation uses a fixed random seed, so a rebuild from a clean checkout derives the same patch.
+The ECO's sign-off configuration includes the top's locked limits unchanged. Its frozen table starts
+from the routed 1.0 top and keeps ports, pins, pin order, outline, placement and clock tree, with
+the new flops, the two clock buffers and the removed gates as the only exceptions. Its goals are
+the right-hand column below.
 
 Estimates
 ---------
@@ -1005,7 +1017,7 @@ Estimates
    * - figure
      - estimate
      - goal (twice the estimate)
-   * - cells added (8 flops, 130 gates, up to 12 repair cells)
+   * - cells added (8 flops, 130 gates, 2 clock buffers, up to 10 repair cells)
      - 150
      - 300
    * - cells removed
@@ -1017,16 +1029,29 @@ Estimates
    * - start cells moved
      - 0
      - 0
+   * - start cells resized
+     - 0
+     - 0
 
 Timing and hazards
 ------------------
 
-- The new paths are ``clk_core`` register to register. The sample flops reach the new flops across
-  up to about 500 um of the spine, well inside the 8.51 ns period. Hold is repaired at the fast
-  corner, where the scan connection from the read-data flop to its new neighbour is the shortest
-  path.
+- The new paths are ``clk_core`` register to register. The event samples reach the new flops across
+  up to about 500 um of the spine, well inside the 8.51 ns period. The shortest new paths are the
+  scan connections from a read-data flop to its new neighbour, which exist in ``shift``, and hold is
+  repaired there as everywhere at both corners.
+- The write data and the address of an access reach the register file from ``clk_core`` registers
+  of the bridge's core side, which load the held payload on the synchronized request. The new flops
+  are therefore no ends of a crossing, and the qualified crossings of the bridge are unchanged.
 - The reply to the APB side is still launched from ``access_read_data`` and ``access_error``, which
-  are held until the acknowledge falls, so the qualified crossing of the bridge is unchanged.
-- A ``clk_apb`` reset alone leaves EVENT_SOURCE as it is. A ``clk_core`` reset clears it together
-  with IRQ_STATUS. In ``shift`` the new flops are on the scan clock like every other core flop.
-
+  are held until the acknowledge falls.
+- The new reset pins join the register file's reset net behind the core reset synchronizer.
+  Recovery and removal are timed there like every other reset pin, and the added load is repaired
+  for fanout and slew.
+- Adding clock buffers on two parent nets moves the arrival of their sibling leaves. The flat
+  clock checks measure skew and insertion over all flops and SRAM clock pins of both levels in both
+  modes at every corner on the ECO top.
+- ``rst_apb_n`` does not reset EVENT_SOURCE. A write-one-to-clear that the core side had taken
+  before an APB reset is still done whole, as every taken access is. ``rst_core_n`` clears
+  EVENT_SOURCE together with IRQ_STATUS. In ``shift`` the new flops are on the scan clock like every
+  other core flop.

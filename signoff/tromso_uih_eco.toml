@@ -160,7 +160,7 @@ except = [
 ]
 
 # ECO GOALS
-# Twice the estimates of the ECO plan in the specification, and no start cell moved.
+# Twice the estimates of the ECO plan in the specification, and no start cell moved or resized.
 [[goal]]
 figure = "cells_added"
 max = 300
@@ -175,4 +175,8 @@ max = 800
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
