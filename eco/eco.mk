@@ -43,7 +43,7 @@ eco-synth: $(ECO_SYNTH)/tromso_uih.v
 # PATCH
 # Derived from the patched netlist and the routed 1.0 top. Registers outside the register file must
 # come out equal, or the derivation stops.
-ECO_PATCH_INPUTS := $(ECO_SYNTH)/tromso_uih.v $(TOP_FINAL)/tromso_uih.v $(TOP_FINAL)/tromso_uih.def \
+ECO_PATCH_INPUTS := $(ECO_SYNTH)/tromso_uih.v $(TOP)/fill.odb $(TOP_FINAL)/tromso_uih.v $(TOP_FINAL)/tromso_uih.def \
                     flow/lib/eco_patch.py
 
 $(ECO_BUILD)/eco.patch: $(ECO_PATCH_INPUTS)
