@@ -225,3 +225,124 @@ Still unchecked: the bench in the four-state simulator. Two runs fail there on t
 check for known read data, at the bench of 6dab9af as well: ``test=reset_apb`` reads a mask word
 that it never writes (0x8518), and ``test=reset_all`` reads result entry 500, which no job writes.
 Only Verilator runs the bench in the project, where both pass.
+
+Release 1.1 bench on the ECO top
+--------------------------------
+
+Release 1.1 adds EVENT_SOURCE at 0x0024. The bench change is ``eco/bench.patch``, and we ran the
+sign-off command's design, bench, coverage and mutants checks on ``signoff/tromso_uih_eco.toml``
+with both patches of 761233a applied by ``make eco-sources``. The tests were written from the
+Tromso-UIH interface (Top registers, Ports in reset, Where requests meet) without reading the RTL
+patch.
+
+The sign-off command allows twelve runs and no reference inside the design, and the bench already
+had twelve runs. The three new tests therefore follow an existing test in the same run, each from
+a power-on of its own (``+test=events,event_source``), and they time everything from the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - checks
+   * - ``event_source``
+     - ``test=events,event_source``
+     - An overflow and a protocol error of each partition, one at a time, must read back as exactly
+       the bits set so far. Clears of IRQ_STATUS leave EVENT_SOURCE as it is, and writes of 0, of
+       unlisted bits and of some of the bits are checked. EVENT_SOURCE raises no irq, and cleared
+       bits are set again by their own events.
+   * - ``event_same_cycle``
+     - ``test=saturation,event_same_cycle``
+     - Clears of EVENT_SOURCE meet a steady source's events, for both kinds in every partition,
+       and clears of IRQ_STATUS meet an overflow and a protocol error.
+   * - ``event_resets``
+     - ``test=reset_apb,event_resets``
+     - Eight ``rst_apb_n`` pulses in mid-traffic, on an idle bus or cutting a read or a clearing
+       write, and four ``rst_core_n`` pulses are each followed at once by a read of EVENT_SOURCE.
+       The APB reset keeps the register, a cut write is done whole or not at all, and the core
+       reset clears it.
+
+The ``events`` test now expects 0x0024 to be mapped and takes 0x0028 as its first unmapped
+address, and it reads EVENT_SOURCE after its protocol errors and its overflow. ``reset_all``
+reads it after the resets from a random start.
+
+A steady source gives one event every 160 ``clk_rx`` cycles. It is a protocol error at the end of
+spectra of 160 bins, or an overflow from a saturated lane that pauses for 5 cycles after each
+stall. ``irq`` follows IRQ_STATUS by one flop, so an enabled event shows on it two cycles after
+the cycle that sets the bits, and a write that moves ``irq`` shows the cycle in which it was
+taken. From 24 IRQ_ENABLE writes the bench learns that a top register write is taken 6 or 7 core
+cycles after the cycle in which PSEL rises, split by the phase of PSEL in that cycle. Every later
+IRQ_STATUS clear is checked against this (170 writes in the Verilator run, none off). Each clear
+of EVENT_SOURCE is then issued at the falling ``clk_apb`` edge that puts it in the cycle of the
+next event or one cycle after it. The bench takes EVENT_SOURCE to accept its writes in the same
+cycle as the other top registers, which no port shows. In the Verilator run::
+
+    overflow of remote 7 against a clear of EVENT_SOURCE: event in the write's cycle 2 times, one cycle before 5, one after 0, of 12 (0 unsure)
+    protocol error of remote 2 against a clear of IRQ_STATUS: irq kept high 4 times, fell and rose 4 times, fell for good 4 times, of 12
+    40 writes met their event in the same cycle, 170 writes timed from irq
+
+Every sweep must meet the event in the write's cycle at least once, and each EVENT_SOURCE sweep
+must also have the event one cycle before the write, or the run fails.
+
+We saw the new checks fail on bad inputs. We gave a copy of the release 1.0 register file an
+EVENT_SOURCE of our own, written from the interface document, and ran the new tests in the
+four-state simulator on it and on faulty copies. The correct copy passes every test, and each
+faulty copy fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - fails
+   * - the clear wins over an event in its cycle
+     - ``event_same_cycle`` (event in the write's cycle, expected 1 got 0)
+   * - the bits set one cycle early, from the partition ports
+     - ``event_same_cycle``
+   * - the bits set one cycle late
+     - ``event_same_cycle`` (event one cycle before the write, expected 0 got 1)
+   * - a clear of IRQ_STATUS also clears EVENT_SOURCE
+     - all four tests
+   * - the protocol error bits of partitions 2 and 3 swapped
+     - all four tests
+   * - EVENT_SOURCE not reset by ``rst_core_n``
+     - ``event_resets``
+   * - IRQ_STATUS with the clear winning over an event
+     - ``event_same_cycle`` (irq never kept high)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (r28)
+     - release 1.1 bench
+   * - bench runs, time under the sign-off command
+     - 12, 10.6 s
+     - 12, 16.4 s
+   * - coverage, lines
+     - 100% (1,235 of 1,235)
+     - 100% (1,242 of 1,242)
+   * - coverage, branches
+     - 99.78% (455 of 456)
+     - 99.78% (460 of 461)
+   * - mutants, all modules (bar 26)
+     - 27 of 30
+     - 27 of 30
+   * - mutants, control logic (bar 14)
+     - 19 of 20
+     - 19 of 20
+
+The three extended runs take 0.70 s, 2.16 s and 0.64 s alone. The branch left is still the job
+cycle counter's ceiling (``correlator.sv:113``). The survivors are the four of the last section,
+with their reasons there: ``snapshot_channel.sv:33`` in partition 0's channel A and in partition
+2's channel B, ``config_master.sv:89`` and the top's ``reset_synchronizer.sv:24``. No mutant of
+this draw fell on the EVENT_SOURCE logic.
+
+A second draw (``--seed 1``, mutants alone) caught 26 of 30 and 16 of 20, and none of its mutants
+fell on EVENT_SOURCE either. Its eight survivors lie in logic that release 1.1 leaves as it was
+(``pair_merge.sv``, ``bridge_core.sv``, ``power_code.sv``, ``detector_lane.sv``,
+``bin_arbiter.sv`` and ``snapshot_capture.sv``), and we have not read them. The RTL patch is
+therefore checked by the tests above and by our own faulty copies, not by a drawn mutant.
+
+Still unchecked: the bench in the four-state simulator, where ``test=reset_apb,event_resets``
+still fails on the known read of mask word 0x8518 and ``test=reset_all`` on result entry 500. The
+``event_resets`` part of that run has no mismatch, and the other two extended runs pass there.
