@@ -195,6 +195,13 @@ SRAM clock pins, ``build/h_handoff/bad`` for the hand-off SDC files) named on th
      - copies of the top's SDCs that stop the clocks (``set_sense -type clock -stop_propagation``)
        at every SRAM clock pin in ``func``, and at ``u_result.u_macro/A_CLK`` alone in ``shift``
      - none of the 29 pins timed, and the one pin without an arrival; exit 1 each
+   * - ``flow/lib/eco_patch.py`` (``make eco-patch``)
+     - the changed modules given as ``u_bridge_core.*`` in place of ``u_register_file.*``
+     - 8 read-data registers changed outside the changed modules, exit 1 (before the readers of new
+       registers were proved, the same input gave a patch without the read path and exit 0)
+   * - ``make eco-equiv``
+     - the ECO top against the release 1.0 RTL in place of the patched RTL
+     - NOT-EQUIVALENT, the designs differ at ``apb_prdata[0]``, exit 1
 
 The commands and their failing lines::
 
@@ -236,4 +243,12 @@ The commands and their failing lines::
     make handoff-sdc-remote_pair-func-slow FLAT_CONSTRAINTS=build/h_handoff/bad/ideal/constraints FLAT=build/h_handoff/bad/ideal/out
     FAIL set_ideal_network [get_ports rst_core_n] is not written for 1 of 1 names, first rst_core_n
 
-Each make call ended with exit status 2 from its failed session.
+    python3 flow/lib/eco_patch.py ... --scope 'u_bridge_core.*'
+    registers changed outside the changed modules: 8 u_register_file.access_read_data[0]$_DFFE_PN0P_ ...
+    the new netlist changes registers outside the changed modules, drops registers or changes outputs
+
+    EQUIV_BLACKBOXES=remote_pair sh tools/equiv.sh ... build/tromso_uih/synth/reference.v build/eco/final/tromso_uih.v ...
+    the designs differ at apb_prdata[0] in frame 820; suspect cell eco_cell_22 (sg13g2_nor3_1)
+
+Each make call ended with exit status 2 from its failed session. The patch derivation and the
+equivalence script ran from the shell with the arguments of their make targets.
