@@ -63,6 +63,7 @@ eco-patch: $(ECO_BUILD)/eco.patch
 ECO_FINAL := $(ECO_BUILD)/final
 
 $(ECO_BUILD)/start.odb: $(TOP)/fill.odb
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(ECO_BUILD)/eco.hash: FORCE $(ECO_BUILD)/start.odb $(ECO_BUILD)/eco.patch
