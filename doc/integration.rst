@@ -14,7 +14,17 @@ names another run. In r27 both levels were built from RTL to GDS and signed off 
 Release 1.0 is commit 2bb94d5, made in run r28 from a clean checkout beside the locked limits. It
 changes no design or flow file after r27, and every figure of its sign-off reports and flat checks
 equals r27's, so the release rows point to r27's figures. The release run is recorded in the
-Tromso-UIH README, section Release 1.0.
+Tromso-UIH README, section Releases.
+
+Release 1.1 is commit 6a79cf9, made in run r29 from a clean checkout beside the locked limits. It
+adds the EVENT_SOURCE register at 0x0024 (interface document, Top registers) to the routed 1.0 top
+by a functional ECO, and signs off the partition and the ECO top with SIGNOFF PASS. The ECO keeps
+the top's ports, pins, pin order, outline, placement and clock tree, as sign-off's frozen check
+shows, and the partition's figures of r29 equal r27's. So the outline, pin, supply and partition
+figures below hold for release 1.1 as they stand. The timing and scan chain rows of the ECO top
+name r29. The clock tables stay at r27's figures, since the ECO moved the flat clock arrivals by at
+most 9 ps (the r29 run record gives the figures). The hand-off views of release 1.1 are those of
+the ECO top, collected by ``make handoff`` in r29 and read back there.
 
 Hand-off views
 ==============
@@ -885,12 +895,54 @@ slow and fast corners only. At the typical corner each level was timed alone by 
    * - both modes
      - all corners
      - release 1.0
-     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
+     - r27's figures, reproduced exactly by the release run r28 (README, section Releases)
      - as r27
      - as r27
      - as r27
+   * - ``func``
+     - slow
+     - r29, release 1.1
+     - 0.457
+     - 0.223
+     - 0.311
+     - 0.227
+   * - ``func``
+     - typical
+     - r29, release 1.1
+     - not run
+     - not run
+     - 1.835
+     - 0.139
+   * - ``func``
+     - fast
+     - r29, release 1.1
+     - 2.691
+     - 0.053
+     - 2.673
+     - 0.091
+   * - ``shift``
+     - slow
+     - r29, release 1.1
+     - 8.683
+     - 0.223
+     - 11.498
+     - 0.227
+   * - ``shift``
+     - typical
+     - r29, release 1.1
+     - not run
+     - not run
+     - 14.774
+     - 0.139
+   * - ``shift``
+     - fast
+     - r29, release 1.1
+     - 15.599
+     - 0.025
+     - 16.629
+     - 0.091
 
-The worst ``func`` setup path at the slow corner is the same in both sets, from ``scan_in[24]`` to
+The worst ``func`` setup path at the slow corner is the same in every set, from ``scan_in[24]`` to
 the scan input of the flag table flop ``u_correlator.u_flag_table.lists[69]``. Flat hold is
 tightest in ``shift`` at the fast corner, on the core-to-rx crossings into the partitions'
 synchronizer first stages (``u_fifo0.read_gray[5]`` to ``u_fifo0.u_read_pointer_sync.stage1[5]``),
@@ -957,7 +1009,7 @@ clock gate of the top's flag table through its test enable.
 ``scan_in[6p+c]`` and ``scan_out[6p+c]`` belong to chain c of partition p, and bits 24 to 30 to
 the top's own chains, 31 chains in all.
 
-.. list-table:: Scan chains (run r27)
+.. list-table:: Scan chains (run r27; release 1.1 as noted, run r29)
    :header-rows: 1
 
    * - bits
@@ -979,8 +1031,12 @@ the top's own chains, 31 chains in all.
    * - 24
      - top
      - ``clk_core``
-     - 681
-   * - 25 to 29
+     - 681 (release 1.1: 685)
+   * - 25
+     - top
+     - ``clk_core``
+     - 682 (release 1.1: 686)
+   * - 26 to 29
      - top
      - ``clk_core``
      - 682 each
@@ -989,10 +1045,11 @@ the top's own chains, 31 chains in all.
      - ``clk_apb``
      - 85
 
-That makes 34,716 scan flops, 7,635 in each partition and 4,176 in the top. The shift clock is
+That makes 34,716 scan flops, 7,635 in each partition and 4,176 in the top, and 34,724 in release
+1.1, whose ECO stitches its 8 new flops into chains 24 and 25. The shift clock is
 25 MHz, so a load of the longest chain (1,328 flops) takes 53.1 us. In r27 the scan shift
 simulation of the routed netlists shifted a pattern through all 31 chains and saw each leave its
-``scan_out`` after exactly its length.
+``scan_out`` after exactly its length, and in r29 it did so on the ECO top.
 
 The controls in each mode are those of the case analysis table under Clocks. ``scan_mode`` and
 ``scan_en`` are static in each mode, and the chip must hold both at 0 in operation.

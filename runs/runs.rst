@@ -276,6 +276,19 @@ table give cause and fix.
      - as r27
      - as r27
      - as r27
+   * - r29
+     - both, release 1.1 (ECO top)
+     - 6a79cf9
+     - ``make signoff`` beside the lock with the ECO on the routed 1.0 top, then ``--release`` at
+       the partition and the ECO top, all SIGNOFF PASS
+     - +0.311 (sign-off, top)
+     - 0
+     - +0.091 (sign-off, top)
+     - 0 (7 adjusted-capacity edges with free tracks in the ECO's incremental route)
+     - 0
+     - 502,897 (top)
+     - as r27
+     - partition 56.63%, top 56.84%
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
@@ -286,7 +299,8 @@ runs r11 to r13, r15, r17 and r18 are in the tables of those records, not in thi
 both levels are in ``flat-checks.rst``. Run r24's sign-off lines are excerpted in
 ``r24-signoff.txt``. r25 (the recoded detector windows and the balanced scan clock legs) is in
 ``r25-recoded-window.rst``, r26 to r28 in ``r26-signoff-closure.rst``; r28 is release 1.0, with
-its lines in ``r28-release-signoff.txt``. Run r27 is the last
+its lines in ``r28-release-signoff.txt``. r29 is release 1.1, the ECO on the routed 1.0 top, in
+``r29-eco-release.rst``, with its sign-off lines in ``r29-release-signoff.txt``. Run r27 is the last
 ``make signoff``; its sign-off lines are in ``r27-signoff.txt``, and ``signoff.csv`` holds its
 figures, as written by ``signoff run --record``. The hand-off read-back is in
 ``handoff-readback.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
