@@ -213,8 +213,11 @@ Hand-off views
      - the sign-off run's ``layout/final.v`` (physical cells left out)
    * - ``NAME_{slow,typ,fast}.spef``
      - the sign-off run's own extraction, copied
-   * - ``NAME_{func,shift}.sdc``
-     - ``constraints/``, copied; they source the sign-off command's procedures file for the port budgets
+   * - ``NAME_{func,shift}_{slow,typ,fast}.sdc``
+     - plain SDC written by ``flow/lib/handoff_sdc.tcl`` from ``constraints/`` on the routed
+       database, one file for each mode and corner, with the port delays as numbers and no sourced
+       file (until the plain files came in, ``constraints/`` was copied and sourced the sign-off
+       command's procedures file)
 
 The SPEF files are taken from the sign-off runs, not extracted again, because those carry the
 corner's RC and via resistances that sign-off judged. The target refuses a run whose SPEF is older
@@ -393,3 +396,13 @@ hand-off.
 
 Not checked: path skew still leaves the SRAMs out, because their launch and capture are timed in the
 SRAM path slacks of the specification (section Scheduled offsets).
+
+Release 1.1 (run r29)
+---------------------
+
+In r29 every flat check ran on the ECO top and its sign-off run, with the same partition, and all
+passed (``make flat-timing flat-clock flat-offset-paths hold-area``). Flat ``func`` setup is
++0.457 ns (slow) and hold +0.053 ns (fast), ``shift`` hold +0.025 ns (fast), ``clk_core`` skew
+0.342 ns and 0.546 ns with the SRAM clock pins (slow), and the top's hold cells 0.48% of its
+cell area. The figures beside release 1.0 are in the r29 run record.
+

@@ -340,6 +340,14 @@ Two copies of the r24 hand-off, each with one view damaged, were checked with ``
   sessions went on into the SDC and the timer crashed (signal 11 in ``findRegClkPins``). The rule
   still failed them with ``FAIL session ... ended with 139``.
 
+Release 1.1
+-----------
+
+In run r29 ``make handoff handoff-readback`` collected and read back the views of the partition and
+of the ECO top, with the plain SDC files. Every session passed: both layout sessions, and the
+eight timing sessions with setup within 0.0022 ns and hold within 0.000001 ns of sign-off's (the
+ECO top's ``func`` setup at the slow corner 0.311 ns, 0.0003 ns apart).
+
 Not read
 --------
 
