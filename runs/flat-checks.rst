@@ -227,7 +227,8 @@ with ``-through`` or ``-to``, so the model may be too tight.
 Not checked
 -----------
 
-- The typical corner is not timed flat, and the clock figures are for ``func`` only.
+- The typical corner is not timed flat, and the clock figures are for ``func`` only. Both were
+  added later (sections SRAM clock pins, release 1.0, and Typical corner).
 - The hand-off files were not read back by another tool.
 - Path skew uses the worst path to each flop only, not every launch and capture pair.
 
@@ -406,3 +407,32 @@ passed (``make flat-timing flat-clock flat-offset-paths hold-area``). Flat ``fun
 0.342 ns and 0.546 ns with the SRAM clock pins (slow), and the top's hold cells 0.48% of its
 cell area. The figures beside release 1.0 are in the r29 run record.
 
+
+Typical corner (run r30)
+------------------------
+
+``make flat-timing`` now times both modes at the typical corner too, with the kit's typical
+Liberty of cells and SRAMs and each sign-off run's typical SPEF, so it runs six sessions. On the
+build of run r30 (the release 1.1 sources rebuilt on a new machine) the two new sessions pass:
+
+.. list-table:: Flat timing at the typical corner, ECO top (run r30), slack in ns
+   :header-rows: 1
+
+   * - mode
+     - setup
+     - hold
+     - setup across the partition edge
+     - hold across the partition edge
+   * - ``func``
+     - +1.903
+     - +0.118
+     - +2.496
+     - +0.257
+   * - ``shift``
+     - +13.099
+     - +0.118
+     - +13.099
+     - +0.257
+
+Both lie between the slow and the fast figures of the same build, as expected. No endpoint
+violates, every loaded net is annotated and no endpoint is unconstrained.
