@@ -96,7 +96,7 @@
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=silent",
       "+test=dither",
-      "+test=events,event_source"
+      "+test=events,event_source,event_handler"
     ],
     "timescale": "1ns/1ps"
   },

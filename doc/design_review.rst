@@ -237,8 +237,9 @@ check" one of our scripts on the ECO top.
      - medium
      - The interface document gives the handler's order: clear IRQ_STATUS[2] and [3] first, then
        read EVENT_SOURCE and write the value back.
-     - interface document only; no bench run plays the handler sequence
-     - open
+     - test=event_handler (the documented handler against a second event at 67 offsets; the
+       other order, in a scratch copy, loses it)
+     - bench
    * - E4
      - The rule "set in the cycle in which IRQ_STATUS[2] or [3] is set" sets nothing for a second
        partition's overflow while IRQ_STATUS[2] is already 1, and reads as setting both bits of a

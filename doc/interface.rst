@@ -551,7 +551,9 @@ Notes on the fields:
 - An interrupt handler first clears IRQ_STATUS[2] and [3], then reads EVENT_SOURCE and writes the
   value read back to it. An event after the clear then sets both registers again and raises ``irq``
   again, which may find EVENT_SOURCE already 0. In the other order an event between the read and
-  the clear of IRQ_STATUS would be left in EVENT_SOURCE without an interrupt.
+  the clear of IRQ_STATUS would be left in EVENT_SOURCE without an interrupt. A second event of a
+  bit that the handler has just read, before the write-back, is cleared with it, so EVENT_SOURCE
+  tells which sources fired and not how often.
 - EVENT_SOURCE exists from release 1.1. In release 1.0, 0x0024 is not mapped and an access to it
   ends with PSLVERR = 1. Firmware can tell the releases apart by reading 0x0024 once an access has
   completed without PSLVERR (a read of ID, for example), since an access near a core reset may end

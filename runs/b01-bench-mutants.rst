@@ -346,3 +346,67 @@ therefore checked by the tests above and by our own faulty copies, not by a draw
 Still unchecked: the bench in the four-state simulator, where ``test=reset_apb,event_resets``
 still fails on the known read of mask word 0x8518 and ``test=reset_all`` on result entry 500. The
 ``event_resets`` part of that run has no mismatch, and the other two extended runs pass there.
+
+Interrupt handler order (test ``event_handler``)
+------------------------------------------------
+
+Design review E3 had no run of the handler order that the interface document gives. The test
+``event_handler`` follows ``event_source`` in the run ``test=events,event_source,event_handler``.
+It plays the documented handler on every rise of ``irq``, with IRQ_ENABLE at 0xC: clear
+IRQ_STATUS[2] and [3], read EVENT_SOURCE, write the value read back, and repeat until ``irq``
+stays low. A steady protocol error raises ``irq``, and a second steady source with the same
+period fires about 84 core cycles later. Each trial aims the IRQ_STATUS clear at an offset of -4
+to 60 core cycles from the second source's next event, and adds trials aimed exactly at the clear,
+the read and the write-back until each has been met. Four pairs of sources are used: an overflow
+of partition 0 and one of partition 1 after a protocol error, a protocol error of partition 2 after
+one of partition 0, and two protocol errors of partition 1, which share a bit.
+
+Every event must be read by a handler pass that writes back after it, no pass may read a bit
+without an event, and each trial must end with ``irq`` low and EVENT_SOURCE at 0. In the sign-off
+bench run the 270 trials put the second event at 67 offsets from the clear (-6 to +66 core
+cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - where the second event fell
+     - trials
+   * - before the IRQ_STATUS clear
+     - 12
+   * - in the clear's cycle
+     - 5
+   * - between the clear and the EVENT_SOURCE read
+     - 101
+   * - in the read's cycle
+     - 7
+   * - between the read and the write-back
+     - 102
+   * - in the write-back's cycle
+     - 5
+   * - after the write-back
+     - 38
+
+We saw the check fail on a bad input. A scratch copy of the bench that plays the other order (read
+EVENT_SOURCE, write it back, then clear IRQ_STATUS) ended with 338 errors. In the three cases with
+two bits, 50, 51 and 55 of 65 trials lost the second event, every one of them between the read and
+the IRQ_STATUS clear, for example::
+
+    overflow of remote 0 after the protocol error of remote 5, offset 10 (probe event 12 cycles after the EVENT_SOURCE read (predicted), between the read and the EVENT_SOURCE write-back): lost event, EVENT_SOURCE[0] reached no handler pass
+
+With the bench change the bench group passes 18 of 18 (11.2 s, the extended run 1.9 s), mutants
+catch 27 of 30 and 19 of 20 with the same survivors, and the run passes in the four-state
+simulator too (3,108 comparisons, no mismatch).
+
+Weaknesses of the test:
+
+- A second event of the bit that the pass has just read, between the read and the write-back, is
+  cleared by the write-back and reads 0 in the next pass (27 of 65 trials of the shared-bit case).
+  The interface document allows it, since the source was reported by the pass in progress, so the
+  test counts it as reported. EVENT_SOURCE tells which sources fired, not how often.
+- The handler spaces its accesses by 60 ns, because an access that follows another at once waits
+  for the bridge to end the last one, which no port shows. Back-to-back handler accesses are not
+  timed.
+- The test takes a read to be taken in the same core cycle as a write, as ``event_same_cycle``
+  takes EVENT_SOURCE writes to be. Every two-bit trial agreed with it.
+- The overflows of partitions 2 and 3 are not used, and the test holds only at the nominal
+  ``clk_core`` period, as ``event_same_cycle`` does.
