@@ -16,7 +16,8 @@ changes no design or flow file after r27, and every figure of its sign-off repor
 equals r27's, so the release rows point to r27's figures. The release run is recorded in the
 Tromso-UIH README, section Releases.
 
-Release 1.1 is commit 6a79cf9, made in run r29 from a clean checkout beside the locked limits. It
+Release 1.1 is commit 5b3385a, made in run r31 from a clean checkout beside the locked limits and
+first signed off at 6a79cf9 in run r29, with the same layouts and sign-off figures. It
 adds the EVENT_SOURCE register at 0x0024 (interface document, Top registers) to the routed 1.0 top
 by a functional ECO, and signs off the partition and the ECO top with SIGNOFF PASS. The ECO keeps
 the top's ports, pins, pin order, outline, placement and clock tree, as sign-off's frozen check
@@ -24,7 +25,7 @@ shows, and the partition's figures of r29 equal r27's. So the outline, pin, supp
 figures below hold for release 1.1 as they stand. The timing and scan chain rows of the ECO top
 name r29. The clock tables stay at r27's figures, since the ECO moved the flat clock arrivals by at
 most 9 ps (the r29 run record gives the figures). The hand-off views of release 1.1 are those of
-the ECO top, collected by ``make handoff`` in r29 and read back there.
+the ECO top, collected by ``make handoff`` in r29 and again in r31, and read back in both.
 
 Hand-off views
 ==============

@@ -289,6 +289,32 @@ table give cause and fix.
      - 502,897 (top)
      - as r27
      - partition 56.63%, top 56.84%
+   * - r30
+     - both, release 1.1 (ECO top)
+     - b0f8ba7
+     - r29 rebuilt on a new machine: ``make signoff`` beside the lock, then ``--release`` at the
+       partition and the ECO top, all SIGNOFF PASS
+     - +0.311 (sign-off, top)
+     - 0
+     - +0.091 (sign-off, top)
+     - as r29
+     - 0
+     - 502,897 (top)
+     - as r27
+     - partition 56.63%, top 56.84%
+   * - r31
+     - both, release 1.1 (ECO top)
+     - 5b3385a
+     - as r30, with the bench's handler test and flat timing at the typical corner, all SIGNOFF
+       PASS; layouts equal to r30's
+     - +0.311 (sign-off, top)
+     - 0
+     - +0.091 (sign-off, top)
+     - as r29
+     - 0
+     - 502,897 (top)
+     - as r27
+     - partition 56.63%, top 56.84%
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
@@ -300,7 +326,9 @@ both levels are in ``flat-checks.rst``. Run r24's sign-off lines are excerpted i
 ``r24-signoff.txt``. r25 (the recoded detector windows and the balanced scan clock legs) is in
 ``r25-recoded-window.rst``, r26 to r28 in ``r26-signoff-closure.rst``; r28 is release 1.0, with
 its lines in ``r28-release-signoff.txt``. r29 is release 1.1, the ECO on the routed 1.0 top, in
-``r29-eco-release.rst``, with its sign-off lines in ``r29-release-signoff.txt``. Run r27 is the last
+``r29-eco-release.rst``, with its sign-off lines in ``r29-release-signoff.txt``. r30 and r31 rebuild
+release 1.1 on a new machine, in ``r31-release-rebuild.rst``, with their sign-off lines in
+``r30-release-signoff.txt`` and ``r31-release-signoff.txt``; r31 is the release run of 1.1. Run r27 is the last
 ``make signoff``; its sign-off lines are in ``r27-signoff.txt``, and ``signoff.csv`` holds its
 figures, as written by ``signoff run --record``. The hand-off read-back is in
 ``handoff-readback.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
