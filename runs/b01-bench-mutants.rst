@@ -345,7 +345,9 @@ therefore checked by the tests above and by our own faulty copies, not by a draw
 
 Still unchecked: the bench in the four-state simulator, where ``test=reset_apb,event_resets``
 still fails on the known read of mask word 0x8518 and ``test=reset_all`` on result entry 500. The
-``event_resets`` part of that run has no mismatch, and the other two extended runs pass there.
+``event_resets`` part of that run has no mismatch, and the other two extended runs pass there. On
+the bench of 5b3385a the two runs give 1 mismatch in 755 comparisons and 4 in 2,082; both stand in
+``tb/pending``.
 
 Interrupt handler order (test ``event_handler``)
 ------------------------------------------------
