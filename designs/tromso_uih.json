@@ -86,17 +86,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=saturation",
+      "+test=saturation,event_same_cycle",
       "+test=traffic +seed=3",
       "+test=repeat +seed=5",
       "+test=skew",
       "+test=rearm",
       "+test=reset_ingress +seed=7",
-      "+test=reset_apb",
+      "+test=reset_apb,event_resets",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=silent",
       "+test=dither",
-      "+test=events"
+      "+test=events,event_source,event_handler"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,6 +1,7 @@
-# RELEASE 1.1 SOURCES
-# The ECO's RTL and bench changes are patches on a copy of rtl/, tb/ and model/, so the release 1.0
-# sources stay as they are and still rebuild its databases.
+# ECO SOURCES
+# A functional ECO's RTL and bench changes are patches, eco/*.patch, on a copy of rtl/, tb/ and
+# model/, so that the released sources stay as they are and still rebuild their databases. Release
+# 1.1's patches are folded into the sources of release 2.0, and no patch is present.
 ECO_BUILD   := $(BUILD)/eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -23,7 +24,7 @@ eco-sources: $(ECO_SRC)/applied
 .PHONY: eco-sources
 
 # SYNTHESIS OF THE PATCHED TOP
-# The same script and settings as the top of release 1.0. Its netlist is the reference of the ECO's
+# The same script and settings as the released top. Its netlist is the reference of the ECO's
 # equivalence checks and the source of the cells that the ECO brings in.
 ECO_SYNTH   := $(ECO_BUILD)/synth
 ECO_TOP_RTL  = $(addprefix $(ECO_SRC)/,$(TROMSO_UIH_RTL) rtl/remote_pair/remote_pair.sv $(COMMON_RTL))
@@ -41,7 +42,7 @@ eco-synth: $(ECO_SYNTH)/tromso_uih.v
 .PHONY: eco-synth
 
 # PATCH
-# Derived from the patched netlist and the routed 1.0 top. Registers outside the register file must
+# Derived from the patched netlist and the routed released top. Registers outside the register file must
 # come out equal, or the derivation stops.
 ECO_PATCH_INPUTS := $(ECO_SYNTH)/tromso_uih.v $(TOP)/fill.odb $(TOP_FINAL)/tromso_uih.v $(TOP_FINAL)/tromso_uih.def \
                     flow/lib/eco_patch.py
@@ -59,7 +60,7 @@ $(ECO_BUILD)/eco.patch: $(ECO_PATCH_INPUTS)
 eco-patch: $(ECO_BUILD)/eco.patch
 
 # ECO STAGE
-# The start is the filled 1.0 top, copied so that the ECO never writes into the 1.0 build.
+# The start is the filled released top, copied so that the ECO never writes into its build.
 ECO_FINAL := $(ECO_BUILD)/final
 
 $(ECO_BUILD)/start.odb: $(TOP)/fill.odb

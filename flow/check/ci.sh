@@ -34,9 +34,6 @@ signoff_step() {
 # Coverage runs from the RTL freeze on.
 signoff_step signoff_partition_bench signoff/remote_pair.toml --only lock,design,bench,coverage --out build/signoff/ci_remote_pair
 signoff_step signoff_top_bench signoff/tromso_uih.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tromso_uih
-# The ECO top's coverage and mutants run in make signoff, which keeps CI under 20 minutes.
-step eco_sources make eco-sources
-signoff_step signoff_eco_bench signoff/tromso_uih_eco.toml --only lock,design,bench --out build/signoff/ci_tromso_uih_eco
 step reset_simulation make reset-simulation
 step partition_flow make ci-flow
 step partition_scan_shift make scan-shift

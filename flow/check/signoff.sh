@@ -26,10 +26,9 @@ step() {
 }
 
 # LAYOUT
-# The partition and the release 1.0 top from their sources, then the release 1.1 ECO on that top.
+# The partition and the top from their sources.
 step partition_layout make final views
 step top_layout make top-final
-step eco_layout make eco-final
 
 # SIGN-OFF RUNS
 # Only SIGNOFF PASS passes here, whatever the command's exit status.
@@ -39,27 +38,22 @@ signoff_level() {
 }
 step signoff_partition signoff_level remote_pair
 grep -h '^SIGNOFF' "$log_dir/remote_pair.out"
-step signoff_eco_top signoff_level tromso_uih_eco
-grep -h '^SIGNOFF' "$log_dir/tromso_uih_eco.out"
+step signoff_top signoff_level tromso_uih
+grep -h '^SIGNOFF' "$log_dir/tromso_uih.out"
 
 # OWN CHECKS
-# Every check of the top runs on the ECO top and its sign-off run, and the RTL reset simulation on the
-# patched RTL.
-eco="CHECK_TOP=build/eco CHECK_TOP_FINAL=build/eco/final TOP_SIGNOFF=build/signoff/tromso_uih_eco.full"
-eco_rtl=$(ls build/eco/src/rtl/common/*.sv build/eco/src/rtl/remote_pair/*.sv build/eco/src/rtl/tromso_uih/*.sv | tr '\n' ' ')
-step eco_equivalence make eco-equiv
 step partition_outline make check-outline
-step top_outline make $eco top-check-outline
+step top_outline make top-check-outline
 step partition_scan_shift make scan-shift SCAN_STAGE=fill
-step top_scan_shift make $eco top-scan-shift TOP_SCAN_STAGE=fill
-step reset_rtl make reset-simulation RESET_RTL="$eco_rtl"
-step reset_netlist make $eco reset-simulation-netlist
-step hold_area make $eco hold-area
-step flat_timing make -j4 $eco flat-timing
-step flat_clock make -j4 $eco flat-clock
-step flat_offset_paths make -j4 $eco flat-offset-paths
-step handoff make -j3 $eco handoff
-step handoff_readback make -j4 $eco handoff-readback
+step top_scan_shift make top-scan-shift TOP_SCAN_STAGE=fill
+step reset_rtl make reset-simulation
+step reset_netlist make reset-simulation-netlist
+step hold_area make hold-area
+step flat_timing make -j4 flat-timing
+step flat_clock make -j4 flat-clock
+step flat_offset_paths make -j4 flat-offset-paths
+step handoff make -j3 handoff
+step handoff_readback make -j4 handoff-readback
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0 || { echo "failed:$failures"; exit 1; }
