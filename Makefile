@@ -436,6 +436,7 @@ include flow/check/flat.mk
 include flow/check/offsets.mk
 include flow/check/readback.mk
 include flow/check/reset.mk
+include flow/check/unit.mk
 include eco/eco.mk
 
 # SIGN-OFF

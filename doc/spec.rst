@@ -175,12 +175,20 @@ spectrum. The synchronizers and the registered ``tready`` add to that.
    * - total
      - 15.6
 
-Sixteen entries, the next power of two, would leave 0.4 entries of margin and none for a
-synchronizer that resolves a cycle late. The burst run at the nominal clocks peaked at 13 stored
-entries and a write-side count of 15, and with the core period lengthened by 0.04% (8.514 ns)
-``tready`` fell in 4 to 32 beats of the burst. We therefore use 32 entries: the same sweep out to
-9.0 ns drops no beat. The cost is about 1,300 flops a partition. In steady operation each remote
-delivers 51.2 M bins/s and the partition runs at 2 x 51.2 / 117.5 = 87.1% of its bin rate.
+Sixteen entries would leave 0.4 entries of margin and none for a synchronizer that resolves a cycle
+late. The burst run at the nominal clocks peaked at 13 stored entries and a write-side count of
+15, and with the core period lengthened by 0.04% (8.514 ns) ``tready`` fell in 4 to 32 beats of the
+burst. Release 1.0 therefore used 32 entries. Release 2.0 uses 24, which hold the burst with the
+core period up to 8.80 ns (3.4% long, a write-side count of 23), and drop beats from 8.81 ns on. In
+steady operation each remote delivers 51.2 M bins/s and the partition runs at 2 x 51.2 / 117.5 =
+87.1% of its bin rate.
+
+A pointer counts from 0 to 47 as {lap, index}, so the index addresses the storage directly. It
+crosses as the reflected Gray code of the count plus 8, the middle 48 codes of the 6-bit code,
+whose first and last differ in one bit like any neighbours. The code of pointer 0 is XORed out, so
+pointer 0 crosses as 0 and the pointer flops and synchronizers reset to 0. Each entry row loads on
+its own integrated clock gate, enabled when the row is written, so the storage flops need no hold
+multiplexer. Under ``scan_en`` every gate passes the clock, so the rows shift with their chains.
 
 Arbiter
 -------

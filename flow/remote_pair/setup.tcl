@@ -60,7 +60,7 @@ set place_seed          1
 set hold_margin       0.1
 # The ingress data may change 2.5 ns ahead of the registers' edge at the slow corner and 1.3 ns at
 # the fast one. Each ingress input gets one chain of four delay cells (0.7 ns each, slow) behind its
-# port, ahead of the port buffer and the 32 FIFO words that it fans out to.
+# port, ahead of the port buffer and the 24 FIFO rows that it fans out to.
 set input_padding {{rx0_tdata[*] rx0_tuser[*] rx0_tlast rx0_tvalid rx1_tdata[*] rx1_tuser[*] rx1_tlast rx1_tvalid}
     sg13g2_dlygate4sd3_1 4}
 

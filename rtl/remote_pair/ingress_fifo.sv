@@ -18,26 +18,59 @@ module ingress_fifo (
   output logic        head_valid,
   output logic [40:0] head_data,        // {tlast, tuser, tdata}
   input  logic        pop,
-  output logic        stall_seen        // pulse once per stall episode
+  output logic        stall_seen,       // pulse once per stall episode
+
+  // SCAN
+  input  logic        scan_en
 );
 
-  // The worst burst brings the write side's count to 15 or 16, depending on the clock phases, so
-  // 16 entries would leave no room for a late synchronizer. Gray pointers need a power of two.
-  localparam int DEPTH = 32;
-  localparam int WIDTH = $clog2(DEPTH) + 1;  // one wrap bit
+  // 24 entries, not a power of two, hold the worst burst with the core period up to 3.4% long.
+  localparam int DEPTH = 24;
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
+  localparam int GRAY_WIDTH = INDEX_WIDTH + 1;
 
-  typedef logic [WIDTH-1:0] pointer_t;
+  // A pointer counts from 0 to 2 * DEPTH - 1 as lap * DEPTH + index, so the index addresses the
+  // storage directly. It crosses as the Gray code of the count plus GRAY_OFFSET, the middle 48
+  // codes of the 64, whose first and last differ in one bit like any neighbours.
+  localparam int GRAY_OFFSET = (2 ** GRAY_WIDTH - 2 * DEPTH) / 2;
 
-  // GRAY CODE HELPERS
-  function automatic pointer_t to_gray(input pointer_t value);
-    return value ^ (value >> 1);
+  typedef struct packed {
+    logic                   lap;
+    logic [INDEX_WIDTH-1:0] index;
+  } pointer_t;
+
+  typedef logic [GRAY_WIDTH-1:0] gray_t;
+
+  // The code of pointer 0 is XORed out, so that pointer 0 crosses as 0 and the pointer flops and
+  // synchronizers reset to 0. A constant XOR keeps every step a single-bit change.
+  localparam gray_t GRAY_ZERO = gray_t'(GRAY_OFFSET) ^ (gray_t'(GRAY_OFFSET) >> 1);
+
+  // POINTER HELPERS
+  function automatic pointer_t increment(input pointer_t pointer);
+    if (pointer.index == INDEX_WIDTH'(DEPTH - 1)) return '{lap: ~pointer.lap, index: '0};
+    return '{lap: pointer.lap, index: pointer.index + 1'b1};
   endfunction
 
-  function automatic pointer_t from_gray(input pointer_t gray);
-    pointer_t value;
-    value[WIDTH-1] = gray[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
-    return value;
+  function automatic gray_t to_gray(input pointer_t pointer);
+    gray_t count;
+    count = GRAY_WIDTH'(pointer.index) + GRAY_WIDTH'(GRAY_OFFSET) + (pointer.lap ? GRAY_WIDTH'(DEPTH) : '0);
+    return count ^ (count >> 1) ^ GRAY_ZERO;
+  endfunction
+
+  function automatic pointer_t from_gray(input gray_t gray);
+    gray_t code;
+    gray_t count;
+    code = gray ^ GRAY_ZERO;
+    count[GRAY_WIDTH-1] = code[GRAY_WIDTH-1];
+    for (int i = GRAY_WIDTH - 2; i >= 0; i--) count[i] = count[i+1] ^ code[i];
+    count = count - GRAY_WIDTH'(GRAY_OFFSET);
+    if (count >= GRAY_WIDTH'(DEPTH)) return '{lap: 1'b1, index: INDEX_WIDTH'(count - GRAY_WIDTH'(DEPTH))};
+    return '{lap: 1'b0, index: INDEX_WIDTH'(count)};
+  endfunction
+
+  // Entries from the read pointer to the write pointer, modulo 2 * DEPTH
+  function automatic logic [GRAY_WIDTH-1:0] distance(input pointer_t write, input pointer_t read);
+    return GRAY_WIDTH'(write.index) - GRAY_WIDTH'(read.index) + (write.lap != read.lap ? GRAY_WIDTH'(DEPTH) : '0);
   endfunction
 
   // RX SIDE STATE
@@ -47,20 +80,22 @@ module ingress_fifo (
   logic        rx_go;
   logic        accept;
   logic [40:0] storage [DEPTH];
+  logic [DEPTH-1:0] row_write;
+  logic [DEPTH-1:0] row_clock;
   pointer_t    write_pointer;
-  pointer_t    write_gray;
-  pointer_t    read_gray_rx;
+  gray_t       write_gray;
+  gray_t       read_gray_rx;
   pointer_t    read_pointer_rx;
   pointer_t    write_pointer_next;
-  pointer_t    fill_next;
+  logic [GRAY_WIDTH-1:0] fill_next;
 
   // CORE SIDE STATE
   logic        rx_reset_seen_n;  // low while the rx reset is seen in clk_core
   logic        rx_active_core;
   logic        core_active;
-  pointer_t    write_gray_core;
+  gray_t       write_gray_core;
   pointer_t    read_pointer;
-  pointer_t    read_gray;
+  gray_t       read_gray;
   pointer_t    read_pointer_next;
 
 
@@ -82,7 +117,7 @@ module ingress_fifo (
 
   assign rx_go = rx_active & core_active_rx;
 
-  synchronizer #(.WIDTH(WIDTH)) u_read_pointer_sync (
+  synchronizer #(.WIDTH(GRAY_WIDTH)) u_read_pointer_sync (
     .clock    (rx_clock),
     .reset_n  (rx_reset_n),
     .data_in  (read_gray),
@@ -94,12 +129,8 @@ module ingress_fifo (
   // takes the beat. Ready counts this edge's beat and keeps room for one at the next edge.
   assign accept             = rx_tvalid & rx_tready;
   assign read_pointer_rx    = from_gray(read_gray_rx);
-  assign write_pointer_next = write_pointer + WIDTH'(accept);
-  assign fill_next          = write_pointer_next - read_pointer_rx;
-
-  always_ff @(posedge rx_clock) begin
-    if (accept) storage[write_pointer[WIDTH-2:0]] <= {rx_tlast, rx_tuser, rx_tdata};
-  end
+  assign write_pointer_next = accept ? increment(write_pointer) : write_pointer;
+  assign fill_next          = distance(write_pointer_next, read_pointer_rx);
 
   always_ff @(posedge rx_clock or negedge rx_reset_n) begin
     if (!rx_reset_n) begin
@@ -113,8 +144,25 @@ module ingress_fifo (
     end else begin
       write_pointer <= write_pointer_next;
       write_gray    <= to_gray(write_pointer_next);
-      rx_tready     <= fill_next < WIDTH'(DEPTH);
+      rx_tready     <= fill_next < GRAY_WIDTH'(DEPTH);
     end
+  end
+
+  // STORAGE
+  // Each row loads on its own gated clock, which runs in every cycle under scan_en so that the
+  // rows shift with their chains. The enable comes from rx_tvalid through the row decode, and the
+  // gate sees the clock ahead of the rows, so its hold on rx_tvalid is tighter than theirs.
+  for (genvar row = 0; row < DEPTH; row++) begin : g_row
+    assign row_write[row] = accept & (write_pointer.index == INDEX_WIDTH'(row));
+
+    clock_gate u_gate (
+      .clock       (rx_clock),
+      .enable      (row_write[row]),
+      .test_enable (scan_en),
+      .gated_clock (row_clock[row])
+    );
+
+    always_ff @(posedge row_clock[row]) storage[row] <= {rx_tlast, rx_tuser, rx_tdata};
   end
 
   // CORE SIDE
@@ -132,7 +180,7 @@ module ingress_fifo (
     .data_out (rx_active_core)
   );
 
-  synchronizer #(.WIDTH(WIDTH)) u_write_pointer_sync (
+  synchronizer #(.WIDTH(GRAY_WIDTH)) u_write_pointer_sync (
     .clock    (core_clock),
     .reset_n  (core_reset_n),
     .data_in  (write_gray),
@@ -144,10 +192,17 @@ module ingress_fifo (
     else               core_active <= rx_reset_seen_n;
   end
 
-  assign core_ready         = core_active & rx_active_core;
-  assign head_valid         = core_ready & (write_gray_core != read_gray);
-  assign head_data          = storage[read_pointer[WIDTH-2:0]];
-  assign read_pointer_next  = read_pointer + 1'b1;
+  assign core_ready = core_active & rx_active_core;
+  assign head_valid = core_ready & (write_gray_core != read_gray);
+  assign read_pointer_next = increment(read_pointer);
+
+  // The index never passes the last row, but a read past it gives 0, so that the netlist is
+  // defined in every state and the equivalence proof needs no reachability.
+  always_comb begin
+    head_data = '0;
+    for (int row = 0; row < DEPTH; row++)
+      if (read_pointer.index == INDEX_WIDTH'(row)) head_data = storage[row];
+  end
 
   always_ff @(posedge core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin

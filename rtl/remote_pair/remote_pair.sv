@@ -101,7 +101,8 @@ module remote_pair (
     .head_valid       (head_valid[0]),
     .head_data        (head_data[0]),
     .pop              (pop[0]),
-    .stall_seen       (stall_seen[0])
+    .stall_seen       (stall_seen[0]),
+    .scan_en          (scan_en)
   );
 
   ingress_fifo u_fifo1 (
@@ -120,7 +121,8 @@ module remote_pair (
     .head_valid       (head_valid[1]),
     .head_data        (head_data[1]),
     .pop              (pop[1]),
-    .stall_seen       (stall_seen[1])
+    .stall_seen       (stall_seen[1]),
+    .scan_en          (scan_en)
   );
 
   always_ff @(posedge clk_core or negedge core_reset_n) begin

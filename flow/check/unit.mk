@@ -1,0 +1,58 @@
+# UNIT BENCHES
+# The design's ingress FIFO runs beside the release 1.1 FIFO on the same traffic. The whole bench
+# runs at the nominal clocks once per seed, then the worst burst alone at longer core periods, where
+# beats held back are reported and not judged. A last run puts synchronizers that take changing bits
+# a cycle late at random into both FIFOs, which a pointer code with more than one changing bit per
+# step does not survive. The FIFOs then no longer run in step, so they are not compared there.
+# Another FIFO can take the design's place with INGRESS_FIFO_SOURCE, its depth, and
+# INGRESS_FIFO_SCAN=0 for a FIFO without scan_en (release 1.1).
+UNIT_BUILD          := $(BUILD)/unit/ingress_fifo
+INGRESS_FIFO_SOURCE ?= rtl/remote_pair/ingress_fifo.sv
+INGRESS_FIFO_DEPTH  ?= 24
+INGRESS_FIFO_SCAN   ?= 1
+UNIT_SEEDS          ?= 1 2 3
+UNIT_CORE_PERIODS   ?= 8.6 8.7 8.8
+
+INGRESS_FIFO_FILES   = $(CELL_MODELS) $(filter-out rtl/common/sram_%,$(COMMON_RTL)) $(INGRESS_FIFO_SOURCE) \
+                       tb/unit/reference/ingress_fifo_v1_1.sv tb/unit/tb_ingress_fifo.sv
+INGRESS_FIFO_JITTER  = $(subst rtl/common/synchronizer.sv,tb/unit/synchronizer_jitter.sv,$(INGRESS_FIFO_FILES))
+INGRESS_FIFO_DEFINES = $(if $(filter 0,$(INGRESS_FIFO_SCAN)),INGRESS_FIFO_WITHOUT_SCAN)
+INGRESS_FIFO_SUMMARY = 'lowered tready|held back .* bursts|fill at most [0-9]* [0-9]*$$|beats checked|passed, |FAILED'
+
+# $(1) run folder, $(2) seed, $(3) plusargs, $(4) files
+define ingress_fifo_run
+mkdir -p $(1); printf '%s\n' $(4) > $(1)/files.f; \
+$(call simulate_unit,$(1)/files.f,tb_ingress_fifo,$(2),$(INGRESS_FIFO_DEFINES),+design_depth=$(INGRESS_FIFO_DEPTH) $(3)) \
+    > $(1)/sim.log 2>&1; status=$$?; \
+echo "$(1):"; grep -E $(INGRESS_FIFO_SUMMARY) $(1)/sim.log; \
+grep -q '^tb_ingress_fifo: [0-9]* passed, 0 failed$$' $(1)/sim.log && test $$status -eq 0 \
+    || { grep -m 20 -i 'error\|fatal' $(1)/sim.log; exit 1; }
+endef
+
+unit-benches: $(INGRESS_FIFO_FILES) tb/unit/synchronizer_jitter.sv
+	@test -f $(INGRESS_FIFO_SOURCE) || { echo "$(INGRESS_FIFO_SOURCE) is missing"; exit 1; }
+	@rm -rf $(UNIT_BUILD)
+	@for seed in $(UNIT_SEEDS); do \
+	    $(call ingress_fifo_run,$(UNIT_BUILD)/seed$$seed,$$seed,,$(INGRESS_FIFO_FILES)) || exit 1; \
+	done
+	@for period in $(UNIT_CORE_PERIODS); do \
+	    $(call ingress_fifo_run,$(UNIT_BUILD)/core$$period,1,+tests=burst +core_period=$$period,$(INGRESS_FIFO_FILES)) \
+	        || exit 1; \
+	done
+	@for seed in $(UNIT_SEEDS); do \
+	    $(call ingress_fifo_run,$(UNIT_BUILD)/jitter$$seed,$$seed,+no_compare,$(INGRESS_FIFO_JITTER)) || exit 1; \
+	done
+
+# The same bench built by the second simulator, one seed at the nominal clocks.
+unit-benches-verilator: $(INGRESS_FIFO_FILES)
+	@rm -rf $(UNIT_BUILD)/verilator && mkdir -p $(UNIT_BUILD)/verilator
+	@printf '%s\n' $(INGRESS_FIFO_FILES) > $(UNIT_BUILD)/verilator/files.f
+	@$(call verilate_unit,$(UNIT_BUILD)/verilator/files.f,tb_ingress_fifo,$(UNIT_BUILD)/verilator/model,$(INGRESS_FIFO_DEFINES)) \
+	    > $(UNIT_BUILD)/verilator/build.log 2>&1 || { tail -20 $(UNIT_BUILD)/verilator/build.log; exit 1; }
+	@$(call run_verilated_unit,$(UNIT_BUILD)/verilator/model,tb_ingress_fifo,1,+design_depth=$(INGRESS_FIFO_DEPTH)) \
+	    > $(UNIT_BUILD)/verilator/sim.log 2>&1; status=$$?; \
+	grep -E $(INGRESS_FIFO_SUMMARY) $(UNIT_BUILD)/verilator/sim.log; \
+	grep -q '^tb_ingress_fifo: [0-9]* passed, 0 failed$$' $(UNIT_BUILD)/verilator/sim.log && test $$status -eq 0 \
+	    || { grep -m 20 -i 'error\|fatal' $(UNIT_BUILD)/verilator/sim.log; exit 1; }
+
+.PHONY: unit-benches unit-benches-verilator
