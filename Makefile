@@ -76,7 +76,15 @@ unit-counts: $(RP)/synth/remote_pair.v flow/lib/unit_cells.py
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(PARTITION_SRAMS)) \
 	    --report $(RP)/synth/reports/cells.rpt --estimate 14000
 
-.PHONY: unit-counts
+# The same by cell area, registers and logic apart, with every register but the synchronizer stages
+# counted as the scan flop that the scan swap puts in its place.
+unit-areas: $(RP)/synth/remote_pair.v flow/lib/unit_cells.py
+	@python3 flow/lib/unit_cells.py --netlist $(RP)/synth/remote_pair.v --area \
+	    --scan-flop sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(PARTITION_SRAMS)) \
+	    --report $(RP)/synth/reports/cells.rpt --estimate 14000
+
+.PHONY: unit-counts unit-areas
 
 # LAYOUT STAGES
 # Each stage starts from the database of the one before and is redone only when the content of its

@@ -1063,3 +1063,183 @@ Timing and hazards
   before an APB reset is still done whole, as every taken access is. ``rst_core_n`` clears
   EVENT_SOURCE together with IRQ_STATUS. In ``shift`` the new flops are on the scan clock like every
   other core flop.
+
+Release 2.0 area plan
+=====================
+
+Release 1.1 sized both outlines from the cell area at 56% utilization, and the partition set the
+die. Release 2.0 takes area out of the partition without changing what any port sees, lays both
+levels out again on smaller outlines, and adds spare cells. The function is release 1.1's, and the
+bench is the release 1.1 bench.
+
+Area by unit
+------------
+
+Registers are over half of the partition's cell area. Every register is a scan flop of 63.5 um2
+(``sg13g2_sdfrbpq_1``), and the library has no flop without a reset, so leaving a reset off storage
+saves no area. The table counts the scan netlist of run r31 by unit. Registers carry their unit's
+name, and other cells go with the unit of the registers that they feed.
+
+.. list-table:: Partition cell area by unit, scan netlist of run r31 (um2)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - register area
+     - logic area
+     - cell area
+     - share
+   * - bin arbiter
+     - 113
+     - 7,176
+     - 3,560
+     - 10,736
+     - 1.3%
+   * - ingress FIFOs
+     - 2,756
+     - 174,030
+     - 86,496
+     - 260,526
+     - 32.3%
+   * - power stage
+     - 275
+     - 17,425
+     - 13,303
+     - 30,729
+     - 3.8%
+   * - Welch update
+     - 189
+     - 11,977
+     - 10,415
+     - 22,392
+     - 2.8%
+   * - detector lanes
+     - 3,140
+     - 199,022
+     - 154,021
+     - 353,042
+     - 43.8%
+   * - snapshot capture and channels
+     - 1,145
+     - 72,712
+     - 48,862
+     - 121,574
+     - 15.1%
+   * - config slave, others, shared
+     - 89
+     - 5,518
+     - 1,677
+     - 7,195
+     - 0.9%
+   * - partition
+     - 7,707
+     - 487,860
+     - 318,333
+     - 806,192
+     - 100%
+
+The FIFOs and the detector lanes hold three quarters of the area, and their storage is flops. The
+plan works on those two units and on synthesis, and leaves the others as they are.
+
+Measures
+--------
+
+.. list-table:: Measures by unit
+   :header-rows: 1
+   :widths: 16 40 14 30
+
+   * - unit
+     - measure
+     - estimate after
+     - why no port sees a change
+   * - ingress FIFOs
+     - 24 entries in place of 32. Each entry row is loaded through its own integrated clock gate
+       (``sg13g2_slgcp_1``), enabled when the row is written and always under ``scan_en``, so the
+       storage flops lose their hold multiplexers. The pointers count modulo 48 and cross as a
+       cyclic Gray code of 48 states.
+     - 165,000 um2 (-95,000); 154,206 um2 synthesized
+     - The worst burst needs 15.6 entries (section Ingress), so ``tready`` stays high through it
+       and every beat keeps its cycle. Output data, ``head_valid`` and the stall event are those of
+       release 1.1 whenever the fill stays below 24, which is all specified traffic. A unit bench
+       compares the two FIFOs.
+   * - detector lanes
+     - The judge stages hold whole values in place of partial ones. J1 holds the 36-bit sum S, J2
+       holds S and the 37-bit product a x n, and J3 holds only the compare result, so ``scale``
+       still enters the arithmetic in the J2-to-J3 step. 245 flops a lane fewer.
+     - 318,000 um2 (-35,000); 307,688 um2 synthesized
+     - Same latency and outputs for every input sequence, proved by sequential equivalence with
+       the release 1.1 lane.
+   * - logic with slack
+     - Synthesis settings for area on the partition, each kept only with 0.5 ns of synthesis
+       slack left.
+     - not kept, see below
+     -
+
+Synthesis for area was tried on the release 1.1 RTL, one setting at a time. Synthesis times its
+netlist with ideal clocks and spends the slack that it finds on area, so the partition already came
+out 1.06 ns short at synthesis (the layout's repairs close it to +1.083 ns). Every area setting
+took more slack for a gain of at most 0.46%:
+
+.. list-table:: Synthesis settings for area, partition, release 1.1 RTL
+   :header-rows: 1
+
+   * - setting
+     - cell area, SRAMs included
+     - worst slack at synthesis
+   * - as released
+     - 1,130,758 um2
+     - -1.062 ns
+   * - area as the mapping goal
+     - 1,128,149 um2 (-0.23%)
+     - -1.308 ns
+   * - highest effort
+     - 1,125,610 um2 (-0.46%)
+     - -1.438 ns
+   * - highest effort, area goal
+     - 1,125,592 um2 (-0.46%)
+     - -1.486 ns
+   * - best of four seeds
+     - 1,127,388 um2 (-0.30%)
+     - -1.161 ns
+   * - timed at 0.8 of the period, best of four seeds
+     - 1,128,432 um2 (-0.21%)
+     - +0.590 ns
+
+The gains lie within the spread between seeds, so the synthesis settings stay as released.
+
+Measures not kept
+-----------------
+
+- Running neighbour sums in the detector. To stay equal at the ports for every input, the sums must
+  follow the tag rule, which compares tags modulo 4. A spectrum can be a single beat (TLAST on any
+  bin is accepted), so a side of the window can hold entries of up to four spectra, and entries four
+  tags back count again. Exact running sums then need a sum per tag value on each side, eight 35-bit
+  accumulators a lane, 280 flops or about 17,800 um2, against about 25,000 um2 for the masked adds
+  that they would replace, before their own adders and multiplexers. The small gain does not pay
+  for a proof over the accumulators.
+- One judge pipeline for both lanes. The lanes judge in the same cycle when a flush step of one
+  meets a bin of the other, so a shared pipeline would have to queue one of them, and the capture
+  point and ``capture_marker`` would move.
+- Latch rows in the FIFOs. A latch (``sg13g2_dlhq_1``, 30.8 um2) would save about 33 um2 a bit, some
+  65,000 um2 a partition, but the scan chains, the sign-off timing and the four-state checks of the
+  flow have not been tried on latches. It is the next measure if a later release needs area.
+- A shorter snapshot write queue. Port A of the snapshot is shared with read channel A, and the queue
+  drains only when the top is not reading that channel, so its worst case depends on the top's
+  reads. The queue keeps its 16 entries.
+- Leaving the reset off storage. Every flop of the library has a reset, so this saves no area. The
+  FIFO storage and the window payload already have none.
+
+Outlines
+--------
+
+The outlines follow the formulas of section Utilization and outlines, with the spare cells (section
+Spare cells) added to the netlist area. The scan netlist of the new RTL has 656,646 um2 of cells,
+18.6% less than release 1.1's 806,787 um2. With the growth allowance of 5% and the four macros of
+435,091 um2 the partition core comes to 1,454.9 x 1,145.3 um (aspect 1.27) before the spare cells,
+a die of about 1,464.5 x 1,152.9 um or 1.69 mm2, against the goal of 1.75 mm2. The south macro row
+(1,128.1 um) and the north row with its pin strip (1,162.3 um) still fit the width.
+
+The top's width follows from two partitions, the channel and the margins, about 2,988 um, and its
+height from the spine that its own cells and the result SRAM need at 56%. Its cells do not change,
+so the top shrinks by four times the partition's loss less the shorter margins and channel, to
+about 7.7 mm2 against the goal of 8.1 mm2.

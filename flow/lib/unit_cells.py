@@ -44,8 +44,9 @@ def unit_of(name):
     return OTHERS
 
 
-def read_directions(lef_files):
+def read_lefs(lef_files):
     directions = {}
+    areas = {}
     for path in lef_files:
         macro = pin = None
         with open(path) as lef:
@@ -55,13 +56,15 @@ def read_directions(lef_files):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
+                elif words[0] == "SIZE" and macro and pin is None:
+                    areas[macro] = float(words[1]) * float(words[3])
                 elif words[0] == "PIN" and macro:
                     pin = re.sub(r"\[\d+\]$", "", words[1])
                 elif words[0] == "DIRECTION" and macro and pin:
                     directions[macro, pin] = words[1]
                 elif words[0] == "END" and words[1:] == [macro]:
-                    macro = None
-    return directions
+                    macro = pin = None
+    return directions, areas
 
 
 def connection_nets(tokens):
@@ -160,9 +163,13 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report", required=True, help="synthesis cell report, for the total")
     parser.add_argument("--estimate", type=int, required=True)
+    parser.add_argument("--scan-flop", nargs=2, metavar=("PLAIN", "SCAN"),
+                        help="count the area of each PLAIN register as SCAN, as after the scan swap")
+    parser.add_argument("--area", action="store_true", help="print cell area by unit, registers and logic apart")
     arguments = parser.parse_args()
 
-    instances = read_netlist(arguments.netlist, read_directions(arguments.lef))
+    directions, cell_areas = read_lefs(arguments.lef)
+    instances = read_netlist(arguments.netlist, directions)
     if not instances:
         sys.exit(f"{arguments.netlist}: no instances")
 
@@ -230,6 +237,10 @@ def main():
     if reported != total:
         sys.exit(f"{total} cells without buffers in {arguments.netlist}, {reported} in {arguments.report}")
 
+    if arguments.area:
+        print_areas(instances, unit, rows, cell_areas, arguments.scan_flop)
+        return
+
     # TABLE
     table = [("unit", "registers", "cells", "share", "plan's estimate")]
     for row in rows:
@@ -243,6 +254,37 @@ def main():
         print(f"   * - {columns[0]}")
         for column in columns[1:]:
             print(f"     - {column}".rstrip())
+
+
+def print_areas(instances, unit, rows, cell_areas, scan_flop):
+    """Cell area by unit in um2, registers and logic apart, buffers included, SRAMs left out."""
+    register_area = dict.fromkeys(rows, 0.0)
+    logic_area = dict.fromkeys(rows, 0.0)
+    registers = dict.fromkeys(rows, 0)
+    for name, (cell, _, _) in instances.items():
+        if not cell.startswith("sg13g2_"):
+            continue
+        if cell not in cell_areas:
+            sys.exit(f"no size for {cell} in the LEFs")
+        if REGISTER.match(cell):
+            counted = scan_flop[1] if scan_flop and cell == scan_flop[0] and "sync" not in name else cell
+            register_area[unit[name]] += cell_areas[counted]
+            registers[unit[name]] += 1
+        else:
+            logic_area[unit[name]] += cell_areas[cell]
+    total = sum(register_area.values()) + sum(logic_area.values())
+    print(".. list-table:: Partition cell area by unit (um2)")
+    print("   :header-rows: 1\n")
+    for columns in [("unit", "registers", "register area", "logic area", "cell area", "share")] + [
+            (row, f"{registers[row]:,}", f"{register_area[row]:,.0f}", f"{logic_area[row]:,.0f}",
+             f"{register_area[row] + logic_area[row]:,.0f}",
+             f"{100 * (register_area[row] + logic_area[row]) / total:.1f}%")
+            for row in rows if register_area[row] + logic_area[row]] + [
+            ("partition", f"{sum(registers.values()):,}", f"{sum(register_area.values()):,.0f}",
+             f"{sum(logic_area.values()):,.0f}", f"{total:,.0f}", "100%")]:
+        print(f"   * - {columns[0]}")
+        for column in columns[1:]:
+            print(f"     - {column}")
 
 
 if __name__ == "__main__":

@@ -139,9 +139,10 @@ module detector_lane (
     end
   end
 
-  // STAGE J1: NEIGHBOUR COUNT AND PARTIAL SUMS
+  // STAGE J1: NEIGHBOUR COUNT AND SUM
   logic [4:0]  neighbour_count;
   logic [33:0] partial_sum [4];
+  logic [35:0] neighbour_sum;
 
   always_comb begin
     neighbour_count = '0;
@@ -150,15 +151,18 @@ module detector_lane (
     for (int group = 0; group < 4; group++) begin
       partial_sum[group] = '0;
       for (int k = 0; k < 4; k++) begin
-        if (counted[4*group+k]) partial_sum[group] = partial_sum[group] + 34'(window_average[neighbour(4*group+k)]);
+        partial_sum[group] = partial_sum[group] +
+                             (counted[4*group+k] ? 34'(window_average[neighbour(4*group+k)]) : 34'd0);
       end
     end
+
+    neighbour_sum = 36'(partial_sum[0]) + 36'(partial_sum[1]) + 36'(partial_sum[2]) + 36'(partial_sum[3]);
   end
 
   logic        j1_step;
   logic        j1_judge;
   logic [4:0]  j1_count;
-  logic [33:0] j1_partial [4];
+  logic [35:0] j1_sum;
   logic [31:0] j1_average;
   logic        j1_above;
   logic [31:0] j1_raw;
@@ -178,7 +182,7 @@ module detector_lane (
 
   always_ff @(posedge clock) begin
     j1_count   <= neighbour_count;
-    j1_partial <= partial_sum;
+    j1_sum     <= neighbour_sum;
     j1_average <= window_average[CENTRE];
     j1_above   <= window_above[CENTRE];
     j1_raw     <= window_raw[CENTRE];
@@ -187,13 +191,12 @@ module detector_lane (
     j1_last    <= window_last[CENTRE];
   end
 
-  // STAGE J2: SUM AND CENTRE PRODUCT IN TWO PARTS
+  // STAGE J2: CENTRE PRODUCT
   logic        j2_step;
   logic        j2_judge;
   logic        j2_qualified;
   logic [35:0] j2_sum;
-  logic [33:0] j2_product_low;    // a * n[1:0]
-  logic [34:0] j2_product_high;   // a * n[4:2]
+  logic [36:0] j2_product;   // a * n
   logic [31:0] j2_raw;
   logic [7:0]  j2_bin;
   logic        j2_first;
@@ -210,23 +213,30 @@ module detector_lane (
   end
 
   always_ff @(posedge clock) begin
-    j2_qualified    <= j1_above && j1_count != 5'd0;
-    j2_sum          <= 36'(j1_partial[0]) + 36'(j1_partial[1]) + 36'(j1_partial[2]) + 36'(j1_partial[3]);
-    j2_product_low  <= 34'(j1_average) * 34'(j1_count[1:0]);
-    j2_product_high <= 35'(j1_average) * 35'(j1_count[4:2]);
-    j2_raw          <= j1_raw;
-    j2_bin          <= j1_bin;
-    j2_first        <= j1_first;
-    j2_last         <= j1_last;
+    j2_qualified <= j1_above && j1_count != 5'd0;
+    j2_sum       <= j1_sum;
+    j2_product   <= 37'(34'(j1_average) * 34'(j1_count[1:0])) + {35'(j1_average) * 35'(j1_count[4:2]), 2'b00};
+    j2_raw       <= j1_raw;
+    j2_bin       <= j1_bin;
+    j2_first     <= j1_first;
+    j2_last      <= j1_last;
   end
 
-  // STAGE J3: SCALED SUM IN TWO PARTS
+  // STAGE J3: SCALED SUM AND COMPARE
+  // Scale is read in this step, as before, so that a change of scale reaches the same bins
+  logic [39:0] threshold_low;    // S * scale[3:0]
+  logic [39:0] threshold_high;   // S * scale[7:4]
+  logic [44:0] threshold;
+  logic [44:0] centre_side;      // a * n * 16
+
+  assign threshold_low  = 40'(j2_sum) * 40'(scale[3:0]);
+  assign threshold_high = 40'(j2_sum) * 40'(scale[7:4]);
+  assign threshold      = 45'(threshold_low) + {1'b0, threshold_high, 4'd0};
+  assign centre_side    = {4'd0, j2_product, 4'd0};
+
   logic        j3_step;
   logic        j3_judge;
-  logic        j3_qualified;
-  logic [39:0] j3_threshold_low;    // S * scale[3:0]
-  logic [39:0] j3_threshold_high;   // S * scale[7:4]
-  logic [36:0] j3_product;
+  logic        j3_flag;
   logic [31:0] j3_raw;
   logic [7:0]  j3_bin;
   logic        j3_first;
@@ -243,23 +253,14 @@ module detector_lane (
   end
 
   always_ff @(posedge clock) begin
-    j3_qualified      <= j2_qualified;
-    j3_threshold_low  <= 40'(j2_sum) * 40'(scale[3:0]);
-    j3_threshold_high <= 40'(j2_sum) * 40'(scale[7:4]);
-    j3_product        <= 37'(j2_product_low) + {j2_product_high, 2'b00};
-    j3_raw            <= j2_raw;
-    j3_bin            <= j2_bin;
-    j3_first          <= j2_first;
-    j3_last           <= j2_last;
+    j3_flag  <= j2_qualified && centre_side > threshold;
+    j3_raw   <= j2_raw;
+    j3_bin   <= j2_bin;
+    j3_first <= j2_first;
+    j3_last  <= j2_last;
   end
 
-  // STAGE J4: COMPARE, THE CAPTURE POINT
-  logic [44:0] centre_side;
-  logic [44:0] threshold;
-
-  assign centre_side = {4'd0, j3_product, 4'd0};
-  assign threshold   = 45'(j3_threshold_low) + {1'b0, j3_threshold_high, 4'd0};
-
+  // STAGE J4: THE CAPTURE POINT
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       capture_step  <= 1'b0;
@@ -268,7 +269,7 @@ module detector_lane (
     end else begin
       capture_step  <= j3_step;
       capture_valid <= j3_judge;
-      capture_flag  <= j3_judge && j3_qualified && centre_side > threshold;
+      capture_flag  <= j3_judge && j3_flag;
     end
   end
 
