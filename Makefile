@@ -10,7 +10,7 @@ export PLATFORM_DIR SRAM_DIR
 
 .PHONY: all synth synth-top floorplan scan_swap pdn global_place detail_place place picture picture-routed \
         clock_tree timing_repair global_route detail_route fill final \
-        counts equiv equiv-place equiv-frozen early check-floorplan check-outline ci-flow clean-remote_pair FORCE
+        counts equiv equiv-place equiv-frozen early check-floorplan check-outline check-spares ci-flow clean-remote_pair FORCE
 all: place
 
 # SOURCES
@@ -96,7 +96,8 @@ LAYOUT_COMMON := flow/lib/common.tcl flow/lib/reports.tcl flow/lib/floorplan_pro
 # $(1) block, $(2) its constraints, $(3) what the stages after placement read besides: the scene
 # loader, the clock settings and the constraints of every mode
 define layout_stages
-$(BUILD)/$(1)/floorplan.inputs    := $(BUILD)/$(1)/synth/$(1).v flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl
+$(BUILD)/$(1)/floorplan.inputs    := $(BUILD)/$(1)/synth/$(1).v flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl \
+                                     flow/lib/spare_cells.tcl
 $(BUILD)/$(1)/scan_swap.inputs    := $(BUILD)/$(1)/floorplan.odb flow/lib/scan_swap.tcl
 $(BUILD)/$(1)/pdn.inputs          := $(BUILD)/$(1)/scan_swap.odb flow/lib/pdn.tcl
 $(BUILD)/$(1)/global_place.inputs := $(BUILD)/$(1)/pdn.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl
@@ -214,6 +215,16 @@ check-outline: $(RP)/fill.odb flow/check/outline_targets.tcl
 	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_DB=$(RP)/fill.odb \
 	$(LAYOUT) flow/check/outline_targets.tcl
 
+# Spare cells of a later stage against those that the floorplan placed.
+SPARE_STAGE ?= fill
+
+check-spares: $(RP)/floorplan.odb $(RP)/$(SPARE_STAGE).odb flow/check/spare_cells.tcl
+	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_DB=$(RP)/floorplan.odb FLOW_SPARE_LIST=$(RP)/reports/spares_floorplan.txt \
+	$(LAYOUT) flow/check/spare_cells.tcl
+	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_DB=$(RP)/$(SPARE_STAGE).odb \
+	FLOW_SPARE_LIST=$(RP)/reports/spares_$(SPARE_STAGE).txt FLOW_SPARE_REFERENCE=$(RP)/reports/spares_floorplan.txt \
+	$(LAYOUT) flow/check/spare_cells.tcl
+
 early: $(RP)/detail_place.odb
 	signoff run signoff/remote_pair.toml --early $(RP)/detail_place.def --out $(BUILD)/signoff/remote_pair.early
 
@@ -278,7 +289,7 @@ $(TOP)/fill.script          := flow/lib/fill.tcl
 TOP_SCENES := flow/lib/scenes.tcl flow/tromso_uih/clock.tcl constraints/tromso_uih_shift.sdc \
               $(RP_VIEWS)/remote_pair_fast.lib
 
-$(TOP)/floorplan.inputs     := $(TOP)/synth/tromso_uih.v flow/tromso_uih/floorplan.tcl
+$(TOP)/floorplan.inputs     := $(TOP)/synth/tromso_uih.v flow/tromso_uih/floorplan.tcl flow/lib/spare_cells.tcl
 $(TOP)/scan_swap.inputs     := $(TOP)/floorplan.odb
 $(TOP)/pdn.inputs           := $(TOP)/scan_swap.odb
 $(TOP)/global_place.inputs  := $(TOP)/pdn.odb flow/lib/scan_stitch.tcl
@@ -380,6 +391,13 @@ top-check-outline: $(CHECK_TOP)/fill.odb flow/check/outline_targets.tcl
 	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(CHECK_TOP) FLOW_ABSTRACT=$(RP_VIEWS) FLOW_DB=$(CHECK_TOP)/fill.odb \
 	$(TOP_LAYOUT) flow/check/outline_targets.tcl
 
+top-check-spares: $(TOP)/floorplan.odb $(CHECK_TOP)/$(SPARE_STAGE).odb flow/check/spare_cells.tcl
+	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_ABSTRACT=$(RP_VIEWS) FLOW_DB=$(TOP)/floorplan.odb \
+	FLOW_SPARE_LIST=$(TOP)/reports/spares_floorplan.txt $(TOP_LAYOUT) flow/check/spare_cells.tcl
+	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(CHECK_TOP) FLOW_ABSTRACT=$(RP_VIEWS) FLOW_DB=$(CHECK_TOP)/$(SPARE_STAGE).odb \
+	FLOW_SPARE_LIST=$(CHECK_TOP)/reports/spares_$(SPARE_STAGE).txt FLOW_SPARE_REFERENCE=$(TOP)/reports/spares_floorplan.txt \
+	$(TOP_LAYOUT) flow/check/spare_cells.tcl
+
 top-early: $(TOP)/detail_place.odb
 	signoff run signoff/tromso_uih.toml --early $(TOP)/detail_place.def --out $(BUILD)/signoff/tromso_uih.early
 
@@ -388,7 +406,7 @@ clean-tromso_uih:
 
 .PHONY: views top-floorplan top-scan_swap top-pdn top-global_place top-detail_place top-clock_tree \
         top-timing_repair top-global_route top-detail_route top-fill top-final top-clock-report \
-        top-place top-picture top-picture-routed top-congestion-map top-check-route top-check-outline top-early clean-tromso_uih
+        top-place top-picture top-picture-routed top-congestion-map top-check-route top-check-outline top-check-spares top-early clean-tromso_uih
 
 # SCAN SHIFT
 # A testbench built from the chain reports shifts a pattern through every chain of the stitched

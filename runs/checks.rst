@@ -33,6 +33,15 @@ and failed as it should. The sign-off command's own checks are not listed here.
      - the routed top of run r07, and the partition of run r09
      - top: utilization 45.54% and both channels 25.4 um, 3 failures; partition: utilization
        55.48%, 1 failure; exit 1 each
+   * - ``flow/check/outline_targets.tcl``, upper utilization bound of 57%
+     - a release 2.0 partition laid out with the release 1.1 growth allowance of 5%
+     - utilization 57.74%, 1 failure, exit 1
+   * - ``flow/check/spare_cells.tcl`` (``make check-spares``, ``make top-check-spares``)
+     - copies of the routed partition: one with the spare ``spare_x3y2_mux2_0`` removed, and one
+       with ``spare_x1y1_nand2_0`` moved by 4.8 um, ``spare_x2y3_buf_0`` resized to
+       ``sg13g2_buf_4`` and ``SCE`` of ``spare_x4y4_flop_0`` disconnected
+     - removed: 3 failures (group incomplete, tie net no longer dont_touch, spare removed); second
+       copy: 5 failures (group incomplete, input untied, cell not fixed, resized, moved); exit 1 each
    * - ``tb/tb_reset_states.sv`` (``make reset-simulation``, ``make reset-simulation-netlist``)
      - the reset of ``request`` taken out of a copy of ``apb_slave.sv``, and the same flop's
        ``RESET_B`` tied high in a copy of the routed top

@@ -33,6 +33,30 @@ estimate_parasitics -placement
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock \
     -multiple_clock -loops -generated_clocks > [report_file ci_check_setup.rpt]
 set text [string trim [read [open [report_file ci_check_setup.rpt]]]]
+
+# Spare flops have their clock tied low and count as unclocked. Their pins are taken out of the
+# report, and the warning goes with them when no other pin is left in it.
+set kept {}
+set unclocked {}
+set spare_clocks 0
+set in_unclocked 0
+foreach line [split $text \n] {
+    if {[regexp {^Warning: There are \d+ unclocked} $line]} {
+        set in_unclocked 1
+        continue
+    }
+    if {$in_unclocked && [regexp {^\s+(\S+)$} $line - pin]} {
+        if {[is_spare [lindex [split $pin /] 0]]} { incr spare_clocks } else { lappend unclocked $line }
+        continue
+    }
+    set in_unclocked 0
+    lappend kept $line
+}
+if {[llength $unclocked]} {
+    set kept [concat [list "Warning: There are [llength $unclocked] unclocked register/latch pins."] $unclocked $kept]
+}
+set text [string trim [join $kept \n]]
+puts "check_setup: $spare_clocks spare flop clock pins left out"
 check constraints_complete [expr {$text eq ""}] [string range $text 0 400]
 
 # MACROS

@@ -211,7 +211,7 @@ dict for {clock indexes} $scan_chains {
 set unchained {}
 set synchronizers_in_chains {}
 foreach inst [$db_block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm SCD] eq "NULL" || [is_spare [$inst getName]]} continue
     if {![dict exists $chained [$inst getName]]} { lappend unchained [$inst getName] }
 }
 dict for {name index} $chained {

@@ -9,15 +9,17 @@ set die [$db_block getDieArea]
 
 # LIMITS
 set least_utilization 0.56
+set most_utilization  0.57       ;# so that an area gain comes from the cells and not from density
 set aspect_range      {1.0 1.6}
 set channel_most      25.0
 
 # UTILIZATION
 # Standard cells over the core less the macros and partitions, fill and diodes left out.
 set measured [utilization]
-check utilization [expr {$measured >= $least_utilization}] \
-    [format "%.2f%% (standard cells %.0f um2, core less macros %.0f um2), at least %.0f%%" [expr {100 * $measured}] \
-        [standard_cell_area] [expr {[core_area] - [macro_area]}] [expr {100 * $least_utilization}]]
+check utilization [expr {$measured >= $least_utilization && $measured <= $most_utilization}] \
+    [format "%.2f%% (standard cells %.0f um2, core less macros %.0f um2), %.0f%% to %.0f%%" [expr {100 * $measured}] \
+        [standard_cell_area] [expr {[core_area] - [macro_area]}] [expr {100 * $least_utilization}] \
+        [expr {100 * $most_utilization}]]
 
 # OUTLINE
 set width [microns [$die dx]]

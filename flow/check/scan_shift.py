@@ -46,10 +46,19 @@ def read_ports(netlist, module):
     return ports
 
 
-# Scan flops are told by their SCD pin, which only the kit's scan flops have.
+# Scan flops are told by their SCD pin, which only the kit's scan flops have. Spare flops are never
+# stitched and are left out.
 def count_scan_flops(netlist):
+    count = 0
+    instance = ""
     with open(netlist) as lines:
-        return sum(1 for line in lines if re.match(r"\s*\.SCD\s*\(", line))
+        for line in lines:
+            found = re.match(r"\s*sg13g2_\w+\s+(\S+)\s*\(", line)
+            if found:
+                instance = found.group(1)
+            if re.match(r"\s*\.SCD\s*\(", line) and not instance.startswith("spare_"):
+                count += 1
+    return count
 
 
 def check_flop_count(lengths, netlists):

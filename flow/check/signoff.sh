@@ -44,6 +44,8 @@ grep -h '^SIGNOFF' "$log_dir/tromso_uih.out"
 # OWN CHECKS
 step partition_outline make check-outline
 step top_outline make top-check-outline
+step partition_spares make check-spares
+step top_spares make top-check-spares
 step partition_scan_shift make scan-shift SCAN_STAGE=fill
 step top_scan_shift make top-scan-shift TOP_SCAN_STAGE=fill
 step reset_rtl make reset-simulation

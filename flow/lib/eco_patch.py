@@ -644,7 +644,7 @@ def main():
 
 
 def is_inserted(name):
-    return name.startswith(('lockup', 'scan_')) or 'lockup' in name
+    return name.startswith(('lockup', 'scan_', 'spare_')) or 'lockup' in name
 
 
 def nearest_register(name, pins, new, new_sim, routed_registers, locations):

@@ -12,6 +12,9 @@ proc scan_twin {master} {
     return [[ord::get_db] findMaster $twin]
 }
 
+# Spare cells (flow/lib/spare_cells.tcl) stay out of the scan chains and the clock trees.
+proc is_spare {name} { string match spare_* $name }
+
 proc is_synchronizer {name} {
     foreach pattern $::synchronizer_flops { if {[string match $pattern $name]} { return 1 } }
     return 0

@@ -1,10 +1,11 @@
 # Stitch the scan flops of each clock into its chains by location. The flops of one clock are walked
 # in a serpentine over bands of the core, and the walk is cut into equal chains, so each chain stays
-# on one tree and its hops stay short.
+# on one tree and its hops stay short. Spare flops have their clock tied and are never stitched.
 proc scan_flops_of {clock} {
     set names {}
     foreach cell [all_registers -clock $clock -edge_triggered] {
         set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {[is_spare [$inst getName]]} continue
         if {[$inst findITerm SCD] ne "NULL"} { lappend names $inst }
     }
     return $names

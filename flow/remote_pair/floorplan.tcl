@@ -1,8 +1,8 @@
 # OUTLINE
-# The core holds the macros and the scan netlist grown by the tree and repairs, at the target
-# utilization of the area left beside the macros.
+# The core holds the macros, the scan netlist grown by the tree and repairs, and the spare cells, at
+# the target utilization of the area left beside the macros.
 lassign [netlist_areas] scan_cell_area macro_area
-set core_area [expr {$macro_area + $scan_cell_area * $cell_growth / $target_utilization}]
+set core_area [expr {$macro_area + $scan_cell_area * ($cell_growth + $spare_share) / $target_utilization}]
 
 set average  [find_instance u_average.u_macro]
 set peak     [find_instance u_peak.u_macro]

@@ -20,7 +20,7 @@ set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # FLOORPLAN
 set site              CoreSite
 set target_utilization 0.56
-set cell_growth       1.050      ;# tree and repairs: 5.9% measured from scan netlist to routed design, less a margin so routing lands at or above 56%
+set cell_growth       1.070      ;# tree and repairs: 8.3% measured from scan netlist to routed design (release 2.0 RTL), less a margin so routing lands at or above 56%
 set aspect_ratio      1.27
 set frozen_core       {}         ;# width and height in um once the outline is frozen, else derived
 set core_margin       {4.8 3.78}   ;# x, y: ten sites and one row
@@ -31,6 +31,12 @@ set signal_layers     {Metal1 Metal5}
 set west_pin_layer    Metal3
 set north_pin_layers  {Metal2 Metal4}
 set track_pitch       {x 0.48 y 0.42}
+
+# SPARE CELLS
+# One group to a grid tile of this pitch (x, y in um) over the free rows, for about 1% of the cell
+# area. The count follows the outline.
+set spare_pitch       {200.0 200.0}
+set spare_share       0.014      ;# spare groups against the scan netlist's cell area, 40 groups measured
 
 # POWER GRID
 set rail_width        0.44

@@ -13,8 +13,10 @@ estimate_parasitics -placement
 
 # A net behind a clock gate is built only when it is named. Built in the same call as the roots, the
 # gated branch came 1.3 ns late, so it is built first and the root trees then count its latency.
+# The spare clock gates have their clock tied and no output net.
 set gated {}
 foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*"] {
+    if {[is_spare [get_full_name $gate]]} continue
     lappend gated [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
 }
 if {[llength $gated]} { clock_tree_synthesis -clk_nets $gated {*}$tree_options }

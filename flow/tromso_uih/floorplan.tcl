@@ -28,8 +28,8 @@ proc pin_span {inst patterns axis} {
 
 # OUTLINE
 # The width is fixed by the two partitions, the centre channel and the side margins. The spine then
-# takes the height that gives the top's scan netlist, grown by the tree and repairs, the target
-# utilization of the core left beside the partitions and the result SRAM.
+# takes the height that gives the top's scan netlist, grown by the tree and repairs and joined by
+# the spare cells, the target utilization of the core left beside the partitions and the result SRAM.
 lassign $core_margin margin_x margin_y
 set west_x     [snap $edge_margin 0.48]
 set east_x     [snap_down [expr {$west_x + $pair_width + $centre_channel}] 0.48]
@@ -47,7 +47,7 @@ while {fmod($south_y + $pair_height, $gcell_size) > $gcell_edge_max} {
 set core_width [expr {$die_width - 2 * $margin_x}]
 
 lassign [netlist_areas] scan_cell_area macro_area
-set cell_core   [expr {$scan_cell_area * $cell_growth / $target_utilization}]
+set cell_core   [expr {$scan_cell_area * ($cell_growth + $spare_share) / $target_utilization}]
 set spine_fit   [expr {($cell_core + $macro_area) / $core_width - ($south_y - $margin_y) - 2 * $pair_height}]
 set spine_least [expr {$result_height + $partition_halo + $sram_halo + $sram_field_least}]
 set spine       [snap [expr {max($spine_fit, $spine_least)}] 3.78]

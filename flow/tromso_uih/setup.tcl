@@ -43,6 +43,12 @@ set apb_centre_width   60.0         ;# south pin span centred on the channel
 set apb_flank_width    40.0         ;# read-back pins at each end of the south edge
 set track_pitch        {x 0.48 y 0.42}
 
+# SPARE CELLS
+# One group to a grid tile of this pitch (x, y in um) over the free rows, for about 1% of the cell
+# area. Only the spine has free rows, and its 272 um take two rows of tiles.
+set spare_pitch        {300.0 136.0}
+set spare_share        0.010        ;# spare groups against the scan netlist's cell area, 20 groups measured
+
 # POWER GRID
 set rail_width         0.44
 set topmetal1_width    2.4
