@@ -336,3 +336,154 @@ check" one of our scripts on the ECO top.
      - Corrected in the outline table. The outline rests on the macro's LEF, so no figure moves.
      - outline check
      - own check
+
+Release 2.0 area plan
+=====================
+
+The area plan (specification, section Release 2.0 area plan) was reviewed after its RTL change,
+from the specification, the interface document, the changed ingress FIFO and detector lane, the
+FIFO's unit testbench, the partition's constraints and its flow settings. We worked through
+spectrum edges, gaps and bursts, then crossings and resets, scan and test, and timing. For timing
+we synthesized the partition from the RTL of commit 704139d and laid it out to the filled database
+with the flow's own settings, which we call the review layout below. Its figures come from the
+flow's timing on extracted wires at the slow and fast corners. The review found A1 to A5, and the
+fixes below were made after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - A1
+     - Both remotes send two spectra back to back at one beat per ``clk_rx`` cycle. Release 1.1
+       takes every beat (write-side count 27 of 32). The 24-entry FIFO lowers ``tready`` in every
+       burst and holds back 85 and 80 beats over 24 bursts (unit testbench, burst test with two
+       spectra per burst, seed 1), so ``rx0_tready``, ``rx1_tready`` and ``event_overflow``
+       change at the ports. The plan's claim that no port sees a change rests on a burst limit
+       that only the depth derivation assumes. The interface document states none.
+     - medium
+     - State the limit in the interface document (section Ingress streams) and in section Ingress:
+       after a spectrum sent at one beat per cycle, a remote leaves at least 32 ``clk_rx`` cycles
+       without ``tvalid`` before its next spectrum. With that gap the double burst peaks at the
+       single burst's count of about 23 at a core period of 8.8 ns, and the mean rate of 51.2 M
+       bins/s leaves 51 such cycles per spectrum. The other way is 28 entries (56-state pointers,
+       code offset 4), which take the double burst with no beat held back, for about 21,000 um2
+       more than 24 entries.
+     - Limit stated in both documents. The unit testbench's ``double_burst`` test sends two
+       spectra per burst with the gap as a parameter, judges a gap of 32 cycles and reports a gap
+       of 0. Release 1.1's acceptance of the double burst is listed as a change in the README.
+     - bench
+   * - A2
+     - The ingress budgets assume a register arrival of 2.5 ns (slow) and 1.3 ns (fast) from the
+       chip's ``clk_rx`` pin, run r14's 2.36 to 2.46 and 1.23 to 1.29 ns rounded up. With the rows
+       below their clock gates, the partition's own ``clk_rx`` tree grew from 0.876 to about 1.07
+       ns at the slow corner and from 0.391 to about 0.46 ns at the fast one (release 1.1 from run
+       r06 and the flat checks of r27, release 2.0 from the review layout). On r14's trunk the
+       arrival becomes 2.55 to 2.65 ns and 1.30 to 1.36 ns. The partition then checks ingress hold
+       against up to 0.15 ns too little early arrival, and ``tready`` against an output delay up
+       to 0.15 ns short.
+     - low
+     - Measure the arrival on the placed 2.0 top, then update the ingress budget table and the
+       partition's ``rx_arrival`` figures (about 2.7 and 1.4 ns), or hold the partition's
+       ``clk_rx`` insertion to its release 1.1 value. The review layout keeps 0.15 ns of hold on
+       ``rx1_tdata[15]`` at the fast corner, where the shortfall is at most 0.06 ns, so no path
+       fails yet.
+     - flat timing of the 2.0 top, ingress budget table
+     - planned
+   * - A3
+     - The plan says that the detector lane is proved equal to the release 1.1 lane by sequential
+       equivalence. No such proof is in the repository or the run records, and the commit that
+       changed the lane cites the bench alone. The only proof of RTL against earlier RTL,
+       ``make equiv-frozen``, compares with the frozen RTL of b44d71b and cannot pass on release
+       2.0, because the 24-entry FIFO lowers ``tready`` at 19 to 24 entries where the frozen one
+       does at 27 to 32 (unit testbench, overload test).
+     - low
+     - Prove the 2.0 lane against the 1.1 lane alone, with the window registers paired, or keep a
+       comparison bench of the two lanes in ``make unit-benches``. Rebase ``make equiv-frozen`` on
+       release 1.1 with the ingress FIFOs left out, or retire it from the README.
+     - ``make equiv-units``, a proof of the 2.0 lane against the 1.1 lane with the window
+       registers paired. ``make equiv-frozen`` is retired, since the FIFO is not equivalent by
+       design and the unit testbench compares it.
+     - own check
+   * - A4
+     - Section Outlines adds "the spare cells (section Spare cells)" to the netlist area, but the
+       specification has no such section. The count, cells, placement and tie-offs of the spares
+       are not given, so the outline after them cannot be computed. At the formula's 5% growth
+       the die goal of 1.75 mm2 leaves room for about 32,600 um2 of spares in the scan netlist,
+       and the review layout routes at 57.74% without any (standard-cell area 710,955 um2, 8.3%
+       over the scan netlist).
+     - low
+     - Write section Spare cells with the cells, count and area, their placement, tied inputs and
+       open outputs, and how equivalence, scan and the unread-input list treat them. Recompute the
+       outline with the measured growth.
+     - Section Spare cells written. The outline formula adds the spares' share, and the growth
+       allowance is now 7.0% after the 8.3% measured.
+     - outline check
+   * - A5
+     - Section Ingress says that the 24-entry FIFO drops beats from a core period of 8.81 ns on.
+       No beat is dropped. At 8.81 ns ``tready`` falls and holds back 5 and 8 beats in 24 bursts,
+       and every beat is delivered (unit testbench, burst test at 8.81 ns). A reader takes "drop"
+       as a loss, which the interface rules out.
+     - low
+     - "``tready`` falls in some bursts from 8.81 ns on".
+     - Reworded.
+     - unit testbench, burst test at 8.81 ns
+
+We checked the following and found it sound:
+
+- The pointer code. The 48 codes are the reflected Gray code of the count plus 8, every step
+  including 47 to 0 changes one bit, and pointer 0 crosses as 0. ``make unit-benches`` passes all
+  its runs (three seeds, core periods of 8.6 to 8.8 ns, jittered synchronizers).
+- Equality with release 1.1. The two FIFOs stay cycle-equal up to a release 1.1 write-side count of
+  23, not only the testbench's limit of 20. We raised the limit to 23 in a copy and ran the double
+  burst of A1, which compared 12,112 and 12,201 ``clk_rx`` cycles without a difference.
+- Resets. The unit testbench's reset and overload tests pass, and so does the four-state reset
+  simulation of the RTL (``make reset-simulation``, 501 of 501). An asynchronous reset drops the
+  gate enable through ``tready``. Only the row under the write pointer can see a short clock pulse
+  when that meets the clock edge, and the row is emptied with the FIFO.
+- The detector lane. A co-simulation of the 2.0 and 1.1 lanes over 4 million cycles (spectra of 1
+  to 256 bins with and without gaps, ``scale`` changed every 16 cycles on average, flat spectra at a
+  scale of 1.0, averages up to all ones) found no difference. It fails on a compare of greater or
+  equal in J3 and on ``scale`` read one cycle late. ``scale`` still enters in the J2-to-J3 step.
+- Scan. The rows sit in the two ``clk_rx`` chains (1,000 flops each), the gates pass the clock
+  under ``scan_en``, and the scan shift simulation of the review layout passes on all six chains.
+- Timing of the review layout. Setup slack is +1.104 ns (func, slow) and hold slack +0.071 ns
+  (func, fast) and +0.053 ns (shift, fast), with no router violation. The detector's J1, J2 and J3
+  ends keep +1.345, +1.331 and +1.410 ns at the slow corner, although synthesis alone left -0.671
+  ns on ``j2_product``. The gate enable from ``rx0_tvalid`` has +3.29 ns of setup (slow) and +0.34
+  ns of hold (fast). Ingress hold is +0.95 ns (slow) and +0.15 ns (fast), and ``tready`` setup
+  +3.68 and +5.36 ns. The tree balances through the gates. At the slow corner the gated rows see
+  1.014 to 1.092 ns and the other ``clk_rx`` flops 0.994 to 1.051 ns, against a mean of 1.054 ns,
+  so no port register lies more than 0.06 ns from the mean against the 300 ps rule.
+- The partition bench and the gate-level runs of sign-off pass on the 2.0 RTL, the synthesized
+  netlist and the review layout (bench 16 of 16 items, gate-level runs 24 of 24, figures as in
+  release 1.1).
+
+Notes, risks that have no failing case:
+
+- The comment above the FIFO's storage rows says that the gate's hold on ``rx_tvalid`` is tighter
+  than the rows'. It is the other way round. The gate's clock pin sits about 0.55 ns ahead of the
+  rows, which eases hold (+0.34 against +0.15 ns at the fast corner) and tightens setup, where the
+  gate's library setup is 0.45 ns.
+- ``scan_en`` reaches the 48 gates' test pins untimed, because both modes fix it by case
+  analysis, as for the scan flops. A row whose gate is closed would miss the first shift edge if
+  ``scan_en`` rose after it, so the shift sequence must raise ``scan_en`` at least a cycle ahead,
+  as the scan shift simulation does.
+- No capture mode is timed or simulated. In a capture cycle a row loads only when the pattern sets
+  ``tvalid``, ``tready`` and the write pointer to open it. Test generation must model the gate
+  latches, and a row's data pins are tested only by patterns that open that row.
+- Growth from the scan netlist to routing is 8.3% against the allowance of 5%, before any spare
+  cell (A4). The outline check asks for at least 56% and passes.
+- Unchanged from release 1.1: ``rst_rx_n`` alone clears the write pointer and ``rx_active``
+  together. If a core edge takes a half-cleared pointer while the ``rx_active`` synchronizer
+  resolves late, ``head_valid`` can be high for one core cycle on an empty FIFO and one stale entry
+  is popped before ``core_ready`` falls. The restart that follows rewrites the lane's Welch state,
+  but an armed lane could trigger on that bin.
+
+Not checked here: a whole sign-off of the 2.0 partition, the top's layout and flat timing, the
+equivalence runs, the gate-level reset simulation, the typical corner, power and IR drop.

@@ -315,6 +315,12 @@ reset, and until both sides are released. It rises at most 8 ``clk_rx`` cycles a
 the two releases. After a reset the partition drops beats up to and including the first beat with
 TLAST, and the first full spectrum after it restarts the lane's Welch state.
 
+Each remote delivers 51.2 M bins/s on average. A remote may send a whole spectrum at one beat per
+``clk_rx`` cycle, both remotes of a partition at once, and then leaves at least 32 ``clk_rx`` cycles
+without tvalid before its next spectrum. ``tready`` then stays high. Traffic beyond that (for
+example two whole spectra back to back at one beat per cycle on both remotes) is still taken
+without loss, but ``tready`` may fall and hold beats back, and ``event_overflow`` reports it.
+
 Snapshot read channels
 ----------------------
 

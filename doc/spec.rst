@@ -179,7 +179,11 @@ Sixteen entries would leave 0.4 entries of margin and none for a synchronizer th
 late. The burst run at the nominal clocks peaked at 13 stored entries and a write-side count of
 15, and with the core period lengthened by 0.04% (8.514 ns) ``tready`` fell in 4 to 32 beats of the
 burst. Release 1.0 therefore used 32 entries. Release 2.0 uses 24, which hold the burst with the
-core period up to 8.80 ns (3.4% long, a write-side count of 23), and drop beats from 8.81 ns on. In
+core period up to 8.80 ns (3.4% long, a write-side count of 23). From 8.81 ns on ``tready`` falls
+in some bursts and holds beats back, and none is lost. The burst counted here is one spectrum on
+each remote, followed by at least 32 ``clk_rx`` cycles without tvalid (interface document, Ingress
+streams). Two whole spectra back to back on both remotes, which release 1.1 took with a write-side
+count of 27, make the 24-entry FIFO hold back beats. In
 steady operation each remote delivers 51.2 M bins/s and the partition runs at 2 x 51.2 / 117.5 =
 87.1% of its bin rate.
 
@@ -1243,3 +1247,71 @@ The top's width follows from two partitions, the channel and the margins, about 
 height from the spine that its own cells and the result SRAM need at 56%. Its cells do not change,
 so the top shrinks by four times the partition's loss less the shorter margins and channel, to
 about 7.7 mm2 against the goal of 8.1 mm2.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for metal-only ECOs. They are laid out in groups, one group to each
+tile of a grid over the core, at the free rows nearest the tile's centre. Tiles that fall on
+macros, their halos, the top's margins or the centre channel's mouth hold no group. A group is two
+rows of 31.20 um (7.56 um tall, 230.4 um2) and holds 18 cells:
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - cells
+     - masters
+     - count
+   * - gates
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``,
+       ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2, 2, 1, 1, 1, 1
+   * - inverting and non-inverting buffer
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 1, 1
+   * - multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+   * - scan flop
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+   * - ties
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+
+Every input is tied: data, selects, clocks, scan enable and scan input low, the flop's reset
+inactive high. A tie drives at most 8 inputs, the fanout limit of the constraints, hence four
+tie-low cells. Outputs are left open. The cells are named ``spare_x<column>y<row>_<kind>_<n>``
+and their tie nets ``spare_x<column>y<row>_tie_lo_<n>`` and ``..._tie_hi_0``, so that an ECO
+script finds them by name and place. They go in right after the floorplan, before the power grid
+and placement, with a FIRM placement status and dont_touch on cells and nets, so that placement
+works around them and no repair sizes, moves or removes them. The spare flops stay out of the scan
+chains and the spare clock inputs out of the clock trees. An ECO that uses a spare must clear its
+dont_touch marks first.
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+
+   * - level
+     - tile pitch
+     - groups
+     - cells
+     - area
+   * - partition
+     - 200 x 200 um
+     - 40 (8 tiles on macros or halos)
+     - 720
+     - 9,217 um2
+   * - top
+     - 300 x 136 um, two tile rows over the spine
+     - 20 (2 tiles on the result SRAM)
+     - 360
+     - 4,609 um2
+
+The spare cells count in the utilization, and the outline formulas add them to the scan netlist's
+area (1.4% at the partition, 1.0% at the top). The spare check compares the spares of the floorplan
+with those of the final database and fails on a missing cell, an input off its group's tie, a used
+output, a spare that moved, was resized or lost its marks, or an added one.

@@ -79,7 +79,7 @@ module ingress_fifo (
   logic        rx_active;
   logic        rx_go;
   logic        accept;
-  logic [40:0] storage [DEPTH];
+  logic [DEPTH-1:0][40:0] storage;  // packed, so that the rows read as flops and not as a memory
   logic [DEPTH-1:0] row_write;
   logic [DEPTH-1:0] row_clock;
   pointer_t    write_pointer;
@@ -151,7 +151,7 @@ module ingress_fifo (
   // STORAGE
   // Each row loads on its own gated clock, which runs in every cycle under scan_en so that the
   // rows shift with their chains. The enable comes from rx_tvalid through the row decode, and the
-  // gate sees the clock ahead of the rows, so its hold on rx_tvalid is tighter than theirs.
+  // gate sees the clock ahead of the rows, so its setup from rx_tvalid is tighter than theirs.
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
     assign row_write[row] = accept & (write_pointer.index == INDEX_WIDTH'(row));
 
