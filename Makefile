@@ -205,6 +205,24 @@ equiv-frozen: $(RP)/synth/remote_pair.v $(FROZEN)/remote_pair/synth/remote_pair.
 	$(EQUIVALENCE) $(RP)/equiv_frozen_rtl $(FROZEN)/remote_pair/synth/reference.v $(RP)/synth/remote_pair.v \
 	    remote_pair "clk_core clk_rx" "$(RP_LIBS)"
 
+# UNIT EQUIVALENCE
+# The detector lane against its release 1.1 RTL, at the ports and cycle for cycle. Registers and wires
+# of one name are paired, except threshold and centre_side, which are now computed a step earlier.
+# The judge registers without a partner (j1_sum, j2_product, j3_flag, and the reference's j1_partial,
+# j2_product_low/high, j3_threshold_low/high, j3_product, j3_qualified) lie at most three steps
+# behind paired ones, and a depth of 4 spans the whole judge pipeline from counted and the window to
+# the capture point. The first cycles after reset, before that history exists, are covered by 8
+# cycles from reset with every register unknown.
+UNIT_DEPTH  := 4
+UNIT_CYCLES := 8
+
+equiv-units:
+	$(EQUIV_UNITS) $(BUILD)/equiv_units/detector_lane detector_lane_v1_1 tb/unit/reference/detector_lane_v1_1.sv \
+	    detector_lane rtl/remote_pair/detector_lane.sv rtl/remote_pair/power_code.sv "threshold centre_side" \
+	    $(UNIT_DEPTH) $(UNIT_CYCLES)
+
+.PHONY: equiv-units
+
 # CHECKS
 check-floorplan: $(RP)/detail_place.odb flow/check/floorplan_targets.tcl
 	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_DB=$(RP)/detail_place.odb \

@@ -140,6 +140,9 @@ module detector_lane (
   end
 
   // STAGE J1: NEIGHBOUR COUNT AND SUM
+  // The sum, the product and the threshold keep the grouping of release 1.1, which had a register
+  // between the groups, so that the unit proof meets the same operators in both. A sum regrouped
+  // into one chain of 16 terms left that proof undecided.
   logic [4:0]  neighbour_count;
   logic [33:0] partial_sum [4];
   logic [35:0] neighbour_sum;
