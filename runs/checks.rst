@@ -36,6 +36,22 @@ and failed as it should. The sign-off command's own checks are not listed here.
    * - ``flow/check/outline_targets.tcl``, upper utilization bound of 57%
      - a release 2.0 partition laid out with the release 1.1 growth allowance of 5%
      - utilization 57.74%, 1 failure, exit 1
+   * - ingress FIFO unit testbench (``make unit-benches``)
+     - scratch copies of the 24-entry FIFO: the Gray decode offset off by one, a row's clock gate
+       enabled for the next row, and a Gray offset of 0 (a code with two changing bits at the wrap)
+     - the first two fail at once (``tready`` still low after the reset release, a wrong beat
+       delivered); the third fails only in the jittered-synchronizer runs (a beat held back in
+       the burst), on each of five seeds
+   * - ingress FIFO unit testbench, ``double_burst`` judged
+     - a gap of 3 ``clk_rx`` cycles between the two spectra, judged by ``+judge_short_gaps``
+     - 69 failures (beats held back at the nominal clocks); a gap of 5 fails with 48 (release
+       1.1's fill over 20). Gaps of 7 and 8 pass, so the judged check guards well below the
+       32-cycle limit
+   * - detector lane equivalence (``make equiv-units``)
+     - scratch copies of the lane: a sum bit dropped, ``>=`` in place of ``>``, ``scale`` read a
+       cycle late, and the flag without the judge gate
+     - each leaves a point unproven and the target fails; the last also fails the check from
+       reset
    * - ``flow/check/spare_cells.tcl`` (``make check-spares``, ``make top-check-spares``)
      - copies of the routed partition: one with the spare ``spare_x3y2_mux2_0`` removed, and one
        with ``spare_x1y1_nand2_0`` moved by 4.8 um, ``spare_x2y3_buf_0`` resized to

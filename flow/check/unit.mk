@@ -1,10 +1,12 @@
 # UNIT BENCHES
 # The design's ingress FIFO runs beside the release 1.1 FIFO on the same traffic. The whole bench
 # runs at the nominal clocks once per seed, then the worst burst alone at longer core periods, where
-# beats held back are reported and not judged. A last run puts synchronizers that take changing bits
-# a cycle late at random into both FIFOs, which a pointer code with more than one changing bit per
-# step does not survive. The FIFOs then no longer run in step, so they are not compared there.
-# Another FIFO can take the design's place with INGRESS_FIFO_SOURCE, its depth, and
+# beats held back are reported and not judged. The double burst, two spectra with the specified gap
+# of 32 rx cycles between them, also runs at 8.8 ns, and once with no gap at the nominal clocks,
+# which is outside the specified traffic and only reported. A last run puts synchronizers that take
+# changing bits a cycle late at random into both FIFOs, which a pointer code with more than one
+# changing bit per step does not survive. The FIFOs then no longer run in step, so they are not
+# compared there. Another FIFO can take the design's place with INGRESS_FIFO_SOURCE, its depth, and
 # INGRESS_FIFO_SCAN=0 for a FIFO without scan_en (release 1.1).
 UNIT_BUILD          := $(BUILD)/unit/ingress_fifo
 INGRESS_FIFO_SOURCE ?= rtl/remote_pair/ingress_fifo.sv
@@ -12,12 +14,13 @@ INGRESS_FIFO_DEPTH  ?= 24
 INGRESS_FIFO_SCAN   ?= 1
 UNIT_SEEDS          ?= 1 2 3
 UNIT_CORE_PERIODS   ?= 8.6 8.7 8.8
+UNIT_DOUBLE_PERIOD  ?= 8.8
 
 INGRESS_FIFO_FILES   = $(CELL_MODELS) $(filter-out rtl/common/sram_%,$(COMMON_RTL)) $(INGRESS_FIFO_SOURCE) \
                        tb/unit/reference/ingress_fifo_v1_1.sv tb/unit/tb_ingress_fifo.sv
 INGRESS_FIFO_JITTER  = $(subst rtl/common/synchronizer.sv,tb/unit/synchronizer_jitter.sv,$(INGRESS_FIFO_FILES))
 INGRESS_FIFO_DEFINES = $(if $(filter 0,$(INGRESS_FIFO_SCAN)),INGRESS_FIFO_WITHOUT_SCAN)
-INGRESS_FIFO_SUMMARY = 'lowered tready|held back .* bursts|fill at most [0-9]* [0-9]*$$|beats checked|passed, |FAILED'
+INGRESS_FIFO_SUMMARY = 'lowered tready|held back .* bursts|fill at most [0-9]* [0-9]*$$|beats checked|not judged|passed, |FAILED'
 
 # $(1) run folder, $(2) seed, $(3) plusargs, $(4) files
 define ingress_fifo_run
@@ -39,6 +42,9 @@ unit-benches: $(INGRESS_FIFO_FILES) tb/unit/synchronizer_jitter.sv
 	    $(call ingress_fifo_run,$(UNIT_BUILD)/core$$period,1,+tests=burst +core_period=$$period,$(INGRESS_FIFO_FILES)) \
 	        || exit 1; \
 	done
+	@$(call ingress_fifo_run,$(UNIT_BUILD)/double_core$(UNIT_DOUBLE_PERIOD),1,+tests=double_burst \
+	    +core_period=$(UNIT_DOUBLE_PERIOD) +spectrum_gap=32,$(INGRESS_FIFO_FILES))
+	@$(call ingress_fifo_run,$(UNIT_BUILD)/double_gap0,1,+tests=double_burst +spectrum_gap=0,$(INGRESS_FIFO_FILES))
 	@for seed in $(UNIT_SEEDS); do \
 	    $(call ingress_fifo_run,$(UNIT_BUILD)/jitter$$seed,$$seed,+no_compare,$(INGRESS_FIFO_JITTER)) || exit 1; \
 	done

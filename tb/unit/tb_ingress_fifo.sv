@@ -14,6 +14,7 @@ module tb_ingress_fifo;
   localparam int      RESET_SETTLE = 3;          // edges for a reset to cross, one more with late bits
   localparam int      STALL_REPORT_CYCLES = 4;   // rx cycles for a stall to reach stall_seen
   localparam int      SPECTRUM = 256;
+  localparam int      SPECIFIED_GAP = 32;        // rx cycles without tvalid after a spectrum at full rate
   localparam int      DRAIN_TIMEOUT = 200000;    // core cycles
   localparam int      MESSAGE_LIMIT = 30;
   localparam int      ABORT_LIMIT = 5000;
@@ -22,8 +23,10 @@ module tb_ingress_fifo;
   realtime core_phase;
   realtime rx_phase;
   int      design_depth = 24;
-  string   tests = "random,spectra,idle,pops,burst,overload,reset";
+  string   tests = "random,spectra,idle,pops,burst,double_burst,overload,reset";
   int      bursts = 24;
+  int      spectrum_gap = SPECIFIED_GAP;
+  bit      judge_short_gaps;
   bit      nominal;
   bit      compare = 1'b1;   // off where the two FIFOs' synchronizers differ in latency
   int      reset_settle = RESET_SETTLE;
@@ -202,6 +205,8 @@ module tb_ingress_fifo;
   longint      core_cycle = 0;
   longint      stall_start [4];
   int          stall_episodes_cut [4];
+  int          source_gap = 0;   // rx cycles each source stays idle after a TLAST beat
+  int          gap_left [4];
 
   // tdata is a bijection of the serial number, so every beat of a lane is unique.
   function automatic logic [31:0] beat_data(input int lane);
@@ -340,6 +345,7 @@ module tb_ingress_fifo;
           fail($sformatf("%s: %0d beats accepted and not delivered, more than its %0d entries",
                          fifo_name(index), expected[index].size(), capacity(index)));
         if (expected[index].size() > occupancy_peak[index]) occupancy_peak[index] = expected[index].size();
+        if (source_gap > 0 && tbeat[index][40]) gap_left[index] = source_gap;
       end
       if (tvalid[index] && tready[index] !== 1'b1 && !in_reset) held[index]++;
 
@@ -397,7 +403,10 @@ module tb_ingress_fifo;
     for (int lane = 0; lane < 2; lane++) offer[lane] = draw(lane, rx_cycle);
     for (int index = 0; index < 4; index++) begin
       if (!tvalid[index] || tready[index] === 1'b1) begin
-        if (offer[index / 2] && sent[index] < beats[index / 2].size()) begin
+        if (gap_left[index] > 0) begin
+          gap_left[index]--;
+          tvalid[index] <= 1'b0;
+        end else if (offer[index / 2] && sent[index] < beats[index / 2].size()) begin
           tvalid[index] <= 1'b1;
           tbeat[index]  <= beats[index / 2][sent[index]];
           sent[index]++;
@@ -522,7 +531,10 @@ module tb_ingress_fifo;
       set_pattern(lane, make_pattern(100));
       set_pattern(2 + lane, make_pattern(100));
     end
-    for (int index = 0; index < 4; index++) sent[index] = 0;
+    for (int index = 0; index < 4; index++) begin
+      sent[index] = 0;
+      gap_left[index] = 0;
+    end
     @(posedge clk_core);
     clear_counts();
     lockstep[0] = compare;
@@ -634,9 +646,10 @@ module tb_ingress_fifo;
     end_test();
   endtask
 
-  // The worst burst: a whole spectrum on both lanes at one beat per rx cycle, each lane popped on
-  // alternate core cycles. A random idle time between bursts moves the clock phases.
-  task automatic test_burst();
+  // Bursts of whole spectra on both lanes at one beat per rx cycle, each lane popped on alternate
+  // core cycles. A source leaves gap rx cycles without tvalid after each spectrum it has sent, and a
+  // random idle time between bursts moves the clock phases.
+  task automatic run_bursts(input string name, input int spectra, input int gap, input bit judged);
     int held_total [4];
     int held_bursts [4];
     int peak_min [4];
@@ -647,7 +660,13 @@ module tb_ingress_fifo;
     int rx_total [2];
     int core_total [2];
     bit lost [2];
+    string setting = $sformatf("core period %.4f ns", core_period);
+    string gap_note = "";
 
+    if (spectra > 1) begin
+      setting = $sformatf("%s, gap %0d rx cycles", setting, gap);
+      gap_note = $sformatf(" with a gap of %0d rx cycles", gap);
+    end
     for (int index = 0; index < 4; index++) begin
       held_total[index] = 0;
       held_bursts[index] = 0;
@@ -663,7 +682,7 @@ module tb_ingress_fifo;
     end
 
     for (int burst = 0; burst < bursts; burst++) begin
-      begin_test("burst", nominal);
+      begin_test(name, judged);
       if (burst == 0) errors_at_start = errors;
       reset_count_in_test = 0;
       for (int lane = 0; lane < 2; lane++) begin
@@ -671,26 +690,28 @@ module tb_ingress_fifo;
         set_pattern(lane, make_pattern(0));
       end
       wait_core($urandom_range(200, 1));
+      source_gap = gap;
       for (int lane = 0; lane < 2; lane++) begin
-        add_spectra(lane, 1);
+        add_spectra(lane, spectra);
         set_pattern(lane, make_pattern(100));
       end
       drain(1'b1);
+      source_gap = 0;
       for (int index = 0; index < 4; index++) begin
         held_total[index] += held[index];
         if (held[index] > 0) held_bursts[index]++;
         if (occupancy_peak[index] < peak_min[index]) peak_min[index] = occupancy_peak[index];
         if (occupancy_peak[index] > peak_max[index]) peak_max[index] = occupancy_peak[index];
         if (stall_pulses[index] != stall_episodes[index])
-          fail($sformatf("burst %0d: %s gave %0d stall_seen pulses for %0d stall episodes", burst,
+          fail($sformatf("%s %0d: %s gave %0d stall_seen pulses for %0d stall episodes", name, burst,
                          fifo_name(index), stall_pulses[index], stall_episodes[index]));
-        if (delivered[index] != SPECTRUM || accepted[index] != SPECTRUM)
-          fail($sformatf("burst %0d: %s accepted %0d beats and delivered %0d of %0d", burst,
-                         fifo_name(index), accepted[index], delivered[index], SPECTRUM));
+        if (delivered[index] != spectra * SPECTRUM || accepted[index] != spectra * SPECTRUM)
+          fail($sformatf("%s %0d: %s accepted %0d beats and delivered %0d of %0d", name, burst,
+                         fifo_name(index), accepted[index], delivered[index], spectra * SPECTRUM));
         delivered_total[index] += delivered[index];
-        if (nominal && held[index] > 0)
-          fail($sformatf("burst %0d: %s held back %0d beats at the nominal clocks (peak occupancy %0d)",
-                         burst, fifo_name(index), held[index], occupancy_peak[index]));
+        if (judged && held[index] > 0)
+          fail($sformatf("%s %0d: %s held back %0d beats at the nominal clocks%s (peak occupancy %0d)",
+                         name, burst, fifo_name(index), held[index], gap_note, occupancy_peak[index]));
       end
       for (int lane = 0; lane < 2; lane++) begin
         if (fill_peak[lane] > fill_max[lane]) fill_max[lane] = fill_peak[lane];
@@ -698,8 +719,8 @@ module tb_ingress_fifo;
         core_total[lane] += core_compared[lane];
         if (lockstep_lost_fill[lane] > 0) begin
           lost[lane] = 1'b1;
-          if (nominal)
-            fail($sformatf("burst %0d: lane %0d left specified operation (release 1.1 fill %0d)", burst,
+          if (judged)
+            fail($sformatf("%s %0d: lane %0d left specified operation (release 1.1 fill %0d)", name, burst,
                            lane, lockstep_lost_fill[lane]));
         end else if (lockstep[lane]) begin
           total_rx_compared += rx_compared[lane];
@@ -710,23 +731,36 @@ module tb_ingress_fifo;
     end
 
     for (int index = 0; index < 4; index++) total_beats += delivered_total[index];
-    $display("burst: core period %.4f ns, %0d bursts, beats delivered in order %0d %0d (lane 0), %0d %0d (lane 1); cycles compared rx %0d %0d, core %0d %0d",
-             core_period, bursts, delivered_total[0], delivered_total[1], delivered_total[2],
+    $display("%s: %s, %0d bursts, beats delivered in order %0d %0d (lane 0), %0d %0d (lane 1); cycles compared rx %0d %0d, core %0d %0d",
+             name, setting, bursts, delivered_total[0], delivered_total[1], delivered_total[2],
              delivered_total[3], rx_total[0], rx_total[1], core_total[0], core_total[1]);
     for (int index = 0; index < 4; index++)
-      $display("burst: core period %.4f ns, %s: held back %0d beats in %0d of %0d bursts, peak occupancy %0d to %0d",
-               core_period, fifo_name(index), held_total[index], held_bursts[index], bursts,
+      $display("%s: %s, %s: held back %0d beats in %0d of %0d bursts, peak occupancy %0d to %0d",
+               name, setting, fifo_name(index), held_total[index], held_bursts[index], bursts,
                peak_min[index], peak_max[index]);
-    $display("burst: core period %.4f ns, release 1.1 fill at most %0d %0d", core_period, fill_max[0],
-             fill_max[1]);
-    if (lost[0] || lost[1]) $display("burst: above the specified fill in some bursts, compared up to it");
+    $display("%s: %s, release 1.1 fill at most %0d %0d", name, setting, fill_max[0], fill_max[1]);
+    if (lost[0] || lost[1]) $display("%s: above the specified fill in some bursts, compared up to it", name);
+    if (spectra > 1 && !judged)
+      $display("%s: %s, outside the specified traffic or clocks, held back beats not judged", name, setting);
     if (errors == errors_at_start) begin
       passed++;
-      $display("burst: passed");
+      $display("%s: passed", name);
     end else begin
       failed++;
-      $display("burst: FAILED with %0d errors", errors - errors_at_start);
+      $display("%s: FAILED with %0d errors", name, errors - errors_at_start);
     end
+  endtask
+
+  // The worst burst, one whole spectrum.
+  task automatic test_burst();
+    run_bursts("burst", 1, 0, nominal);
+  endtask
+
+  // Two spectra per burst. A gap under SPECIFIED_GAP is outside the specified traffic, so such a run
+  // is judged only with +judge_short_gaps.
+  task automatic test_double_burst();
+    bit judged = nominal && (spectrum_gap >= SPECIFIED_GAP || judge_short_gaps);
+    run_bursts("double_burst", 2, spectrum_gap, judged);
   endtask
 
   // Starved pops fill the FIFOs, so tready must fall before an entry is overwritten. A reset of
@@ -824,6 +858,8 @@ module tb_ingress_fifo;
     void'($value$plusargs("design_depth=%d", design_depth));
     void'($value$plusargs("tests=%s", tests));
     void'($value$plusargs("bursts=%d", bursts));
+    void'($value$plusargs("spectrum_gap=%d", spectrum_gap));
+    judge_short_gaps = $test$plusargs("judge_short_gaps");
     if ($test$plusargs("no_compare")) begin
       compare = 1'b0;
       reset_settle = RESET_SETTLE + 1;
@@ -865,6 +901,7 @@ module tb_ingress_fifo;
     if (selected("idle")) test_idle();
     if (selected("pops")) test_pops();
     if (selected("burst")) test_burst();
+    if (selected("double_burst")) test_double_burst();
     if (selected("overload")) test_overload();
     if (selected("reset")) test_reset();
 
