@@ -47,8 +47,8 @@ proc report_partition_clocks {stage} {
 
 # SCAN LEG
 # In shift mode scan_clk enters all three trees at their muxes, and the shorter trees would see it
-# up to 0.7 ns before the core tree. Delay cells on the scan input (A1) of those muxes bring each
-# tree's centre to the core tree's, to within the tolerance at the slow corner. Functional clocks
+# up to 0.7 ns apart. Delay cells on the scan input (A1) of the muxes bring each tree's centre to
+# the latest one's, to within the tolerance at the slow corner. Functional clocks
 # never pass them. The cells go in after the tree is built, and again on the extracted wires, since
 # the estimates put the long clk_rx and clk_apb wires up to 0.3 ns later than extraction does.
 set scan_leg_reference {u_clock_mux_core.u_mux clk_core}
@@ -98,16 +98,18 @@ proc keep_cells {cells} {
 }
 
 # Cells go on a mux's scan input one at a time beside the mux, each the longest that does not
-# overshoot the core tree's centre by more than the tolerance. refresh brings the wires' parasitics
+# overshoot the latest tree's centre by more than the tolerance. The clock-gated FIFO rows put the
+# clk_rx tree after the core tree, so the core leg may take delay too. refresh brings the wires' parasitics
 # up to date. The new cells are returned and the steps written to the stage's report.
 proc balance_scan_legs {stage refresh} {
     set block [ord::get_db_block]
-    lassign $::scan_leg_reference reference_mux reference_clock
+    set legs [concat $::scan_leg_reference $::scan_leg_trees]
     eval $refresh
-    set reference [shift_centre $reference_mux $reference_clock]
-    set report [list "reference $reference_mux $reference_clock centre_ns [format %.3f $reference]"]
+    set reference -1e9
+    foreach {mux clock} $legs { set reference [expr {max($reference, [shift_centre $mux $clock])}] }
+    set report [list "latest centre_ns [format %.3f $reference]"]
     set cells {}
-    foreach {mux clock} $::scan_leg_trees {
+    foreach {mux clock} $legs {
         set deficit [expr {$reference - [shift_centre $mux $clock]}]
         lappend report "tree $mux $clock deficit_ns [format %.3f $deficit]"
         set location [lmap value [[$block findInst $mux] getLocation] { ord::dbu_to_microns $value }]
