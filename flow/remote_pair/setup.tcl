@@ -61,9 +61,10 @@ set place_timing_driven 1
 set place_seed          1
 
 # TIMING REPAIR
-# The SRAMs ask up to 0.34 ns of hold at the fast corner, and routed wires move it, so hold is
-# repaired with 0.1 ns in hand everywhere.
-set hold_margin       0.1
+# The SRAMs ask up to 0.34 ns of hold at the fast corner, and routed wires and sign-off's derates
+# move it. With 0.1 ns in hand the peak macro's address kept only 0.021 ns in sign-off, so hold is
+# repaired with 0.15 ns in hand everywhere.
+set hold_margin       0.15
 # The ingress data may change 2.5 ns ahead of the registers' edge at the slow corner and 1.3 ns at
 # the fast one. Each ingress input gets one chain of four delay cells (0.7 ns each, slow) behind its
 # port, ahead of the port buffer and the 24 FIFO rows that it fans out to.
