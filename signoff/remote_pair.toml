@@ -23,6 +23,14 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition alone beside its release 1.1 RTL, compared at every port in every cycle, with
+# detector decisions set at the threshold
+[[extra_bench]]
+top = "tb_remote_pair_compare"
+files = ["tb/unit/reference/remote_pair_v1_1/*.sv", "tb/unit/tb_remote_pair_compare.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2 +ingress_reset", "+seed=3 +verilator+rand+reset+2 +verilator+seed+5"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/remote_pair_func.sdc"]

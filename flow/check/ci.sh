@@ -36,6 +36,7 @@ signoff_step signoff_partition_bench signoff/remote_pair.toml --only lock,design
 signoff_step signoff_top_bench signoff/tromso_uih.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tromso_uih
 step reset_simulation make reset-simulation
 step unit_benches make unit-benches
+step unit_compare make unit-compare
 step unit_equivalence make equiv-units
 step partition_flow make ci-flow
 step partition_scan_shift make scan-shift

@@ -49,6 +49,7 @@ step top_spares make top-check-spares
 step partition_scan_shift make scan-shift SCAN_STAGE=fill
 step top_scan_shift make top-scan-shift TOP_SCAN_STAGE=fill
 step unit_benches make unit-benches
+step unit_compare make unit-compare
 step unit_equivalence make equiv-units
 step reset_rtl make reset-simulation
 step reset_netlist make reset-simulation-netlist

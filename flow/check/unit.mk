@@ -62,3 +62,29 @@ unit-benches-verilator: $(INGRESS_FIFO_FILES)
 	    || { grep -m 20 -i 'error\|fatal' $(UNIT_BUILD)/verilator/sim.log; exit 1; }
 
 .PHONY: unit-benches unit-benches-verilator
+
+# COMPARISON BENCH
+# The partition runs beside its release 1.1 RTL on one stimulus, and every output is compared in
+# every cycle. The reference is made from git by tb/unit/reference/make_reference.sh. The second
+# run adds an ingress reset during a capture. Sign-off runs the same bench as an extra bench.
+COMPARE_BUILD   := $(BUILD)/unit/remote_pair_compare
+COMPARE_RUNS    ?= 1 2:+ingress_reset 3
+COMPARE_FILES    = $(CELL_MODELS) $(call sram_models,$(PARTITION_SRAMS)) $(SRAM_CORE_MODELS) \
+                   $(filter-out rtl/common/sram_1p_512x64.sv,$(COMMON_RTL)) $(REMOTE_PAIR_RTL) \
+                   $(sort $(wildcard tb/unit/reference/remote_pair_v1_1/*.sv)) tb/unit/tb_remote_pair_compare.sv
+
+unit-compare: $(COMPARE_FILES)
+	@test -n "$(wildcard tb/unit/reference/remote_pair_v1_1/remote_pair_v1_1.sv)" \
+	    || { echo "the release 1.1 reference is missing"; exit 1; }
+	@rm -rf $(COMPARE_BUILD) && mkdir -p $(COMPARE_BUILD)
+	@printf '%s\n' $(COMPARE_FILES) > $(COMPARE_BUILD)/files.f
+	@for run in $(COMPARE_RUNS); do \
+	    seed=$${run%%:*}; plusargs=$$(echo "$$run" | sed -n 's/^[0-9]*://p'); log=$(COMPARE_BUILD)/seed$$seed.log; \
+	    $(call simulate_unit,$(COMPARE_BUILD)/files.f,tb_remote_pair_compare,$$seed,,+seed=$$seed $$plusargs) \
+	        > $$log 2>&1; status=$$?; \
+	    echo "$$log:"; grep '^tb_remote_pair_compare:' $$log; \
+	    test "$$(tail -1 $$log)" = "BENCH PASS" && test $$status -eq 0 \
+	        || { grep -m 20 -i 'error\|fatal\|BENCH FAIL' $$log; exit 1; }; \
+	done
+
+.PHONY: unit-compare
