@@ -123,25 +123,28 @@ handoff-view-%:
 	FLOW_HANDOFF=$(HANDOFF)/tromso_uih FLOW_SCRATCH=$(FLAT)/handoff \
 	$(LAYOUT) flow/lib/handoff.tcl > $(FLAT)/handoff/$*.log 2>&1 || { tail -20 $(FLAT)/handoff/$*.log; exit 1; }
 
-# SDC of each block, mode and corner (remote_pair-func-slow), written in plain SDC on the routed
-# database and the sign-off extraction of that corner. The port delays name the reference pin that
+# SDC of each block, mode and corner (remote_pair-func-slow), written in plain SDC on the final DEF
+# and the sign-off extraction of that corner, in OpenROAD's timer, which places the port delays
+# against the same reference registers as sign-off. The port delays name the reference pin that
 # the sign-off procedures pick at each corner, and the partition's ingress delays change with the
 # corner, so one file cannot serve all three.
 handoff_sdc_part = $(word $(1),$(subst -, ,$*))
 handoff_sdc_run  = $(if $(filter tromso_uih,$(1)),$(TOP_SIGNOFF),$(PARTITION_SIGNOFF))
+handoff_sdc_def  = $(if $(filter tromso_uih,$(1)),$(CHECK_TOP_FINAL),$(RP_FINAL))/$(1).def
+HANDOFF_SDC_TIMER ?= openroad -no_init -no_splash -threads 1 -exit
 
 handoff-sdc-%: THREADS = 1
 handoff-sdc-%:
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	@spef=$(call handoff_sdc_run,$(call handoff_sdc_part,1))/parasitics/$(word 2,$(subst :, ,$(filter $(call handoff_sdc_part,3):%,$(HANDOFF_SPEF)))).spef; \
-	database=$(call block_build,$(call handoff_sdc_part,1))/fill.odb; \
+	database=$(call handoff_sdc_def,$(call handoff_sdc_part,1)); \
 	for file in $$database $$spef; do test -r $$file || { echo "FAIL missing input $$file"; exit 1; }; done; \
 	test ! $$database -nt $$spef || { echo "FAIL $$spef is older than $$database"; exit 1; }
 	FLOW_BLOCK=$(call handoff_sdc_part,1) FLOW_MODE=$(call handoff_sdc_part,2) FLOW_CORNER=$(call handoff_sdc_part,3) \
 	FLOW_BUILD=$(call block_build,$(call handoff_sdc_part,1)) FLOW_ABSTRACT=$(RP_VIEWS) \
 	FLOW_SIGNOFF=$(call handoff_sdc_run,$(call handoff_sdc_part,1)) FLOW_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
-	FLOW_SDC=$(HANDOFF_SDC_DIR)/$(subst -,_,$*).sdc \
-	$(LAYOUT) flow/lib/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$*.log 2>&1 \
+	FLOW_SDC=$(HANDOFF_SDC_DIR)/$(subst -,_,$*).sdc FLOW_DEF=$(call handoff_sdc_def,$(call handoff_sdc_part,1)) \
+	$(HANDOFF_SDC_TIMER) flow/lib/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$*.log 2>&1 \
 	    || { grep -h '^FAIL' $(HANDOFF_SDC_DIR)/$*.log || tail -20 $(HANDOFF_SDC_DIR)/$*.log; exit 1; }
 
 .PHONY: handoff handoff-remote_pair handoff-tromso_uih

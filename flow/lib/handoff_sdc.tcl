@@ -21,7 +21,11 @@ foreach lib $liberty_files {
         read_liberty [string map [list slow_1p08V_125C $cell_corner] $lib]
     }
 }
-read_db $build_dir/fill.odb
+# The final DEF, since this runs in OpenROAD's own timer, which picks the reference pins as sign-off
+# does and cannot read the layout tool's database.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $::env(FLOW_DEF)
 read_spef $signoff_dir/parasitics/$cell_corner.spef
 
 # COMMITTED CONSTRAINTS
