@@ -761,44 +761,62 @@ um), and it is rounded up to whole rows. The table holds the figures in force. T
 scan synthesis replaced the provisional netlist areas, and the growth allowances were then set
 from the routed runs, a little under the measured growth, so that routing lands at or above 56%.
 
-.. list-table:: Outline figures (RTL of b44d71b, runs r16 and r19)
+.. list-table:: Outline figures (release 1.0 from the RTL of b44d71b, runs r16 and r19; release 2.0, run r32)
    :header-rows: 1
 
    * - quantity
      - plan
-     - measured
+     - release 1.0 and 1.1
+     - release 2.0
    * - A_macro, partition (2 x 150,650 + 88,482 + 45,309)
+     - 435,091 um2
      - 435,091 um2
      - 435,091 um2
    * - growth g, partition
      - 15 to 20%
      - 5.0% allowed, 6.4% measured to routing
+     - 7.0% allowed, 8.3% measured to routing
+   * - spare share s, partition
+     -
+     -
+     - 1.4% allowed, 1.16% placed
    * - A_netlist, partition (scan netlist)
      - about 387,000 um2
      - 806,051 um2
+     - 656,646 um2
    * - partition core W x H (aspect 1.27)
      - 1,260 x 990 um
      - 1,572.5 x 1,239.8 um, die 1,582.1 x 1,247.4 um
+     - 1,472.2 x 1,160.5 um, die 1,481.8 x 1,168.0 um
    * - A_result
+     - 150,102 um2
      - 150,102 um2
      - 150,102 um2
    * - growth g_top
      - 15 to 20%
      - 8.5% allowed, 8.5% measured to routing
+     - 8.5% allowed
+   * - spare share s_top
+     -
+     -
+     - 1.0% allowed, 0.92% placed
    * - A_netlist_top (scan netlist)
      - about 367,000 um2
      - 452,074 um2
+     - 452,611 um2
    * - spine height H_spine
      - about 300 um
      - 272.2 um
+     - 298.6 um
    * - top die W_top x H_top
      - 2,575 x 2,300 um
      - 3,223.7 x 2,783.8 um (aspect 1.16)
+     - 3,023.0 x 2,651.5 um (aspect 1.14)
 
-The partition's netlist is 2.8 times and the top's 1.3 times the plan's cell estimate (39,150 and
-22,549 cells without buffers), so both outlines are larger than planned. The detector lanes'
-17-entry windows and CFAR sums, capture and the 32-entry ingress FIFOs take most of the
-partition.
+Release 2.0 adds the spare cells' share s to the growth g in both formulas. The partition's netlist
+is 2.2 times (release 1.0: 2.8 times) and the top's 1.3 times the plan's cell estimate, so both
+outlines are larger than planned. The detector lanes' 17-entry windows and CFAR sums, capture and
+the ingress FIFOs take most of the partition (section Release 2.0 area plan).
 
 Both outlines lie between 1:1 and 1.6:1.
 
@@ -1238,15 +1256,17 @@ Outlines
 
 The outlines follow the formulas of section Utilization and outlines, with the spare cells (section
 Spare cells) added to the netlist area. The scan netlist of the new RTL has 656,646 um2 of cells,
-18.6% less than release 1.1's 806,787 um2. With the growth allowance of 5% and the four macros of
-435,091 um2 the partition core comes to 1,454.9 x 1,145.3 um (aspect 1.27) before the spare cells,
-a die of about 1,464.5 x 1,152.9 um or 1.69 mm2, against the goal of 1.75 mm2. The south macro row
+18.6% less than release 1.1's 806,787 um2. A first layout with release 1.1's growth allowance of
+5% routed at 57.74%, above the 57% that keeps the gain in the cells and not in density, since the
+new netlist grew by 8.3% to routing. The allowance is therefore 7.0%. With the spare cells' 1.4%
+and the four macros of 435,091 um2, the partition core comes to 1,472.2 x 1,160.5 um (aspect 1.27),
+a die of 1,481.8 x 1,168.0 um or 1.731 mm2, against the goal of 1.75 mm2. The south macro row
 (1,128.1 um) and the north row with its pin strip (1,162.3 um) still fit the width.
 
-The top's width follows from two partitions, the channel and the margins, about 2,988 um, and its
-height from the spine that its own cells and the result SRAM need at 56%. Its cells do not change,
-so the top shrinks by four times the partition's loss less the shorter margins and channel, to
-about 7.7 mm2 against the goal of 8.1 mm2.
+The top's width follows from two partitions, the channel and the margins, 3,023.0 um, and its
+height from the spine that its own cells, its spare cells and the result SRAM need at 56%, 298.6 um.
+The die is 3,023.0 x 2,651.5 um or 8.015 mm2 (aspect 1.14), against the goal of 8.1 mm2. Both levels
+route at 56.0 to 57.0%.
 
 Spare cells
 -----------
@@ -1302,16 +1322,17 @@ dont_touch marks first.
      - area
    * - partition
      - 200 x 200 um
-     - 40 (8 tiles on macros or halos)
-     - 720
-     - 9,217 um2
+     - 33 (9 of 42 tiles on macros or halos)
+     - 594
+     - 7,604 um2
    * - top
      - 300 x 136 um, two tile rows over the spine
-     - 20 (2 tiles on the result SRAM)
-     - 360
-     - 4,609 um2
+     - 18 (2 of 20 tiles on the result SRAM)
+     - 324
+     - 4,148 um2
 
 The spare cells count in the utilization, and the outline formulas add them to the scan netlist's
-area (1.4% at the partition, 1.0% at the top). The spare check compares the spares of the floorplan
+area as a share of it (1.4% at the partition and 1.0% at the top, measured on the first outlines;
+the groups of the final outlines come to 1.16% and 0.92%). The spare check compares the spares of the floorplan
 with those of the final database and fails on a missing cell, an input off its group's tie, a used
 output, a spare that moved, was resized or lost its marks, or an added one.
