@@ -393,8 +393,10 @@ fixes below were made after it.
        ``clk_rx`` insertion to its release 1.1 value. The review layout keeps 0.15 ns of hold on
        ``rx1_tdata[15]`` at the fast corner, where the shortfall is at most 0.06 ns, so no path
        fails yet.
-     - flat timing of the 2.0 top, ingress budget table
-     - planned
+     - Measured on the routed 2.0 top (run r32): the mean arrival at the ingress registers is
+       2.44 ns at the slow corner and 1.13 ns at the fast one, inside the 2.5 and 1.3 ns that the
+       budgets assume, so the budgets stand; flat timing passes at three corners
+     - flow run
    * - A3
      - The plan says that the detector lane is proved equal to the release 1.1 lane by sequential
        equivalence. No such proof is in the repository or the run records, and the commit that

@@ -8,35 +8,56 @@ Tromso-UIH goes into the chip as one hard block, ``tromso_uih``, built in IHP SG
 top's spine. The chip sees only the top's pins. The function behind them is in the Tromso-UIH
 specification and the Tromso-UIH interface document.
 
-Figures come from run r27, ``make signoff`` from a clean checkout of commit 5c38c6f, unless a row
-names another run. In r27 both levels were built from RTL to GDS and signed off with SIGNOFF PASS
-(partition 28 checks passed, top 29), and all 16 steps of ``make signoff`` passed.
-Release 1.0 is commit 2bb94d5, made in run r28 from a clean checkout beside the locked limits. It
-changes no design or flow file after r27, and every figure of its sign-off reports and flat checks
-equals r27's, so the release rows point to r27's figures. The release run is recorded in the
-Tromso-UIH README, section Releases.
+Figures come from run r32, ``make signoff`` at commit 8cc053c (release 2.0), unless a row names
+another run. In r32 both levels were laid out again on smaller outlines. The partition's ingress
+FIFOs hold 24 entries in clock-gated rows, the detector lanes' judge stages were reworked with the
+same latency, both layouts hold spare cells, the partition's hold repair keeps 0.15 ns in hand, and
+the scan legs meet the latest tree. Release 1.1's ECO is folded into the sources, so the top is
+built from ``rtl/`` directly, EVENT_SOURCE included. Run r33, ``make signoff`` from a clean
+checkout of commit ddda4a7, rebuilt the same layouts.
 
-Release 1.1 is commit 5b3385a, made in run r31 from a clean checkout beside the locked limits and
-first signed off at 6a79cf9 in run r29, with the same layouts and sign-off figures. It
-adds the EVENT_SOURCE register at 0x0024 (interface document, Top registers) to the routed 1.0 top
-by a functional ECO, and signs off the partition and the ECO top with SIGNOFF PASS. The ECO keeps
-the top's ports, pins, pin order, outline, placement and clock tree, as sign-off's frozen check
-shows, and the partition's figures of r29 equal r27's. So the outline, pin, supply and partition
-figures below hold for release 1.1 as they stand. The timing and scan chain rows of the ECO top
-name r29. The clock tables stay at r27's figures, since the ECO moved the flat clock arrivals by at
-most 9 ps (the r29 run record gives the figures). The hand-off views of release 1.1 are those of
-the ECO top, collected by ``make handoff`` in r29 and again in r31, and read back in both.
+Release 2.0 is not signed off, and release 1.1 stays the signed-off release. In r33 both levels end
+SIGNOFF PASS in ``make signoff`` (partition 30 checks, top 31), with the partition comparison
+testbench counted as an extra bench. A release counts the main bench alone, with which the
+partition catches 24 of 30 mutants against a bar of 26, so ``signoff run --release`` of the
+partition fails. One session of the hand-off read-back lies 0.015 ns from sign-off, against a
+tolerance of 0.005 ns. Both are listed under Known limits and open items.
+
+Release 1.0 is commit 2bb94d5, signed off in runs r27 and r28. Release 1.1 is commit 5b3385a,
+signed off in runs r29 and r31, and added the EVENT_SOURCE register at 0x0024 to the routed 1.0
+top by a functional ECO. The figures of both releases are in their own commits of these notes and
+in their run records.
 
 Hand-off views
 ==============
 
 ``make handoff`` collects the views of both levels from the final layouts and the sign-off runs,
 and rebuilds nothing. It refuses a SPEF older than the level's final DEF and a partition view older
-than the partition's final database. Each folder holds a ``SHA256SUMS``.
+than the partition's final database. Each folder holds a ``SHA256SUMS``. The layout views of r32
+start with these digests, which tell them apart from the views of earlier releases:
+
+.. list-table:: SHA-256 of the r33 layout views, first 16 digits
+   :header-rows: 1
+
+   * - file
+     - partition
+     - top
+   * - ``NAME.gds``
+     - ``0a5008b30dbba947``
+     - ``a8803691f0b09b75``
+   * - ``NAME.lef``
+     - ``60529d9680cf319b``
+     - ``096578e74dd90cbc``
+   * - ``NAME.v``
+     - ``45831a653ec6225d``
+     - ``62fd7bb7240cfd9c``
+
+The GDS files carry their time of writing, so their digests differ from build to build, while the
+final DEF, the LEF and the netlist of r33 equal r32's byte for byte.
 
 The SDC files of the hand-off are plain SDC and stand alone. They source no file and call no
 procedure, and every port delay is a number. ``make handoff`` writes them with the timer's
-``write_sdc``, on the routed database with the sign-off extraction of the corner and the committed
+``write_sdc`` in OpenROAD's timer, on the final DEF with the sign-off extraction of the corner and the committed
 constraints read as sign-off reads them, and then checks that every committed constraint is in the
 written file and that the file holds nothing else. The reasons of the exceptions, case analysis
 and port delays are carried over as comments. There is one file for each mode and corner, because
@@ -119,41 +140,89 @@ Things to know before using the views:
 - The flow and sign-off use the platform's cell Liberty, revision 0.1.3. The kit's own revision
   0.1.4 gives up to 0.295 ns less slack (partition, ``func`` setup at the slow corner), and every
   slack stays positive. These figures were taken on r24's views (Hand-off read-back of run r27,
-  section Cell Liberty revision). A receiver must use revision 0.1.3 to reproduce the signed-off
-  figures.
+  section Cell Liberty revision), and were not taken again on release 2.0's views. A receiver
+  must use revision 0.1.3 to reproduce sign-off's figures.
 
-In r27 the views were read back by readers other than the ones that wrote them, all but the
-typical-corner Liberty and SPEF. KLayout read the GDS and LEF, and OpenROAD's timer the netlist,
-SPEF, SDC and Liberty, each level from its own hand-off folder. The pins of the GDS and the LEF
-equal the netlist's ports bit by bit, the outlines equal the die sizes, every net with a load is
-annotated, no endpoint is unconstrained, and the worst slacks of both modes at the slow and fast
-corners lie within 0.0022 ns of sign-off's (Hand-off read-back of run r27, sections Layout views
-and Timing views).
+In r33 the views were read back by readers other than the ones that wrote them, all but the
+typical-corner Liberty and SPEF, with no file or procedure of ours beside the hand-off folders.
+KLayout read the GDS and LEF, and OpenROAD's timer the netlist, SPEF, SDC and Liberty, each level
+from its own folder. The pins of the GDS and the LEF equal the netlist's ports bit by bit (286 at
+the partition, 501 at the top), and the outlines equal the die sizes. In every timing session that
+ran, every net with a load is annotated and no endpoint is unconstrained.
 
-The hand-off of the release 1.0 databases, rebuilt by ``make handoff`` with the plain SDC files,
-was read back the same way, with no file or procedure of ours beside the hand-off folder. All
-eight timing sessions pass. Seven lie within 0.00022 ns of sign-off's worst slacks, and the
-partition's ``shift`` setup at the fast corner lies 0.0022 ns above it, as in r27 (Hand-off
-read-back of run r27, section Plain SDC files).
+.. list-table:: Hand-off timing read-back against sign-off, worst slack (run r33, ns)
+   :header-rows: 1
+
+   * - session
+     - setup, read back
+     - setup, sign-off
+     - hold, read back
+     - hold, sign-off
+   * - partition, ``func``, slow
+     - 0.987
+     - 0.987
+     - 0.385
+     - 0.385
+   * - partition, ``func``, fast
+     - 2.136
+     - 2.136
+     - 0.095
+     - 0.095
+   * - partition, ``shift``, slow
+     - 1.254
+     - 1.239
+     - 0.385
+     - 0.385
+   * - partition, ``shift``, fast
+     - 2.342
+     - 2.337
+     - 0.095
+     - 0.095
+   * - top, ``func``, slow
+     - 0.995
+     - 0.996
+     - 0.206
+     - 0.206
+   * - top, ``func``, fast
+     - 2.921
+     - 2.921
+     - 0.087
+     - 0.087
+   * - top, ``shift``, slow
+     - 10.980
+     - 10.980
+     - 0.206
+     - 0.206
+   * - top, ``shift``, fast
+     - 16.378
+     - 16.378
+     - 0.048
+     - 0.048
+
+The tolerance is 0.005 ns. Seven sessions lie within it, the largest gap being the partition's
+``shift`` setup at the fast corner (0.0050 ns). The partition's ``shift`` setup at the slow corner
+lies 0.015 ns above sign-off (see Known limits and open items). ``make signoff`` stops the
+read-back at that session, and the figures of the other sessions come from ``make -k
+handoff-readback`` on the same build.
 
 Outline and pins
 ================
 
-.. list-table:: Outline (run r27)
+.. list-table:: Outline (run r32)
    :header-rows: 1
 
    * - quantity
      - top
      - partition
    * - die
-     - 3,224.64 x 2,783.76 um (8.977 mm2, aspect 1.16)
-     - 1,582.56 x 1,247.4 um (1.974 mm2, aspect 1.27)
+     - 3,023.04 x 2,651.46 um (8.015 mm2, aspect 1.14)
+     - 1,481.76 x 1,168.02 um (1.731 mm2, aspect 1.27)
    * - core inset from the die edge
-     - 4.8 um west and east, 3.78 um south and north
+     - 4.8 um west and east, 3.78 um south, 5.46 um north
      - 4.8 um west and east, 3.78 um south and north
    * - utilization, routed
-     - 56.61%
-     - 56.63%
+     - 56.04%
+     - 56.40%
    * - signal routing
      - Metal2 to TopMetal1
      - Metal2 to Metal5
@@ -161,15 +230,16 @@ Outline and pins
      - TopMetal1 straps, TopMetal2 straps and pins
      - TopMetal1 straps and pins
 
-The partitions are placed 2x2 around the spine, ``u_pair0`` south-west in R0, ``u_pair1``
-north-west in MX, ``u_pair2`` south-east in MY and ``u_pair3`` north-east in R180. The abstract
-obstructs all layers from Metal1 to TopMetal2 over the whole outline, so no chip wire may cross
-the block.
+The top's core height is a whole number of rows, which leaves 5.46 um at the north edge. The
+partitions are placed 2x2 around the spine, ``u_pair0`` south-west in R0, ``u_pair1`` north-west
+in MX, ``u_pair2`` south-east in MY and ``u_pair3`` north-east in R180. The abstract obstructs all
+layers from Metal1 to TopMetal2 over the whole outline, so no chip wire may cross the block.
 
-The block has 501 signal pins. Each sits on the die edge as a shape 0.72 um deep and 0.20 um
-wide, and each port meets a buffer before any logic.
+The block has 501 signal pins, as in release 1.1, but their places have moved with the outline.
+Each sits on the die edge as a shape 0.72 um deep and 0.20 um wide, and each port meets a buffer
+before any logic.
 
-.. list-table:: Pin sides (run r27)
+.. list-table:: Pin sides (run r32)
    :header-rows: 1
 
    * - edge
@@ -178,50 +248,52 @@ wide, and each port meets a buffer before any logic.
      - span along the edge (um)
    * - west
      - remotes 0 and 1 (``rx0_*``, ``rx1_*``), level with the ingress pins of ``u_pair0``
-     - Metal3
-     - y 336 to 1,016
+     - Metal3 (one bit of ``rx0_tuser`` on Metal5)
+     - y 414 to 936
    * - west
      - ``clk_core``, ``clk_rx``, ``scan_clk``, ``rst_core_n``, ``rst_rx_n``, ``scan_mode``,
        ``scan_en``, ``scan_in`` and ``scan_out`` bits 0 to 11 and 24 to 27
      - Metal3 and Metal5
-     - y 1,261 to 1,318
+     - y 1,181 to 1,266
    * - west
      - remotes 2 and 3, level with the ingress pins of ``u_pair1``
-     - Metal3 (one bit of ``rx2_tuser`` on Metal5)
-     - y 1,777 to 2,457
+     - Metal3
+     - y 1,724 to 2,248
    * - east
      - remotes 4 and 5, level with ``u_pair2``
-     - Metal5 (one bit of ``rx5_tuser`` on Metal3)
-     - y 336 to 1,016
+     - Metal5 (one bit of ``rx4_tdata`` on Metal3)
+     - y 414 to 936
    * - east
      - ``scan_in`` and ``scan_out`` bits 12 to 23 and 28 to 30
      - Metal3 and Metal5
-     - y 1,260 to 1,532
+     - y 1,181 to 1,479
    * - east
      - remotes 6 and 7, level with ``u_pair3``
-     - Metal5 (one bit of ``rx6_tuser`` on Metal3)
-     - y 1,777 to 2,457
+     - Metal3
+     - y 1,724 to 2,248
    * - south
      - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``clk_apb``,
        ``rst_apb_n``, ``irq``
      - Metal2 and Metal4
-     - x 1,583 to 1,642
+     - x 1,482 to 1,541
    * - south, west end
      - ``apb_pready``, ``apb_prdata[15:0]``
      - Metal2 and Metal4
-     - x 37 to 45
+     - x 26 to 45
    * - south, east end
      - ``apb_prdata[31:16]``, ``apb_pslverr``
      - Metal2 and Metal4
-     - x 3,180 to 3,205
+     - x 2,978 to 3,010
    * - north
      - no signal pin
      -
      -
 
 The APB read-back pins sit at the ends of the south edge because the centre channel has too few
-tracks for all 88 APB nets (the specification, section Floorplan). Note that ``clk_core`` (Metal3) and
-``clk_rx`` (Metal5) share one position on the west edge, at y 1,270.50 um, on different layers.
+tracks for all 88 APB nets (the specification, section Floorplan). The three clock pins on the
+west edge lie on neighbouring Metal3 tracks, ``scan_clk`` at y 1,189.86 um, ``clk_rx`` at 1,190.70
+um and ``clk_core`` at 1,191.54 um. Note that ``rst_rx_n`` (Metal3) and ``scan_en`` (Metal5)
+share one position, at y 1,260.42 um, on different layers.
 
 Supply
 ======
@@ -229,7 +301,7 @@ Supply
 The block has one supply, VDD and VSS, with the SRAMs' array supply tied to VDD inside. Its pins
 are the TopMetal2 straps, which run east to west across the whole core.
 
-.. list-table:: TopMetal2 supply pins (run r27)
+.. list-table:: TopMetal2 supply pins (run r32)
    :header-rows: 1
 
    * - net
@@ -238,15 +310,15 @@ are the TopMetal2 straps, which run east to west across the whole core.
      - centre lines
      - extent
    * - VSS
-     - 46
+     - 44
      - 6.0 um
-     - y = 33.78 + 60 k um, k = 0 to 45
-     - x 4.8 to 3,219.84 um
+     - y = 33.78 + 60 k um, k = 0 to 43
+     - x 4.8 to 3,018.24 um
    * - VDD
-     - 46
+     - 44
      - 6.0 um
-     - y = 63.78 + 60 k um, k = 0 to 45
-     - x 4.8 to 3,219.84 um
+     - y = 63.78 + 60 k um, k = 0 to 43
+     - x 4.8 to 3,018.24 um
 
 VDD and VSS straps alternate at 30 um. TopMetal2 is the kit's top metal, so the chip's grid cannot
 pass over the block. It has to meet each strap on TopMetal2 at the strap's west or east end, across
@@ -255,43 +327,34 @@ cell rails and the result SRAM, and land directly on the partitions' TopMetal1 s
 
 The specification allows a static IR drop of 3% per rail, shared as 1.5% inside the partition and
 1.5% at the top. Each level was analysed alone with ideal supplies on all shapes of its supply
-pins. Their sum gives the drop from the top's straps to the worst cell in a partition, taken as if
-the two worst points lined up.
+pins (44 per rail at the top, 19 at the partition). Their sum gives the drop from the top's straps
+to the worst cell in a partition, taken as if the two worst points lined up.
 
-.. list-table:: Static IR drop (1.20 V, typical corner, ``func``, bench run ``test=workload``)
+.. list-table:: Static IR drop (run r32, 1.20 V, typical corner, ``func``, ``test=workload``)
    :header-rows: 1
 
-   * - run
-     - rail
+   * - rail
      - top alone
      - partition alone
      - block
      - left to the chip (3% less the block)
-   * - r27
-     - VDD
-     - 0.059% (0.708 mV)
-     - 0.050% (0.597 mV)
-     - 0.109% (1.31 mV)
+   * - VDD
+     - 0.056% (0.675 mV)
+     - 0.055% (0.657 mV)
+     - 0.111% (1.33 mV)
      - 2.89% (34.7 mV)
-   * - r27
-     - VSS
-     - 0.063% (0.758 mV)
-     - 0.031% (0.377 mV)
-     - 0.095% (1.14 mV)
-     - 2.91% (34.9 mV)
-   * - release 1.0
-     - VDD and VSS
-     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
-     - as r27
-     - as r27
-     - as r27
+   * - VSS
+     - 0.059% (0.705 mV)
+     - 0.056% (0.666 mV)
+     - 0.114% (1.37 mV)
+     - 2.89% (34.6 mV)
 
 The top's own analysis fed the straps along their whole length. A chip that feeds the straps only at
-their ends adds the drop along each 3.2 mm strap, which we have not analysed.
+their ends adds the drop along each 3.0 mm strap, which we have not analysed.
 
-The block draws 215.2 mW at the typical corner in ``func`` under ``test=workload`` (run r27), about
-179 mA at 1.20 V. Of that, each partition takes 49.11 mW, and the top's own cells and the result
-SRAM take the remaining 18.7 mW. The activity comes from a simulation without cell delays, so
+The block draws 176.4 mW at the typical corner in ``func`` under ``test=workload`` (run r32), about
+147 mA at 1.20 V. Of that, each partition takes 39.39 mW, and the top's own cells and the result
+SRAM take the remaining 18.9 mW. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
 Clocks
@@ -302,7 +365,7 @@ Each functional clock enters at its own pin and passes a clock mux at the top's 
 each tree starts at the mux output. The partitions have no clock mux. They take the muxed
 ``clk_core`` and ``clk_rx`` at their own pins.
 
-.. list-table:: Clock entry (run r27)
+.. list-table:: Clock entry (run r32)
    :header-rows: 1
 
    * - clock
@@ -311,36 +374,38 @@ each tree starts at the mux output. The partitions have no clock mux. They take 
      - mux
      - sinks
    * - ``clk_core``
-     - west, Metal3, y 1,270.50
+     - west, Metal3, y 1,191.54
      - 8.5106
      - ``u_clock_mux_core.u_mux``
-     - the top's core logic and result SRAM, and ``clk_core`` of the four partitions (24,165
+     - the top's core logic and result SRAM, and ``clk_core`` of the four partitions (22,213
        flops and 29 SRAM clock pins in all)
    * - ``clk_rx``
-     - west, Metal5, y 1,270.50
+     - west, Metal3, y 1,190.70
      - 16.276
      - ``u_clock_mux_rx.u_mux``
-     - ``clk_rx`` of the four partitions (10,760 flops), no flop of the top
+     - ``clk_rx`` of the four partitions (8,136 flops, the FIFO storage behind 48 row clock gates
+       in each partition), no flop of the top
    * - ``clk_apb``
-     - south, Metal2, x 1,590.24
+     - south, Metal4, x 1,485.60
      - 20.0
      - ``u_clock_mux_apb.u_mux``
      - the APB slave and the APB side of the bridge (91 flops)
    * - ``scan_clk``
-     - west, Metal3, y 1,267.14
+     - west, Metal3, y 1,189.86
      - 40.0
      - A1 of all three
      - all three trees, in ``shift`` only
 
-In ``shift`` the scan clock leaves its pin through a port buffer, which drives the ``clk_core`` mux
-and the ``clk_rx`` leg beside it and, through three repeaters, the 1.5 mm leg to the ``clk_apb``
-mux at the spine's centre. Delay cells on the A1 pins of the ``clk_rx`` and ``clk_apb`` muxes bring
-those two trees' arrival to that of the ``clk_core`` tree, so the scan clock reaches the three trees
-balanced. The functional clocks never pass them, and ``func`` is unchanged. The flow places delay
-cells once the tree is built (one in r27) and trims each leg again on the extracted wires of the
-routed top.
+In ``shift`` the scan clock leaves its pin through a port buffer, which drives the delay cells of
+the ``clk_core`` and ``clk_rx`` legs beside their muxes and, through three repeaters, the 1.44 mm
+leg to the ``clk_apb`` delay cells beside the APB mux at the spine's centre. The delay cells on the
+A1 pins bring each tree's centre to that of the latest tree, so the scan clock reaches the three
+trees balanced. The functional clocks never pass them, and ``func`` is unchanged. The clock-gated
+FIFO rows put the partitions' ``clk_rx`` tree after the core tree, so in release 2.0 the core and
+APB legs take delay as well. The flow places delay cells once the tree is built and trims each leg
+again on the extracted wires of the routed top.
 
-.. list-table:: Scan clock leg cells in the top's final DEF (run r27)
+.. list-table:: Scan clock leg cells in the top's final DEF (run r32)
    :header-rows: 1
 
    * - cell
@@ -348,36 +413,48 @@ routed top.
      - placed at (um)
      - drives
      - delay at the slow corner (ns)
-   * - ``scan_leg_port7387``
+   * - ``scan_leg_port6864``
      - ``sg13g2_buf_8``
-     - 8.64, 1,266.30
-     - A1 of ``u_clock_mux_core.u_mux``, the ``clk_rx`` delay cell and the first repeater
+     - 11.04, 1,190.70
+     - the ``clk_core`` and ``clk_rx`` delay cells and the first repeater
      -
-   * - ``scan_leg_repeater7392``, ``scan_leg_repeater7390``, ``scan_leg_repeater7388``
+   * - ``scan_leg_repeater6869``, ``scan_leg_repeater6867``, ``scan_leg_repeater6865``
      - ``sg13g2_buf_8``
-     - x 441.60, 813.12 and 1,184.64
+     - x 418.08, 803.52 and 1,126.56
      - each the next, the last the first ``clk_apb`` delay cell
      -
-   * - ``scan_leg_clk_apb_clock_tree_07393``
+   * - ``scan_leg_clk_core_clock_tree_06870``
+     - ``sg13g2_dlygate4sd2_1``
+     - 56.16, 1,190.70
+     - A1 of ``u_clock_mux_core.u_mux``
+     - 0.293, after the tree, on estimated wires
+   * - ``scan_leg_clk_apb_clock_tree_06871``
      - ``sg13g2_dlygate4sd3_1``
-     - 1,554.72, 1,277.64
+     - 1,452.00, 1,198.26
      - the second ``clk_apb`` delay cell
-     - 0.601, after the tree, on estimated wires
-   * - ``scan_leg_clk_apb_detail_route_09588``
+     - 0.600, after the tree, on estimated wires
+   * - ``scan_leg_clk_apb_clock_tree_16872``
+     - ``sg13g2_dlygate4sd1_1``
+     - 1,464.96, 1,198.26
+     - the third ``clk_apb`` delay cell
+     - 0.201, after the tree, on estimated wires
+   * - ``scan_leg_clk_apb_detail_route_09067``
      - ``sg13g2_dlygate4sd2_1``
-     - 1,580.64, 1,277.64
+     - 1,480.32, 1,202.04
      - A1 of ``u_clock_mux_apb.u_mux``
-     - 0.246, after routing, on extracted wires
-   * - ``scan_leg_clk_rx_detail_route_09587``
+     - 0.265, after routing, on extracted wires
+   * - ``scan_leg_clk_rx_detail_route_09066``
      - ``sg13g2_dlygate4sd2_1``
-     - 16.80, 1,270.08
+     - 37.92, 1,186.92
      - A1 of ``u_clock_mux_rx.u_mux``
-     - 0.227, after routing, on extracted wires
+     - 0.246, after routing, on extracted wires
 
-The delays are the flow's own estimates as each cell went in. After the tree the ``clk_rx`` leg was
-0.044 ns short of the ``clk_core`` tree's centre, within the flow's 0.1 ns tolerance, so it took its
-cell only in the trim, where the extracted wires put it 0.271 ns short. After the trim the flow
-puts the ``clk_rx`` leg 0.044 ns short of that centre and the ``clk_apb`` leg 0.003 ns past it.
+The delays are the flow's own estimates as each cell went in. After the tree the ``clk_rx`` tree
+was the latest, at 2.609 ns, and the ``clk_core`` and ``clk_apb`` legs were 0.264 and 0.776 ns
+short of it. On the extracted wires of the routed top the ``clk_core`` tree, with its cell, became
+the latest at 2.602 ns, and the trim gave the ``clk_rx`` and ``clk_apb`` legs one cell each. After
+the trim the flow puts the ``clk_rx`` leg 0.012 ns short of that centre and the ``clk_apb`` leg
+0.070 ns past it, within the flow's 0.1 ns tolerance.
 
 The muxes are plain multiplexer cells. ``scan_mode`` must therefore change only while the clocks on
 both legs are held low, to avoid a clock glitch.
@@ -418,127 +495,121 @@ both legs are held low, to avoid a clock glitch.
 
 Insertion is measured flat across both levels, as the late rising arrival at each clock pin from
 the chip's clock pin. "Inside a partition" is the latest arrival behind a partition's own clock
-pin, less the arrival at that pin. Skew is the spread over all flops of the clock at both levels,
-and path skew the largest launch to capture difference over the worst path to each flop. Clock
-gates and SRAM clock pins are left out of the flop figures. All r27 figures lie within the
-clock plan of the specification, section Clocking.
+pin, less the arrival at that pin. Flop skew is the spread over all flops of the clock at both
+levels, the skew with SRAM clock pins the spread over those flops and the SRAM clock pins, and path
+skew the largest launch to capture difference over the worst path to each flop. Clock gates are
+left out of the figures. All r32 figures lie within the clock plan of the specification, section
+Clocking, which bounds both skews to 0.6 ns.
 
-.. list-table:: Flat clock figures, ``func`` (ns)
+.. list-table:: Flat clock figures, ``func`` (run r32, ns)
    :header-rows: 1
 
    * - clock
      - corner
-     - run
      - insertion to any sink
      - flops, earliest to latest
      - mean flop arrival
      - inside a partition
      - flop skew
+     - skew with SRAM clock pins
      - path skew
    * - ``clk_core``
      - slow
-     - r27
-     - 2.637
-     - 2.294 to 2.637
-     - 2.377
-     - 1.173
-     - 0.343
-     - 0.275
+     - 2.456
+     - 2.170 to 2.456
+     - 2.296
+     - 1.217
+     - 0.286
+     - 0.431
+     - 0.217
    * - ``clk_core``
      - typical
-     - r27
-     - 1.630
-     - 1.441 to 1.630
-     - 1.500
-     - 0.747
-     - 0.189
-     - 0.154
+     - 1.526
+     - 1.371 to 1.526
+     - 1.466
+     - 0.791
+     - 0.156
+     - 0.221
+     - 0.127
    * - ``clk_core``
      - fast
-     - r27
-     - 1.072
-     - 0.950 to 1.072
-     - 1.002
-     - 0.515
-     - 0.122
-     - 0.114
-   * - ``clk_rx``
-     - slow
-     - r27
-     - 2.194
-     - 2.126 to 2.194
-     - 2.163
-     - 0.864
-     - 0.067
-     - 0.032
-   * - ``clk_rx``
-     - typical
-     - r27
-     - 1.445
-     - 1.387 to 1.445
-     - 1.418
-     - 0.559
-     - 0.058
-     - 0.025
-   * - ``clk_rx``
-     - fast
-     - r27
-     - 1.032
-     - 0.969 to 1.032
-     - 0.997
-     - 0.396
-     - 0.063
-     - 0.031
-   * - ``clk_apb``
-     - slow
-     - r27
-     - 1.349
-     - 1.323 to 1.349
-     - 1.339
-     - not used
-     - 0.026
-     - 0.024
-   * - ``clk_apb``
-     - typical
-     - r27
-     - 0.859
-     - 0.819 to 0.859
-     - 0.837
-     - not used
-     - 0.040
-     - 0.028
-   * - ``clk_apb``
-     - fast
-     - r27
-     - 0.578
-     - 0.532 to 0.578
+     - 1.013
+     - 0.909 to 1.013
+     - 0.986
      - 0.548
+     - 0.104
+     - 0.144
+     - 0.096
+   * - ``clk_rx``
+     - slow
+     - 2.465
+     - 2.298 to 2.465
+     - 2.403
+     - 1.181
+     - 0.167
+     - no SRAM
+     - 0.110
+   * - ``clk_rx``
+     - typical
+     - 1.635
+     - 1.511 to 1.635
+     - 1.581
+     - 0.771
+     - 0.124
+     - no SRAM
+     - 0.079
+   * - ``clk_rx``
+     - fast
+     - 1.150
+     - 1.051 to 1.150
+     - 1.102
+     - 0.530
+     - 0.100
+     - no SRAM
+     - 0.055
+   * - ``clk_apb``
+     - slow
+     - 1.413
+     - 1.375 to 1.413
+     - 1.386
      - not used
-     - 0.046
+     - 0.038
+     - no SRAM
+     - 0.037
+   * - ``clk_apb``
+     - typical
+     - 0.907
+     - 0.866 to 0.907
+     - 0.875
+     - not used
+     - 0.041
+     - no SRAM
      - 0.040
-   * - all clocks
-     - all corners
-     - release 1.0
-     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
-     - as r27
-     - as r27
-     - as r27
-     - as r27
-     - as r27
+   * - ``clk_apb``
+     - fast
+     - 0.615
+     - 0.570 to 0.615
+     - 0.581
+     - not used
+     - 0.045
+     - no SRAM
+     - 0.044
 
 To balance ``clk_core`` against other blocks, the mean flop arrival is the figure to use, with the
 flop skew as the spread around it.
 
-The 29 SRAM clock pins on ``clk_core`` arrive at 2.092 to 2.330 ns at the slow corner, 1.329 to
-1.441 ns at the typical corner and 0.897 to 0.929 ns at the fast corner (run r27), ahead of the
-mean flop arrival by the tree's own imbalance. No scheduled offset is used, and the offset table of
-the specification is empty.
+The partition's ``clk_rx`` tree now passes the row clock gates of the ingress FIFOs, which adds a
+stage inside the partition (1.181 ns at the slow corner). The 29 SRAM clock pins on ``clk_core``
+arrive at 2.025 to 2.134 ns at the slow corner, 1.305 to 1.328 ns at the typical corner and 0.869
+to 0.894 ns at the fast corner, up to 0.271, 0.160 and 0.117 ns ahead of the mean flop arrival by
+the tree's own imbalance. No scheduled offset is used, and the offset table of the specification
+is empty.
 
 In ``shift`` the same check times the three trees from ``scan_clk``, through the scan legs and the
-muxes, and takes the skew over all 35,016 flops of both levels as one clock. It gives path skew
+muxes, and takes the skew over all 30,440 flops of both levels as one clock. It gives path skew
 for the three trees together only.
 
-.. list-table:: Flat clock figures, ``shift`` (run r27, ns)
+.. list-table:: Flat clock figures, ``shift`` (run r32, ns)
    :header-rows: 1
 
    * - tree
@@ -548,148 +619,142 @@ for the three trees together only.
      - mean flop arrival
      - inside a partition
      - flop skew
+     - skew with SRAM clock pins
      - path skew
    * - ``clk_core``
      - slow
-     - 2.809
-     - 2.466 to 2.809
-     - 2.549
-     - 1.173
-     - 0.343
+     - 2.926
+     - 2.640 to 2.926
+     - 2.766
+     - 1.217
+     - 0.286
+     - 0.431
      -
    * - ``clk_rx``
      - slow
-     - 2.671
-     - 2.603 to 2.671
-     - 2.640
-     - 0.864
-     - 0.067
+     - 2.915
+     - 2.749 to 2.915
+     - 2.854
+     - 1.181
+     - 0.167
+     - no SRAM
      -
    * - ``clk_apb``
      - slow
-     - 2.661
-     - 2.635 to 2.661
-     - 2.651
+     - 2.864
+     - 2.827 to 2.864
+     - 2.837
      - not used
-     - 0.026
+     - 0.038
+     - no SRAM
      -
    * - all three
      - slow
-     - 2.809
-     - 2.466 to 2.809
-     - 2.577
+     - 2.926
+     - 2.640 to 2.926
+     - 2.789
      -
-     - 0.343
+     - 0.286
+     - 0.431
+     - 0.217
+   * - ``clk_core``
+     - typical
+     - 1.817
+     - 1.661 to 1.817
+     - 1.756
+     - 0.791
+     - 0.156
+     - 0.221
+     -
+   * - ``clk_rx``
+     - typical
+     - 1.914
+     - 1.791 to 1.914
+     - 1.861
+     - 0.771
+     - 0.124
+     - no SRAM
+     -
+   * - ``clk_apb``
+     - typical
+     - 1.815
+     - 1.775 to 1.815
+     - 1.784
+     - not used
+     - 0.041
+     - no SRAM
+     -
+   * - all three
+     - typical
+     - 1.914
+     - 1.661 to 1.914
+     - 1.784
+     -
+     - 0.253
+     - 0.319
+     - 0.133
+   * - ``clk_core``
+     - fast
+     - 1.208
+     - 1.105 to 1.208
+     - 1.181
+     - 0.548
+     - 0.104
+     - 0.144
+     -
+   * - ``clk_rx``
+     - fast
+     - 1.340
+     - 1.241 to 1.340
+     - 1.292
+     - 0.530
+     - 0.100
+     - no SRAM
+     -
+   * - ``clk_apb``
+     - fast
+     - 1.240
+     - 1.195 to 1.240
+     - 1.206
+     - not used
+     - 0.045
+     - no SRAM
+     -
+   * - all three
+     - fast
+     - 1.340
+     - 1.105 to 1.340
+     - 1.211
+     -
+     - 0.236
      - 0.275
-   * - ``clk_core``
-     - typical
-     - 1.731
-     - 1.542 to 1.731
-     - 1.601
-     - 0.747
-     - 0.189
-     -
-   * - ``clk_rx``
-     - typical
-     - 1.737
-     - 1.679 to 1.737
-     - 1.709
-     - 0.559
-     - 0.058
-     -
-   * - ``clk_apb``
-     - typical
-     - 1.678
-     - 1.638 to 1.678
-     - 1.655
-     - not used
-     - 0.040
-     -
-   * - all three
-     - typical
-     - 1.737
-     - 1.542 to 1.737
-     - 1.634
-     -
-     - 0.195
-     - 0.169
-   * - ``clk_core``
-     - fast
-     - 1.138
-     - 1.016 to 1.138
-     - 1.067
-     - 0.515
-     - 0.122
-     -
-   * - ``clk_rx``
-     - fast
-     - 1.226
-     - 1.163 to 1.226
-     - 1.191
-     - 0.396
-     - 0.063
-     -
-   * - ``clk_apb``
-     - fast
-     - 1.138
-     - 1.092 to 1.138
-     - 1.107
-     - not used
-     - 0.046
-     -
-   * - all three
-     - fast
-     - 1.226
-     - 1.016 to 1.226
-     - 1.105
-     -
-     - 0.211
-     - 0.180
-   * - all trees
-     - all corners
-     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
-     - as r27
-     - as r27
-     - as r27
-     - as r27
-     - as r27
+     - 0.132
 
-The skew over all flops is within the 0.6 ns target at every corner. At the slow corner it equals
-the ``clk_core`` tree's own spread, so the legs add nothing there. At the fast corner the
-``clk_rx`` tree's mean lies 0.124 ns after that of the ``clk_core`` tree. On r24's layouts, before
-the delay cells, the same check found 0.663 ns at the slow corner, 0.429 ns typical and 0.332 ns
-fast (run record r25, the detector lane's window bits as packed vectors, section Shift-mode clock
-balance).
+Both skews are within the 0.6 ns target at every corner. At the slow corner the skew over all flops
+equals the ``clk_core`` tree's own spread, so the legs add nothing to it there, and with the SRAM
+clock pins it is 0.431 ns. The legs are balanced on the trees' centres at the slow corner, and the
+``clk_rx`` tree's mean lies 0.088, 0.105 and 0.111 ns after that of the ``clk_core`` tree at the
+slow, typical and fast corners.
 
 The sign-off command times each level alone and takes the scan clock's mean arrival over the top's
-registers as the reference of the port budgets. In r24 the APB port registers came 0.554 ns before
-that mean at the slow corner, and the command's ``clock_skew_ns`` read 0.631 ns against the 0.6 ns
-target. In r27, with the delay cells, the farthest port register lies 0.061 ns from the mean at the
-slow corner, and the top's ``clock_skew_ns`` reads 0.327 ns.
+registers as the reference of the port budgets. In r32 the farthest port register lies 0.052 ns
+from that mean at the slow corner, and the top's ``clock_skew_ns`` reads 0.272 ns.
 
-.. list-table:: Scan clock in ``shift``, sign-off (ns)
+.. list-table:: Scan clock in ``shift``, sign-off (run r32, ns)
    :header-rows: 1
 
    * - figure
-     - run
      - slow
      - typical
      - fast
    * - mean arrival over the top's registers
-     - r27
-     - 2.563
-     - 1.586
-     - 1.031
+     - 2.703
+     - 1.688
+     - 1.115
    * - farthest port register from that mean
-     - r27
-     - 0.061 early (``u_correlator.u_flag_table.lists[1134]``)
-     - 0.036 early
-     - 0.054 late (``u_apb_slave.prdata[1]``)
-   * - the figures above
-     - release 1.0
-     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
-     - as r27
-     - as r27
+     - 0.052 late (``u_correlator.gen_engine[0].u_mac_engine.accumulator_real[34]``)
+     - 0.041 late (``u_apb_slave.request_write_data[18]``)
+     - 0.067 late (``u_apb_slave.request_write_data[18]``)
 
 Each chain stays in one functional domain, so no shift path crosses between the trees.
 
@@ -757,37 +822,28 @@ register whose arrival lies nearest the mean arrival of its clock at each corner
      - 10.0 / 0
      - 10.0 / 0
 
-.. list-table:: Mean register arrival behind the reference pins, top timed alone (ns)
+.. list-table:: Mean register arrival behind the reference pins, top timed alone (run r32, ns)
    :header-rows: 1
 
    * - clock, mode
-     - run
      - slow
      - typical
      - fast
    * - ``clk_core``, ``func``
-     - r27
-     - 2.399
-     - 1.491
-     - 0.968
+     - 2.256
+     - 1.412
+     - 0.928
    * - ``clk_apb``, ``func``
-     - r27
-     - 1.281
-     - 0.801
-     - 0.522
+     - 1.318
+     - 0.832
+     - 0.552
    * - ``scan_clk``, ``shift``
-     - r27
-     - 2.563
-     - 1.586
-     - 1.031
-   * - all clocks
-     - release 1.0
-     - r27's figures, reproduced exactly by the release run r28 (README, section Release 1.0)
-     - as r27
-     - as r27
+     - 2.703
+     - 1.688
+     - 1.115
 
 As an example, an APB input may arrive up to 10.0 ns after the ``clk_apb`` edge reaches the top's
-APB registers, which at the slow corner is 1.281 ns after the edge at the pin.
+APB registers, which at the slow corner is 1.318 ns after the edge at the pin.
 
 The budgets assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output, with a
 2.5074 ns transition limit and a fanout limit of 8. The raw resets carry no budget. In ``func``
@@ -833,122 +889,89 @@ The sign-off configuration holds each ingress port to one budget at all corners,
 inputs and 10.1 ns for ``tready``. The partition bounds its raw resets to 3.0 ns in ``func`` and
 10.0 ns in ``shift``.
 
+The budgets are those of release 1.1. They assume that the chip's ``clk_rx`` edge reaches the
+partitions' ingress registers 2.5 ns after the pin at the slow corner and 1.3 ns after it at the
+fast corner. In r32 the mean arrival there is 2.44 ns at the slow corner and 1.13 ns at the fast
+corner, so the longer ``clk_rx`` tree of the clock-gated rows stays inside what the budgets assume.
+
 Timing results
 --------------
 
 Flat timing reads both levels' netlists and SPEF from the sign-off runs, with the top's SDC of the
-mode. The top alone is the sign-off command's run on the top with the partition's timing views.
-Flat timing was not run at the typical corner in r27, because ``make signoff`` times flat at the
-slow and fast corners only. At the typical corner each level was timed alone by sign-off.
+mode, at all three corners. The top alone is the sign-off command's run on the top with the
+partition's timing views, and the partition alone is its run on the partition with the
+partition's own constraints.
 
-.. list-table:: Worst slack (ns)
+.. list-table:: Worst slack (run r32, ns)
    :header-rows: 1
 
    * - mode
      - corner
-     - run
      - setup, flat
      - hold, flat
      - setup, top alone
      - hold, top alone
+     - setup, partition alone
+     - hold, partition alone
    * - ``func``
      - slow
-     - r27
-     - 0.474
-     - 0.223
-     - 0.330
-     - 0.227
+     - 0.575
+     - 0.206
+     - 0.996
+     - 0.206
+     - 0.987
+     - 0.385
    * - ``func``
      - typical
-     - r27
-     - not run
-     - not run
-     - 1.847
-     - 0.139
+     - 2.263
+     - 0.129
+     - 2.210
+     - 0.129
+     - 1.708
+     - 0.196
    * - ``func``
      - fast
-     - r27
-     - 2.700
-     - 0.053
-     - 2.682
-     - 0.091
+     - 2.968
+     - 0.087
+     - 2.921
+     - 0.087
+     - 2.136
+     - 0.095
    * - ``shift``
      - slow
-     - r27
-     - 8.723
-     - 0.223
-     - 11.589
-     - 0.227
+     - 8.802
+     - 0.206
+     - 10.980
+     - 0.206
+     - 1.239
+     - 0.385
    * - ``shift``
      - typical
-     - r27
-     - not run
-     - not run
-     - 14.848
-     - 0.139
+     - 13.017
+     - 0.129
+     - 14.427
+     - 0.129
+     - 1.936
+     - 0.196
    * - ``shift``
      - fast
-     - r27
-     - 15.613
-     - 0.024
-     - 16.673
-     - 0.091
-   * - both modes
-     - all corners
-     - release 1.0
-     - r27's figures, reproduced exactly by the release run r28 (README, section Releases)
-     - as r27
-     - as r27
-     - as r27
-   * - ``func``
-     - slow
-     - r29, release 1.1
-     - 0.457
-     - 0.223
-     - 0.311
-     - 0.227
-   * - ``func``
-     - typical
-     - r29, release 1.1
-     - not run
-     - not run
-     - 1.835
-     - 0.139
-   * - ``func``
-     - fast
-     - r29, release 1.1
-     - 2.691
-     - 0.053
-     - 2.673
-     - 0.091
-   * - ``shift``
-     - slow
-     - r29, release 1.1
-     - 8.683
-     - 0.223
-     - 11.498
-     - 0.227
-   * - ``shift``
-     - typical
-     - r29, release 1.1
-     - not run
-     - not run
-     - 14.774
-     - 0.139
-   * - ``shift``
-     - fast
-     - r29, release 1.1
-     - 15.599
-     - 0.025
-     - 16.629
-     - 0.091
+     - 15.451
+     - 0.050
+     - 16.378
+     - 0.048
+     - 2.337
+     - 0.095
 
-The worst ``func`` setup path at the slow corner is the same in every set, from ``scan_in[24]`` to
-the scan input of the flag table flop ``u_correlator.u_flag_table.lists[69]``. Flat hold is
-tightest in ``shift`` at the fast corner, on the core-to-rx crossings into the partitions'
-synchronizer first stages (``u_fifo0.read_gray[5]`` to ``u_fifo0.u_read_pointer_sync.stage1[5]``),
-which ``shift`` times as one clock. In ``func`` it is tightest at an SRAM input in each partition
-(``u_capture.queue[0][6]`` to ``u_snapshot`` ``A_DIN[6]``).
+The worst flat ``func`` setup path at the slow corner runs from ``rx2_tvalid`` into the registered
+``tready`` of ``u_pair1/u_fifo0`` (``rx_tready``). The top alone is tightest from ``scan_in[9]`` to
+``u_pair1/scan_in[3]``, and the partition alone on its 3.0 ns bound of the raw reset, from
+``rst_rx_n`` to ``u_fifo1.u_rx_reset_sync.stage1``. Flat hold is tightest in ``shift`` at the fast
+corner, on the crossing from the bridge's acknowledge into the first stage of the APB side's
+synchronizer (``u_bridge_core.acknowledge`` to ``u_apb_slave.u_acknowledge_sync.stage1``), which
+``shift`` times as one clock. In ``func`` it is tightest at the result SRAM's data input
+(``u_correlator.u_result_writer.memory_write_data[0]`` to ``u_result.u_macro`` ``A_DIN[0]``). In
+the partition alone hold is tightest at the average SRAM's address from the power stage
+(``u_power.stage3_address[3]`` to ``u_average``, fast corner).
 
 Resets
 ======
@@ -957,7 +980,7 @@ The three resets are active low, asserted asynchronously and released through a 
 synchronizer in each domain that uses them. ``rst_core_n`` and ``rst_rx_n`` reach the partitions
 raw, and each partition synchronizes them itself.
 
-.. list-table::
+.. list-table:: Resets (pins of run r32)
    :header-rows: 1
 
    * - reset
@@ -966,17 +989,17 @@ raw, and each partition synchronizes them itself.
      - minimum length
      - synchronized in
    * - ``rst_core_n``
-     - west, Metal5, y 1,312.50
+     - west, Metal3, y 1,259.58
      - ``clk_core``, ``clk_rx``, ``clk_apb``
      - 80 ns
      - the top (``u_reset_sync_core``) and each partition
    * - ``rst_rx_n``
-     - west, Metal3, y 1,313.34
+     - west, Metal3, y 1,260.42
      - ``clk_rx``, ``clk_core``
      - 66 ns
      - each partition
    * - ``rst_apb_n``
-     - south, Metal2, x 1,620.00
+     - south, Metal2, x 1,500.96
      - ``clk_apb``, ``clk_core``
      - 80 ns
      - the top (``u_reset_sync_apb``)
@@ -1002,58 +1025,144 @@ tester must hold all three resets high while it shifts.
 Scan
 ====
 
-All flops except the synchronizer stages are scan flops, and the flow stitches the chains after
-global placement. Each chain stays within one functional clock domain, so it needs no lockup latch.
-The SRAMs are not in the chains, and their BIST inputs are tied off. ``scan_en`` also opens the
-clock gate of the top's flag table through its test enable.
+All flops except the synchronizer stages and the spare flops are scan flops, and the flow stitches
+the chains after global placement. Each chain stays within one functional clock domain, so it
+needs no lockup latch. The SRAMs are not in the chains, and their BIST inputs are tied off.
 
 ``scan_in[6p+c]`` and ``scan_out[6p+c]`` belong to chain c of partition p, and bits 24 to 30 to
 the top's own chains, 31 chains in all.
 
-.. list-table:: Scan chains (run r27; release 1.1 as noted, run r29)
+.. list-table:: Scan chains (run r32)
    :header-rows: 1
 
    * - bits
      - chains
      - domain
      - length (flops)
-   * - 6p
-     - partition p, chain 0
+   * - 6p to 6p+2
+     - partition p, chains 0 to 2
      - ``clk_core``
-     - 1,244
-   * - 6p+1 to 6p+3
-     - partition p, chains 1 to 3
+     - 1,122 each
+   * - 6p+3
+     - partition p, chain 3
      - ``clk_core``
-     - 1,245 each
+     - 1,123
    * - 6p+4, 6p+5
      - partition p, chains 4 and 5
      - ``clk_rx``
-     - 1,328 each
-   * - 24
+     - 1,000 each
+   * - 24 to 28
      - top
      - ``clk_core``
-     - 681 (release 1.1: 685)
-   * - 25
+     - 683 each
+   * - 29
      - top
      - ``clk_core``
-     - 682 (release 1.1: 686)
-   * - 26 to 29
-     - top
-     - ``clk_core``
-     - 682 each
+     - 684
    * - 30
      - top
      - ``clk_apb``
      - 85
 
-That makes 34,716 scan flops, 7,635 in each partition and 4,176 in the top, and 34,724 in release
-1.1, whose ECO stitches its 8 new flops into chains 24 and 25. The shift clock is
-25 MHz, so a load of the longest chain (1,328 flops) takes 53.1 us. In r27 the scan shift
+That makes 30,140 scan flops, 6,489 in each partition and 4,184 in the top. The shift clock is
+25 MHz, so a load of the longest chain (1,123 flops) takes 44.9 us. In r32 the scan shift
 simulation of the routed netlists shifted a pattern through all 31 chains and saw each leave its
-``scan_out`` after exactly its length, and in r29 it did so on the ECO top.
+``scan_out`` after exactly its length.
+
+Clock gates sit in the scan clock's path in two places, and ``scan_en`` opens both through their
+test enables. Each partition has 48 clock-gated storage rows, 24 in each ingress FIFO, and each
+row's gate passes the clock whenever ``scan_en`` is high, so the rows shift with their chains. The
+top's flag table has one gate of its own. The spare flops are in no chain and their clocks are
+tied, so they neither shift nor load (section Spare cells).
 
 The controls in each mode are those of the case analysis table under Clocks. ``scan_mode`` and
 ``scan_en`` are static in each mode, and the chip must hold both at 0 in operation.
+
+Spare cells
+===========
+
+Both levels hold spare cells for metal-only ECOs, in groups of 18 cells. A group fills two rows of
+31.20 um (7.56 um tall) and covers 230.4 um2. The groups sit on a grid over the core, one to each
+tile, at the free rows nearest the tile's centre. Tiles that fall on macros, their halos or the
+result SRAM hold no group.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - kind in the name
+     - master
+     - per group
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - ``and2``, ``or2``, ``a21oi``, ``o21ai``
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+   * - ``inv``, ``buf``
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 1 each
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 1
+   * - ``gate``
+     - ``sg13g2_slgcp_1`` (integrated clock gate)
+     - 1
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+
+.. list-table:: Spare cells by level (run r32)
+   :header-rows: 1
+
+   * - level
+     - grid
+     - groups
+     - cells
+     - area
+   * - partition
+     - 7 x 6 tiles of 200 x 200 um, 9 tiles on macros or halos (x0y0 to x4y0, x0y5, x3y5 to x5y5)
+     - 33
+     - 594
+     - 7,604 um2 (1.16% of the scan netlist's cell area)
+   * - top
+     - 10 x 2 tiles of 300 x 136 um over the spine, 2 tiles on the result SRAM (x0y1, x1y1)
+     - 18
+     - 324
+     - 4,148 um2 (0.92%)
+   * - block
+     - four partitions and the top
+     - 150
+     - 2,700
+     - 34,565 um2
+
+A cell is named ``spare_x<column>y<row>_<kind>_<n>`` after its tile, counted from x0y0 in the
+south-west corner of the level's core, so that an ECO script finds a cell by name and place. In
+the top the partitions' spares carry the instance path, as ``u_pair2/spare_x3y2_mux2_0``. The
+flow's ``spare_cells.rpt`` of each level gives the lower left corner of every group, in the
+partition's own coordinates for the partition. The groups of the partition lie at y 79.38,
+279.72, 480.06, 680.40, 880.74 and 1,081.08 um and those of the top at y 1,254.96 to 1,262.52 um
+(south row) and 1,394.82 um (north row).
+
+Every input is tied, to ``spare_x<column>y<row>_tie_lo_<n>`` (n = 0 to 3) or, for the flop's
+reset, to ``spare_x<column>y<row>_tie_hi_0``, so data, selects, clocks, scan enable and scan input
+are low and the reset is inactive. A tie cell drives at most 8 inputs, the fanout limit of the
+constraints, hence four tie-low cells. Outputs are left open. The spares go in right after the
+floorplan, before the supply grid and placement, with a FIRM placement status and dont_touch on
+the cells and their tie nets, so that placement works around them and no repair sizes, moves or
+removes them. They stay out of the scan chains and the clock trees. The spare check of each level
+compares the spares of the floorplan with those of the final database. In r32 both levels passed
+it, with every group whole, every input on its group's tie, every output open, and no spare moved,
+resized, removed or added. The spares are in the hand-off netlists and SPEF.
+
+An ECO takes the cells that it needs from the nearest group, clears the dont_touch marks of each
+cell and of the tie nets that it rewires, moves the cell's inputs from the tie net to the new
+drivers and connects its output, and routes the changed nets on the metal and via layers alone.
+The cells stay where they are placed. A spare flop or clock gate taken into use also needs a clock
+from a leaf of its tree, and a spare flop a place in a scan chain or a stated reason why it has
+none. The other inputs of a used cell stay on their tie.
 
 Known limits and open items
 ===========================
@@ -1066,54 +1175,71 @@ Known limits and open items
      - figure
      - run
      - state
-   * - Flat hold in ``shift`` is thin on the core-to-rx crossings into the partitions'
-       synchronizer first stages, which ``shift`` times as one clock
-     - +0.024 ns (fast)
-     - r27
+   * - The partition's mutant check fails with the locked bench. Release 1.1's four survivors
+       remain, and two new ones lie in the reworked detector arithmetic of lane 1 (a constant bit
+       of the masked add, and bit 19 of the neighbour sum stuck at 1 in the product with
+       ``scale[3:0]``).
+       The partition comparison bench, which compares the partition with its release 1.1 RTL at
+       every port in every cycle, goes in as an extra bench of the partition's sign-off.
+     - 24 of 30 caught by the main bench against a bar of 26, 28 of 30 with the comparison bench
+       (control 19 of 20)
+     - r33
+     - open: ``make signoff`` passes, a release fails
+   * - Hand-off read-back of the partition's ``shift`` setup at the slow corner. The path ends at
+       ``capture_count0[3]``. The hand-off SDC is written in OpenROAD's timer, so its port delays
+       count from sign-off's reference register, but the read-back puts 0.015 ns less on the output
+       buffer that drives the port's long wire than sign-off does.
+     - 1.254 ns read back against sign-off's 1.239 ns, 0.015 ns apart against 0.005 ns
+     - r33
+     - open
+   * - Ingress bursts are bounded by the interface document, section Ingress streams: a whole
+       spectrum at one beat per ``clk_rx`` cycle on each remote of a partition, then at least 32
+       ``clk_rx`` cycles without tvalid. Heavier traffic, such as two spectra back to back on both
+       remotes, is taken without loss, but ``tready`` falls and holds beats back, and
+       ``event_overflow`` reports it.
+     - unit testbench: nothing held back with the 32-cycle gap, also at a core period of 8.8 ns;
+       with no gap 85 and 80 beats held back in 24 bursts on the two lanes, none lost
+     - r32
+     - interface limit, stated for the chip
+   * - Flat hold in ``shift`` is thin on the crossing from the bridge's acknowledge into the first
+       stage of the APB side's synchronizer, which ``shift`` times as one clock
+     - +0.050 ns (fast)
+     - r32
      - positive, open
    * - The sign-off RTL check is not a full proof. Some compare points rest on random simulation
        only, with no difference found in 64 runs of 20,000 cycles.
-     - 74 of 24,135 compare points (partition), 293 of 13,555 (top)
-     - r27
+     - 100 of 20,697 compare points (partition), 293 of 13,579 (top)
+     - r32
      - open
-   * - Flat timing at the typical corner not run
-     - none
-     - r27
-     - open, the top alone is timed there
    * - The flow and sign-off use the platform's cell Liberty, revision 0.1.3. The kit's revision
        0.1.4 gives less slack.
      - up to 0.295 ns less, every slack positive
      - r24 views
      - use revision 0.1.3 to reproduce sign-off
-   * - The SDC files sourced the sign-off command's SDC procedure file, which the hand-off does not
-       contain. The hand-off SDC files are now plain SDC, one for each mode and corner.
-     - read back within 0.0022 ns of sign-off's worst slacks
-     - release 1.0 databases, rebuilt by ``make handoff``
-     - closed
    * - Liberty views leave out exceptions with ``-through`` or ``-to`` and use nominal wires
      - none
-     - r27
+     - r32
      - open, use the flat set for sign-off
    * - Fast views and the fast sign-off corner use -55 C SRAM models with -40 C cells
      - none
-     - r27
+     - r32
      - kit limit
    * - DRC ran the kit's main rules only, with the partitions and SRAMs as black boxes at the top.
        The extra rules and density were not checked.
      - 0 markers at each level
-     - r27
+     - r32
      - density and a flat DRC of the chip remain to be run
    * - Drop along the TopMetal2 straps when fed only at their ends not analysed
-     - block 0.109% (VDD) with ideal straps
-     - r27
+     - block 0.114% (VSS) with ideal straps
+     - r32
      - open
    * - Glitch power left out (activity without cell delays)
-     - 215.2 mW
-     - r27
+     - 176.4 mW
+     - r32
      - open
    * - Cell counts above the plan's estimate, so the outlines are larger than planned
-     - 39,282 and 22,547 cells without buffers against 14,000 and 17,000
-     - r27
+     - 30,814 and 22,599 cells without buffers against 14,000 and 17,000
+     - r32
      - known limit
    * - Only ``func`` and ``shift`` are constrained. A capture cycle (``scan_mode`` 1, ``scan_en`` 0)
        has no constraints of its own, and no test patterns have been generated.
@@ -1121,21 +1247,12 @@ Known limits and open items
      -
      - open
    * - Path skew counts the worst path to each flop only, not all launch and capture pairs
-     - 0.275 ns (``clk_core``, slow)
-     - r27
+     - 0.217 ns (``clk_core``, slow)
+     - r32
      - open
-   * - The lock check is not applicable in a clean checkout with no lock beside it
-     - none
-     - r27
-     - passed in the release run r28, made beside the lock
-   * - Release 1.0 run
-     - reproduced r27's figures exactly, both levels SIGNOFF PASS with ``--release``
-     - r28
-     - closed, recorded in the README, section Release 1.0
 
-Run r27 closed four items of r24. The partition's RTL register check passes on the recoded
-detector windows, the scan clock's skew in ``shift`` is within the 0.6 ns target, the top's global
-route ends with no gcell edge over capacity, and the hand-off views were read back.
+Release 1.1's item of flat timing not run at the typical corner is closed, since flat timing now
+runs at all three corners, and the lock check passed in r32.
 
 Open questions for the chip team:
 

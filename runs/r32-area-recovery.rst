@@ -167,15 +167,15 @@ What failed or stayed open
 
 - Partition mutants: 24 of 30 caught by the locked bench, against a bar of 26 (control draw 19 of
   20). Release 1.1's four survivors remain, and two new ones lie in the reworked detector
-  arithmetic of lane 1: a constant bit of the masked add (a neighbour that is not counted adds 256
-  to S) and bit 19 of S stuck at 1 in S x scale[3:0]. The bench's decisions are never close to the
-  threshold, and most of its runs use a scale of 0x20, whose low nibble is 0. Runs of every bench
-  test with further seeds caught neither. The partition's comparison bench against release 1.1,
-  listed as an extra bench, is the test that the new RTL needs (``runs/b02-partition-compare.rst``).
+  arithmetic of lane 1. Runs of every bench test with further seeds caught neither. The partition
+  comparison testbench, added after r32 as an extra bench, catches 28 of 30, and the partition's
+  whole sign-off then ends SIGNOFF PASS with 30 checks and the top's with 31
+  (``runs/b02-partition-compare.rst``). At a release sign-off counts the main bench alone.
 - Hand-off read-back: the partition's ``shift`` setup slack at the slow corner reads 1.254 ns from
-  the hand-off views against sign-off's 1.239 ns, 0.014 ns apart against the check's 0.005 ns. The
-  path ends at ``capture_count0[2]``, and the two timers count the port delay from different
-  reference registers. In ``shift`` every flop is on ``scan_clk``, the gated ``clk_rx`` rows now sit
-  0.1 to 0.2 ns after the core flops, and the register nearest the mean arrival falls in the gap
-  between the two groups, where the two sessions pick different ones. Every other session lies
-  within 0.005 ns.
+  the hand-off views against sign-off's 1.239 ns, 0.015 ns apart against the check's 0.005 ns, on
+  the path to ``capture_count0[3]``. Two causes showed. The layout tool's form of sign-off's SDC
+  helper picked another reference register for the port delays (``window_average[2][22]`` in place
+  of sign-off's ``[14][30]``), so the hand-off SDC is now written in OpenROAD, which picks
+  sign-off's. The gap stayed, since the two timers also differ by 0.015 ns on the output buffer that
+  drives the port's long wire (0.349 against 0.364 ns, with 0.0008 ns on the wire itself in
+  sign-off and none in the read-back). Every other session lies within 0.005 ns.
