@@ -174,7 +174,7 @@ What failed or stayed open
 - Hand-off read-back: the partition's ``shift`` setup slack at the slow corner reads 1.254 ns from
   the hand-off views against sign-off's 1.239 ns, 0.015 ns apart against the check's 0.005 ns, on
   the path to ``capture_count0[3]``. Two causes showed. The layout tool's form of sign-off's SDC
-  helper picked another reference register for the port delays (``window_average[2][22]`` in place
+  procedures picked another reference register for the port delays (``window_average[2][22]`` in place
   of sign-off's ``[14][30]``), so the hand-off SDC is now written in OpenROAD, which picks
   sign-off's. The gap stayed, since the two timers also differ by 0.015 ns on the output buffer that
   drives the port's long wire (0.349 against 0.364 ns, with 0.0008 ns on the wire itself in
