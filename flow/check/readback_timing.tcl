@@ -91,27 +91,6 @@ set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
 write_sdc -no_timestamp -digits 6 $report_dir/effective.sdc
 
-# OWN LIBERTY VIEW
-# Every bit port of the netlist must be a pin of this level's own view of the corner, and back.
-load_step "read_liberty [file tail $own_view]" [list read_liberty $own_view] 0
-set view_cell [get_lib_cells -quiet ${block}_$corner/$block]
-if {$view_cell eq ""} {
-    lappend failures "no cell $block in library ${block}_$corner of [file tail $own_view]"
-    set view_pins {}
-} else {
-    set view_pins [lsort [lmap pin [get_lib_pins -quiet ${block}_$corner/$block/*] {
-        if {[$pin is_bus]} continue
-        get_full_name $pin
-    }]]
-}
-set ports [lsort [lmap port [get_ports *] { get_property $port full_name }]]
-foreach name $ports {
-    if {[lsearch -sorted -exact $view_pins $name] < 0} { lappend failures "port $name has no pin in [file tail $own_view]" }
-}
-foreach name $view_pins {
-    if {[lsearch -sorted -exact $ports $name] < 0} { lappend failures "pin $name of [file tail $own_view] is no port" }
-}
-
 # ANNOTATION
 # A driver counts only where its net reaches a load: an input that drives nothing and a buffer
 # output that the layout left open have no wire to extract, and are counted apart.
@@ -197,6 +176,31 @@ foreach {side word} {max setup min hold} {
         }
     }
     report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -digits 3 > $report_dir/$word.rpt
+}
+
+# OWN LIBERTY VIEW
+# Every bit port of the netlist must be a pin of this level's own view of the corner, and back. The
+# view is read only once the slacks are taken: it holds a cell of the design's own name, and read
+# ahead of the first timing update it made the timer drop the extracted wires of the nets on the
+# design's ports (capture_count0[3] of the partition then had 10 fF of load in place of 12.7 fF, and
+# the path to it 0.015 ns less delay).
+load_step "read_liberty [file tail $own_view]" [list read_liberty $own_view] 0
+set view_cell [get_lib_cells -quiet ${block}_$corner/$block]
+if {$view_cell eq ""} {
+    lappend failures "no cell $block in library ${block}_$corner of [file tail $own_view]"
+    set view_pins {}
+} else {
+    set view_pins [lsort [lmap pin [get_lib_pins -quiet ${block}_$corner/$block/*] {
+        if {[$pin is_bus]} continue
+        get_full_name $pin
+    }]]
+}
+set ports [lsort [lmap port [get_ports *] { get_property $port full_name }]]
+foreach name $ports {
+    if {[lsearch -sorted -exact $view_pins $name] < 0} { lappend failures "port $name has no pin in [file tail $own_view]" }
+}
+foreach name $view_pins {
+    if {[lsearch -sorted -exact $ports $name] < 0} { lappend failures "pin $name of [file tail $own_view] is no port" }
 }
 
 lappend figures ports [llength $ports] view_pins [llength $view_pins] unannotated_nets [llength $unannotated] \
