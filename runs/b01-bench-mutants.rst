@@ -347,7 +347,7 @@ Still unchecked: the bench in the four-state simulator, where ``test=reset_apb,e
 still fails on the known read of mask word 0x8518 and ``test=reset_all`` on result entry 500. The
 ``event_resets`` part of that run has no mismatch, and the other two extended runs pass there. On
 the bench of 5b3385a the two runs give 1 mismatch in 755 comparisons and 4 in 2,082; both stand in
-``tb/pending``.
+``tb/pending`` (``signoff/pending`` from release 2.0 on).
 
 Interrupt handler order (test ``event_handler``)
 ------------------------------------------------
