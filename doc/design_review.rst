@@ -9,7 +9,7 @@ over the fixed plan found C1 to C6, and the plan was fixed for every one. Later 
 the architecture is reviewed the same way.
 
 The status column tells where each check lives. "bench" is a testbench run, "flow run" is a run of
-the implementation flow or one of our scripts on its results, and "planned" is a run that belongs
+the implementation flow or one of the project's scripts on its results, and "planned" is a run that belongs
 to a later flow stage.
 
 .. list-table::
@@ -201,7 +201,7 @@ specification and the interface document alone, before the ECO was built. The re
 resets of one domain, the bridge's crossing, mode changes to ``shift``, hold at the fast corner and
 placement room, and found E1 to E17. The plan and the interface document were fixed for each, and
 the rows below say where it is checked. "sign-off" is the sign-off run of the ECO top, and "own
-check" one of our scripts on the ECO top.
+check" one of the project's scripts on the ECO top.
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +342,10 @@ Release 2.0 area plan
 
 The area plan (specification, section Release 2.0 area plan) was reviewed after its RTL change,
 from the specification, the interface document, the changed ingress FIFO and detector lane, the
-FIFO's unit testbench, the partition's constraints and its flow settings. We worked through
+FIFO's unit testbench, the partition's constraints and its flow settings. The review worked through
 spectrum edges, gaps and bursts, then crossings and resets, scan and test, and timing. For timing
-we synthesized the partition from the RTL of commit 704139d and laid it out to the filled database
-with the flow's own settings, which we call the review layout below. Its figures come from the
+the partition was synthesized from the RTL of commit 704139d and laid out to the filled database
+with the flow's own settings, called the review layout below. Its figures come from the
 flow's timing on extracted wires at the slow and fast corners. The review found A1 to A5, and the
 fixes below were made after it.
 
@@ -436,14 +436,14 @@ fixes below were made after it.
      - Reworded.
      - unit testbench, burst test at 8.81 ns
 
-We checked the following and found it sound:
+The following was checked and found sound:
 
 - The pointer code. The 48 codes are the reflected Gray code of the count plus 8, every step
   including 47 to 0 changes one bit, and pointer 0 crosses as 0. ``make unit-benches`` passes all
   its runs (three seeds, core periods of 8.6 to 8.8 ns, jittered synchronizers).
 - Equality with release 1.1. The two FIFOs stay cycle-equal up to a release 1.1 write-side count of
-  23, not only the testbench's limit of 20. We raised the limit to 23 in a copy and ran the double
-  burst of A1, which compared 12,112 and 12,201 ``clk_rx`` cycles without a difference.
+  23, not only the testbench's limit of 20. With the limit raised to 23 in a copy, the double
+  burst of A1 compared 12,112 and 12,201 ``clk_rx`` cycles without a difference.
 - Resets. The unit testbench's reset and overload tests pass, and so does the four-state reset
   simulation of the RTL (``make reset-simulation``, 501 of 501). An asynchronous reset drops the
   gate enable through ``tready``. Only the row under the write pointer can see a short clock pulse

@@ -123,7 +123,7 @@ and the fast views and the fast sign-off corner pair -40 C cells with -55 C SRAM
 Things to know before using the views:
 
 - The top's Liberty views are estimates, because they rest on the partition's timing model and not
-  on its netlist. For chip sign-off we recommend timing the block flat, as our flat checks do: the
+  on its netlist. For chip sign-off the block is best timed flat, as the project's flat checks do: the
   top's netlist with the partition's netlist in each of ``u_pair0`` to ``u_pair3``, the top's SPEF,
   the partition's SPEF once per instance (``read_spef -path u_pairN``), the kit's Liberty of the
   corner and the top's SDC of the mode and corner. Its reference pins are the top registers
@@ -350,7 +350,7 @@ to the worst cell in a partition, taken as if the two worst points lined up.
      - 2.89% (34.6 mV)
 
 The top's own analysis fed the straps along their whole length. A chip that feeds the straps only at
-their ends adds the drop along each 3.0 mm strap, which we have not analysed.
+their ends adds the drop along each 3.0 mm strap, which has not been analysed.
 
 The block draws 176.4 mW at the typical corner in ``func`` under ``test=workload`` (run r32), about
 147 mA at 1.20 V. Of that, each partition takes 39.39 mW, and the top's own cells and the result
@@ -852,7 +852,7 @@ both levels, and in ``shift`` by half a shift period (20.0 ns) from its pin to e
 hold checks are cut.
 
 The partition's budgets bind the top's own layout at the ``u_pairN`` pins, and flat timing checks
-them there. We give them for reference. Core-side ports and the ingress count from the mean
+them there. They are given for reference. Core-side ports and the ingress count from the mean
 arrival at the partition's own registers. The ingress budgets are the chip's 7.3 ns plus 1.5 ns of
 the top's wires, referred to those registers through the top's ``clk_rx`` trunk and the
 partition's tree (the specification, section Partition port budgets).
@@ -1010,7 +1010,7 @@ specification, section Resets.
 
 The resets may be asserted together and in any order. Neither document fixes an order of release.
 Each domain may be reset alone, and no port accepts a transfer until the logic behind it is out of
-reset, so we take any order of release to be allowed. What each port does after its release is in
+reset, so any order of release is taken to be allowed. What each port does after its release is in
 the interface document, section Ports in reset. In short:
 
 - ``rxN_tready`` rises at most 8 ``clk_rx`` cycles after the later of the two FIFO sides is
@@ -1256,7 +1256,7 @@ runs at all three corners, and the lock check passed in r32.
 
 Open questions for the chip team:
 
-- The interface document gives no order of release for the resets. We read the design as allowing
+- The interface document gives no order of release for the resets. The design is read as allowing
   any order, and a sentence there would settle it.
 - The abstract obstructs TopMetal2 over the whole outline, pins included. Whether the chip's grid
   tool accepts a connection onto the strap ends inside that obstruction has not been tried.

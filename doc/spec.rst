@@ -74,7 +74,7 @@ handshake levels cross between them, each through a two-flop synchronizer. FIFO 
 payloads are read in the other domain only after the synchronized pointer or request shows them
 stable.
 
-We have two modes. In ``func`` the design runs on its three functional clocks. In ``shift``
+The design has two modes. In ``func`` the design runs on its three functional clocks. In ``shift``
 ``scan_mode`` and ``scan_en`` are 1 and clock muxes at the top's roots of ``clk_core``, ``clk_rx``
 and ``clk_apb`` select ``scan_clk``, so the shift clock runs on the balanced functional trees. The
 partition has no clock mux and no ``scan_clk`` port. Its shift constraints create ``scan_clk`` on
@@ -231,7 +231,7 @@ is d = w[alpha-1:0], with d = 0 for alpha = 0, and every bin of a spectrum sees 
 
 Because the step is odd, d takes every value of 0 to 2^alpha - 1 exactly once in any 2^alpha
 successive spectra, and within each residue class of the spectrum number modulo 2^k it is spread
-evenly at a spacing of 2^k. We chose this sequence over two simpler ones. The low bits of a plain
+evenly at a spacing of 2^k. This sequence was chosen over two simpler ones. The low bits of a plain
 spectrum count ramp slowly, and an input alternating between 100 and 300 at alpha = 8 then swings
 between about 200 and 248. The same bits in reverse order line up with any input of period two, and
 leave a band around the mean in which the average never moves (it stopped at 232).
@@ -717,7 +717,7 @@ over the four partitions, and for the SRAM groups over all 17 SRAMs of both leve
 In the shift mode the hold figures are the same, because the clock muxes feed the scan clock into
 the same trees, and every setup figure is above 31 ns at the 40 ns scan period.
 
-We also see no offset that would gain anything:
+No offset is seen that would gain anything:
 
 - An early SRAM clock moves slack from the write side to the read side. At the slow corner the
   loop SRAMs have both sides close together (``u_average`` 1.198 ns read and 1.495 ns write,

@@ -229,8 +229,8 @@ Only Verilator runs the bench in the project, where both pass.
 Release 1.1 bench on the ECO top
 --------------------------------
 
-Release 1.1 adds EVENT_SOURCE at 0x0024. The bench change is ``eco/bench.patch``, and we ran the
-sign-off command's design, bench, coverage and mutants checks on ``signoff/tromso_uih_eco.toml``
+Release 1.1 adds EVENT_SOURCE at 0x0024. The bench change is ``eco/bench.patch``, and the
+sign-off command's design, bench, coverage and mutants checks ran on ``signoff/tromso_uih_eco.toml``
 with both patches of 761233a applied by ``make eco-sources``. The tests were written from the
 Tromso-UIH interface (Top registers, Ports in reset, Where requests meet) without reading the RTL
 patch.
@@ -284,8 +284,8 @@ cycle as the other top registers, which no port shows. In the Verilator run::
 Every sweep must meet the event in the write's cycle at least once, and each EVENT_SOURCE sweep
 must also have the event one cycle before the write, or the run fails.
 
-We saw the new checks fail on bad inputs. We gave a copy of the release 1.0 register file an
-EVENT_SOURCE of our own, written from the interface document, and ran the new tests in the
+The new checks were seen failing on bad inputs. A copy of the release 1.0 register file was given
+an EVENT_SOURCE written from the interface document, and the new tests ran in the
 four-state simulator on it and on faulty copies. The correct copy passes every test, and each
 faulty copy fails:
 
@@ -340,8 +340,8 @@ this draw fell on the EVENT_SOURCE logic.
 A second draw (``--seed 1``, mutants alone) caught 26 of 30 and 16 of 20, and none of its mutants
 fell on EVENT_SOURCE either. Its eight survivors lie in logic that release 1.1 leaves as it was
 (``pair_merge.sv``, ``bridge_core.sv``, ``power_code.sv``, ``detector_lane.sv``,
-``bin_arbiter.sv`` and ``snapshot_capture.sv``), and we have not read them. The RTL patch is
-therefore checked by the tests above and by our own faulty copies, not by a drawn mutant.
+``bin_arbiter.sv`` and ``snapshot_capture.sv``), and they were not read. The RTL patch is
+therefore checked by the tests above and by the project's faulty copies, not by a drawn mutant.
 
 Still unchecked: the bench in the four-state simulator, where ``test=reset_apb,event_resets``
 still fails on the known read of mask word 0x8518 and ``test=reset_all`` on result entry 500. The
@@ -388,7 +388,7 @@ cycles):
    * - after the write-back
      - 38
 
-We saw the check fail on a bad input. A scratch copy of the bench that plays the other order (read
+The check was seen failing on a bad input. A scratch copy of the bench that plays the other order (read
 EVENT_SOURCE, write it back, then clear IRQ_STATUS) ended with 338 errors. In the three cases with
 two bits, 50, 51 and 55 of 65 trials lost the second event, every one of them between the read and
 the IRQ_STATUS clear, for example::

@@ -4,7 +4,7 @@ Flat checks of the r06 partition and the r08 top
 The chip holds four copies of the hardened ``remote_pair`` (``u_pair0`` to ``u_pair3``) in
 ``tromso_uih``. Sign-off times each level alone, and the top sees the partition only through its
 Liberty views, so paths that run from the top's clock port through a partition to a flop, and
-paths that cross the partition edge, are timed whole nowhere else. We link both levels flat in the
+paths that cross the partition edge, are timed whole nowhere else. The checks link both levels flat in the
 layout tool: the top's ``final.v`` with the partition's in each instance (``link_design -hier``),
 the top's SPEF, the partition's SPEF once per instance (``read_spef -path u_pairN``), the kit's
 Liberty of one corner, and the top's SDC of one mode with the tree built, read after the wires as
@@ -312,7 +312,7 @@ clock together, in both modes and at every corner. In ``shift`` it holds for eac
 ``scan_clk`` over all three trees. The layout is unchanged.
 
 The script fails when that skew is over the limit, and also when any SRAM clock pin of the design
-has no clock arrival, since such a pin would otherwise drop out of the figures. We ran it on the
+has no clock arrival, since such a pin would otherwise drop out of the figures. It ran on the
 sign-off folders of release 1.0 (run r28, ``build/signoff/*.full``, whose figures equal r27's),
 with the outputs in a folder of their own::
 
