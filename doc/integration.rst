@@ -13,15 +13,15 @@ another run. In r32 both levels were laid out again on smaller outlines. The par
 FIFOs hold 24 entries in clock-gated rows, the detector lanes' judge stages were reworked with the
 same latency, both layouts hold spare cells, the partition's hold repair keeps 0.15 ns in hand, and
 the scan legs meet the latest tree. Release 1.1's ECO is folded into the sources, so the top is
-built from ``rtl/`` directly, EVENT_SOURCE included. Run r33, ``make signoff`` from a clean
-checkout of commit ddda4a7, rebuilt the same layouts.
+built from ``rtl/`` directly, EVENT_SOURCE included. Runs r33 and r34, ``make signoff`` from
+clean checkouts of commits ddda4a7 and 521deff, rebuilt the same layouts.
 
-Release 2.0 is not signed off, and release 1.1 stays the signed-off release. In r33 both levels end
+Release 2.0 is not signed off, and release 1.1 stays the signed-off release. In r34 both levels end
 SIGNOFF PASS in ``make signoff`` (partition 30 checks, top 31), with the partition comparison
-testbench counted as an extra bench. A release counts the main bench alone, with which the
-partition catches 24 of 30 mutants against a bar of 26, so ``signoff run --release`` of the
-partition fails. One session of the hand-off read-back lies 0.015 ns from sign-off, against a
-tolerance of 0.005 ns. Both are listed under Known limits and open items.
+testbench counted as an extra bench, and all 21 steps of ``make signoff`` pass. A release counts
+the main bench alone, with which the partition catches 24 of 30 mutants against a bar of 26, so
+``signoff run --release`` of the partition fails. This is listed under Known limits and open
+items.
 
 Release 1.0 is commit 2bb94d5, signed off in runs r27 and r28. Release 1.1 is commit 5b3385a,
 signed off in runs r29 and r31, and added the EVENT_SOURCE register at 0x0024 to the routed 1.0
@@ -36,15 +36,15 @@ and rebuilds nothing. It refuses a SPEF older than the level's final DEF and a p
 than the partition's final database. Each folder holds a ``SHA256SUMS``. The layout views of r32
 start with these digests, which tell them apart from the views of earlier releases:
 
-.. list-table:: SHA-256 of the r33 layout views, first 16 digits
+.. list-table:: SHA-256 of the r34 layout views, first 16 digits
    :header-rows: 1
 
    * - file
      - partition
      - top
    * - ``NAME.gds``
-     - ``0a5008b30dbba947``
-     - ``a8803691f0b09b75``
+     - ``c67ce27e3eba1c37``
+     - ``b5af86f91a4d2d09``
    * - ``NAME.lef``
      - ``60529d9680cf319b``
      - ``096578e74dd90cbc``
@@ -52,8 +52,9 @@ start with these digests, which tell them apart from the views of earlier releas
      - ``45831a653ec6225d``
      - ``62fd7bb7240cfd9c``
 
-The GDS files carry their time of writing, so their digests differ from build to build, while the
-final DEF, the LEF and the netlist of r33 equal r32's byte for byte.
+The GDS and SPEF files carry their time of writing, so their digests differ from build to build,
+while the final DEF, the LEF and the netlist of r33 and r34 equal r32's byte for byte, and the SPEF
+files of r33 and r34 differ in their date line alone.
 
 The SDC files of the hand-off are plain SDC and stand alone. They source no file and call no
 procedure, and every port delay is a number. ``make handoff`` writes them with the timer's
@@ -143,14 +144,14 @@ Things to know before using the views:
   section Cell Liberty revision), and were not taken again on release 2.0's views. A receiver
   must use revision 0.1.3 to reproduce sign-off's figures.
 
-In r33 the views were read back by readers other than the ones that wrote them, all but the
+In r34 the views were read back by readers other than the ones that wrote them, all but the
 typical-corner Liberty and SPEF, with no file or procedure of ours beside the hand-off folders.
 KLayout read the GDS and LEF, and OpenROAD's timer the netlist, SPEF, SDC and Liberty, each level
 from its own folder. The pins of the GDS and the LEF equal the netlist's ports bit by bit (286 at
 the partition, 501 at the top), and the outlines equal the die sizes. In every timing session that
 ran, every net with a load is annotated and no endpoint is unconstrained.
 
-.. list-table:: Hand-off timing read-back against sign-off, worst slack (run r33, ns)
+.. list-table:: Hand-off timing read-back against sign-off, worst slack (run r34, ns)
    :header-rows: 1
 
    * - session
@@ -169,17 +170,17 @@ ran, every net with a load is annotated and no endpoint is unconstrained.
      - 0.095
      - 0.095
    * - partition, ``shift``, slow
-     - 1.254
+     - 1.239
      - 1.239
      - 0.385
      - 0.385
    * - partition, ``shift``, fast
-     - 2.342
+     - 2.337
      - 2.337
      - 0.095
      - 0.095
    * - top, ``func``, slow
-     - 0.995
+     - 0.996
      - 0.996
      - 0.206
      - 0.206
@@ -199,11 +200,11 @@ ran, every net with a load is annotated and no endpoint is unconstrained.
      - 0.048
      - 0.048
 
-The tolerance is 0.005 ns. Seven sessions lie within it, the largest gap being the partition's
-``shift`` setup at the fast corner (0.0050 ns). The partition's ``shift`` setup at the slow corner
-lies 0.015 ns above sign-off (see Known limits and open items). ``make signoff`` stops the
-read-back at that session, and the figures of the other sessions come from ``make -k
-handoff-readback`` on the same build.
+The tolerance is 0.005 ns, and every session lies within 0.000001 ns of sign-off. In r33 the
+partition's ``shift`` setup at the slow corner read 1.254 ns, 0.015 ns above sign-off. The gap came
+from the read-back itself, which read the partition's own Liberty view ahead of the first timing
+update, so that the timer dropped the extracted wires of the port nets. The hand-off files are the
+same in both runs (Hand-off read-back of run r27, section Release 2.0).
 
 Outline and pins
 ================
@@ -1183,15 +1184,16 @@ Known limits and open items
        every port in every cycle, goes in as an extra bench of the partition's sign-off.
      - 24 of 30 caught by the main bench against a bar of 26, 28 of 30 with the comparison bench
        (control 19 of 20)
-     - r33
-     - open: ``make signoff`` passes, a release fails
-   * - Hand-off read-back of the partition's ``shift`` setup at the slow corner. The path ends at
-       ``capture_count0[3]``. The hand-off SDC is written in OpenROAD's timer, so its port delays
-       count from sign-off's reference register, but the read-back puts 0.015 ns less on the output
-       buffer that drives the port's long wire than sign-off does.
-     - 1.254 ns read back against sign-off's 1.239 ns, 0.015 ns apart against 0.005 ns
-     - r33
-     - open
+     - r33, r34
+     - open: ``make signoff`` passes, a release fails; the row
+       ``*:release_mutants:remote_pair`` of ``signoff/pending``
+   * - Hand-off read-back of the partition's ``shift`` setup at the slow corner, 0.015 ns from
+       sign-off in r33. The read-back read the partition's own Liberty view ahead of the first
+       timing update, which made the timer drop the port nets' extracted wires; it now reads the
+       view after the slacks.
+     - 1.239 ns read back and in sign-off
+     - r34
+     - closed
    * - Ingress bursts are bounded by the interface document, section Ingress streams: a whole
        spectrum at one beat per ``clk_rx`` cycle on each remote of a partition, then at least 32
        ``clk_rx`` cycles without tvalid. Heavier traffic, such as two spectra back to back on both

@@ -195,6 +195,11 @@ SRAM clock pins, ``build/h_handoff/bad`` for the hand-off SDC files) named on th
        partition's fast Liberty
      - missing pin shape, unannotated SPEF pins and a Liberty warning; exit 2 each
        (``handoff-readback.rst``)
+   * - ``flow/check/readback_timing.tcl``, own Liberty view read after the slacks (commit 265b994)
+     - a copy of r33's partition hand-off whose ``remote_pair_slow.lib`` renames the pin
+       ``event_trigger``
+     - the Liberty warning, the port without a pin and the pin without a port; exit 1
+       (``handoff-readback.rst``, section Release 2.0)
    * - ``flow/check/readback_timing.tcl``, hand-off SDC files
      - a copy of the hand-off with ``source /opt/signoff/sdc.tcl`` put back at the head of
        ``remote_pair_func_slow.sdc``, and the committed ``tromso_uih_shift.sdc`` without its

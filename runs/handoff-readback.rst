@@ -157,7 +157,8 @@ worst path, ``u_capture.count[2]`` to the output ``capture_count1[2]``, with the
 register (``u_fifo0.u_write_pointer_sync.stage2[3]``) and the same required time (3.475 ns). The
 data arrives at 1.090 ns in the read-back and at 1.093 ns in sign-off. The stages agree up to the
 output buffer that drives the port, which takes 0.130 ns in the read-back and 0.132 ns in
-sign-off. We have not traced the cause further. In r24 every session lay within 0.000001 ns.
+sign-off. The cause was not traced then; it is in section Release 2.0 below. In r24 every session
+lay within 0.000001 ns.
 
 All eight r27 sessions pass with these results:
 
@@ -176,7 +177,7 @@ Cell Liberty revision
 The flow, the views and sign-off use the platform's cell Liberty (revision 0.1.3). The kit in
 ``$PDK_ROOT`` carries revision 0.1.4, whose timing differs. The check therefore reads the cell
 Liberty from ``PLATFORM_DIR``. The SRAM Liberty comes from the kit, as in sign-off. On r24's views
-we also ran the timing sessions once with the kit's revision, with ``PLATFORM_DIR`` pointing at a
+the timing sessions were also run once with the kit's revision, with ``PLATFORM_DIR`` pointing at a
 folder that holds the kit's cell Liberty beside the platform's LEFs. This was not repeated on r27's
 views.
 
@@ -243,8 +244,8 @@ not know. The SPEF is read once, before the SDC, because no arrival search runs 
 read. The LEFs are still read, so that a pin that a LEF and its Liberty do not share stops the
 session.
 
-We rebuilt the hand-off of the release 1.0 databases (the build of run r28) with ``make handoff``
-into a folder of our own and read it back with ``make -j4 handoff-readback``. Both passed, in 46 s
+The hand-off of the release 1.0 databases (the build of run r28) was rebuilt with ``make handoff``
+into a separate folder and read back with ``make -j4 handoff-readback``. Both passed, in 46 s
 (three sessions side by side) and 61 s.
 
 .. list-table:: Worst setup slack (ns) of the plain SDC files against sign-off's, release 1.0 databases
@@ -347,6 +348,67 @@ In run r29 ``make handoff handoff-readback`` collected and read back the views o
 of the ECO top, with the plain SDC files. Every session passed: both layout sessions, and the
 eight timing sessions with setup within 0.0022 ns and hold within 0.000001 ns of sign-off's (the
 ECO top's ``func`` setup at the slow corner 0.311 ns, 0.0003 ns apart).
+
+Release 2.0
+-----------
+
+In run r33 (commit ddda4a7) the partition's ``shift`` setup at the slow corner read back 1.254 ns
+against sign-off's 1.239 ns, 0.015 ns apart against the tolerance of 0.005 ns. Both runs report
+the path from ``u_capture.count[8]`` to the output ``capture_count0[3]``, with the same reference
+register and required time (4.222 ns). The arrival differs at the output buffer ``output12791``
+(``sg13g2_buf_1``), which drives the port: 0.349 ns with its input wire in the read-back against
+0.364 ns in sign-off.
+
+The cause lay in the read-back itself. It read the level's own Liberty view, which holds a cell of
+the design's own name, after the SPEF and ahead of the first timing update. From then on the timer
+gave the nets on the design's ports no extracted wire: the net of ``capture_count0[3]`` carried
+the port's 10 fF and no wire, where sign-off counts 12.70 fF. Read in the same session with a
+timing update before the view, the path gives sign-off's 1.2392 ns to the picosecond; with the view
+read first, 1.2541 ns. The same cause made the 0.0022 ns of the partition's ``shift`` session at
+the fast corner in r27 (section Timing views above), which was not traced then: on release 1.1's
+hand-off folder (run r31, whose partition is release 1.0's), the read-back of commit 265b994
+gives that session sign-off's slack within 0.000001 ns, and the partition's ``func`` sessions
+stay 0.000218 and 0.000034 ns from it as before.
+
+From commit 265b994 the read-back takes the slacks first and reads the own view last, for its pin
+comparison alone. On r33's hand-off folder, all eight sessions then lie within 0.000001 ns of
+sign-off's worst slacks:
+
+.. list-table:: Read-back of r33's hand-off at commit 265b994, worst slack (ns)
+   :header-rows: 1
+
+   * - session
+     - setup, read back and sign-off
+     - hold, read back and sign-off
+   * - partition, ``func``, slow
+     - 0.987
+     - 0.385
+   * - partition, ``func``, fast
+     - 2.136
+     - 0.095
+   * - partition, ``shift``, slow
+     - 1.239
+     - 0.385
+   * - partition, ``shift``, fast
+     - 2.337
+     - 0.095
+   * - top, ``func``, slow
+     - 0.996
+     - 0.206
+   * - top, ``func``, fast
+     - 2.921
+     - 0.087
+   * - top, ``shift``, slow
+     - 10.980
+     - 0.206
+   * - top, ``shift``, fast
+     - 16.378
+     - 0.048
+
+The own-view comparison still fails on a bad input: with the pin ``event_trigger`` renamed in a
+copy of ``remote_pair_slow.lib``, the partition's ``shift`` session at the slow corner ends with
+exit 1 on the Liberty warning, on the port without a pin and on the pin without a port. The
+release run r34 (``r34-release-signoff.rst``) runs the read-back within ``make signoff``.
 
 Not read
 --------

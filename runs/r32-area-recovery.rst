@@ -176,6 +176,9 @@ What failed or stayed open
   the path to ``capture_count0[3]``. Two causes showed. The layout tool's form of sign-off's SDC
   procedures picked another reference register for the port delays (``window_average[2][22]`` in place
   of sign-off's ``[14][30]``), so the hand-off SDC is now written in OpenROAD, which picks
-  sign-off's. The gap stayed, since the two timers also differ by 0.015 ns on the output buffer that
-  drives the port's long wire (0.349 against 0.364 ns, with 0.0008 ns on the wire itself in
-  sign-off and none in the read-back). Every other session lies within 0.005 ns.
+  sign-off's. The gap stayed, and the output buffer that drives the port's long wire took 0.015 ns
+  less in the read-back (0.349 against 0.364 ns, with 0.0008 ns on the wire itself in sign-off and
+  none in the read-back). Every other session lies within 0.005 ns. That remaining gap was later
+  traced to the read-back itself, which read the partition's own Liberty view ahead of the first
+  timing update and so lost the port nets' extracted wires; from commit 265b994 every session
+  matches sign-off (run r34, ``runs/r34-release-signoff.rst``).

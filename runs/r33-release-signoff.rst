@@ -41,5 +41,11 @@ What stops release 2.0
    ``shift`` sessions, which ``make signoff`` leaves out after the failure, match sign-off to the
    picosecond.
 
+   Found after this run: the gap lay in the read-back, not between the timers. It read the
+   partition's own Liberty view ahead of the first timing update, and the timer then dropped the
+   extracted wires of the port nets (Hand-off read-back of run r27, section Release 2.0). From
+   commit 265b994 the read-back takes the slacks first, and in run r34 every session matches
+   sign-off (``runs/r34-release-signoff.rst``).
+
 Not run here: CI is recorded in the README; the typical-corner Liberty and SPEF views are not read
 back, as in earlier releases.
