@@ -476,6 +476,7 @@ ci:
 .PHONY: top-early-synth ci
 
 # OWN CHECKS
+include flow/check/antenna.mk
 include flow/check/flat.mk
 include flow/check/offsets.mk
 include flow/check/readback.mk
