@@ -296,6 +296,22 @@ west edge lie on neighbouring Metal3 tracks, ``scan_clk`` at y 1,189.86 um, ``cl
 um and ``clk_core`` at 1,191.54 um. Note that ``rst_rx_n`` (Metal3) and ``scan_en`` (Metal5)
 share one position, at y 1,260.42 um, on different layers.
 
+Antennas across the partition edge
+----------------------------------
+
+The partition's abstract carries no antenna areas, so neither the router nor its antenna repair at
+the top sees the gates behind a partition pin. The top therefore puts an ``sg13g2_antennanp``
+beside each partition input pin and beside each top gate that a partition output drives (1,144
+diodes, named ``partition_diode_N``). A chip that places the partition itself needs the same
+diodes, or its own check across the edge.
+
+The kit's antenna deck takes a net as protected once any metal joins it to enough diffusion, a
+driver's included, and so passes wires that are etched before that metal. ``make antenna-strict
+top-antenna-strict`` runs a stricter form of the deck on each level's final GDS, in which a net's
+diffusion protects it only at the layers that already join it. On the GDS of run r34 it reports no
+item at either level. With the top's 1,148 diodes taken out of a copy of the top's GDS, it reports
+120 items from Metal3 to TopMetal2 and fails.
+
 Supply
 ======
 

@@ -195,6 +195,10 @@ SRAM clock pins, ``build/h_handoff/bad`` for the hand-off SDC files) named on th
        partition's fast Liberty
      - missing pin shape, unannotated SPEF pins and a Liberty warning; exit 2 each
        (``handoff-readback.rst``)
+   * - ``flow/check/antenna_strict.py`` (``make top-antenna-strict``, commit c54605e)
+     - a copy of r34's top GDS without its 1,148 ``sg13g2_antennanp`` cells (``ANTENNA_GDS``)
+     - 120 items of rule Ant.b from Metal3 to TopMetal2; exit 2 from make
+       (``r34-release-signoff.rst``)
    * - ``flow/check/readback_timing.tcl``, own Liberty view read after the slacks (commit 265b994)
      - a copy of r33's partition hand-off whose ``remote_pair_slow.lib`` renames the pin
        ``event_trigger``

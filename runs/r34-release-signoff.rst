@@ -75,5 +75,16 @@ release. The stopper stands as the project's own row ``*:release_mutants:remote_
 and no row of the mutants check itself, which ``make signoff`` passes. The change that the
 locked bench needs is proposed in the README, under Open items.
 
+Stricter antenna check
+----------------------
+
+After the run, ``make antenna-strict top-antenna-strict`` (commit c54605e) ran the
+kit's antenna deck in the stricter form of ``flow/check/antenna_strict.py`` on r34's final GDS of
+both levels, with ``ANTENNA_GDS`` naming them (two threads each). Both report no item: the
+partition in 8.9 minutes, the top in 17.2 minutes, 31 rules each. A copy of the top's GDS without
+its 1,148 ``sg13g2_antennanp`` cells (the 1,144 diodes beside the partition pins and four of the
+router's repair) reports 120 items and fails: 16 on Metal3, 20 on Metal4 and 28 each on Metal5,
+TopMetal1 and TopMetal2 (rule Ant.b, the ratio without a diode).
+
 Not run here: CI is recorded in the README; the typical-corner Liberty and SPEF views are not read
 back, as in earlier releases.
