@@ -14,7 +14,8 @@ flat_session = $(LAYOUT) $(1) > $(2)/session.log 2>&1 \
                || { grep -h '^FAIL' $(2)/session.log || tail -20 $(2)/session.log; exit 1; }
 
 # TIMING
-FLAT_TIMING_SESSIONS := func-slow func-typ func-fast shift-slow shift-typ shift-fast
+# Capture mode is timed as the shift mode with scan_en low (flow/check/flat_design.tcl).
+FLAT_TIMING_SESSIONS := func-slow func-typ func-fast shift-slow shift-typ shift-fast capture-slow capture-typ capture-fast
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_SESSIONS))
 	@for session in $(FLAT_TIMING_SESSIONS); do echo "$$session:" $$(cat $(FLAT)/timing/$$session/figures.txt); done

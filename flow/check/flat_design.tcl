@@ -15,7 +15,9 @@ set srams [lsort -unique [concat $partition_srams $macro_names]]
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 set role        [dict get {slow slow typ typical fast fast} $corner]
-set mode_file   [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
+# Capture mode is the shift mode's clocks and ports with scan_en low (see CONSTRAINTS below).
+set sdc_mode    [dict get {func func shift shift capture shift} $mode]
+set mode_file   [dict get [list func $sdc_file shift $shift_sdc_file] $sdc_mode]
 set mode_sdc    [file join $::env(FLOW_CONSTRAINTS) [file tail $mode_file]]
 
 # FILES
@@ -64,11 +66,17 @@ foreach instance $instances { read_spef -path $instance $partition_spef }
 # Read as sign-off reads them: after the wires, with the tree built, so that the port budgets count
 # from the registers' mean arrival, here over the flops of both levels.
 set ::clock_tree_built 1
-foreach {name value} [list SIGNOFF_CORNER $cell_corner SIGNOFF_ROLE $role SIGNOFF_MODE $mode] {
+foreach {name value} [list SIGNOFF_CORNER $cell_corner SIGNOFF_ROLE $role SIGNOFF_MODE $sdc_mode] {
     set ::$name $value
     set ::env($name) $value
 }
 read_sdc $mode_sdc
+# In a capture cycle the tester pulses scan_clk once with scan_mode high and scan_en low: every scan
+# flop loads its functional input, all three trees run from scan_clk as in shift, and the clock
+# gates of the FIFO rows follow their enables, since their test pins follow scan_en.
+if {$mode eq "capture"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1
