@@ -476,7 +476,9 @@ Notes, risks that have no failing case:
   analysis, as for the scan flops. A row whose gate is closed would miss the first shift edge if
   ``scan_en`` rose after it, so the shift sequence must raise ``scan_en`` at least a cycle ahead,
   as the scan shift simulation does.
-- No capture mode is timed or simulated. In a capture cycle a row loads only when the pattern sets
+- No capture mode is timed or simulated. (Since commit b7a5232 flat timing has capture sessions,
+  which give the ``shift`` mode's slacks on run r34: Flat checks of the r06 partition and the r08
+  top, section Capture mode. It is still not simulated.) In a capture cycle a row loads only when the pattern sets
   ``tvalid``, ``tready`` and the write pointer to open it. Test generation must model the gate
   latches, and a row's data pins are tested only by patterns that open that row.
 - Growth from the scan netlist to routing is 8.3% against the allowance of 5%, before any spare

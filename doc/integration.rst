@@ -1259,11 +1259,12 @@ Known limits and open items
      - 30,814 and 22,599 cells without buffers against 14,000 and 17,000
      - r32
      - known limit
-   * - Only ``func`` and ``shift`` are constrained. A capture cycle (``scan_mode`` 1, ``scan_en`` 0)
-       has no constraints of its own, and no test patterns have been generated.
-     - none
-     -
-     - open
+   * - Only ``func`` and ``shift`` have constraint files. A capture cycle (``scan_mode`` 1,
+       ``scan_en`` 0) is timed flat as the ``shift`` mode with ``scan_en`` low, and gives the
+       ``shift`` mode's slacks; it is not simulated, and no test patterns have been generated.
+     - capture flat setup +8.802 ns (slow), hold +0.050 ns (fast)
+     - r34
+     - open: no patterns, no simulation
    * - Path skew counts the worst path to each flop only, not all launch and capture pairs
      - 0.217 ns (``clk_core``, slow)
      - r32

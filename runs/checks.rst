@@ -195,6 +195,11 @@ SRAM clock pins, ``build/h_handoff/bad`` for the hand-off SDC files) named on th
        partition's fast Liberty
      - missing pin shape, unannotated SPEF pins and a Liberty warning; exit 2 each
        (``handoff-readback.rst``)
+   * - ``flow/check/flat_timing.tcl``, capture sessions (``make flat-timing-capture-slow``, commit
+       b7a5232)
+     - a copy of the constraints whose top ``shift`` file sets a scan period of 4 ns
+       (``FLAT_CONSTRAINTS``), on run r34's sign-off runs
+     - setup slack -9.198 ns; exit 2 from make (``flat-checks.rst``, section Capture mode)
    * - ``flow/check/antenna_strict.py`` (``make top-antenna-strict``, commit c54605e)
      - a copy of r34's top GDS without its 1,148 ``sg13g2_antennanp`` cells (``ANTENNA_GDS``)
      - 120 items of rule Ant.b from Metal3 to TopMetal2; exit 2 from make

@@ -436,3 +436,44 @@ build of run r30 (the release 1.1 sources rebuilt on a new machine) the two new 
 
 Both lie between the slow and the fast figures of the same build, as expected. No endpoint
 violates, every loaded net is annotated and no endpoint is unconstrained.
+
+Capture mode (run r34)
+----------------------
+
+``make flat-timing`` also times a capture mode from commit b7a5232, so it runs nine sessions. A
+capture cycle is a single pulse of ``scan_clk`` with ``scan_mode`` high and ``scan_en`` low: every
+scan flop loads its functional input, the three trees run from ``scan_clk`` as in shift, and the
+FIFO rows' clock gates follow their enables, since their test pins follow ``scan_en``. The sessions
+read the top's ``shift`` constraints and then hold ``scan_en`` at 0. On the sign-off runs of r34
+(commit 521deff) all three pass:
+
+.. list-table:: Flat timing in capture mode (run r34), slack in ns
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - setup across the partition edge
+     - hold across the partition edge
+   * - slow
+     - +8.802
+     - +0.206
+     - +8.802
+     - +0.491
+   * - typical
+     - +13.017
+     - +0.129
+     - +13.017
+     - +0.329
+   * - fast
+     - +15.451
+     - +0.050
+     - +15.451
+     - +0.219
+
+They equal the ``shift`` figures of the same runs. The timer's case analysis on ``scan_en`` does not
+switch off the scan flops' functional timing checks nor the clock gates' enable checks, so the
+``shift`` sessions already timed both; the worst paths are the same in both modes (setup: the
+bound of a raw reset through the bypass; hold: the bridge's acknowledge into the APB side's
+synchronizer, a flop without scan). A copy of the constraints with a scan period of 4 ns fails the
+slow session (setup -9.198 ns, exit 2 from make). Capture mode is not simulated.
