@@ -86,5 +86,15 @@ its 1,148 ``sg13g2_antennanp`` cells (the 1,144 diodes beside the partition pins
 router's repair) reports 120 items and fails: 16 on Metal3, 20 on Metal4 and 28 each on Metal5,
 TopMetal1 and TopMetal2 (rule Ant.b, the ratio without a diode).
 
+Check run r35
+-------------
+
+Run r35 is ``make signoff`` from a clean checkout of commit 9e5b3eb beside the locked limits, with
+the capture sessions of flat timing and the stricter antenna targets in place. It took 21.1
+minutes, and all 21 steps pass, with SIGNOFF PASS at both levels (partition 30 checks, top 31). The
+final DEF files equal r34's byte for byte. Flat timing ran nine sessions, the capture sessions with
+the figures above (section Capture mode of the flat-check record). ``--release`` was not run again,
+since the RTL, the bench and the sign-off configurations are r34's.
+
 Not run here: CI is recorded in the README; the typical-corner Liberty and SPEF views are not read
 back, as in earlier releases.
