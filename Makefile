@@ -477,6 +477,7 @@ ci:
 
 # OWN CHECKS
 include flow/check/antenna.mk
+include flow/check/bench.mk
 include flow/check/flat.mk
 include flow/check/offsets.mk
 include flow/check/readback.mk

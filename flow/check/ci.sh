@@ -35,6 +35,7 @@ signoff_step() {
 signoff_step signoff_partition_bench signoff/remote_pair.toml --only lock,design,bench,coverage --out build/signoff/ci_remote_pair
 signoff_step signoff_top_bench signoff/tromso_uih.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tromso_uih
 step reset_simulation make reset-simulation
+step bench_four_state make bench-four-state
 step unit_benches make unit-benches
 step unit_compare make unit-compare
 step unit_equivalence make equiv-units

@@ -52,6 +52,7 @@ step unit_benches make unit-benches
 step unit_compare make unit-compare
 step unit_equivalence make equiv-units
 step reset_rtl make reset-simulation
+step bench_four_state make bench-four-state
 step reset_netlist make reset-simulation-netlist
 step hold_area make hold-area
 step flat_timing make -j4 flat-timing
