@@ -19,9 +19,10 @@ clean checkouts of commits ddda4a7 and 521deff, rebuilt the same layouts.
 Release 2.0 is not signed off, and release 1.1 stays the signed-off release. In r34 both levels end
 SIGNOFF PASS in ``make signoff`` (partition 30 checks, top 31), with the partition comparison
 testbench counted as an extra bench, and all 21 steps of ``make signoff`` pass. A release counts
-the main bench alone, with which the partition catches 24 of 30 mutants against a bar of 26, so
-``signoff run --release`` of the partition fails. This is listed under Known limits and open
-items.
+the main bench alone, with which the partition then caught 24 of 30 mutants against a bar of 26.
+The bench of commit a0c9b28 adds detector decisions at the threshold and catches 26 of 30 at a
+release (r36), but it differs from the locked bench, so the lock check fails until the lock takes
+it. This is listed under Known limits and open items.
 
 Release 1.0 is commit 2bb94d5, signed off in runs r27 and r28. Release 1.1 is commit 5b3385a,
 signed off in runs r29 and r31, and added the EVENT_SOURCE register at 0x0024 to the routed 1.0
@@ -1198,11 +1199,11 @@ Known limits and open items
        ``scale[3:0]``).
        The partition comparison bench, which compares the partition with its release 1.1 RTL at
        every port in every cycle, goes in as an extra bench of the partition's sign-off.
-     - 24 of 30 caught by the main bench against a bar of 26, 28 of 30 with the comparison bench
-       (control 19 of 20)
-     - r33, r34
-     - open: ``make signoff`` passes, a release fails; the row
-       ``*:release_mutants:remote_pair`` of ``signoff/pending``
+     - 24 of 30 caught by the locked bench against a bar of 26; 26 of 30 (control 19 of 20) with
+       the bench of a0c9b28, which adds decisions at the threshold
+     - r33, r34, r36
+     - open until the lock takes ``tb/`` of a0c9b28: the lock check fails meanwhile; the row
+       ``*:locked_bench:tb_tromso_uih.sv`` of ``signoff/pending``
    * - Hand-off read-back of the partition's ``shift`` setup at the slow corner, 0.015 ns from
        sign-off in r33. The read-back read the partition's own Liberty view ahead of the first
        timing update, which made the timer drop the port nets' extracted wires; it now reads the

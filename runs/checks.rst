@@ -29,6 +29,15 @@ and failed as it should. The sign-off command's own checks are not listed here.
    * - bench, ``test=reset_all``
      - the run without the random-start plusargs (an all-zero start)
      - BENCH FAIL, as the run requires a random start state
+   * - bench, ``test=events``, decisions at the CFAR threshold
+     - scratch copies of the detector: ``>=`` in place of ``>``, and the neighbour sum 1 too high
+       below 16 neighbours; partition mutants 25 and 26 from their command files
+     - BENCH FAIL in each (``cfar threshold 0 COUNTS remote 1: expected 5 got 10``; 9, 6 and 86
+       mismatches), see ``b03-threshold-bench.rst``
+   * - four-state bench (``make bench-four-state``)
+     - the bench before commit cde4970, which read memory words that no write had reached
+     - 20 of 24 runs pass, ``reset_apb`` and ``reset_all`` fail at both levels
+       (``known PRDATA of read of 0x8518``), exit 2
    * - ``flow/check/outline_targets.tcl`` (``make check-outline``, ``make top-check-outline``)
      - the routed top of run r07, and the partition of run r09
      - top: utilization 45.54% and both channels 25.4 um, 3 failures; partition: utilization
