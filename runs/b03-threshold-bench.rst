@@ -146,6 +146,11 @@ acknowledge), and the core reset bypass select of one partition inverted (25, wh
 core reset about two cycles early, which a zero-delay simulation cannot show); two more are set
 aside by the command.
 
+Run r37 is ``make signoff`` from a clean checkout of commit cea05c9 with this bench. It passes 20
+of 22 steps in 21.8 minutes, ``bench_four_state`` among them, and the layouts equal r34's. Both
+sign-off runs pass 29 checks, the top's mutants again 27 of 30 and 19 of 20, and fail only the
+lock and, at the top, the level check that reads the partition's verdict (``r37-signoff.txt``).
+
 Weaknesses
 ----------
 
