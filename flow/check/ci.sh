@@ -32,7 +32,9 @@ signoff_step() {
 }
 
 # Coverage runs from the RTL freeze on. The lock group is left out while the bench differs from its
-# locked copy, since the sign-off command takes no pending row for it (row in signoff/pending).
+# locked copy, since the sign-off command takes no pending row for it (row in signoff/pending). The
+# early runs always include the lock check, so they are left out too (make early top-early-synth), and
+# the held-files step holds the locked files and the early runs' inputs to their listed content.
 signoff_step signoff_partition_bench signoff/remote_pair.toml --only design,bench,coverage --out build/signoff/ci_remote_pair
 signoff_step signoff_top_bench signoff/tromso_uih.toml --only design,bench,coverage,mutants --out build/signoff/ci_tromso_uih
 step reset_simulation make reset-simulation
@@ -43,8 +45,7 @@ step unit_equivalence make equiv-units
 step partition_flow make ci-flow
 step partition_scan_shift make scan-shift
 step partition_targets make check-floorplan
-step partition_early make early
-step top_early make top-early-synth
+step held_files make check-held-files
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0 || { echo "failed:$failures"; exit 1; }
