@@ -38,6 +38,12 @@ and failed as it should. The sign-off command's own checks are not listed here.
      - the bench before commit cde4970, which read memory words that no write had reached
      - 20 of 24 runs pass, ``reset_apb`` and ``reset_all`` fail at both levels
        (``known PRDATA of read of 0x8518``), exit 2
+   * - ``flow/check/held_files.sh`` (``make check-held-files``)
+     - in the working tree, restored after: a line added to ``constraints/remote_pair_func.sdc``, a new file in
+       ``rtl/common``, ``designs/tromso_uih.json`` moved away; then a line added to
+       ``tb/tb_tromso_uih.sv``; then a list with a line that is no digest
+     - ``FAIL changed file``, ``FAIL new file`` and ``FAIL missing file``, exit 1; ``FAIL changed
+       file: tb/tb_tromso_uih.sv``, exit 1; ``unparsed lines``, exit 2
    * - ``flow/check/outline_targets.tcl`` (``make check-outline``, ``make top-check-outline``)
      - the routed top of run r07, and the partition of run r09
      - top: utilization 45.54% and both channels 25.4 um, 3 failures; partition: utilization

@@ -216,6 +216,74 @@ Every slack stays positive. Note that the top's figures mix the kit's revision w
 views that were written with the platform's. A receiver of the hand-off must use revision 0.1.3 to
 reproduce the signed-off figures.
 
+Run r38 repeated the eight timing sessions on release 2.0's hand-off, the views of run r37 (commit
+cea05c9, layouts equal to r34's), in the same way: ``make handoff-readback-timing-...`` with
+``PLATFORM_DIR`` pointing at a scratch folder that links the kit's cell Liberty (revision 0.1.4)
+beside the platform's other files, and ``READBACK`` at a folder of its own. Each session fails the
+read-back's 0.005 ns tolerance, as it must with other cell timing, and writes its figures.
+
+.. list-table:: Worst slack (ns) with the kit's cell Liberty on release 2.0's views (r38), change against sign-off
+   :header-rows: 1
+
+   * - level, mode, corner
+     - setup
+     - hold
+   * - ``remote_pair``, func, slow
+     - 0.731 (-0.256)
+     - 0.342 (-0.043)
+   * - ``remote_pair``, func, fast
+     - 2.120 (-0.017)
+     - 0.080 (-0.015)
+   * - ``remote_pair``, shift, slow
+     - 1.148 (-0.091)
+     - 0.342 (-0.043)
+   * - ``remote_pair``, shift, fast
+     - 2.317 (-0.020)
+     - 0.080 (-0.015)
+   * - ``tromso_uih``, func, slow
+     - 0.943 (-0.053)
+     - 0.193 (-0.013)
+   * - ``tromso_uih``, func, fast
+     - 2.896 (-0.025)
+     - 0.079 (-0.007)
+   * - ``tromso_uih``, shift, slow
+     - 10.897 (-0.083)
+     - 0.193 (-0.013)
+   * - ``tromso_uih``, shift, fast
+     - 16.331 (-0.046)
+     - 0.015 (-0.033)
+
+Every slack stays positive. The smallest is the top's hold in ``shift`` at the fast corner, +0.015
+ns on the same path as sign-off's worst (``u_bridge_core.acknowledge`` into the APB side's
+``u_acknowledge_sync.stage1``). As before, the top's sessions read the partition's timing views,
+which were written with revision 0.1.3.
+
+The flat timing sessions (``make -j5 flat-timing``, both levels' netlists and SPEF read as one
+design) need no partition view, so run r38 also ran them on r37's sign-off runs with the kit's cell
+Liberty in the same way, with ``FLAT`` at a folder of its own. All nine sessions pass: no setup or
+hold miss, no unannotated net and no unconstrained endpoint.
+
+.. list-table:: Flat worst slack (ns): setup at the slow corner, hold at the fast corner
+   :header-rows: 1
+
+   * - mode
+     - 0.1.3 (r34), setup / hold
+     - 0.1.4 (r38), setup / hold
+     - 0.1.4 (r38), typical corner, setup / hold
+   * - func
+     - +0.575 / +0.087
+     - +0.330 / +0.079
+     - +2.216 / +0.119
+   * - shift (capture gives the same)
+     - +8.802 / +0.050
+     - +8.702 / +0.017
+     - +12.947 / +0.108
+
+With 0.1.4 the worst functional setup path is the ingress budget from ``rx2_tvalid`` to
+``u_pair1/u_fifo0.rx_tready`` (+0.330 ns at the slow corner), and the worst hold path is the top's
+``u_bridge_core.acknowledge`` into ``u_apb_slave.u_acknowledge_sync.stage1`` in ``shift`` (+0.017 ns
+at the fast corner), as with 0.1.3.
+
 Plain SDC files
 ---------------
 

@@ -400,6 +400,20 @@ table give cause and fix.
      - as r32
      - as r32
 
+   * - r38
+     - both
+     - cea05c9
+     - timing only, on r37's views and sign-off runs with the kit's cell Liberty (revision 0.1.4):
+       the eight hand-off read-back sessions and the nine flat timing sessions; every slack positive
+     - +0.330 (flat, func, slow)
+     - 0
+     - +0.017 (flat, shift, fast)
+     - as r34
+     - as r34
+     - as r32
+     - as r32
+     - as r32
+
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
 ``r06-partition-routed.rst``, r07 in ``r07-top-routed.rst``, r09 to r16 (the partition's ingress
@@ -417,4 +431,4 @@ release 1.1 on a new machine, in ``r31-release-rebuild.rst``, with their sign-of
 figures, as written by ``signoff run --record``. The hand-off read-back is in
 ``handoff-readback.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
 in ``r06-partition-signoff.txt`` and ``r08-top-signoff.txt``. The project's own checks and the runs that showed them failing on a bad
-input are in ``checks.rst``. r32, release 2.0's area recovery and new outlines, is in ``r32-area-recovery.rst``, with the comparison testbench and the mutants in ``b02-partition-compare.rst``; r33, the first release run of 2.0, is in ``r33-release-signoff.rst`` with its sign-off lines in ``r33-release-signoff.txt``; r34, the second, in ``r34-release-signoff.rst`` and ``r34-release-signoff.txt``, with the check run r35. r36, the bench change for release 2.0 with its mutants and four-state runs, is in ``b03-threshold-bench.rst``, with its sign-off lines in ``r36-bench-signoff.txt``. r37, ``make signoff`` with that bench, is in ``r37-signoff.txt``.
+input are in ``checks.rst``. r32, release 2.0's area recovery and new outlines, is in ``r32-area-recovery.rst``, with the comparison testbench and the mutants in ``b02-partition-compare.rst``; r33, the first release run of 2.0, is in ``r33-release-signoff.rst`` with its sign-off lines in ``r33-release-signoff.txt``; r34, the second, in ``r34-release-signoff.rst`` and ``r34-release-signoff.txt``, with the check run r35. r36, the bench change for release 2.0 with its mutants and four-state runs, is in ``b03-threshold-bench.rst``, with its sign-off lines in ``r36-bench-signoff.txt``. r37, ``make signoff`` with that bench, is in ``r37-signoff.txt``. r38, timing with the kit's cell Liberty revision, is in ``handoff-readback.rst``.
