@@ -473,12 +473,7 @@ top-early-synth: $(TOP)/synth/tromso_uih.v views
 ci:
 	sh flow/check/ci.sh
 
-# Held files: the locked files and the early runs' inputs against their listed content, which CI
-# checks while it leaves out the lock check and the early runs (signoff/pending).
-check-held-files:
-	sh flow/check/held_files.sh
-
-.PHONY: top-early-synth ci check-held-files
+.PHONY: top-early-synth ci
 
 # OWN CHECKS
 include flow/check/antenna.mk

@@ -1202,8 +1202,7 @@ Known limits and open items
      - 24 of 30 caught by the locked bench against a bar of 26; 26 of 30 (control 19 of 20) with
        the bench of a0c9b28, which adds decisions at the threshold
      - r33, r34, r36
-     - open until the lock takes ``tb/`` of a0c9b28: the lock check fails meanwhile; the row
-       ``*:locked_bench:tb_tromso_uih.sv`` of ``signoff/pending``
+     - the lock holds ``tb/`` of a0c9b28; closes when release 2.0's release run passes
    * - Hand-off read-back of the partition's ``shift`` setup at the slow corner, 0.015 ns from
        sign-off in r33. The read-back read the partition's own Liberty view ahead of the first
        timing update, which made the timer drop the port nets' extracted wires; it now reads the

@@ -31,12 +31,9 @@ signoff_step() {
     step "$name" sh -c 'signoff run "$@"; status=$?; test $status -eq 0' signoff "$@"
 }
 
-# Coverage runs from the RTL freeze on. The lock group is left out while the bench differs from its
-# locked copy, since the sign-off command takes no pending row for it (row in signoff/pending). The
-# early runs always include the lock check, so they are left out too (make early top-early-synth), and
-# the held-files step holds the locked files and the early runs' inputs to their listed content.
-signoff_step signoff_partition_bench signoff/remote_pair.toml --only design,bench,coverage --out build/signoff/ci_remote_pair
-signoff_step signoff_top_bench signoff/tromso_uih.toml --only design,bench,coverage,mutants --out build/signoff/ci_tromso_uih
+# Coverage runs from the RTL freeze on; both levels run their mutants.
+signoff_step signoff_partition_bench signoff/remote_pair.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_remote_pair
+signoff_step signoff_top_bench signoff/tromso_uih.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tromso_uih
 step reset_simulation make reset-simulation
 step bench_four_state make bench-four-state
 step unit_benches make unit-benches
@@ -45,7 +42,8 @@ step unit_equivalence make equiv-units
 step partition_flow make ci-flow
 step partition_scan_shift make scan-shift
 step partition_targets make check-floorplan
-step held_files make check-held-files
+step partition_early make early
+step top_early make top-early-synth
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0 || { echo "failed:$failures"; exit 1; }
