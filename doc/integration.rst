@@ -1201,8 +1201,8 @@ Known limits and open items
        every port in every cycle, goes in as an extra bench of the partition's sign-off.
      - 24 of 30 caught by the locked bench against a bar of 26; 26 of 30 (control 19 of 20) with
        the bench of a0c9b28, which adds decisions at the threshold
-     - r33, r34, r36
-     - the lock holds ``tb/`` of a0c9b28; closes when release 2.0's release run passes
+     - r33, r34, r36, r39
+     - closed: the lock holds ``tb/`` of a0c9b28, and the release run r39 passes
    * - Hand-off read-back of the partition's ``shift`` setup at the slow corner, 0.015 ns from
        sign-off in r33. The read-back read the partition's own Liberty view ahead of the first
        timing update, which made the timer drop the port nets' extracted wires; it now reads the

@@ -1,0 +1,140 @@
+Release notes
+=============
+
+Tromso-UIH has three releases. Each rebuilds from its own commit with ``make signoff``; the
+README's releases table gives the commits and runs.
+
+Release 2.0
+-----------
+
+The partition loses 18.6% of its scan netlist's cell area (806,787 to 656,646
+um2). Its ingress FIFOs hold 24 entries in clock-gated rows in place of 32 with hold multiplexers,
+and the detector lanes' judge stages hold whole values in place of their parts, with the same
+latency. Both layouts hold spare cells for metal-only ECOs. The outlines follow the specification's
+formulas at 56%, and the partition die shrinks from 1.974 to 1.731 mm2 and the top's from 8.977 to
+8.015 mm2, inside the goals of 1.75 and 8.1 mm2 (``runs/r32-area-recovery.rst``, specification,
+section Release 2.0 area plan). The function is release 1.1's. The locked bench passes with the
+same figures, a unit testbench runs the FIFO beside the release 1.1 FIFO, ``make equiv-units``
+proves the detector lane equal to its release 1.1 RTL, and a partition testbench compares the whole
+partition with its release 1.1 RTL at every port.
+
+The path to its sign-off took four release runs. Run r34 was ``make signoff`` from a clean
+checkout of commit 521deff beside the locked limits. Both levels end SIGNOFF PASS there, the
+partition with 30 checks and the top with 31, within the new outline goals, and all 21 of its steps
+pass (``runs/r34-release-signoff.rst``); so do they in the check run r35 at commit 9e5b3eb. Its
+``--release`` run failed on the partition's mutants alone: the locked bench, release 1.1's, caught 24
+of 30 against a bar of 26.
+
+The bench has since gained detector decisions one LSB above, at and below the CFAR threshold, at
+both spectrum edges and between them, in both lanes of every partition and with five scales, and
+its tests now compare memory words only where a write has defined them (commits cde4970, 297c6f6
+and a0c9b28, ``runs/b03-threshold-bench.rst``). In run r36, on r34's netlists and layouts, the
+partition's ``--release`` run passes 29 checks, the main bench alone catching 26 of 30 and 19 of 20
+mutants, and fails only its lock check, since ``tb/tb_tromso_uih.sv`` now differs from its locked
+copy. The top's function group passes with 27 of 30 and 19 of 20. The RTL, flow, constraints,
+layouts and limits are 521deff's.
+
+Run r39 at commit 42c9683 is the release run of 2.0. The lock holds the bench of a0c9b28 there,
+``make signoff`` passes all 22 steps, and ``signoff run --release`` ends SIGNOFF PASS at both
+levels, the partition's main bench alone catching 26 of 30 and 19 of 20 mutants
+(``runs/r39-release-signoff.rst``). Its layouts equal r34's byte for byte.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 5b3385a, signed off in run r31 with ``make signoff`` and ``signoff run
+--release`` ending SIGNOFF PASS at both levels (``runs/r31-release-signoff.txt``). It added the
+EVENT_SOURCE register to the routed 1.0 top by a functional ECO (``runs/r29-eco-release.rst``).
+Its patches are folded into ``rtl/`` and ``tb/`` since, and the locked bench is its bench.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 2bb94d5, both levels from ``rtl/`` and the bench in ``tb/``, signed off in
+run r28 (``runs/r28-release-signoff.txt``).
+
+RTL history
+-----------
+
+The RTL was frozen at commit b44d71b. At ca87c23 the detector lane's single-bit window
+arrays became packed vectors for the sign-off RTL check (``runs/r25-recoded-window.rst``); release
+1.1 added EVENT_SOURCE; release 2.0 changed the ingress FIFO and the detector lane's judge stages.
+``make equiv-frozen`` applies to releases 1.0 and 1.1 only, since the 24-entry FIFO is not
+equivalent to the 32-entry one by design.
+
+Rebuilding older releases
+-------------------------
+
+Releases 1.0 and 1.1 rebuild from their own commits, which hold their sources, flow and sign-off
+configurations. Beside the limits of release 2.0, a sign-off of either reports the bench and the
+outline goals that were not in force at its release: the bench with the EVENT_SOURCE and handler
+tests (release 1.0), and die areas of 1,750,000 and 8,100,000 um2 at most (both). Their release
+runs, r28 and r31, stand as recorded.
+
+Size against the plan
+---------------------
+
+Size against the plan
+---------------------
+
+The partition is 2.2 times and the top 1.3 times the plan's cell estimate, so the outlines are
+larger than planned. The plan gives only totals. By unit, the detector lanes' 17-bin windows and
+CFAR sums and the two ingress FIFOs take 70% of the partition:
+
+.. list-table:: Partition cells by unit, without buffers (synthesized netlist of run r32, ``make unit-counts unit-areas``)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - cells
+     - cell area (um2, scan flops)
+     - share of area
+   * - bin arbiter
+     - 113
+     - 483
+     - 10,803
+     - 1.6%
+   * - ingress FIFOs
+     - 2,100
+     - 4,143
+     - 154,206
+     - 23.5%
+   * - power stage
+     - 275
+     - 1,566
+     - 30,589
+     - 4.7%
+   * - Welch update
+     - 189
+     - 1,270
+     - 22,468
+     - 3.4%
+   * - detector lanes
+     - 2,650
+     - 17,317
+     - 307,688
+     - 46.9%
+   * - snapshot capture and channels
+     - 1,145
+     - 5,774
+     - 122,942
+     - 18.7%
+   * - config slave
+     - 81
+     - 239
+     - 6,583
+     - 1.0%
+   * - others and shared
+     - 8
+     - 24
+     - 628
+     - 0.1%
+   * - partition
+     - 6,561
+     - 30,816
+     - 655,906
+     - 100% (14,000 cells planned, 2.20 times)
+
+Registers carry their unit's name in the netlist. Other cells are counted with the unit of the
+registers that they feed, the FIFOs' read multiplexers with the FIFOs, and the few cells between
+units as shared. The total counts the synthesized netlist; sign-off counts 30,814 in the final one.
