@@ -491,3 +491,131 @@ Notes, risks that have no failing case:
 
 Not checked here: a whole sign-off of the 2.0 partition, the top's layout and flat timing, the
 equivalence runs, the gate-level reset simulation, the typical corner, power and IR drop.
+
+Release 2.1 rx reset fix
+========================
+
+Release 2.1 closes the stale entry above. ``rst_rx_n`` joins the clear of the core side's rx reset
+synchronizer in each ingress FIFO (``reset_n = core_reset_n & rx_reset_raw_n``), so that
+``core_active`` falls before the cleared write pointer can reach ``write_gray_core``. It is a patch
+in ``eco/`` and a metal-only ECO on the routed 2.0 partition with one spare AND2 per FIFO. The fix
+was reviewed before its ECO script, from the specification, the FIFO's RTL, the constraints, the
+2.0 partition's timing and the patch. The review worked through ``rst_rx_n`` alone in every phase
+of a transfer, ``rst_core_n`` alone, both together, both reset edges, the minimum length, scan,
+the timing of the new paths and the metastability of ``core_active``. A probe bench (one patched
+FIFO with the late-bit synchronizer model on every synchronizer and on ``core_active``, separate
+delays from ``rst_rx_n`` to each side, 2,000 to 3,000 resets per run at random phases) gave 31
+stale pops on the 2.0 FIFO and none on the patched one for core-side lags of -4.5 to +7.3 ns. At
++7.8 ns it failed, where the argument of R1 says it must. No finding is a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - case and finding
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - ``rst_rx_n`` alone in every phase, every synchronizer and ``core_active`` possibly late. No
+       stale or duplicate entry leaves while the core side's clear reaches ``core_active`` less
+       than about 7.5 ns after the rx side's clear first moves a ``write_gray`` bit. The port
+       bound and the clear-to-output delay give about 3.5 ns.
+     - none
+     - none needed
+     - ``make eco-rx-reset`` (passes, 4 seeds) and ``make eco-rx-reset-base`` (the 2.0 FIFO shows
+       the stale entry in every seed); probe runs
+   * - R2
+     - Timing of the new paths. Recovery at the new clear pins from ``rst_rx_n`` falls under the
+       existing 3.0 ns bound from the ports, removal is false as for the other raw reset paths,
+       and the branch from ``core_reset_n`` is a timed ``clk_core`` path. No new exception. The
+       clear-to-output arc is not timed by the flow, and the constraints' comment that the raw
+       resets reach only reset synchronizers no longer describes ``rst_rx_n``.
+     - weakness
+     - reword the comment in the 2.1 constraints; time the clear arc once
+     - open
+   * - R3
+     - The ECO's own slack was not shown before the script.
+     - weakness
+     - re-time the routed ECO database
+     - run r40: sign-off recovery +0.623 ns on the new clear of ``u_fifo1`` (slow), +2.003 ns
+       (fast); hold +0.095 ns, unchanged
+   * - R4
+     - ``rst_core_n`` alone, and both resets in either order or overlapping: unchanged function.
+     - none
+     - none needed
+     - probe runs; the unit testbench's reset test
+   * - R5
+     - Release of ``rst_rx_n`` and the release order: ``stage1`` may go metastable as before;
+       the release latency and ``tready`` are unchanged.
+     - none
+     - none needed
+     - unit testbench reset test; probe runs
+   * - R6
+     - Minimum length: 66 ns still holds for the rx side. The core side now takes any pulse that
+       meets the flop's minimum clear width (0.3 to 20 ns pulses gave no error).
+     - none
+     - none needed
+     - probe runs
+   * - R7
+     - A runt on ``rst_rx_n`` that clears only the core side restarts its read pointer while the
+       write pointer stays, so old rows are read again. Outside the specification's 66 ns rule.
+     - weakness
+     - the interface document asks for glitch-free raw resets; the top's reset source to be
+       confirmed
+     - open
+   * - R8
+     - Scan: the clear is ``rst_core_n & rst_rx_n`` under ``scan_mode``, both from ports, held
+       inactive in shift; the two flops stay out of the chains.
+     - none
+     - none needed
+     - equivalence of the ECO netlist with scan held off (sign-off of run r40)
+   * - R9
+     - ``core_active`` is now a one-flop synchronizer of the assertion. Its paths keep 3.39 ns of
+       slack at the slow corner for resolution, about 2 x 10^4 years between failures per FIFO
+       at one assertion per second with a time constant of 0.15 ns.
+     - weakness (accepted)
+     - record the figure, and keep 2.0 ns of slack on paths from ``u_fifo*.core_active``
+     - open: no check holds that slack yet
+   * - R10
+     - ``core_ready`` falls one core cycle earlier (up to two). ``tready`` is unchanged. On an
+       abort, the capture counts and ``capture_frozen`` move one or two cycles earlier, and the
+       last one or two beats per lane are dropped.
+     - none (function); the specification needs the timing
+     - specification and interface text
+     - comparison testbench with an ingress reset, against the release 1.1 reference with the
+       same clear
+   * - R11
+     - The unit testbench's reset test passed the 2.0 FIFO with late synchronizers.
+     - weakness
+     - new test ``rx_reset_alone`` (448 resets per seed at 0.29 ns steps after the last write
+       and after the drain, both FIFOs)
+     - ``make eco-rx-reset eco-rx-reset-base``; not yet modelled: a late ``core_active``,
+       different reset arrivals at the two sides, pointers past row 7
+   * - R12
+     - The release 1.1 reference models of the comparison testbenches carry the same clear, so
+       they are no longer release 1.1 alone.
+     - weakness
+     - the change is a patch in ``eco/`` on a copy, so a regenerated reference keeps it; the
+       record says so
+     - ``make unit-compare`` on the patched copy
+   * - R13
+     - Spare cells: the nearest AND2 of two groups, x1y4 and x1y5, one per FIFO.
+     - none
+     - release their don't-touch marks, list them as used
+     - run r40; the spare check's list of used spares is open
+   * - R14
+     - The patch comment counts edges from the pin, not from the clear's arrival, and the
+       specification's rule on asynchronous clears needs its exception.
+     - weakness (documentation)
+     - specification text (section Reset of one domain alone, release 2.1)
+     - this change
+   * - R15
+     - Alternatives: clearing ``core_active`` or ``u_rx_active_sync`` directly puts an
+       asynchronous change on many flops; a third pointer stage does not close the race. A fix
+       that keeps the rule, clearing ``write_gray`` synchronously only after ``rx_active`` has
+       been low for two rx cycles, needs new RTL.
+     - none
+     - weigh at the next RTL release
+     - none

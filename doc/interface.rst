@@ -581,7 +581,10 @@ the counts, ``config_acknowledge``, the events, ``apb_pready``, ``apb_pslverr`` 
    * - ``rst_rx_n``
      - every ``rxN_tready`` low
      - ``tready`` rises at most 8 ``clk_rx`` cycles after the release, and beats up to the first
-       TLAST are dropped
+       TLAST are dropped. From release 2.1 no beat leaves either FIFO in ``clk_core`` after the
+       first core edge that comes 4 ns or more after ``rst_rx_n`` falls at the partition pin (the
+       next edge if that one resolves late), and captures in waiting or capturing abort one edge
+       later
    * - ``rst_core_n``
      - every ``rxN_tready`` low, every APB access ends with PSLVERR
      - an APB access that starts within 5 APB cycles after the release may end with PSLVERR or

@@ -565,6 +565,35 @@ too, and uses it as a synchronous clear.
   done with count 0, and the partition freezes. Lanes in idle, armed or done keep their state.
 - The Welch SRAM contents, the dither accumulators, the top and the APB side keep their state.
 
+From release 2.1 the ingress FIFOs make one exception to the rule above. ``rst_rx_n``, through an
+AND with the core side's own reset, also clears the two stages of the core side's synchronizer of
+the rx reset (``u_rx_reset_sync``) on assertion. ``core_active``, which enables FIFO reads, samples
+the cleared stage directly, so the core side stops reading before the cleared write pointer can
+reach it. The release is synchronized in both stages as before. With ``rst_rx_n`` alone, in
+release 2.1:
+
+- The core side of each FIFO stops reading at the first ``clk_core`` edge that comes 4 ns or more
+  after ``rst_rx_n`` falls at the partition pin, or at the next edge if that one resolves the
+  clear late. A beat written before the reset can still leave at that edge, no beat leaves at a
+  later edge until the reset is released, and no entry leaves twice. The 4 ns are the 3.0 ns bound
+  of the raw reset and the clear's delay to ``core_active``. The cleared write pointer reaches the
+  core side no earlier than one edge later.
+- ``core_ready`` therefore falls one core cycle earlier than in release 2.0, two when the 2.0 FIFO's
+  ``rx_active`` synchronizer would have resolved late. A capture in waiting or capturing is
+  aborted at the next edge, so the capture counts and ``capture_frozen`` move by as much.
+  ``tready`` is unchanged.
+- ``core_active`` is a one-flop synchronizer of the assertion. Paths from it keep 3.39 ns of slack
+  at the slow corner (release 2.0 partition), the time left for resolution. With a resolution time
+  constant of up to 0.15 ns and one assertion of ``rst_rx_n`` per second, the mean time between
+  failures is about 2 x 10^4 years per FIFO.
+- The 66 ns minimum length still holds, for the rx side and the return of the cleared pointers.
+  The raw reset must be free of glitches, since a runt that clears only the core side would read
+  old rows again.
+
+In release 2.0 the core side is cleared by the synchronized reset alone, and one stale entry can
+leave a FIFO when the write pointer's synchronizer takes the cleared pointer a cycle before the
+``rx_active`` synchronizer (design review, section Release 2.1 rx reset fix).
+
 ``rst_core_n`` alone:
 
 - Every ``clk_core`` flop with a reset is reset, at both levels. Capture lanes return to idle, the restart bits

@@ -1,7 +1,9 @@
 # ECO SOURCES
-# A functional ECO's RTL and bench changes are patches, eco/*.patch, on a copy of rtl/, tb/ and
-# model/, so that the released sources stay as they are and still rebuild their databases. Release
-# 1.1's patches are folded into the sources of release 2.0, and no patch is present.
+# An ECO's RTL and bench changes are patches, eco/*.patch, on a copy of rtl/, tb/ and model/, so
+# that the released sources stay as they are and still rebuild their databases. Release 1.1's
+# patches are folded into the sources of release 2.0. The present patches are release 2.1's, on the
+# partition: the ingress FIFO's rx reset clear, and the same change in the release 1.1 reference
+# models of the comparison benches.
 ECO_BUILD   := $(BUILD)/eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -105,3 +107,75 @@ eco-equiv: $(ECO_BUILD)/fill.odb $(ECO_SYNTH)/tromso_uih.v
 	    "clk_core clk_rx clk_apb scan_clk" "$(ECO_EQUIV_LIBS)" "scan_out"
 
 .PHONY: eco-equiv
+
+# PARTITION ECO
+# Release 2.1 on the routed and filled 2.0 partition, in metal only (flow/remote_pair/eco.tcl). The
+# patched partition RTL is synthesized with the released script and settings as the reference of
+# the equivalence check.
+ECO_RP     := $(BUILD)/eco_remote_pair
+ECO_RP_RTL  = $(addprefix $(ECO_SRC)/,$(REMOTE_PAIR_RTL) $(COMMON_RTL))
+
+$(ECO_RP)/synth/remote_pair.v: $(ECO_SRC)/applied constraints/remote_pair_func.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	SYNTH_TOP=remote_pair SYNTH_DIR=$(ECO_RP)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_SOURCES="$(ECO_RP_RTL)" SYNTH_SDC=constraints/remote_pair_func.sdc \
+	SYNTH_MACRO_LIBS="$(call sram_libs,$(PARTITION_SRAMS))" SYNTH_MACRO_LEFS="$(call sram_lefs,$(PARTITION_SRAMS))" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="" \
+	$(SYNTHESIZE) > $(ECO_RP)/synth/synth.log 2>&1 || { tail -30 $(ECO_RP)/synth/synth.log; exit 1; }
+
+$(ECO_RP)/start.odb: $(RP)/fill.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_RP)/eco.hash: FORCE $(ECO_RP)/start.odb
+	@$(STAMP) $@ $(LAYOUT_COMMON) flow/remote_pair/setup.tcl flow/lib/scenes.tcl flow/remote_pair/clock.tcl \
+	    constraints/remote_pair_func.sdc constraints/remote_pair_shift.sdc flow/remote_pair/eco.tcl $(ECO_RP)/start.odb
+
+$(ECO_RP)/fill.odb: $(ECO_RP)/eco.hash $(ECO_RP)/synth/remote_pair.v
+	@mkdir -p $(ECO_RP)/logs $(ECO_RP)/reports
+	FLOW_BLOCK=remote_pair FLOW_BUILD=$(ECO_RP) \
+	$(LAYOUT) flow/remote_pair/eco.tcl > $(ECO_RP)/logs/eco.log 2>&1 || { tail -40 $(ECO_RP)/logs/eco.log; exit 1; }
+
+$(ECO_RP)/final/remote_pair.gds: $(ECO_RP)/fill.odb flow/lib/merge_gds.py
+	$(PYTHON_EXE) flow/lib/merge_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	    $(ECO_RP)/final/remote_pair.def $(@:.gds=.part.gds) remote_pair '$(GDS_EMPTY_ALLOWED)' \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(call sram_lefs,$(PARTITION_SRAMS)) \
+	    --gds $(RP_GDS_CELLS) > $(ECO_RP)/logs/gds.log 2>&1 || { tail -20 $(ECO_RP)/logs/gds.log; exit 1; }
+	mv $(@:.gds=.part.gds) $@
+
+eco-partition: $(ECO_RP)/final/remote_pair.gds
+
+# The ECO netlist against the patched RTL's synthesis, scan held off and the scan outputs left out.
+eco-partition-equiv: $(ECO_RP)/fill.odb
+	EQUIV_SOURCES="$(ECO_RP_RTL)" \
+	$(EQUIVALENCE) $(ECO_RP)/equiv $(ECO_RP)/synth/reference.v $(ECO_RP)/final/remote_pair.v remote_pair \
+	    "clk_core clk_rx" "$(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))" "scan_out"
+
+.PHONY: eco-partition eco-partition-equiv
+
+# RX RESET TEST
+# The unit testbench's rx_reset_alone test asserts rst_rx_n alone at swept offsets after the last
+# write and after the drain, with synchronizers that take a changing bit a cycle late, and judges
+# every pop. It runs on the patched FIFO, where it must pass, and on the released 2.0 FIFO, where
+# it shows the stale entry; eco-rx-reset-base passes only if every seed finds it.
+ECO_RX_RESET_BUILD := $(BUILD)/eco_unit/rx_reset
+ECO_RX_RESET_SEEDS ?= 1 2 3 4
+ECO_RX_RESET_FILES  = $(CELL_MODELS) $(addprefix $(ECO_SRC)/,$(filter-out rtl/common/sram_% rtl/common/synchronizer.sv,$(COMMON_RTL))) \
+                      tb/unit/synchronizer_jitter.sv $(1) $(ECO_SRC)/tb/unit/reference/ingress_fifo_v1_1.sv \
+                      $(ECO_SRC)/tb/unit/tb_ingress_fifo.sv
+
+eco-rx-reset: $(ECO_SRC)/applied tb/unit/synchronizer_jitter.sv
+	@rm -rf $(ECO_RX_RESET_BUILD)/patched
+	@for seed in $(ECO_RX_RESET_SEEDS); do \
+	    $(call ingress_fifo_run,$(ECO_RX_RESET_BUILD)/patched/seed$$seed,$$seed,+tests=rx_reset_alone +no_compare,$(call ECO_RX_RESET_FILES,$(ECO_SRC)/rtl/remote_pair/ingress_fifo.sv)) || exit 1; \
+	done
+
+eco-rx-reset-base: $(ECO_SRC)/applied tb/unit/synchronizer_jitter.sv
+	@rm -rf $(ECO_RX_RESET_BUILD)/base
+	@for seed in $(ECO_RX_RESET_SEEDS); do \
+	    log=$(ECO_RX_RESET_BUILD)/base/seed$$seed/sim.log; \
+	    ( $(call ingress_fifo_run,$(ECO_RX_RESET_BUILD)/base/seed$$seed,$$seed,+tests=rx_reset_alone +no_compare,$(call ECO_RX_RESET_FILES,rtl/remote_pair/ingress_fifo.sv)) ) > /dev/null 2>&1; \
+	    grep -m 1 'stale entry popped' $$log || { echo "seed $$seed: no stale entry on the released FIFO"; exit 1; }; \
+	done
+
+.PHONY: eco-rx-reset eco-rx-reset-base

@@ -44,6 +44,13 @@ and failed as it should. The sign-off command's own checks are not listed here.
        ``tb/tb_tromso_uih.sv``; then a list with a line that is no digest
      - ``FAIL changed file``, ``FAIL new file`` and ``FAIL missing file``, exit 1; ``FAIL changed
        file: tb/tb_tromso_uih.sv``, exit 1; ``unparsed lines``, exit 2
+   * - ``rx_reset_alone`` test of the ingress FIFO unit testbench (``make eco-rx-reset``)
+     - the released 2.0 FIFO in place of the patched one (``make eco-rx-reset-base`` runs it)
+     - every seed of 1 to 4 (and 1 to 24 in a trial) fails with ``stale entry popped ... at core
+       edge 3``, exit 2
+   * - ``make eco-rx-reset-base``, which passes only if the 2.0 FIFO shows the stale entry
+     - in a scratch copy, the patched FIFO in place of the 2.0 one
+     - ``seed 1: no stale entry on the released FIFO``, exit 2
    * - ``flow/check/outline_targets.tcl`` (``make check-outline``, ``make top-check-outline``)
      - the routed top of run r07, and the partition of run r09
      - top: utilization 45.54% and both channels 25.4 um, 3 failures; partition: utilization

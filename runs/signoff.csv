@@ -16,6 +16,23 @@ remote_pair,setup_slack_ns,0.986739
 remote_pair,synth_cells,32408
 remote_pair,timed_endpoints,28252
 remote_pair,wire_length_um,1.74532e+06
+remote_pair_eco,bench_core_bins_per_kcycle,1000
+remote_pair_eco,bench_correlation_cycles,3821
+remote_pair_eco,bench_correlation_irq_cycles,3822
+remote_pair_eco,bench_ingress_stall_cycles,0
+remote_pair_eco,cell_area_um2,718098
+remote_pair_eco,core_area_um2,1.70838e+06
+remote_pair_eco,die_area_um2,1.73073e+06
+remote_pair_eco,excepted_endpoints,1848
+remote_pair_eco,exceptions,12
+remote_pair_eco,hold_slack_ns,0.094603
+remote_pair_eco,max_delays_ns,21.5106
+remote_pair_eco,period_ns,8.5106
+remote_pair_eco,power_mw,39.3857
+remote_pair_eco,setup_slack_ns,0.622564
+remote_pair_eco,synth_cells,32350
+remote_pair_eco,timed_endpoints,28252
+remote_pair_eco,wire_length_um,1.74599e+06
 tromso_uih,bench_core_bins_per_kcycle,1000
 tromso_uih,bench_correlation_cycles,3821
 tromso_uih,bench_correlation_irq_cycles,3822

@@ -38,6 +38,7 @@ step reset_simulation make reset-simulation
 step bench_four_state make bench-four-state
 step unit_benches make unit-benches
 step unit_compare make unit-compare
+step eco_rx_reset make eco-rx-reset eco-rx-reset-base
 step unit_equivalence make equiv-units
 step partition_flow make ci-flow
 step partition_scan_shift make scan-shift
