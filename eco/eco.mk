@@ -151,7 +151,45 @@ eco-partition-equiv: $(ECO_RP)/fill.odb
 	$(EQUIVALENCE) $(ECO_RP)/equiv $(ECO_RP)/synth/reference.v $(ECO_RP)/final/remote_pair.v remote_pair \
 	    "clk_core clk_rx" "$(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))" "scan_out"
 
-.PHONY: eco-partition eco-partition-equiv
+# ECO PARTITION VIEWS
+# Each corner's view in a session of its own, as for the released partition.
+ECO_RP_VIEWS := $(ECO_RP)/views
+
+define eco_view_session
+@mkdir -p $(ECO_RP_VIEWS)
+FLOW_BLOCK=remote_pair FLOW_BUILD=$(ECO_RP) FLOW_STAGE=fill FLOW_CORNER=$(1) FLOW_ABSTRACT=$(ECO_RP_VIEWS) \
+$(TOP_LAYOUT) flow/lib/abstract.tcl > $(ECO_RP_VIEWS)/$(1).log 2>&1 || { tail -20 $(ECO_RP_VIEWS)/$(1).log; exit 1; }
+endef
+
+$(ECO_RP_VIEWS)/remote_pair.lef $(ECO_RP_VIEWS)/remote_pair_slow.lib &: $(ECO_RP)/fill.odb flow/lib/abstract.tcl
+	$(call eco_view_session,slow)
+
+$(ECO_RP_VIEWS)/remote_pair_typ.lib: $(ECO_RP)/fill.odb flow/lib/abstract.tcl
+	$(call eco_view_session,typ)
+
+$(ECO_RP_VIEWS)/remote_pair_fast.lib: $(ECO_RP)/fill.odb flow/lib/abstract.tcl
+	$(call eco_view_session,fast)
+
+eco-partition-views: $(ECO_RP_VIEWS)/remote_pair.lef $(ECO_RP_VIEWS)/remote_pair_typ.lib $(ECO_RP_VIEWS)/remote_pair_fast.lib
+
+# TOP WITH THE ECO PARTITION
+# The top's own database is release 2.0's; its GDS is merged again with the ECO partition's.
+ECO_RP_TOP := $(ECO_RP)/top
+
+$(ECO_RP_TOP)/tromso_uih.gds: $(TOP)/fill.odb $(ECO_RP)/final/remote_pair.gds $(ECO_RP_VIEWS)/remote_pair.lef flow/lib/merge_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/lib/merge_gds.py $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	    $(TOP_FINAL)/tromso_uih.def $(@:.gds=.part.gds) tromso_uih '$(GDS_EMPTY_ALLOWED)' \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	        $(call sram_lefs,$(TOP_SRAMS)) $(abspath $(ECO_RP_VIEWS)/remote_pair.lef) \
+	    --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(macro).gds) \
+	        $(abspath $(ECO_RP)/final/remote_pair.gds) > $(ECO_RP)/logs/top_gds.log 2>&1 \
+	    || { tail -20 $(ECO_RP)/logs/top_gds.log; exit 1; }
+	mv $(@:.gds=.part.gds) $@
+
+eco-top-final: $(ECO_RP_TOP)/tromso_uih.gds eco-partition-views
+
+.PHONY: eco-partition eco-partition-equiv eco-partition-views eco-top-final
 
 # RX RESET TEST
 # The unit testbench's rx_reset_alone test asserts rst_rx_n alone at swept offsets after the last

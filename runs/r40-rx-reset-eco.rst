@@ -3,8 +3,8 @@ r40: rx reset ECO of the partition, first trial of release 2.1
 
 Release 2.1 closes the stale ingress entry of release 2.0 by a metal-only ECO of the partition.
 This run is its first trial, on the routed and filled 2.0 partition of run r39 (commit 42c9683).
-It is not a release run: the top has not been signed off again with the ECO partition, no hand-off
-views were written, and ``make signoff`` does not yet rebuild 2.0 and then apply the ECO. The
+It is not a release run: ``make signoff`` does not yet rebuild 2.0 and then apply the ECO, no
+hand-off views of 2.1 were collected and read back, and no ``--release`` run was made. The
 sources of release 2.0 are unchanged. The RTL and test changes are patches in ``eco/``, applied to
 a copy under ``build/eco/src``.
 
@@ -106,12 +106,33 @@ The project's own equivalence run of the ECO netlist against the patched RTL
 checker's budget of 900 s, so it is not a pass. The sign-off's equivalence check of the same
 netlists passed.
 
+The ECO partition was then rebuilt by make (synthesis of the patched RTL, the ECO script, views
+in one session per corner, GDS), and its sign-off run again on those files: SIGNOFF PASS with 31
+checks, the record check comparing 17 figures with the row written above.
+
+The top with the ECO partition
+------------------------------
+
+``signoff/tromso_uih_eco_partition.toml`` signs off the top with its own release 2.0 layout (the
+same DEF file) and the ECO partition: its views, its GDS merged into the top's again
+(``make eco-top-final``), the patched RTL in the bench, and the level check reading the ECO
+partition's verdict. It passed 30 checks (bench 18 of 18, gate-level runs 24 of 24, slack 45 of 45,
+LVS 11 of 11 with the ECO partition signed off first, DRC, levels 1 of 1) and failed only the
+record check, which had no row for the new configuration. Its run with ``--record`` ends SIGNOFF
+PASS with 30 checks (``runs/r40-rx-reset-eco.txt``). Its timing figures equal release 2.0's: setup +0.996 ns, hold +0.048 ns.
+
+Flat timing across both levels from the two ECO sign-off runs (``make flat-timing`` with
+``PARTITION_SIGNOFF``, ``TOP_SIGNOFF`` and ``RP_VIEWS`` pointed at them) gives the figures of r39 in
+every mode and corner: ``func`` setup +0.575 / +2.263 / +2.968 ns and hold +0.206 / +0.129 /
++0.087 ns (slow, typical, fast), ``shift`` and capture +8.802 / +13.017 / +15.451 ns and +0.206 /
++0.129 / +0.050 ns. The worst flat paths do not pass through the changed nets.
+
 Open for release 2.1
 --------------------
 
 - ``make signoff`` to rebuild 2.0 and then apply the ECO, and the ECO partition's views.
-- The top signed off again with the ECO partition (its database unchanged, its GDS merged with the
-  ECO partition's), flat timing in every mode and corner, and the level check on the ECO verdict.
+- The top's and flat figures of this trial repeated inside ``make signoff``, and the hand-off views
+  of 2.1 collected and read back.
 - The release run at both levels.
 - The partition-level test of the stale entry in the main bench's setting, and the test items of
   review findings R9 and R11 (a late ``core_active``, separate reset arrivals at the two sides).

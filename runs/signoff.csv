@@ -50,3 +50,20 @@ tromso_uih,setup_slack_ns,0.995771
 tromso_uih,synth_cells,23812
 tromso_uih,timed_endpoints,21836
 tromso_uih,wire_length_um,1.82141e+06
+tromso_uih_eco_partition,bench_core_bins_per_kcycle,1000
+tromso_uih_eco_partition,bench_correlation_cycles,3821
+tromso_uih_eco_partition,bench_correlation_irq_cycles,3822
+tromso_uih_eco_partition,bench_ingress_stall_cycles,0
+tromso_uih_eco_partition,cell_area_um2,504530
+tromso_uih_eco_partition,core_area_um2,7.96217e+06
+tromso_uih_eco_partition,die_area_um2,8.01547e+06
+tromso_uih_eco_partition,excepted_endpoints,3856
+tromso_uih_eco_partition,exceptions,18
+tromso_uih_eco_partition,hold_slack_ns,0.047744
+tromso_uih_eco_partition,max_delays_ns,28.5106
+tromso_uih_eco_partition,period_ns,8.5106
+tromso_uih_eco_partition,power_mw,176.442
+tromso_uih_eco_partition,setup_slack_ns,0.995771
+tromso_uih_eco_partition,synth_cells,23812
+tromso_uih_eco_partition,timed_endpoints,21836
+tromso_uih_eco_partition,wire_length_um,1.82141e+06
