@@ -127,6 +127,9 @@ every mode and corner: ``func`` setup +0.575 / +2.263 / +2.968 ns and hold +0.20
 +0.087 ns (slow, typical, fast), ``shift`` and capture +8.802 / +13.017 / +15.451 ns and +0.206 /
 +0.129 / +0.050 ns. The worst flat paths do not pass through the changed nets.
 
+No layout picture was drawn for this trial. The ECO moves no cell and changes the wires of 9
+nets near two spare groups, so ``runs/r32-remote_pair-routed.png`` still shows the partition.
+
 Open for release 2.1
 --------------------
 
