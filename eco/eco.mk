@@ -1,21 +1,22 @@
 # ECO SOURCES
-# An ECO's RTL and bench changes are patches, eco/*.patch, on a copy of rtl/, tb/ and model/, so
-# that the released sources stay as they are and still rebuild their databases. Release 1.1's
-# patches are folded into the sources of release 2.0. The present patches are release 2.1's, on the
-# partition: the ingress FIFO's rx reset clear, and the same change in the release 1.1 reference
-# models of the comparison benches.
+# An ECO's RTL, bench and constraint changes are patches, eco/*.patch, on a copy of rtl/, tb/,
+# model/ and constraints/, so that the released sources stay as they are and still rebuild their
+# databases. Release 1.1's patches are folded into the sources of release 2.0. The present patches
+# are release 2.1's, on the partition: the ingress FIFO's rx reset clear, the same change in the
+# release 1.1 reference models of the comparison benches, the new tests, and the reset comments of
+# the constraints.
 ECO_BUILD   := $(BUILD)/eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BASE    := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.f model/*.sv))
+ECO_BASE    := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.f tb/unit/*.sv tb/unit/reference/*.sv tb/unit/reference/*/*.sv model/*.sv constraints/*.sdc))
 
 $(ECO_SRC)/inputs.hash: FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(ECO_PATCHES) $(ECO_BASE)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.hash
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
-	cp -r rtl tb model $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/constraints
+	cp -r rtl tb model constraints $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
@@ -151,6 +152,27 @@ eco-partition-equiv: $(ECO_RP)/fill.odb
 	$(EQUIVALENCE) $(ECO_RP)/equiv $(ECO_RP)/synth/reference.v $(ECO_RP)/final/remote_pair.v remote_pair \
 	    "clk_core clk_rx" "$(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))" "scan_out"
 
+# The spare check on the ECO partition, with the two spares that the ECO takes into the logic
+# named as used. Every other spare must still be tied, open, fixed and don't-touch, at its place of
+# the floorplan.
+ECO_RP_SPARES_USED := spare_x1y4_and2_0 spare_x1y5_and2_0
+
+eco-check-spares: $(ECO_RP)/fill.odb flow/check/spare_cells.tcl
+	FLOW_BLOCK=remote_pair FLOW_BUILD=$(ECO_RP) FLOW_DB=$(ECO_RP)/fill.odb \
+	FLOW_SPARE_LIST=$(ECO_RP)/reports/spares_fill.txt FLOW_SPARE_REFERENCE=$(RP)/reports/spares_floorplan.txt \
+	FLOW_SPARE_USED="$(ECO_RP_SPARES_USED)" $(LAYOUT) flow/check/spare_cells.tcl
+
+.PHONY: eco-check-spares
+
+# The delay from rst_rx_n through each FIFO's new clear and the clear-to-output arc into
+# core_active, at both corners, against the specification's 4 ns.
+eco-clear-arc: $(ECO_RP)/fill.odb flow/check/clear_arc.tcl
+	FLOW_BLOCK=remote_pair FLOW_BUILD=$(ECO_RP) FLOW_STAGE=fill \
+	$(LAYOUT) flow/check/clear_arc.tcl > $(ECO_RP)/reports/clear_arc.rpt 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)|passed, ' $(ECO_RP)/reports/clear_arc.rpt; exit $$status
+
+.PHONY: eco-clear-arc
+
 # ECO PARTITION VIEWS
 # Each corner's view in a session of its own, as for the released partition.
 ECO_RP_VIEWS := $(ECO_RP)/views
@@ -186,6 +208,7 @@ $(ECO_RP_TOP)/tromso_uih.gds: $(TOP)/fill.odb $(ECO_RP)/final/remote_pair.gds $(
 	        $(abspath $(ECO_RP)/final/remote_pair.gds) > $(ECO_RP)/logs/top_gds.log 2>&1 \
 	    || { tail -20 $(ECO_RP)/logs/top_gds.log; exit 1; }
 	mv $(@:.gds=.part.gds) $@
+	cp -p $(TOP_FINAL)/tromso_uih.def $(ECO_RP_TOP)/tromso_uih.def
 
 eco-top-final: $(ECO_RP_TOP)/tromso_uih.gds eco-partition-views
 
@@ -217,3 +240,68 @@ eco-rx-reset-base: $(ECO_SRC)/applied tb/unit/synchronizer_jitter.sv
 	done
 
 .PHONY: eco-rx-reset eco-rx-reset-base
+
+# RELEASE 2.1 CHECKS
+# The project's own checks of release 2.0, run again on the ECO partition and the top around it,
+# with the patched sources. The top's own layout is 2.0's, and its final folder here holds the GDS
+# merged with the ECO partition beside a copy of the top's DEF. The hold cell area is not measured
+# again, since the ECO adds no cell.
+ECO_PARTITION_SIGNOFF := $(BUILD)/signoff/remote_pair_eco
+ECO_TOP_SIGNOFF       := $(BUILD)/signoff/tromso_uih_eco_partition
+ECO_FLAT              := $(BUILD)/eco_flat
+ECO_LEVEL_VARS = PARTITION_SIGNOFF=$(ECO_PARTITION_SIGNOFF) TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) RP_VIEWS=$(ECO_RP_VIEWS) \
+                 CHECK_TOP_FINAL=$(ECO_RP_TOP) FLAT=$(ECO_FLAT) FLAT_CONSTRAINTS=$(ECO_SRC)/constraints \
+                 HANDOFF=$(BUILD)/handoff_2.1 HANDOFF_PARTITION_FINAL=$(ECO_RP)/final HANDOFF_PARTITION_DB=$(ECO_RP)/fill.odb
+
+eco-flat-timing eco-flat-clock eco-flat-offset-paths eco-handoff eco-handoff-readback: eco-%: $(ECO_SRC)/applied
+	$(MAKE) -j4 $* $(ECO_LEVEL_VARS)
+
+# Scan shift through every chain of the ECO partition, alone and in the top's four instances
+eco-scan-shift: $(ECO_RP)/fill.odb flow/check/scan_shift.py
+	$(SCAN_SHIFT) testbench --netlist $(ECO_RP)/fill.v --top remote_pair \
+	    --models $(CELL_MODELS) $(call sram_models,$(PARTITION_SRAMS)) $(SRAM_CORE_MODELS) \
+	    --chains $(RP)/reports/scan_chains.rpt \
+	    --clocks clk_core clk_rx --high rst_core_n rst_rx_n scan_mode scan_en --out $(ECO_RP)/scan_shift
+	$(call scan_shift_run,$(ECO_RP)/scan_shift)
+
+eco-top-scan-shift: $(TOP)/fill.odb $(ECO_RP)/fill.odb flow/check/scan_shift.py
+	$(SCAN_SHIFT) testbench --netlist $(TOP)/fill.v --top tromso_uih --netlists $(ECO_RP)/fill.v \
+	    --models $(CELL_MODELS) $(call sram_models,$(PARTITION_SRAMS) $(TOP_SRAMS)) $(SRAM_CORE_MODELS) \
+	    --chains $(TOP)/reports/scan_chains.rpt --instance-chains $(RP)/reports/scan_chains.rpt 4 \
+	    --clocks scan_clk --high rst_core_n rst_rx_n rst_apb_n scan_mode scan_en --out $(ECO_RP_TOP)/scan_shift
+	$(call scan_shift_run,$(ECO_RP_TOP)/scan_shift)
+
+# Four-state reset simulation on the patched RTL and on the routed netlists with the ECO partition
+ECO_RESET_RTL = $(addprefix $(ECO_SRC)/,$(COMMON_RTL) $(REMOTE_PAIR_RTL) $(TROMSO_UIH_RTL))
+
+eco-reset-simulation: $(ECO_SRC)/applied
+	$(MAKE) reset-simulation RESET_BUILD=$(BUILD)/eco_reset RESET_RTL="$(ECO_RESET_RTL)"
+
+eco-reset-simulation-netlist: $(ECO_RP)/fill.odb
+	$(MAKE) reset-simulation-netlist RESET_BUILD=$(BUILD)/eco_reset RESET_NETLISTS="$(TOP)/fill.v $(ECO_RP)/fill.v"
+
+# Every run of the main bench of both 2.1 configurations in the four-state simulator
+ECO_FOUR_STATE_FILES = $(CELL_MODELS) $(call sram_models,$(PARTITION_SRAMS) $(TOP_SRAMS)) $(SRAM_CORE_MODELS) \
+                       $(ECO_RESET_RTL) $(addprefix $(ECO_SRC)/,model/tromso_model.sv tb/tb_tromso_support.sv tb/tb_tromso_uih.sv)
+
+eco-bench-four-state: $(ECO_SRC)/applied
+	$(MAKE) bench-four-state FOUR_STATE_BUILD=$(BUILD)/eco_four_state FOUR_STATE_LEVELS="remote_pair_eco tromso_uih_eco_partition" \
+	    FOUR_STATE_FILES="$(ECO_FOUR_STATE_FILES)"
+
+# The unit benches on the patched FIFO, and the comparison bench against the patched release 1.1 RTL
+ECO_INGRESS_FIFO_FILES = $(CELL_MODELS) $(filter-out rtl/common/sram_%,$(COMMON_RTL)) $(ECO_SRC)/rtl/remote_pair/ingress_fifo.sv \
+                         $(ECO_SRC)/tb/unit/reference/ingress_fifo_v1_1.sv $(ECO_SRC)/tb/unit/tb_ingress_fifo.sv
+ECO_COMPARE_FILES = $(CELL_MODELS) $(call sram_models,$(PARTITION_SRAMS)) $(SRAM_CORE_MODELS) \
+                    $(filter-out rtl/common/sram_1p_512x64.sv,$(COMMON_RTL)) $(addprefix $(ECO_SRC)/,$(REMOTE_PAIR_RTL)) \
+                    $(sort $(wildcard $(ECO_SRC)/tb/unit/reference/remote_pair_v1_1/*.sv)) $(ECO_SRC)/tb/unit/tb_remote_pair_compare.sv
+
+eco-unit-benches: $(ECO_SRC)/applied
+	$(MAKE) unit-benches UNIT_BUILD=$(BUILD)/eco_unit/ingress_fifo INGRESS_FIFO_SOURCE=$(ECO_SRC)/rtl/remote_pair/ingress_fifo.sv \
+	    INGRESS_FIFO_FILES="$(ECO_INGRESS_FIFO_FILES)"
+
+eco-unit-compare: $(ECO_SRC)/applied
+	$(MAKE) unit-compare COMPARE_BUILD=$(BUILD)/eco_unit/remote_pair_compare COMPARE_FILES="$(ECO_COMPARE_FILES)"
+
+.PHONY: eco-flat-timing eco-flat-clock eco-flat-offset-paths eco-handoff eco-handoff-readback eco-scan-shift \
+        eco-top-scan-shift eco-reset-simulation eco-reset-simulation-netlist eco-bench-four-state eco-unit-benches \
+        eco-unit-compare

@@ -27,6 +27,40 @@ puts $out "name master x_dbu y_dbu orient status"
 dict for {name entry} $spares { puts $out "$name [join $entry " "]" }
 close $out
 
+# USED SPARES
+# An ECO names the spares that it has taken into the logic. They must exist, drive a load and have
+# no input left on a tie net. The other checks below then judge only the spares still free.
+set used [expr {[info exists ::env(FLOW_SPARE_USED)] ? $::env(FLOW_SPARE_USED) : {}}]
+set unknown {}
+set unused {}
+foreach name $used {
+    if {![dict exists $spares $name]} {
+        lappend unknown $name
+        continue
+    }
+    set inst [$db_block findInst $name]
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        } elseif {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+                    lappend unused $name/[[$iterm getMTerm] getName]
+                }
+            }
+        }
+    }
+    if {$loads == 0} { lappend unused "$name (no load)" }
+}
+if {[llength $used]} {
+    puts "[llength $used] spares in use: [join $used {, }]"
+    check used_found [expr {![llength $unknown]}] [first_of $unknown]
+    check used_connected [expr {![llength $unused]}] [first_of $unused]
+}
+
 set groups [lsort -unique [lmap name [dict keys $spares] { spare_group_of $name }]]
 puts "[dict size $spares] spare cells in [llength $groups] groups of $::env(FLOW_DB), listed in $::env(FLOW_SPARE_LIST)"
 check groups_found [expr {[llength $groups] > 0}] "[llength $groups] groups"
@@ -52,6 +86,7 @@ check groups_complete [expr {![llength $incomplete]}] [first_of $incomplete]
 set untied {}
 set driven {}
 foreach name [dict keys $spares] {
+    if {$name in $used} continue
     set inst [$db_block findInst $name]
     set master [$inst getMaster]
     if {[$master getName] in {sg13g2_tielo sg13g2_tiehi}} continue
@@ -84,6 +119,7 @@ check outputs_open [expr {![llength $driven]}] [first_of $driven]
 # PROTECTION
 set loose {}
 foreach name [dict keys $spares] {
+    if {$name in $used} continue
     set inst [$db_block findInst $name]
     if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
         lappend loose "$name [$inst getPlacementStatus]"

@@ -26,10 +26,14 @@ proc pin_net {inst pin} {
 proc connect_pin {inst pin net} {
     set iterm [[find_inst $inst] findITerm $pin]
     set old [$iterm getNet]
+    # A spare's tie net is don't-touch and must be released for the disconnect. It still ties the
+    # group's other spares, so it is protected again.
     if {$old ne "NULL"} {
+        set protected [$old isDoNotTouch]
         $old setDoNotTouch 0
         dict set ::touched_nets [$old getName] $old
         $iterm disconnect
+        if {$protected} { $old setDoNotTouch 1 }
     }
     $iterm connect $net
     dict set ::touched_nets [$net getName] $net
