@@ -97,7 +97,7 @@
   "flow": {
     "config": "flow/remote_pair/setup.tcl",
     "sdc": [
-      "constraints/remote_pair_func.sdc"
+      "build/eco/src/constraints/remote_pair_func.sdc"
     ]
   },
   "goal": {

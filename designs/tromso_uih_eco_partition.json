@@ -113,7 +113,7 @@
   "flow": {
     "config": "flow/tromso_uih/setup.tcl",
     "sdc": [
-      "constraints/tromso_uih_func.sdc"
+      "build/eco/src/constraints/tromso_uih_func.sdc"
     ]
   },
   "goal": {

@@ -65,13 +65,15 @@ max = 0
 figure = "nets_rerouted"
 max = 20
 
+# The constraints of release 2.1 are those of 2.0 with the reset comments brought up to date by a
+# patch, so the timing is unchanged.
 [[mode]]
 name = "func"
-sdc = ["constraints/remote_pair_func.sdc"]
+sdc = ["build/eco/src/constraints/remote_pair_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/remote_pair_shift.sdc"]
+sdc = ["build/eco/src/constraints/remote_pair_shift.sdc"]
 
 # PORT BUDGETS
 # Core-side ports keep 3.0 ns inside the partition at each end. The ingress budgets are the chip's
@@ -94,7 +96,8 @@ output_ns = [0.0, 10.1]
 
 # CROSSINGS
 # In operation the raw resets reach only the reset synchronizers and, as data, the synchronizers
-# through which each FIFO sees the other side's reset.
+# through which each FIFO sees the other side's reset. From release 2.1 rst_rx_n also clears each
+# FIFO's core-side rx reset synchronizer, which u_rx_reset_sync names too.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_rx_n"]

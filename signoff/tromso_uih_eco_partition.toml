@@ -29,14 +29,15 @@ lib = { slow = "build/eco_remote_pair/views/remote_pair_slow.lib", typical = "bu
 report = "build/signoff/remote_pair_eco/report.json"
 
 # The top's own layout is release 2.0's: files.def names the same DEF file, so no [frozen] table
-# is needed to keep it, and the release 2.1 ECO is inside the partition.
+# is needed to keep it, and the release 2.1 ECO is inside the partition. The constraints are 2.0's
+# with the reset comments brought up to date by a patch, so the timing is unchanged.
 [[mode]]
 name = "func"
-sdc = ["constraints/tromso_uih_func.sdc"]
+sdc = ["build/eco/src/constraints/tromso_uih_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tromso_uih_shift.sdc"]
+sdc = ["build/eco/src/constraints/tromso_uih_shift.sdc"]
 
 # PORT BUDGETS
 # The locked entries give the ingress, APB and interrupt budgets. Scan ports have our own: half a

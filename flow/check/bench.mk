@@ -7,16 +7,17 @@
 FOUR_STATE_BUILD   := $(BUILD)/four_state
 FOUR_STATE_JOBS    ?= 4
 FOUR_STATE_THREADS ?= 2
+FOUR_STATE_LEVELS  ?= remote_pair tromso_uih
 FOUR_STATE_FILES    = $(CELL_MODELS) $(call sram_models,$(PARTITION_SRAMS) $(TOP_SRAMS)) $(SRAM_CORE_MODELS) \
                     $(COMMON_RTL) $(REMOTE_PAIR_RTL) $(TROMSO_UIH_RTL) model/tromso_model.sv tb/tb_tromso_support.sv \
                     tb/tb_tromso_uih.sv
 FOUR_STATE_RUNS    := python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
                     [print(design["clocks"][0]["period_ns"], run) for run in design["bench"]["plusargs"]]'
 
-bench-four-state: $(FOUR_STATE_FILES) designs/remote_pair.json designs/tromso_uih.json
+bench-four-state: $(FOUR_STATE_FILES) $(foreach level,$(FOUR_STATE_LEVELS),designs/$(level).json)
 	@rm -rf $(FOUR_STATE_BUILD) && mkdir -p $(FOUR_STATE_BUILD)
 	@printf '%s\n' $(FOUR_STATE_FILES) > $(FOUR_STATE_BUILD)/files.f
-	@for level in remote_pair tromso_uih; do \
+	@for level in $(FOUR_STATE_LEVELS); do \
 	    $(FOUR_STATE_RUNS) designs/$$level.json | awk -v level=$$level '{ print level, NR, $$0 }' || exit 1; \
 	done > $(FOUR_STATE_BUILD)/runs.txt
 	@test -s $(FOUR_STATE_BUILD)/runs.txt || { echo "no bench runs in designs/*.json"; exit 1; }

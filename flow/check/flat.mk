@@ -79,6 +79,8 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 HANDOFF_SPEF    := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_SDC_DIR  = $(FLAT)/handoff/sdc
+HANDOFF_PARTITION_FINAL ?= $(RP_FINAL)
+HANDOFF_PARTITION_DB    ?= $(RP)/$(RP_VIEW_STAGE).odb
 
 # $(1) block; the written SDC of every mode and corner
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_DIR)/$(1)_$(mode)_$(corner).sdc))
@@ -104,9 +106,9 @@ handoff-remote_pair: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 	@mkdir -p $(HANDOFF)/remote_pair
 	@for file in $(RP_VIEWS)/remote_pair.lef $(foreach corner,$(HANDOFF_CORNERS),$(RP_VIEWS)/remote_pair_$(corner).lib); do \
 	    test -r $$file || { echo "FAIL missing input $$file"; exit 1; }; \
-	    test ! $(RP)/$(RP_VIEW_STAGE).odb -nt $$file || { echo "FAIL $$file is older than $(RP)/$(RP_VIEW_STAGE).odb"; exit 1; }; done
+	    test ! $(HANDOFF_PARTITION_DB) -nt $$file || { echo "FAIL $$file is older than $(HANDOFF_PARTITION_DB)"; exit 1; }; done
 	cp $(RP_VIEWS)/remote_pair.lef $(foreach corner,$(HANDOFF_CORNERS),$(RP_VIEWS)/remote_pair_$(corner).lib) $(HANDOFF)/remote_pair/
-	$(call handoff_copy,remote_pair,$(PARTITION_SIGNOFF),$(RP_FINAL))
+	$(call handoff_copy,remote_pair,$(PARTITION_SIGNOFF),$(HANDOFF_PARTITION_FINAL))
 
 handoff-tromso_uih: $(addprefix handoff-view-,$(HANDOFF_CORNERS)) \
                     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-tromso_uih-$(mode)-$(corner)))
@@ -131,7 +133,7 @@ handoff-view-%:
 # corner, so one file cannot serve all three.
 handoff_sdc_part = $(word $(1),$(subst -, ,$*))
 handoff_sdc_run  = $(if $(filter tromso_uih,$(1)),$(TOP_SIGNOFF),$(PARTITION_SIGNOFF))
-handoff_sdc_def  = $(if $(filter tromso_uih,$(1)),$(CHECK_TOP_FINAL),$(RP_FINAL))/$(1).def
+handoff_sdc_def  = $(if $(filter tromso_uih,$(1)),$(CHECK_TOP_FINAL),$(HANDOFF_PARTITION_FINAL))/$(1).def
 HANDOFF_SDC_TIMER ?= openroad -no_init -no_splash -threads 1 -exit
 
 handoff-sdc-%: THREADS = 1

@@ -1,0 +1,45 @@
+source flow/lib/common.tcl
+source flow/lib/scenes.tcl
+source flow/$block/clock.tcl
+source flow/check/checks.tcl
+set ::clock_tree_built 1
+load_scenes $::env(FLOW_STAGE)
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+
+# CLEAR ARC
+# The specification lets each FIFO's core side stop reading at the first clk_core edge 4 ns or
+# more after rst_rx_n falls at the pin. That time runs through the new clear of u_rx_reset_sync and
+# the flops' clear-to-output arc into core_active, an arc that timing leaves out by default. It is
+# timed here once, from the pin itself, against a bound of 4 ns that includes the setup time.
+set limit_ns [expr {[info exists ::env(FLOW_CLEAR_LIMIT_NS)] ? $::env(FLOW_CLEAR_LIMIT_NS) : 4.0}]
+set sta_preset_clear_arcs_enabled 1
+proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
+
+foreach corner {slow fast} {
+    set_mode func_$corner
+    set_input_delay -clock clk_rx 0.0 [get_ports rst_rx_n]
+    foreach fifo {u_fifo0 u_fifo1} {
+        set clear [get_nets eco_${fifo}_rx_reset_clear_n]
+        set target [get_pins -quiet $fifo.core_active*/D]
+        check ${fifo}_${corner}_pins [expr {[llength $clear] == 1 && [llength $target] == 1}] \
+            "[llength $clear] clear net, [llength $target] core_active D pin"
+        if {[llength $clear] != 1 || [llength $target] != 1} continue
+
+        set_max_delay $limit_ns -ignore_clock_latency -from [get_ports rst_rx_n] -through $clear -to $target
+        set paths [find_timing_paths -path_delay max -from [get_ports rst_rx_n] -through $clear -to $target \
+            -group_path_count 1 -endpoint_path_count 1 -scenes func_$corner]
+        if {![llength $paths]} {
+            check ${fifo}_${corner}_path 0 "no timed path from rst_rx_n through the clear to core_active"
+            continue
+        }
+        set path [lindex $paths 0]
+        report_checks -path_delay max -scenes func_$corner -from [get_ports rst_rx_n] -through $clear -to $target \
+            -format full_clock_expanded
+        set slack [$path slack]
+        check ${fifo}_${corner}_path [expr {$slack >= 0}] \
+            "arrival [ns [$path data_arrival_time]] ns, required [ns [$path data_required_time]] ns, slack [ns $slack] ns"
+    }
+}
+
+finish_checks "rst_rx_n through the FIFO clears to core_active, bound $limit_ns ns"
