@@ -484,6 +484,7 @@ include flow/check/readback.mk
 include flow/check/reset.mk
 include flow/check/unit.mk
 include eco/eco.mk
+include eco/rx_reset_top.mk
 
 # SIGN-OFF
 # Every level from its RTL to GDS, a whole sign-off run of each (the partition first, since the top

@@ -77,7 +77,7 @@
       "+test=repeat +seed=5",
       "+test=skew",
       "+test=rearm",
-      "+test=reset_ingress +seed=7",
+      "+test=reset_ingress,rx_reset_alone +seed=7",
       "+test=reset_apb",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=silent",
@@ -97,7 +97,7 @@
   "flow": {
     "config": "flow/remote_pair/setup.tcl",
     "sdc": [
-      "build/eco/src/constraints/remote_pair_func.sdc"
+      "constraints/remote_pair_func.sdc"
     ]
   },
   "goal": {

@@ -91,7 +91,7 @@
       "+test=repeat +seed=5",
       "+test=skew",
       "+test=rearm",
-      "+test=reset_ingress +seed=7",
+      "+test=reset_ingress,rx_reset_alone +seed=7",
       "+test=reset_apb,event_resets",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=silent",

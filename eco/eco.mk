@@ -116,7 +116,13 @@ eco-equiv: $(ECO_BUILD)/fill.odb $(ECO_SYNTH)/tromso_uih.v
 ECO_RP     := $(BUILD)/eco_remote_pair
 ECO_RP_RTL  = $(addprefix $(ECO_SRC)/,$(REMOTE_PAIR_RTL) $(COMMON_RTL))
 
-$(ECO_RP)/synth/remote_pair.v: $(ECO_SRC)/applied constraints/remote_pair_func.sdc tools/synth.tcl
+# The copy is made again whenever a patch changes, so synthesis follows the content of the patched
+# partition RTL, not the copy's date.
+$(ECO_RP)/synth/inputs.hash: FORCE | $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO_RP_RTL) constraints/remote_pair_func.sdc tools/synth.tcl
+
+$(ECO_RP)/synth/remote_pair.v: $(ECO_RP)/synth/inputs.hash
 	@mkdir -p $(@D)
 	SYNTH_TOP=remote_pair SYNTH_DIR=$(ECO_RP)/synth SYNTH_THREADS=$(THREADS) \
 	SYNTH_SOURCES="$(ECO_RP_RTL)" SYNTH_SDC=constraints/remote_pair_func.sdc \
@@ -217,10 +223,13 @@ eco-top-final: $(ECO_RP_TOP)/tromso_uih.gds eco-partition-views
 # RX RESET TEST
 # The unit testbench's rx_reset_alone test asserts rst_rx_n alone at swept offsets after the last
 # write and after the drain, with synchronizers that take a changing bit a cycle late, and judges
-# every pop. It runs on the patched FIFO, where it must pass, and on the released 2.0 FIFO, where
-# it shows the stale entry; eco-rx-reset-base passes only if every seed finds it.
+# every pop. rx_reset_skew does the same with the reset reaching each FIFO's rx side and core side
+# up to 3.0 ns apart, core_active resolving a cycle late at random and the pointers past row 7.
+# Both tests run on the patched FIFO, where they must pass, and on the released 2.0 FIFO, where they
+# show the stale entry; eco-rx-reset-base passes only if every seed of both tests finds it.
 ECO_RX_RESET_BUILD := $(BUILD)/eco_unit/rx_reset
 ECO_RX_RESET_SEEDS ?= 1 2 3 4
+ECO_RX_RESET_TESTS := rx_reset_alone rx_reset_skew
 ECO_RX_RESET_FILES  = $(CELL_MODELS) $(addprefix $(ECO_SRC)/,$(filter-out rtl/common/sram_% rtl/common/synchronizer.sv,$(COMMON_RTL))) \
                       tb/unit/synchronizer_jitter.sv $(1) $(ECO_SRC)/tb/unit/reference/ingress_fifo_v1_1.sv \
                       $(ECO_SRC)/tb/unit/tb_ingress_fifo.sv
@@ -228,15 +237,24 @@ ECO_RX_RESET_FILES  = $(CELL_MODELS) $(addprefix $(ECO_SRC)/,$(filter-out rtl/co
 eco-rx-reset: $(ECO_SRC)/applied tb/unit/synchronizer_jitter.sv
 	@rm -rf $(ECO_RX_RESET_BUILD)/patched
 	@for seed in $(ECO_RX_RESET_SEEDS); do \
-	    $(call ingress_fifo_run,$(ECO_RX_RESET_BUILD)/patched/seed$$seed,$$seed,+tests=rx_reset_alone +no_compare,$(call ECO_RX_RESET_FILES,$(ECO_SRC)/rtl/remote_pair/ingress_fifo.sv)) || exit 1; \
+	    for test in $(ECO_RX_RESET_TESTS); do \
+	        run=$(ECO_RX_RESET_BUILD)/patched/$$test/seed$$seed; \
+	        ( $(call ingress_fifo_run,$$run,$$seed,+tests=$$test +no_compare,$(call ECO_RX_RESET_FILES,$(ECO_SRC)/rtl/remote_pair/ingress_fifo.sv)) ); \
+	        status=$$?; grep -E '^rx_reset_skew: (rx resets|late core_active|write pointer)' $$run/sim.log; \
+	        test $$status -eq 0 || exit 1; \
+	    done; \
 	done
 
 eco-rx-reset-base: $(ECO_SRC)/applied tb/unit/synchronizer_jitter.sv
 	@rm -rf $(ECO_RX_RESET_BUILD)/base
 	@for seed in $(ECO_RX_RESET_SEEDS); do \
-	    log=$(ECO_RX_RESET_BUILD)/base/seed$$seed/sim.log; \
-	    ( $(call ingress_fifo_run,$(ECO_RX_RESET_BUILD)/base/seed$$seed,$$seed,+tests=rx_reset_alone +no_compare,$(call ECO_RX_RESET_FILES,rtl/remote_pair/ingress_fifo.sv)) ) > /dev/null 2>&1; \
-	    grep -m 1 'stale entry popped' $$log || { echo "seed $$seed: no stale entry on the released FIFO"; exit 1; }; \
+	    for test in $(ECO_RX_RESET_TESTS); do \
+	        run=$(ECO_RX_RESET_BUILD)/base/$$test/seed$$seed; \
+	        ( $(call ingress_fifo_run,$$run,$$seed,+tests=$$test +no_compare,$(call ECO_RX_RESET_FILES,rtl/remote_pair/ingress_fifo.sv)) ) > /dev/null 2>&1; \
+	        grep -m 1 "$$test: lane .*stale entry popped" $$run/sim.log \
+	            || { echo "$$test seed $$seed: no stale entry on the released FIFO"; exit 1; }; \
+	        grep "^$$test: rx resets alone" $$run/sim.log; \
+	    done; \
 	done
 
 .PHONY: eco-rx-reset eco-rx-reset-base

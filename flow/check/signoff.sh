@@ -77,7 +77,7 @@ step eco_spares make eco-check-spares
 step eco_clear_arc make eco-clear-arc
 step eco_scan_shift make eco-scan-shift
 step eco_top_scan_shift make eco-top-scan-shift
-step eco_rx_reset make eco-rx-reset eco-rx-reset-base
+step eco_rx_reset make eco-rx-reset eco-rx-reset-base eco-rx-reset-top eco-rx-reset-top-base
 step eco_unit_benches make eco-unit-benches
 step eco_unit_compare make eco-unit-compare
 step eco_reset_rtl make eco-reset-simulation
