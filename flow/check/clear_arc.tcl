@@ -42,4 +42,29 @@ foreach corner {slow fast} {
     }
 }
 
-finish_checks "rst_rx_n through the FIFO clears to core_active, bound $limit_ns ns"
+# RESOLUTION SLACK
+# core_active is now a one-flop synchronizer of the rx reset's assertion, so the setup slack of
+# every path from it is the time left for the flop to resolve. The specification's failure rate
+# rests on keeping 2.0 ns of it at both corners.
+set resolution_ns [expr {[info exists ::env(FLOW_RESOLUTION_SLACK_NS)] ? $::env(FLOW_RESOLUTION_SLACK_NS) : 2.0}]
+set sta_preset_clear_arcs_enabled 0
+foreach corner {slow fast} {
+    foreach fifo {u_fifo0 u_fifo1} {
+        set flop [get_cells -quiet $fifo.core_active*]
+        if {[llength $flop] != 1} {
+            check ${fifo}_${corner}_resolution 0 "[llength $flop] core_active flops"
+            continue
+        }
+        set paths [find_timing_paths -path_delay max -from $flop -scenes func_$corner -group_path_count 1 \
+            -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            check ${fifo}_${corner}_resolution 0 "no timed path from [get_full_name $flop]"
+            continue
+        }
+        set path [lindex $paths 0]
+        check ${fifo}_${corner}_resolution [expr {[$path slack] >= $resolution_ns * 1e-9}] \
+            "worst slack [ns [$path slack]] ns to [get_full_name [$path pin]], at least $resolution_ns ns"
+    }
+}
+
+finish_checks "rst_rx_n through the FIFO clears to core_active, bound $limit_ns ns; core_active's slack"
