@@ -152,8 +152,19 @@ $(ECO_RP)/final/remote_pair.gds: $(ECO_RP)/fill.odb flow/lib/merge_gds.py
 
 eco-partition: $(ECO_RP)/final/remote_pair.gds
 
-# The ECO netlist against the patched RTL's synthesis, scan held off and the scan outputs left out.
+# The ECO netlist against the patched RTL in two steps: the RTL against its own synthesis, and that
+# netlist against the ECO netlist, with scan held off and the scan outputs left out of both. The
+# direct check of the ECO netlist against the RTL stayed undecided on two wide arithmetic cones at
+# 900 s and at 3,600 s. Between two netlists those cones are alike and are decided at once.
 eco-partition-equiv: $(ECO_RP)/fill.odb
+	$(EQUIVALENCE) $(ECO_RP)/equiv_synth $(ECO_RP)/synth/reference.v $(ECO_RP)/synth/remote_pair.v remote_pair \
+	    "clk_core clk_rx" "$(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))"
+	EQUIV_STAGES=none EQUIV_SOURCES="$(ECO_RP)/synth/remote_pair.v" \
+	$(EQUIVALENCE) $(ECO_RP)/equiv_gate $(ECO_RP)/synth/reference.v $(ECO_RP)/final/remote_pair.v remote_pair \
+	    "clk_core clk_rx" "$(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))" "scan_out"
+
+# The direct check, kept to show where the checker stops. Its budget is EQUIV_WALL_S.
+eco-partition-equiv-direct: $(ECO_RP)/fill.odb
 	EQUIV_SOURCES="$(ECO_RP_RTL)" \
 	$(EQUIVALENCE) $(ECO_RP)/equiv $(ECO_RP)/synth/reference.v $(ECO_RP)/final/remote_pair.v remote_pair \
 	    "clk_core clk_rx" "$(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))" "scan_out"
@@ -218,7 +229,7 @@ $(ECO_RP_TOP)/tromso_uih.gds: $(TOP)/fill.odb $(ECO_RP)/final/remote_pair.gds $(
 
 eco-top-final: $(ECO_RP_TOP)/tromso_uih.gds eco-partition-views
 
-.PHONY: eco-partition eco-partition-equiv eco-partition-views eco-top-final
+.PHONY: eco-partition eco-partition-equiv eco-partition-equiv-direct eco-partition-views eco-top-final
 
 # RX RESET TEST
 # The unit testbench's rx_reset_alone test asserts rst_rx_n alone at swept offsets after the last
