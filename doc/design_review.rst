@@ -506,7 +506,8 @@ the timing of the new paths and the metastability of ``core_active``. A probe be
 FIFO with the late-bit synchronizer model on every synchronizer and on ``core_active``, separate
 delays from ``rst_rx_n`` to each side, 2,000 to 3,000 resets per run at random phases) gave 31
 stale pops on the 2.0 FIFO and none on the patched one for core-side lags of -4.5 to +7.3 ns. At
-+7.8 ns it failed, where the argument of R1 says it must. No finding is a fault.
++7.8 ns it failed, where the argument of R1 says it must. No finding is a fault. Every make target named
+below passed in the release run r41 of 2.1; the probe runs were not repeated there.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +535,9 @@ stale pops on the 2.0 FIFO and none on the patched one for core-side lags of -4.
        resets reach only reset synchronizers no longer describes ``rst_rx_n``.
      - weakness
      - reword the comment in the 2.1 constraints; time the clear arc once
-     - open
+     - ``eco/rx_reset_constraints.patch``; ``make eco-clear-arc``: 1.29 ns from the pin to
+       ``core_active`` at the slow corner and 0.55 ns at the fast one, against 4 ns with the setup
+       time
    * - R3
      - The ECO's own slack was not shown before the script.
      - weakness
@@ -577,7 +580,8 @@ stale pops on the 2.0 FIFO and none on the patched one for core-side lags of -4.
        at one assertion per second with a time constant of 0.15 ns.
      - weakness (accepted)
      - record the figure, and keep 2.0 ns of slack on paths from ``u_fifo*.core_active``
-     - open: no check holds that slack yet
+     - ``make eco-clear-arc`` holds at least 2.0 ns at both corners: 3.49 ns at the slow corner on
+       the ECO partition, in the flow's own extraction
    * - R10
      - ``core_ready`` falls one core cycle earlier (up to two). ``tready`` is unchanged. On an
        abort, the capture counts and ``capture_frozen`` move one or two cycles earlier, and the
@@ -591,8 +595,9 @@ stale pops on the 2.0 FIFO and none on the patched one for core-side lags of -4.
      - weakness
      - new test ``rx_reset_alone`` (448 resets per seed at 0.29 ns steps after the last write
        and after the drain, both FIFOs)
-     - ``make eco-rx-reset eco-rx-reset-base``; not yet modelled: a late ``core_active``,
-       different reset arrivals at the two sides, pointers past row 7
+     - ``make eco-rx-reset eco-rx-reset-base``, with the test ``rx_reset_skew`` for a late
+       ``core_active``, arrivals up to 3.0 ns apart at the two sides and pointers past row 7;
+       the main bench's test ``rx_reset_alone`` at the partition's ports
    * - R12
      - The release 1.1 reference models of the comparison testbenches carry the same clear, so
        they are no longer release 1.1 alone.
@@ -604,7 +609,8 @@ stale pops on the 2.0 FIFO and none on the patched one for core-side lags of -4.
      - Spare cells: the nearest AND2 of two groups, x1y4 and x1y5, one per FIFO.
      - none
      - release their don't-touch marks, list them as used
-     - run r40; the spare check's list of used spares is open
+     - run r40; ``make eco-check-spares`` names the two as used, and showed the tie nets of their
+       groups without their don't-touch mark, which the ECO script now restores
    * - R14
      - The patch comment counts edges from the pin, not from the clear's arrival, and the
        specification's rule on asynchronous clears needs its exception.

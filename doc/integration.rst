@@ -16,13 +16,10 @@ the scan legs meet the latest tree. Release 1.1's ECO is folded into the sources
 built from ``rtl/`` directly, EVENT_SOURCE included. Runs r33 and r34, ``make signoff`` from
 clean checkouts of commits ddda4a7 and 521deff, rebuilt the same layouts.
 
-Release 2.0 is not signed off, and release 1.1 stays the signed-off release. In r34 both levels end
-SIGNOFF PASS in ``make signoff`` (partition 30 checks, top 31), with the partition comparison
-testbench counted as an extra bench, and all 21 steps of ``make signoff`` pass. A release counts
-the main bench alone, with which the partition then caught 24 of 30 mutants against a bar of 26.
-The bench of commit a0c9b28 adds detector decisions at the threshold and catches 26 of 30 at a
-release (r36), but it differs from the locked bench, so the lock check fails until the lock takes
-it. This is listed under Known limits and open items.
+Release 2.0 was signed off in run r39 at commit 42c9683. Release 2.1, signed off in run r41 at
+commit afd8765, is release 2.0 with a metal-only ECO of the partition, described in section
+Release 2.1. Its layouts of release 2.0 equal r39's, and every figure of these notes stands for
+2.1 unless that section gives another.
 
 Release 1.0 is commit 2bb94d5, signed off in runs r27 and r28. Release 1.1 is commit 5b3385a,
 signed off in runs r29 and r31, and added the EVENT_SOURCE register at 0x0024 to the routed 1.0
@@ -1178,9 +1175,63 @@ resized, removed or added. The spares are in the hand-off netlists and SPEF.
 An ECO takes the cells that it needs from the nearest group, clears the dont_touch marks of each
 cell and of the tie nets that it rewires, moves the cell's inputs from the tie net to the new
 drivers and connects its output, and routes the changed nets on the metal and via layers alone.
+The tie nets get their dont_touch mark back, since they still tie the group's other spares, and
+the spare check then names the used cells (``make eco-check-spares``).
 The cells stay where they are placed. A spare flop or clock gate taken into use also needs a clock
 from a leaf of its tree, and a spare flop a place in a scan chain or a stated reason why it has
 none. The other inputs of a used cell stay on their tie.
+
+Release 2.1
+===========
+
+Release 2.1 changes the partition alone, by a metal-only ECO on the routed and filled 2.0
+partition. In each ingress FIFO ``rst_rx_n`` now also clears the core side's synchronizer of the
+rx reset (``u_fifo0.u_rx_reset_sync`` and ``u_fifo1.u_rx_reset_sync``), through a spare AND2 with
+the core reset. With ``rst_rx_n`` alone, release 2.0 could let one stale entry out of a FIFO
+whose write side was already in reset, and an armed lane could trigger on it. In release 2.1 the
+core side stops reading at the first ``clk_core`` edge 4 ns or more after the pin falls, and no
+entry leaves twice (interface document, section Ports in reset).
+
+For the chip:
+
+- The pins, their order and shapes, the outline, the LEF, the clock tree, the supply grid's top
+  layers and the place and master of every cell are those of 2.0. The top's own layout is 2.0's,
+  and only the partition's GDS inside it changes.
+- ``core_ready`` falls one ``clk_core`` cycle earlier after ``rst_rx_n``, two where the 2.0 FIFO
+  would have resolved late. A capture in waiting or capturing aborts as much earlier. ``tready``
+  and the release are unchanged.
+- ``rst_rx_n`` must be free of glitches. A runt that clears only the core side would make it read
+  old rows again.
+- The two spares ``spare_x1y4_and2_0`` and ``spare_x1y5_and2_0`` are used, and 592 of the
+  partition's 594 spares stay free.
+- The views of 2.1 are collected by ``make eco-handoff`` under ``build/handoff_2.1`` and read
+  back by ``make eco-handoff-readback``.
+
+.. list-table:: Release 2.1 against 2.0 (partition, ns)
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (r39)
+     - 2.1 (r41)
+   * - worst setup slack, slow / typical / fast
+     - +0.987 / +1.708 / +2.136
+     - +0.623 / +1.511 / +2.003, the recovery check at the new clears
+   * - worst hold slack, fast
+     - +0.095
+     - +0.095
+   * - ``rst_rx_n`` pin to ``core_active``, slow and fast, against 4.0 with the setup time
+     - not a path (the clear came from the synchronized reset)
+     - 1.29 and 0.55
+   * - worst slack of paths from ``core_active``, slow (flow's extraction)
+     - 3.39 (specification)
+     - 3.49
+   * - flat ``func`` setup, slow, and flat ``shift`` hold, fast
+     - +0.575 and +0.050
+     - +0.575 and +0.050
+
+The ECO added, removed, moved or resized no cell and rerouted 9 nets. The partition's hand-off LEF
+and the top's LEF and netlist are those of 2.0. The partition's 2.1 netlist starts with the digest
+``496165e48ae3984d``, against ``45831a653ec6225d`` for 2.0.
 
 Known limits and open items
 ===========================

@@ -1,8 +1,29 @@
 Release notes
 =============
 
-Tromso-UIH has three releases. Each rebuilds from its own commit with ``make signoff``; the
+Tromso-UIH has four releases. Each rebuilds from its own commit with ``make signoff``; the
 README's releases table gives the commits and runs.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit afd8765, signed off in run r41 (``runs/r41-release-2.1.rst``). It closes a
+reset-domain crossing fault that releases 1.1 and 2.0 carry: with ``rst_rx_n`` alone, a core edge
+could take a half-cleared write pointer while the ``rx_active`` synchronizer resolved a cycle late,
+and one entry that had already left the FIFO left it again. The fix clears each FIFO's core-side rx
+reset synchronizer with ``rst_rx_n`` too, through an AND with the core reset. It is written once
+as an RTL patch in ``eco/`` and once as a metal-only ECO on the routed and filled 2.0 partition
+(``flow/remote_pair/eco.tcl``), which reconnects the spares ``spare_x1y4_and2_0`` and
+``spare_x1y5_and2_0`` and reroutes 9 nets. The sources of release 2.0 stay as they are:
+``make signoff`` rebuilds 2.0 and then applies the patches to a copy and the ECO to the rebuilt
+partition.
+
+The fault was shown first, on every seed of the 2.0 RTL with late-resolving synchronizers, by the
+unit testbench (``rx_reset_alone``, ``rx_reset_skew``) and by the main bench at the partition's
+ports (``rx_reset_alone``), and the fix was reviewed before the ECO script (design review, section
+Release 2.1 rx reset fix). The first trial of the ECO is run r40 (``runs/r40-rx-reset-eco.rst``).
+The spare check then found that the ECO had left two tie nets without their don't-touch mark,
+which the script now restores.
 
 Release 2.0
 -----------
