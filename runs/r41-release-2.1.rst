@@ -34,7 +34,10 @@ beside the lock at the same time, with an empty HOME, and passed all 18 steps in
 
 The bench of both configurations now holds the main bench's ``rx_reset_alone`` test, which runs
 with ``reset_ingress`` in one run, since the design check allows 12 runs at most. Every earlier
-test passes.
+test passes. Sign-off's gate-level runs pass that run too, on the patched RTL's netlist and on the
+ECO netlist, from four start states each. The late-bit synchronizer model replaces the RTL's
+synchronizer module, so the runs with it (and the unit tests) are RTL runs; on the netlists the
+synchronizers resolve in time.
 
 Layouts
 -------
