@@ -169,6 +169,17 @@ eco-partition-equiv-direct: $(ECO_RP)/fill.odb
 	$(EQUIVALENCE) $(ECO_RP)/equiv $(ECO_RP)/synth/reference.v $(ECO_RP)/final/remote_pair.v remote_pair \
 	    "clk_core clk_rx" "$(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))" "scan_out"
 
+# Picture of the routed ECO partition, as for the released partition
+$(ECO_RP)/remote_pair_eco_routed.png: $(ECO_RP)/fill.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=remote_pair FLOW_BUILD=$(ECO_RP) FLOW_DEF=$(ECO_RP)/final/remote_pair.def \
+	FLOW_IMAGE=$(@:.png=.full.png) FLOW_WIDTH=800 FLOW_PICTURE_SUPPLY=0 \
+	openroad -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(ECO_RP)/logs/picture_routed.log 2>&1
+	$(call shrink_picture,$(@:.png=.full.png),$@)
+
+eco-picture-routed: $(ECO_RP)/remote_pair_eco_routed.png
+
+.PHONY: eco-picture-routed
+
 # The spare check on the ECO partition, with the two spares that the ECO takes into the logic
 # named as used. Every other spare must still be tied, open, fixed and don't-touch, at its place of
 # the floorplan.

@@ -46,7 +46,8 @@ The final DEF files of the 2.0 partition and top equal those of r39 byte for byt
 partition's DEF equals the one built during development from the same sources. The ECO moved,
 added, removed or resized no cell and rerouted 9 nets. The hand-off LEF of the partition is 2.0's
 (``60529d9680cf319b``); its netlist (``496165e48ae3984d``) and GDS are new. The top's LEF and
-netlist are 2.0's.
+netlist are 2.0's. The routed ECO partition is drawn in ``runs/r41-remote_pair_eco-routed.png``
+(``make eco-picture-routed``, from r41's build after the run).
 
 .. list-table:: ECO partition against 2.0 (sign-off, worst slack in ns)
    :header-rows: 1

@@ -473,4 +473,4 @@ release 1.1 on a new machine, in ``r31-release-rebuild.rst``, with their sign-of
 figures, as written by ``signoff run --record``. The hand-off read-back is in
 ``handoff-readback.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
 in ``r06-partition-signoff.txt`` and ``r08-top-signoff.txt``. The project's own checks and the runs that showed them failing on a bad
-input are in ``checks.rst``. r32, release 2.0's area recovery and new outlines, is in ``r32-area-recovery.rst``, with the comparison testbench and the mutants in ``b02-partition-compare.rst``; r33, the first release run of 2.0, is in ``r33-release-signoff.rst`` with its sign-off lines in ``r33-release-signoff.txt``; r34, the second, in ``r34-release-signoff.rst`` and ``r34-release-signoff.txt``, with the check run r35. r36, the bench change for release 2.0 with its mutants and four-state runs, is in ``b03-threshold-bench.rst``, with its sign-off lines in ``r36-bench-signoff.txt``. r37, ``make signoff`` with that bench, is in ``r37-signoff.txt``. r38, timing with the kit's cell Liberty revision, is in ``handoff-readback.rst``. r39, the release run of 2.0, is in ``r39-release-signoff.rst`` with its lines in ``r39-release-signoff.txt``. r40, the first trial of the release 2.1 ECO, is in ``r40-rx-reset-eco.rst``. The rx reset skew test of release 2.1's unit testbench is in ``b04-rx-reset-skew.rst``. r41, the release run of 2.1, is in ``r41-release-2.1.rst`` with its lines in ``r41-release-2.1.txt``.
+input are in ``checks.rst``. r32, release 2.0's area recovery and new outlines, is in ``r32-area-recovery.rst``, with the comparison testbench and the mutants in ``b02-partition-compare.rst``; r33, the first release run of 2.0, is in ``r33-release-signoff.rst`` with its sign-off lines in ``r33-release-signoff.txt``; r34, the second, in ``r34-release-signoff.rst`` and ``r34-release-signoff.txt``, with the check run r35. r36, the bench change for release 2.0 with its mutants and four-state runs, is in ``b03-threshold-bench.rst``, with its sign-off lines in ``r36-bench-signoff.txt``. r37, ``make signoff`` with that bench, is in ``r37-signoff.txt``. r38, timing with the kit's cell Liberty revision, is in ``handoff-readback.rst``. r39, the release run of 2.0, is in ``r39-release-signoff.rst`` with its lines in ``r39-release-signoff.txt``. r40, the first trial of the release 2.1 ECO, is in ``r40-rx-reset-eco.rst``. The rx reset skew test of release 2.1's unit testbench is in ``b04-rx-reset-skew.rst``. r41, the release run of 2.1, is in ``r41-release-2.1.rst`` with its lines in ``r41-release-2.1.txt`` and its ECO partition in ``r41-remote_pair_eco-routed.png``.
