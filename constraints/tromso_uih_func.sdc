@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-set core_period 8.5106
+set core_period 7.1429
 set rx_period   16.276
 set apb_period  20.0
 
@@ -89,7 +89,8 @@ set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
 set_input_delay {*}$rx_clock 0.0 [get_ports rst_rx_n]
 set_input_delay {*}$apb_clock 0.0 [get_ports rst_apb_n]
 # The raw resets are asynchronous and reach only reset synchronizers here, in the top and in each
-# partition: one core period bounds the top's wires and the partitions' own 3.0 ns.
+# partition, where rst_rx_n also clears each ingress FIFO's core-side rx reset synchronizer: one core
+# period bounds the top's wires and the partitions' own 3.0 ns.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
 # A hold check on an asynchronous input has no meaning, since its bound above covers it.
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]

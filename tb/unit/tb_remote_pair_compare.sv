@@ -7,7 +7,7 @@ module tb_remote_pair_compare;
   localparam realtime RESET_LENGTH = 250.0;   // over the 80 ns and 66 ns minimums
   localparam realtime RX_RESET_LENGTH = 90.0;
 
-  realtime core_period = 8.5106;
+  realtime core_period = 7.1429;
 
   logic clk_core = 1'b0;
   logic clk_rx = 1'b0;

@@ -120,7 +120,7 @@ module ingress_fifo_v1_1 (
   // CORE SIDE
   synchronizer #(.WIDTH(1)) u_rx_reset_sync (
     .clock    (core_clock),
-    .reset_n  (core_reset_n),
+    .reset_n  (core_reset_n & rx_reset_raw_n),
     .data_in  (rx_reset_raw_n),
     .data_out (rx_reset_seen_n)
   );
