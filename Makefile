@@ -10,7 +10,7 @@ export PLATFORM_DIR SRAM_DIR
 
 .PHONY: all synth synth-top floorplan scan_swap pdn global_place detail_place place picture picture-routed \
         clock_tree timing_repair global_route detail_route fill final \
-        counts equiv equiv-place equiv-frozen early check-floorplan check-outline check-spares ci-flow clean-remote_pair FORCE
+        counts equiv equiv-place early check-floorplan check-outline check-spares ci-flow clean-remote_pair FORCE
 all: place
 
 # SOURCES
@@ -180,31 +180,6 @@ equiv-place: $(RP)/global_place.odb
 	$(EQUIVALENCE) $(RP)/equiv_place $(RP)/synth/reference.v $(RP)/global_place.v remote_pair \
 	    "clk_core clk_rx" "$(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))" "scan_out"
 
-# RTL AGAINST THE FREEZE
-# After the freeze at $(RTL_FREEZE), the detector lane's single-bit window arrays became packed
-# vectors, with the same logic. Each RTL is proved equal to the other's synthesized netlist: the
-# recoded RTL to the frozen netlist, and the frozen RTL to the new one.
-RTL_FREEZE := b44d71b
-FROZEN     := $(BUILD)/frozen
-RP_LIBS     = $(SLOW_CELLS) $(call sram_libs,$(PARTITION_SRAMS))
-
-$(FROZEN)/rtl/$(RTL_FREEZE):
-	rm -rf $(FROZEN)/rtl && mkdir -p $(FROZEN)/rtl
-	git archive $(RTL_FREEZE) rtl | tar -x -C $(FROZEN)
-	touch $@
-
-$(FROZEN)/remote_pair/synth/remote_pair.v: $(FROZEN)/rtl/$(RTL_FREEZE)
-	$(MAKE) BUILD=$(FROZEN) COMMON_RTL="$(sort $(wildcard $(FROZEN)/rtl/common/*.sv))" \
-	    REMOTE_PAIR_RTL="$(sort $(wildcard $(FROZEN)/rtl/remote_pair/*.sv))" synth
-
-equiv-frozen: $(RP)/synth/remote_pair.v $(FROZEN)/remote_pair/synth/remote_pair.v
-	EQUIV_STAGES=$(FROZEN)/remote_pair/synth/stages \
-	$(EQUIVALENCE) $(RP)/equiv_recoded_rtl $(RP)/synth/reference.v $(FROZEN)/remote_pair/synth/remote_pair.v \
-	    remote_pair "clk_core clk_rx" "$(RP_LIBS)"
-	EQUIV_STAGES=$(RP)/synth/stages \
-	$(EQUIVALENCE) $(RP)/equiv_frozen_rtl $(FROZEN)/remote_pair/synth/reference.v $(RP)/synth/remote_pair.v \
-	    remote_pair "clk_core clk_rx" "$(RP_LIBS)"
-
 # UNIT EQUIVALENCE
 # The detector lane against its release 1.1 RTL, at the ports and cycle for cycle. Registers and wires
 # of one name are paired, except threshold and centre_side, which are now computed a step earlier.
@@ -242,6 +217,16 @@ check-spares: $(RP)/floorplan.odb $(RP)/$(SPARE_STAGE).odb flow/check/spare_cell
 	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_DB=$(RP)/$(SPARE_STAGE).odb \
 	FLOW_SPARE_LIST=$(RP)/reports/spares_$(SPARE_STAGE).txt FLOW_SPARE_REFERENCE=$(RP)/reports/spares_floorplan.txt \
 	$(LAYOUT) flow/check/spare_cells.tcl
+
+# The delay from rst_rx_n through each FIFO's rx reset clear and the clear-to-output arc into
+# core_active, at both corners, against the specification's 4 ns, and the resolution slack from
+# core_active.
+clear-arc: $(RP)/fill.odb flow/check/clear_arc.tcl
+	FLOW_BLOCK=remote_pair FLOW_BUILD=$(RP) FLOW_STAGE=fill \
+	$(LAYOUT) flow/check/clear_arc.tcl > $(RP)/reports/clear_arc.rpt 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)|passed, ' $(RP)/reports/clear_arc.rpt; exit $$status
+
+.PHONY: clear-arc
 
 early: $(RP)/detail_place.odb
 	signoff run signoff/remote_pair.toml --early $(RP)/detail_place.def --out $(BUILD)/signoff/remote_pair.early
@@ -483,8 +468,6 @@ include flow/check/offsets.mk
 include flow/check/readback.mk
 include flow/check/reset.mk
 include flow/check/unit.mk
-include eco/eco.mk
-include eco/rx_reset_top.mk
 
 # SIGN-OFF
 # Every level from its RTL to GDS, a whole sign-off run of each (the partition first, since the top

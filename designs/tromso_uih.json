@@ -38,8 +38,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.5106,
-      "target_ns": 8.5106
+      "period_ns": 7.1429,
+      "target_ns": 7.1429
     },
     {
       "port": "clk_rx",
@@ -86,17 +86,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=saturation,event_same_cycle",
+      "+test=saturation,event_same_cycle +period_ns=8.5106",
       "+test=traffic +seed=3",
       "+test=repeat +seed=5",
       "+test=skew",
       "+test=rearm",
-      "+test=reset_ingress +seed=7",
-      "+test=reset_apb,event_resets",
+      "+test=reset_ingress,rx_reset_alone +seed=7",
+      "+test=reset_apb,event_resets +period_ns=8.5106",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=silent",
       "+test=dither",
-      "+test=events,event_source,event_handler"
+      "+test=events,event_source,event_handler +period_ns=8.5106"
     ],
     "timescale": "1ns/1ps"
   },

@@ -23,8 +23,8 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The partition alone beside its release 1.1 RTL, compared at every port in every cycle, with
-# detector decisions set at the threshold
+# The partition alone beside its release 1.1 RTL, which takes the same rx reset clear, compared at
+# every port in every cycle, with detector decisions set at the threshold
 [[extra_bench]]
 top = "tb_remote_pair_compare"
 files = ["tb/unit/reference/remote_pair_v1_1/*.sv", "tb/unit/tb_remote_pair_compare.sv"]
@@ -46,8 +46,8 @@ sdc = ["constraints/remote_pair_shift.sdc"]
 # tightest input figure and the fast corner the tightest tready figure.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 5.2606]
-output_ns = [0.0, 5.2606]
+input_ns = [0.0, 3.8929]
+output_ns = [0.0, 3.8929]
 driver = "sg13g2_buf_4"
 load_ff = 10
 against = "mean"
@@ -60,7 +60,8 @@ output_ns = [0.0, 10.1]
 
 # CROSSINGS
 # In operation the raw resets reach only the reset synchronizers and, as data, the synchronizers
-# through which each FIFO sees the other side's reset.
+# through which each FIFO sees the other side's reset. rst_rx_n also clears each FIFO's core-side rx
+# reset synchronizer, which u_rx_reset_sync names too.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_rx_n"]

@@ -41,8 +41,8 @@ sdc = ["constraints/tromso_uih_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 4.255]
-output_ns = [0.0, 4.255]
+input_ns = [0.0, 3.5714]
+output_ns = [0.0, 3.5714]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

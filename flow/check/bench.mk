@@ -41,3 +41,32 @@ four-state-run:
 	fi
 
 .PHONY: bench-four-state four-state-run
+
+# RX RESET TEST IN THE MAIN BENCH
+# The main testbench's rx_reset_alone test on the whole top, with synchronizers that take a changing
+# bit a cycle late in the ingress FIFOs and nowhere else, since the other crossings of the top are
+# not tested for it. Every seed must pass; the first line of the test's tally is printed.
+RX_RESET_TOP_BUILD := $(BUILD)/bench/rx_reset
+RX_RESET_TOP_SEEDS ?= 1 2 3 4
+RX_RESET_TOP_FILES  = $(CELL_MODELS) $(call sram_models,$(PARTITION_SRAMS) $(TOP_SRAMS)) $(SRAM_CORE_MODELS) \
+                      $(filter-out rtl/common/synchronizer.sv,$(COMMON_RTL) $(REMOTE_PAIR_RTL) $(TROMSO_UIH_RTL)) \
+                      tb/synchronizer_jitter_fifo.sv model/tromso_model.sv tb/tb_tromso_support.sv tb/tb_tromso_uih.sv
+
+rx-reset-top: $(RX_RESET_TOP_FILES) designs/tromso_uih.json
+	@rm -rf $(RX_RESET_TOP_BUILD)
+	@period=$$(python3 -c 'import json; print(json.load(open("designs/tromso_uih.json"))["clocks"][0]["period_ns"])'); \
+	for seed in $(RX_RESET_TOP_SEEDS); do \
+	    run=$(RX_RESET_TOP_BUILD)/seed$$seed; mkdir -p $$run; printf '%s\n' $(RX_RESET_TOP_FILES) > $$run/files.f; \
+	    $(call simulate_unit,$$run/files.f,tb_tromso_uih,$$seed,,+test=rx_reset_alone +seed=$$seed +period_ns=$$period) \
+	        > $$run/sim.log 2>&1; status=$$?; \
+	    echo "seed $$seed: $$(grep -m 1 'rx_reset_alone: ' $$run/sim.log | sed 's/^ *[0-9]* //')"; \
+	    if test $$status -eq 0 && test "$$(tail -1 $$run/sim.log)" = "BENCH PASS" \
+	        && ! grep -q 'MISMATCH\|BENCH FAIL' $$run/sim.log; then \
+	        echo "seed $$seed: $$(grep -m 1 ' comparisons, ' $$run/sim.log)"; \
+	    else \
+	        echo "seed $$seed FAILED, exit $$status:"; grep -m 5 'MISMATCH\|BENCH FAIL\|error' $$run/sim.log; \
+	        exit 1; \
+	    fi; \
+	done
+
+.PHONY: rx-reset-top

@@ -38,12 +38,7 @@ step reset_simulation make reset-simulation
 step bench_four_state make bench-four-state
 step unit_benches make unit-benches
 step unit_compare make unit-compare
-step eco_rx_reset make eco-rx-reset eco-rx-reset-base eco-rx-reset-top eco-rx-reset-top-base
-step eco_reset_simulation make eco-reset-simulation
-step eco_bench_four_state make eco-bench-four-state
-step eco_unit_benches make eco-unit-benches
-step eco_unit_compare make eco-unit-compare
-signoff_step signoff_partition_eco_bench signoff/remote_pair_eco.toml --only design,bench --out build/signoff/ci_remote_pair_eco
+step rx_reset make rx-reset rx-reset-top
 step unit_equivalence make equiv-units
 step partition_flow make ci-flow
 step partition_scan_shift make scan-shift

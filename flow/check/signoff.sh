@@ -25,7 +25,7 @@ step() {
     fi
 }
 
-# RELEASE 2.0
+# LAYOUT
 # The partition and the top from their sources.
 step partition_layout make final views
 step top_layout make top-final
@@ -45,11 +45,13 @@ grep -h '^SIGNOFF' "$log_dir/tromso_uih.out"
 step partition_outline make check-outline
 step top_outline make top-check-outline
 step partition_spares make check-spares
+step partition_clear_arc make clear-arc
 step top_spares make top-check-spares
 step partition_scan_shift make scan-shift SCAN_STAGE=fill
 step top_scan_shift make top-scan-shift TOP_SCAN_STAGE=fill
 step unit_benches make unit-benches
 step unit_compare make unit-compare
+step rx_reset make rx-reset rx-reset-top
 step unit_equivalence make equiv-units
 step reset_rtl make reset-simulation
 step bench_four_state make bench-four-state
@@ -60,35 +62,6 @@ step flat_clock make -j4 flat-clock
 step flat_offset_paths make -j4 flat-offset-paths
 step handoff make -j3 handoff
 step handoff_readback make -j4 handoff-readback
-
-# RELEASE 2.1
-# The ECO on the partition that was just rebuilt, its sign-off and the top's with it, and the own
-# checks again on the ECO partition and the patched sources.
-step eco_layout make eco-partition eco-partition-views eco-top-final
-eco_level() {
-    signoff run "signoff/$1.toml" $record --out "build/signoff/$1" | tee "$log_dir/$1.out"
-    grep -q '^SIGNOFF PASS' "$log_dir/$1.out"
-}
-step signoff_partition_eco eco_level remote_pair_eco
-grep -h '^SIGNOFF' "$log_dir/remote_pair_eco.out"
-step signoff_top_eco eco_level tromso_uih_eco_partition
-grep -h '^SIGNOFF' "$log_dir/tromso_uih_eco_partition.out"
-step eco_spares make eco-check-spares
-step eco_clear_arc make eco-clear-arc
-step eco_scan_shift make eco-scan-shift
-step eco_top_scan_shift make eco-top-scan-shift
-step eco_rx_reset make eco-rx-reset eco-rx-reset-base eco-rx-reset-top eco-rx-reset-top-base
-step eco_unit_benches make eco-unit-benches
-step eco_unit_compare make eco-unit-compare
-step eco_reset_rtl make eco-reset-simulation
-step eco_bench_four_state make eco-bench-four-state
-step eco_reset_netlist make eco-reset-simulation-netlist
-step eco_flat_timing make eco-flat-timing
-step eco_flat_clock make eco-flat-clock
-step eco_flat_offset_paths make eco-flat-offset-paths
-step eco_handoff make eco-handoff
-step eco_handoff_readback make eco-handoff-readback
-step eco_equivalence make eco-partition-equiv
 
 echo "$passed passed, $failed failed"
 test $failed -eq 0 || { echo "failed:$failures"; exit 1; }

@@ -13,7 +13,7 @@ INGRESS_FIFO_SOURCE ?= rtl/remote_pair/ingress_fifo.sv
 INGRESS_FIFO_DEPTH  ?= 24
 INGRESS_FIFO_SCAN   ?= 1
 UNIT_SEEDS          ?= 1 2 3
-UNIT_CORE_PERIODS   ?= 8.6 8.7 8.8
+UNIT_CORE_PERIODS   ?= 8.5106 8.6 8.7 8.8
 UNIT_DOUBLE_PERIOD  ?= 8.8
 
 INGRESS_FIFO_FILES   = $(CELL_MODELS) $(filter-out rtl/common/sram_%,$(COMMON_RTL)) $(INGRESS_FIFO_SOURCE) \
@@ -88,3 +88,28 @@ unit-compare: $(COMPARE_FILES)
 	done
 
 .PHONY: unit-compare
+
+# RX RESET TESTS
+# rx_reset_alone asserts rst_rx_n alone at swept offsets after the last write and after the drain,
+# with synchronizers that take a changing bit a cycle late, and judges every pop. rx_reset_skew
+# does the same with the reset reaching each FIFO's rx side and core side up to 3.0 ns apart,
+# core_active resolving a cycle late at random and the pointers past row 7. Every seed must pass.
+RX_RESET_BUILD := $(BUILD)/unit/rx_reset
+RX_RESET_SEEDS ?= 1 2 3 4
+RX_RESET_TESTS := rx_reset_alone rx_reset_skew
+RX_RESET_FILES  = $(CELL_MODELS) $(filter-out rtl/common/sram_% rtl/common/synchronizer.sv,$(COMMON_RTL)) \
+                  tb/unit/synchronizer_jitter.sv rtl/remote_pair/ingress_fifo.sv tb/unit/reference/ingress_fifo_v1_1.sv \
+                  tb/unit/tb_ingress_fifo.sv
+
+rx-reset: $(RX_RESET_FILES)
+	@rm -rf $(RX_RESET_BUILD)
+	@for seed in $(RX_RESET_SEEDS); do \
+	    for test in $(RX_RESET_TESTS); do \
+	        run=$(RX_RESET_BUILD)/$$test/seed$$seed; \
+	        ( $(call ingress_fifo_run,$$run,$$seed,+tests=$$test +no_compare,$(RX_RESET_FILES)) ); \
+	        status=$$?; grep -E '^rx_reset_skew: (rx resets|late core_active|write pointer)' $$run/sim.log; \
+	        test $$status -eq 0 || exit 1; \
+	    done; \
+	done
+
+.PHONY: rx-reset
