@@ -33,8 +33,10 @@ read_rtl {*}$rtl_options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
+# High effort, since at 7.14 ns the engines' sum stage and the SRAM read paths miss by under 1%
+# at medium (FLOW-044).
 file mkdir $out_dir/reports
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/reports/results.rpt
 report_cell_usage -flat > $out_dir/reports/cells.rpt
