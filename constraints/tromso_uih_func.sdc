@@ -64,8 +64,9 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports irq]
 
 # SCAN PORTS
 # In operation each chain bit belongs to its flops' clock: partition p chain c is bit 6p+c, chains 0
-# to 3 on clk_core and 4 and 5 on clk_rx, bits 24 to 29 on clk_core and bit 30 on clk_apb. Half of
-# each period is given to the tester.
+# to 3 on clk_core and 4 and 5 on clk_rx, bits 24 to 29 on clk_core and bit 30 on clk_apb. A third
+# of each period is given to the tester, since a partition's chain ends cross the top from the
+# spine to the die edge.
 set scan_core {}
 set scan_rx {}
 for {set bit 0} {$bit < 24} {incr bit} {
@@ -77,9 +78,9 @@ foreach {clock bits period} [list clk_core $scan_core $core_period clk_rx $scan_
     set inputs [get_ports [lmap bit $bits { string cat scan_in\[ $bit \] }]]
     set outputs [get_ports [lmap bit $bits { string cat scan_out\[ $bit \] }]]
     set reference [at_mean_arrival $clock]
-    set_input_delay  {*}$reference -max [expr {$period / 2}] $inputs
+    set_input_delay  {*}$reference -max [expr {$period / 3}] $inputs
     set_input_delay  {*}$reference -min 0.0                 $inputs
-    set_output_delay {*}$reference -max [expr {$period / 2}] $outputs
+    set_output_delay {*}$reference -max [expr {$period / 3}] $outputs
     set_output_delay {*}$reference -min 0.0                 $outputs
 }
 

@@ -36,13 +36,13 @@ name = "shift"
 sdc = ["constraints/tromso_uih_shift.sdc"]
 
 # PORT BUDGETS
-# The locked entries give the ingress, APB and interrupt budgets. Scan ports have our own: half a
-# clk_core period in operation, and 10 ns of scan_clk in shift.
+# The locked entries give the ingress, APB and interrupt budgets. Scan ports have our own: a
+# third of a clk_core period in operation, and 10 ns of scan_clk in shift.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 3.5714]
-output_ns = [0.0, 3.5714]
+input_ns = [0.0, 2.3809]
+output_ns = [0.0, 2.3809]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

@@ -11,3 +11,21 @@ set tree_skew_max    0.6
 # 300 ps of the mean arrival. Leaf slew is set for the 150 ps limit at the typical corner.
 set tree_build_skew  0.3
 set tree_slew        0.2
+
+# SCHEDULED OFFSETS
+# The SRAMs' read data comes 6.9 ns after the clock edge at the slow corner with the late derate,
+# out of 7.14 ns. Each pin that clocks a read is taken early against the mean flop arrival; the
+# write ports of the Welch SRAMs stay balanced, since the loops end there. Offsets in ns at the slow
+# corner, negative when early.
+set clock_offsets {
+    u_average.u_macro/A_CLK  -0.75
+    u_peak.u_macro/A_CLK     -0.75
+    u_mask.u_macro/A_CLK     -0.75
+    u_snapshot.u_macro/A_CLK -0.75
+    u_snapshot.u_macro/B_CLK -0.75
+}
+set offset_buffers      {sg13g2_buf_16 sg13g2_buf_8}
+# The root buffer sits at the clock pin, a millimetre from the south SRAMs, so two buffers of trunk
+# delay ahead of the tree let the early pins tap the root buffer's net.
+set trunk_delay         {sg13g2_buf_16 2}
+set offset_buffer_delay 0.45    ;# both buffers and the long wire between them, slow corner

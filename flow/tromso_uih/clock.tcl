@@ -45,6 +45,16 @@ proc report_partition_clocks {stage} {
     puts [read [open $file]]
 }
 
+# SCHEDULED OFFSETS
+# The result SRAM's read data comes 6.9 ns after its clock edge at the slow corner with the late
+# derate, out of 7.14 ns, so its clock pin is taken early against the mean flop arrival, in ns at
+# the slow corner.
+set clock_offsets {
+    u_result.u_macro/A_CLK -0.6
+}
+set offset_buffers      {sg13g2_buf_16 sg13g2_buf_8}
+set offset_buffer_delay 0.45    ;# both buffers and the long wire between them, slow corner
+
 # SCAN LEG
 # In shift mode scan_clk enters all three trees at their muxes, and the shorter trees would see it
 # up to 0.7 ns apart. Delay cells on the scan input (A1) of the muxes bring each tree's centre to

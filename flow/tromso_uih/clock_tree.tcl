@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/scenes.tcl
 source flow/$block/clock.tcl
+source flow/lib/clock_offsets.tcl
 load_scenes detail_place
 
 # CLOCK TREE
@@ -22,6 +23,7 @@ foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*"] {
 if {[llength $gated]} { clock_tree_synthesis -clk_nets $gated {*}$tree_options }
 clock_tree_synthesis -clk_nets $roots {*}$tree_options
 report_cts -out_file [report_file clock_tree_cts.rpt]
+apply_clock_offsets clk_core $clock_offsets $offset_buffers $offset_buffer_delay [report_file clock_tree_offsets_applied.rpt]
 
 # SCAN LEG
 set block [ord::get_db_block]
@@ -54,6 +56,7 @@ estimate_parasitics -placement
 report_clock_arrivals clock_tree
 report_clock_skew > [report_file clock_tree_skew.rpt]
 report_clock_skew -include_internal_latency >> [report_file clock_tree_skew.rpt]
+report_clock_offsets clk_core $clock_offsets [report_file clock_tree_offsets.rpt]
 report_partition_clocks clock_tree
 report_stage clock_tree
 report_scene_timing clock_tree
