@@ -9,7 +9,7 @@ extract_parasitics -for_timing
 
 # CLEAR ARC
 # The specification lets each FIFO's core side stop reading at the first clk_core edge 4 ns or
-# more after rst_rx_n falls at the pin. That time runs through the new clear of u_rx_reset_sync and
+# more after rst_rx_n falls at the pin. That time runs through the clear of u_rx_reset_sync and
 # the flops' clear-to-output arc into core_active, an arc that timing leaves out by default. It is
 # timed here once, from the pin itself, against a bound of 4 ns that includes the setup time.
 set limit_ns [expr {[info exists ::env(FLOW_CLEAR_LIMIT_NS)] ? $::env(FLOW_CLEAR_LIMIT_NS) : 4.0}]
@@ -20,11 +20,11 @@ foreach corner {slow fast} {
     set_mode func_$corner
     set_input_delay -clock clk_rx 0.0 [get_ports rst_rx_n]
     foreach fifo {u_fifo0 u_fifo1} {
-        set clear [get_nets eco_${fifo}_rx_reset_clear_n]
+        set clear [get_pins -quiet $fifo.u_rx_reset_sync.stage*/RESET_B]
         set target [get_pins -quiet $fifo.core_active*/D]
-        check ${fifo}_${corner}_pins [expr {[llength $clear] == 1 && [llength $target] == 1}] \
-            "[llength $clear] clear net, [llength $target] core_active D pin"
-        if {[llength $clear] != 1 || [llength $target] != 1} continue
+        check ${fifo}_${corner}_pins [expr {[llength $clear] == 2 && [llength $target] == 1}] \
+            "[llength $clear] cleared synchronizer stages, [llength $target] core_active D pin"
+        if {[llength $clear] != 2 || [llength $target] != 1} continue
 
         set_max_delay $limit_ns -ignore_clock_latency -from [get_ports rst_rx_n] -through $clear -to $target
         set paths [find_timing_paths -path_delay max -from [get_ports rst_rx_n] -through $clear -to $target \

@@ -129,11 +129,13 @@ proc undo_tap {iterm kept insts nets} {
 }
 
 # offsets: pairs of SRAM clock pin and planned offset in ns against the mean flop arrival at the
-# slow corner, negative when early. Each pin tries the taps nearest its target, measured on
+# slow corner, negative when early. Each pin tries every tap with every cell at the pin, measured on
 # placement estimates in the slow functional scene, and keeps the closest.
 proc apply_clock_offsets {clock offsets buffer_cells buffer_delay report} {
     set block [ord::get_db_block]
-    set masters [lmap cell $buffer_cells { [ord::get_db] findMaster $cell }]
+    # The first buffer's cell, then the cells that the one at the pin may take, which tune the arrival
+    set masters [list [[ord::get_db] findMaster [lindex $buffer_cells 0]] \
+        [lmap cell [lindex $buffer_cells 1] { [ord::get_db] findMaster $cell }]]
     set_mode func_slow
     estimate_parasitics -placement
     set mean [mean_flop_arrival $clock]
@@ -156,10 +158,15 @@ proc apply_clock_offsets {clock offsets buffer_cells buffer_delay report} {
         # The best trial stays connected; a worse one is taken out again.
         set best {}
         set trial 0
+        set trials {}
         foreach candidate $ranked {
+            foreach second [lindex $masters 1] { lappend trials [list $candidate $second] }
+        }
+        foreach pair $trials {
+            lassign $pair candidate second
             lassign $candidate - tap_net tap_arrival tap_driver
-            lassign [hang_on_tap $iterm $tap_net $tap_driver $masters clock_offset_trial_${index}_[incr trial]] \
-                insts nets arrival
+            lassign [hang_on_tap $iterm $tap_net $tap_driver [list [lindex $masters 0] $second] \
+                clock_offset_trial_${index}_[incr trial]] insts nets arrival
             set error [expr {abs($arrival - $target)}]
             if {![llength $best] || $error < [lindex $best 0]} {
                 if {[llength $best]} { drop_buffers {*}[lrange $best 1 2] }

@@ -24,7 +24,7 @@ set clock_offsets {
     u_snapshot.u_macro/A_CLK -0.75
     u_snapshot.u_macro/B_CLK -0.75
 }
-set offset_buffers      {sg13g2_buf_16 sg13g2_buf_8}
+set offset_buffers      {sg13g2_buf_16 {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}}
 # The root buffer sits at the clock pin, a millimetre from the south SRAMs, so two buffers of trunk
 # delay ahead of the tree let the early pins tap the root buffer's net.
 set trunk_delay         {sg13g2_buf_16 2}

@@ -50,9 +50,9 @@ proc report_partition_clocks {stage} {
 # derate, out of 7.14 ns, so its clock pin is taken early against the mean flop arrival, in ns at
 # the slow corner.
 set clock_offsets {
-    u_result.u_macro/A_CLK -0.6
+    u_result.u_macro/A_CLK -0.8
 }
-set offset_buffers      {sg13g2_buf_16 sg13g2_buf_8}
+set offset_buffers      {sg13g2_buf_16 {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}}
 set offset_buffer_delay 0.45    ;# both buffers and the long wire between them, slow corner
 
 # SCAN LEG

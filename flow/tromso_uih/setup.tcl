@@ -28,7 +28,7 @@ set target_utilization 0.56
 set cell_growth        1.085      ;# clock tree and repairs: 9.0% measured from scan netlist to global route (run r16), less the spine's rounding up to whole rows
 set aspect_limits      {1.0 1.6}
 set core_margin        {4.8 3.78}   ;# x, y: ten sites and one row
-set edge_margin        17.0         ;# west and east, die edge to partition
+set edge_margin        16.0         ;# west and east, die edge to partition; 17.0 up to release 2.1, which leaves 55.8% at 7.14 ns (run r44)
 set south_edge_margin  12.0         ;# die edge to the south partitions, before gcell alignment
 set centre_channel     25.0
 set partition_halo     2.5          ;# wells of the top's rows stay 1.8 um from the partitions' wells
