@@ -45,8 +45,8 @@ The partition is hardened once and placed four times.
      - setup uncertainty (ns)
      - hold uncertainty (ns)
    * - ``clk_core``
-     - 117.5 MHz
-     - 8.5106
+     - 140 MHz (release 3.0; 117.5 MHz and 8.5106 ns up to release 2.1)
+     - 7.1429
      - both levels
      - 0.25
      - 0.05
@@ -128,9 +128,10 @@ and the bit masks tied to all ones. All pins are on one long edge.
      - correlation results
 
 That makes 16 macros in the four partitions and one at the top. At the slow corner the read data
-appears 6.6 ns after the clock edge that samples the address (2.4 ns at the fast corner), out of an
-8.51 ns period. Read data is therefore registered one cycle later with no logic in front of the
-register, and the register is placed within a few hundred um of the pins. A read and a write of the
+appears 6.6 ns after the clock edge that samples the address (2.4 ns at the fast corner), 6.9 ns
+with the late derate, out of a 7.14 ns period. Read data is therefore registered one cycle later
+with no logic in front of the register, the register is placed within a few hundred um of the
+pins, and every clock pin that reads is clocked early (Clocking, Scheduled offsets). A read and a write of the
 same address on the two ports of a 2P macro in one cycle give undefined read data. The design
 never issues them (see the interface document, section Where requests meet).
 
@@ -153,7 +154,10 @@ Gray-coded pointers through two-flop synchronizers. An entry holds {tlast, tuser
 FIFO can overflow and a beat is never lost.
 
 The depth follows from the worst burst, a whole spectrum at one beat per ``clk_rx`` cycle on both
-remotes at once. Both remotes then offer 2 x 61.44 = 122.88 M beats/s, and the core drains 117.5 M
+remotes at once. The derivation below is that of the 117.5 MHz grade. At 140 MHz (release 3.0)
+the core drains 140 M bins/s against the 122.88 M beats/s that both remotes can offer, so the
+rate excess is gone and the FIFOs hold only the synchronizer and ``tready`` latency; no port
+traffic can fill them. Both remotes then offer 2 x 61.44 = 122.88 M beats/s, and the core drains 117.5 M
 bins/s shared between them, so each FIFO gains 256 x (1 - 117.5 / 122.88) entries over the
 spectrum. The synchronizers and the registered ``tready`` add to that.
 
@@ -671,11 +675,12 @@ Clock plan
      - not used
      - top only
 
-The SRAM clock pins are balanced sinks of ``clk_core``, like the flops. The skew over the flops and
-SRAM clock pins of one clock that carry no scheduled offset is at most 0.6 ns, measured flat across
-both levels in both modes and at every corner. In ``shift`` the clock is ``scan_clk`` over all
-three trees. An SRAM clock pin may therefore arrive before or after the mean flop arrival, as long
-as the spread stays within the limit.
+The SRAM clock pins that write only (port B of ``u_average`` and ``u_peak``) are balanced sinks of
+``clk_core``, like the flops. Every clock pin that reads carries a scheduled offset. The skew over
+the flops and SRAM clock pins of one clock that carry no scheduled offset is at most 0.6 ns,
+measured flat across both levels in both modes and at every corner. In ``shift`` the clock is
+``scan_clk`` over all three trees. A balanced SRAM clock pin may arrive before or after the mean
+flop arrival, as long as the spread stays within the limit.
 
 Scheduled offsets
 -----------------
@@ -693,6 +698,14 @@ The rules are:
 - The routed offset lies within 150 ps of the planned value at each corner.
 - Offsets move hold onto the fast corner, so every offset is checked there.
 
+The offsets of release 3.0 are the SRAM read clocks (Release 3.0 timing plan). The flow aims at
+-0.75 ns in the partition and -0.8 ns at the top, against the mean flop arrival of the pin's level
+at the slow corner, and keeps the tap and buffer that come nearest. The planned values below are
+those of the placed trees of run r45 (clock tree stage, placement estimates) at each corner, since
+buffer delays shrink at the fast corner. The flat clock check holds every routed offset to 150 ps
+of its row at each corner, against the mean arrival at all flops of both levels, and to 1.0 ns in
+magnitude.
+
 .. list-table:: Offset table
    :header-rows: 1
 
@@ -702,66 +715,50 @@ The rules are:
      - slow (ns)
      - typical (ns)
      - fast (ns)
-   * - none entered
-     -
-     -
-     -
-     -
-     -
+   * - ``*u_average.u_macro/A_CLK``
+     - ``u_average`` ``A_DOUT`` to ``u_welch.average``
+     - SRAM read, 6.9 ns clock-to-output with derate
+     - -0.69
+     - -0.39
+     - -0.23
+   * - ``*u_peak.u_macro/A_CLK``
+     - ``u_peak`` ``A_DOUT`` to ``u_welch.peak``
+     - SRAM read
+     - -0.83
+     - -0.51
+     - -0.34
+   * - ``*u_mask.u_macro/A_CLK``
+     - ``u_mask`` ``A_DOUT`` to ``u_welch.mask``
+     - SRAM read
+     - -0.83
+     - -0.52
+     - -0.34
+   * - ``*u_snapshot.u_macro/A_CLK``
+     - ``u_snapshot`` ``A_DOUT`` to ``u_channel_a.sram_word``
+     - SRAM read on channel A
+     - -0.74
+     - -0.50
+     - -0.35
+   * - ``*u_snapshot.u_macro/B_CLK``
+     - ``u_snapshot`` ``B_DOUT`` to ``u_channel_b.sram_word``
+     - SRAM read on channel B
+     - -0.85
+     - -0.57
+     - -0.40
+   * - ``u_result.u_macro/A_CLK``
+     - ``u_result`` ``A_DOUT`` to ``u_correlator.u_result_writer.read_capture``
+     - SRAM read of results
+     - -0.69
+     - -0.45
+     - -0.30
 
-No offset is entered. Flat timing of the sign-off layouts of run r27 (commit 5c38c6f, ``make
-flat-offset-paths``) finds every path that an offset would move positive at both corners on the
-balanced trees, so the first rule leaves the table empty. The figures are the worst slack in ns
-over the four partitions, and for the SRAM groups over all 17 SRAMs of both levels:
+What each offset takes from the write side of its macro, and the hold margins it leaves at the
+fast corner, are in the run record of run r45.
 
-.. list-table:: SRAM path slack without offsets (run r27, func mode)
-   :header-rows: 1
-
-   * - group
-     - worst path
-     - slow
-     - fast
-   * - average loop, setup
-     - ``u_welch.average[1]`` to ``u_average`` ``B_DIN[28]``
-     - 1.495
-     - 5.437
-   * - peak loop, setup
-     - ``u_welch.peak[2]`` to ``u_peak`` ``B_DIN[1]``
-     - 4.718
-     - 6.787
-   * - SRAM read, setup
-     - ``u_snapshot`` ``A_DOUT[10]`` to ``u_channel_a.sram_word[10]`` (slow), ``u_snapshot``
-       ``B_DOUT[4]`` to ``u_channel_b.sram_word[4]`` (fast)
-     - 1.182
-     - 5.672
-   * - SRAM inputs, setup
-     - ``u_power.stage3_power[17]`` to ``u_peak`` ``B_DIN[1]`` (slow), the average loop path (fast)
-     - 1.453
-     - 5.437
-   * - SRAM inputs, hold
-     - ``u_capture.queue[0][6]`` to ``u_snapshot`` ``A_DIN[6]``
-     - 0.223
-     - 0.053
-
-In the shift mode the hold figures are the same, because the clock muxes feed the scan clock into
-the same trees, and every setup figure is above 31 ns at the 40 ns scan period.
-
-No offset is seen that would gain anything:
-
-- An early SRAM clock moves slack from the write side to the read side. At the slow corner the
-  loop SRAMs have both sides close together (``u_average`` 1.198 ns read and 1.495 ns write,
-  ``u_peak`` 1.386 ns and 1.453 ns), so no more than about 0.15 ns could be traded there. The
-  tightest read path (1.182 ns, ``u_snapshot``) is not short either.
-- A late SRAM clock eases the loops but takes the same time from hold at the SRAM inputs, which
-  has 0.060 ns (``u_average``) and 0.109 ns (``u_peak``) left at the fast corner.
-
-Note that the balanced trees reach the SRAM clock pins ahead of the mean flop arrival. At the slow
-corner the ``clk_core`` SRAM pins see 2.092 to 2.330 ns against a mean flop arrival of 2.377 ns
-(run r27, ``make flat-clock``), up to 0.285 ns early, and the spread over flops and SRAM pins is
-0.545 ns. That lead is the tree's own imbalance inside the skew limit of the clock plan, not a
-scheduled offset, so it has no entry in the table. The slack figures above were timed on these
-routed trees and already contain it. An offset entered later counts from the mean flop arrival, so
-its planned value would include the lead.
+Up to release 2.1 no offset was entered. Flat timing of run r27 at 8.51 ns found every path that
+an offset would move positive on the balanced trees (SRAM read 1.182 ns, average loop 1.495 ns),
+and the balanced trees reached the SRAM clock pins up to 0.285 ns ahead of the mean flop arrival
+inside the skew limit.
 
 Floorplan
 =========
@@ -910,8 +907,8 @@ Every partition output to the top is driven by a flop, and every input is regist
 The budgets below are the partition's own. Flat timing across both levels checks them in the top.
 
 On the core side the partition keeps 3.0 ns of the cycle next to its registers at each end. Input
-and output delays are therefore 8.5106 - 0.25 - 3.0 = 5.26 ns (max) and 0 ns (min) of ``clk_core``
-at the partition's clock port.
+and output delays are therefore 7.1429 - 0.25 - 3.0 = 3.89 ns (max) and 0 ns (min) of ``clk_core``
+at the partition's clock port (5.26 ns at the 117.5 MHz grade).
 
 The ingress budgets are referenced to the chip's ``clk_rx`` port at each corner. The partition's
 port delays count from the mean clock arrival at its own registers, which the chip's clock edge
@@ -1365,3 +1362,97 @@ area as a share of it (1.4% at the partition and 1.0% at the top, measured on th
 the groups of the final outlines come to 1.16% and 0.92%). The spare check compares the spares of the floorplan
 with those of the final database and fails on a missing cell, an input off its group's tie, a used
 output, a spare that moved, was resized or lost its marks, or an added one.
+
+Release 3.0 timing plan
+=======================
+
+Release 3.0 is the 140 MHz speed grade of release 2.1. ``clk_core`` runs at 7.1429 ns at both
+levels in every mode and corner, with the function, the ports and every other target of release
+2.1. The part also runs at the 117.5 MHz of the earlier grades.
+
+What fails at 7.14 ns
+---------------------
+
+We timed the routed layouts of release 2.1 at 7.1429 ns (run r42) and laid out the release 2.1 RTL
+again at the new period with the unchanged flow (run r43). At the slow corner in ``func`` the only
+class of failing endpoints inside the partition is the SRAM read, register right after the macro
+output:
+
+.. list-table:: Worst slack by class, partition laid out at 7.14 ns with the 2.1 flow (run r43, flow estimate, slow)
+   :header-rows: 1
+
+   * - class
+     - endpoints under 0 ns
+     - worst (ns)
+   * - SRAM read, ``u_snapshot`` to the channel registers
+     - 64
+     - -0.259
+   * - SRAM read, ``u_average`` to ``u_welch.average``
+     - 32
+     - -0.236
+   * - SRAM read, ``u_peak`` to ``u_welch.peak``
+     - 16
+     - -0.061
+   * - SRAM read, ``u_mask`` to ``u_welch.mask``
+     - 0
+     - +0.098
+   * - detector judge (``counted`` to ``j1_sum``)
+     - 0
+     - +0.205
+   * - Welch average loop (``u_welch.average`` to ``u_average`` ``B_DIN``)
+     - 0
+     - +0.808
+   * - peak write data (``u_power.stage3_power`` to ``u_peak`` ``B_DIN``)
+     - 0
+     - +0.376
+
+The read path is the macro's clock-to-output of 6.6 ns, 6.9 ns with the late derate, plus the
+0.30 ns setup of the scan flop and 0.25 ns of uncertainty, against 7.14 ns. On balanced clocks it
+cannot be met. At the top the result SRAM's read (+0.014 ns), the engines' four-term sum
+(-0.087 ns) and the scan ports in ``func`` (-0.229 ns, from a partition's chain end across the top
+to the die edge) were the tight classes.
+
+Plan
+----
+
+- No pipeline stage is added. The logic classes above keep positive slack at the new period, so
+  the RTL, the latencies at every port and the 28-pair job's 3,821 cycles are those of release
+  2.1.
+- Every SRAM clock pin that reads is clocked early, by the offsets of the offset table (Clocking,
+  Scheduled offsets). The write ports of ``u_average`` and ``u_peak`` stay balanced, since the
+  Welch loops and the peak write data end there. The read ports' own inputs (address and enables
+  from the arbiter and the power stage, the capture queue at ``u_snapshot`` port A, the
+  configuration bus at ``u_mask``) had more than 1.2 ns of slack on balanced clocks, so the
+  0.5 ns that the offset takes from them leaves them positive.
+- The partition's root buffer sits at its ``clk_core`` pin, about a millimetre from the south SRAMs.
+  Two buffers of trunk delay behind the root buffer, which every sink sees, let the early pins tap
+  the root buffer's net. That adds about 0.2 ns to the partition's balanced arrival, within the
+  1.7 ns of the clock plan.
+- An early clock pin is hung on two buffers, the first beside its tap's driver and the second at
+  the pin, so the long wire between them leaves the macro a clock slew well inside 150 ps.
+- Synthesis runs at high effort, which meets the engines' sum stage.
+- The top's scan ports keep a third of each period in ``func`` (our own budget), where half had
+  left 3.3 ns for a chain end to cross the top.
+- The partition's core-side port budgets follow the period: 7.1429 - 0.25 - 3.0 = 3.89 ns outside,
+  3.0 ns inside at each end.
+- Floorplan, outlines, pins and the power grid are those of release 2.1.
+
+Synchronizers at 140 MHz
+------------------------
+
+A two-flop synchronizer in ``clk_core`` leaves its first stage a period less the flop's
+clock-to-output and the second stage's setup, about 6.5 ns at the slow corner, against about
+7.9 ns at 117.5 MHz. At a resolution time constant of 0.15 ns that is a factor of exp(9) less
+margin than before, and still far beyond the life of the part for pointer and handshake
+crossings. ``core_active``, the one-flop synchronizer of the rx reset's assertion in each ingress
+FIFO, keeps the resolution slack that the project's clear-arc check measures, at least 2.0 ns at
+both corners.
+
+Costs
+-----
+
+- Cycles: none. The job takes 3,821 cycles, 27.3 us at 140 MHz against 32.5 us at 117.5 MHz.
+- Area: the offset and trunk buffers (a few cells), and what timing repair adds at the shorter
+  period. The run record gives the figures.
+- Hold: an early SRAM clock eases hold at the macro inputs and moves the read data earlier against
+  the capture register, whose hold margin is the macro's 2.4 ns clock-to-output at the fast corner.
