@@ -57,15 +57,14 @@ set offset_buffer_delay 0.45    ;# both buffers and the long wire between them, 
 
 # SCAN LEG
 # In shift mode scan_clk enters all three trees at their muxes, and the shorter trees would see it
-# up to 0.7 ns apart. Delay cells on the scan input (A1) of the muxes bring each tree's centre to
-# the latest one's, to within the tolerance at the slow corner. Functional clocks
+# up to 0.7 ns apart. Delay cells on the scan input (A1) of the muxes bring each tree's latest sink
+# to the latest one of all trees, to within the tolerance at the slow corner. Functional clocks
 # never pass them. The cells go in after the tree is built, and again on the extracted wires, since
 # the estimates put the long clk_rx and clk_apb wires up to 0.3 ns later than extraction does.
 set scan_leg_reference {u_clock_mux_core.u_mux clk_core}
 set scan_leg_trees     {u_clock_mux_rx.u_mux clk_rx u_clock_mux_apb.u_mux clk_apb}
 set scan_leg_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set scan_leg_tolerance 0.1
-set tree_derates       {0.95 1.05}   ;# early and late, as in the constraints
 
 # The scan clock enters at the west edge and the APB mux sits at the spine's centre, 1.5 mm away.
 # Later repairs gave that wire a 1 ns slew and moved the leg by 0.8 ns, so the legs get a strong
@@ -73,16 +72,15 @@ set tree_derates       {0.95 1.05}   ;# early and late, as in the constraints
 set scan_leg_driver    sg13g2_buf_8
 set scan_leg_span      400.0        ;# um between repeaters
 
-# Late arrival at the centre of a tree's window of sinks, with the partitions' own latency, taken
-# from the early and late latency with their derates divided out.
-proc tree_centre {scene clock} {
+# Late arrival at the latest sink of a tree, with the partitions' own latency. The window's early
+# end is no measure of the tree since release 3.0, because the early SRAM read clocks set it.
+proc tree_latest {scene clock} {
     with_output_to_variable text \
         [list report_clock_latency -scenes $scene -clock [get_clocks $clock] -include_internal_latency -digits 4]
     if {![regexp {rise -> rise.*?-{5,}\s*\n\s*([-\d.]+)\s+([-\d.]+) latency} $text - early late]} {
         error "no latency window of $clock in $scene"
     }
-    lassign $::tree_derates early_derate late_derate
-    expr {$late_derate * ($early / $early_derate + $late / $late_derate) / 2}
+    return $late
 }
 
 proc pin_arrival {scene pin} {
@@ -93,9 +91,9 @@ proc pin_arrival {scene pin} {
     return $late
 }
 
-# A tree's centre in shift is its func centre moved by the change of arrival at its mux output.
-proc shift_centre {mux clock} {
-    expr {[tree_centre func_slow $clock] - [pin_arrival func_slow $mux/X] + [pin_arrival shift_slow $mux/X]}
+# A tree's latest sink in shift is its func one moved by the change of arrival at its mux output.
+proc shift_latest {mux clock} {
+    expr {[tree_latest func_slow $clock] - [pin_arrival func_slow $mux/X] + [pin_arrival shift_slow $mux/X]}
 }
 
 proc keep_cells {cells} {
@@ -108,7 +106,7 @@ proc keep_cells {cells} {
 }
 
 # Cells go on a mux's scan input one at a time beside the mux, each the longest that does not
-# overshoot the latest tree's centre by more than the tolerance. The clock-gated FIFO rows put the
+# overshoot the latest sink of all trees by more than the tolerance. The clock-gated FIFO rows put the
 # clk_rx tree after the core tree, so the core leg may take delay too. refresh brings the wires' parasitics
 # up to date. The new cells are returned and the steps written to the stage's report.
 proc balance_scan_legs {stage refresh} {
@@ -116,11 +114,11 @@ proc balance_scan_legs {stage refresh} {
     set legs [concat $::scan_leg_reference $::scan_leg_trees]
     eval $refresh
     set reference -1e9
-    foreach {mux clock} $legs { set reference [expr {max($reference, [shift_centre $mux $clock])}] }
-    set report [list "latest centre_ns [format %.3f $reference]"]
+    foreach {mux clock} $legs { set reference [expr {max($reference, [shift_latest $mux $clock])}] }
+    set report [list "latest_ns [format %.3f $reference]"]
     set cells {}
     foreach {mux clock} $legs {
-        set deficit [expr {$reference - [shift_centre $mux $clock]}]
+        set deficit [expr {$reference - [shift_latest $mux $clock]}]
         lappend report "tree $mux $clock deficit_ns [format %.3f $deficit]"
         set location [lmap value [[$block findInst $mux] getLocation] { ord::dbu_to_microns $value }]
         set index 0
