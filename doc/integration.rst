@@ -3,7 +3,7 @@ Tromso-UIH integration notes
 =============================
 
 Tromso-UIH goes into the chip as one hard block, ``tromso_uih``, built in IHP SG13G2 for a
-117.5 MHz core clock. The block holds four copies of the hardened ``remote_pair`` partition
+140 MHz core clock (release 3.0; 117.5 MHz up to release 2.1). The block holds four copies of the hardened ``remote_pair`` partition
 (``u_pair0`` to ``u_pair3``) and 17 SRAM macros, 16 in the partitions and the result SRAM in the
 top's spine. The chip sees only the top's pins. The function behind them is in the Tromso-UIH
 specification and the Tromso-UIH interface document.
@@ -390,7 +390,7 @@ each tree starts at the mux output. The partitions have no clock mux. They take 
      - sinks
    * - ``clk_core``
      - west, Metal3, y 1,191.54
-     - 8.5106
+     - 7.1429
      - ``u_clock_mux_core.u_mux``
      - the top's core logic and result SRAM, and ``clk_core`` of the four partitions (22,213
        flops and 29 SRAM clock pins in all)
@@ -778,7 +778,7 @@ Port budgets
 
 A port budget is the time given to the chip outside the block. The sign-off configuration checks
 that the SDC gives the chip at least that much: 7.3 ns for the ingress, 10.0 ns for APB and 3.4 ns
-for ``irq`` as locked limits, and half a ``clk_core`` period (4.255 ns) for all other ports in
+for ``irq`` as locked limits, and a third of each port's clock period (2.381 ns of ``clk_core``) for all other ports in
 ``func`` and 10.0 ns in ``shift``. The minimums are all 0.
 
 Port delays count from the clock edge at the block's registers. The SDC names as reference pin the
@@ -816,20 +816,20 @@ register whose arrival lies nearest the mean arrival of its clock at each corner
      - ``func``
      - ``clk_core``
      - mean register arrival
-     - 4.2553 / 0
-     - 4.2553 / 0
+     - 2.3810 / 0
+     - 2.3810 / 0
    * - ``scan_in``, ``scan_out`` of the ``clk_rx`` chains
      - ``func``
      - ``clk_rx``
      - the ``clk_rx`` pin
-     - 8.138 / 0
-     - 8.138 / 0
+     - 5.4253 / 0
+     - 5.4253 / 0
    * - ``scan_in[30]``, ``scan_out[30]``
      - ``func``
      - ``clk_apb``
      - mean register arrival
-     - 10.0 / 0
-     - 10.0 / 0
+     - 6.6667 / 0
+     - 6.6667 / 0
    * - all clocked ports
      - ``shift``
      - ``scan_clk``
@@ -862,7 +862,7 @@ APB registers, which at the slow corner is 1.318 ns after the edge at the pin.
 
 The budgets assume an ``sg13g2_buf_4`` driving each input and 10 fF on each output, with a
 2.5074 ns transition limit and a fanout limit of 8. The raw resets carry no budget. In ``func``
-each is bounded by one ``clk_core`` period (8.5106 ns) from its pin to the reset synchronizers of
+each is bounded by 8.5106 ns, the ``clk_core`` period of the 117.5 MHz grade, from its pin to the reset synchronizers of
 both levels, and in ``shift`` by half a shift period (20.0 ns) from its pin to each flop. Their
 hold checks are cut.
 
@@ -881,8 +881,8 @@ partition's tree (the specification, section Partition port budgets).
      - output max / min
    * - core side (snapshot, capture, configuration, events, ``scan_*[3:0]``)
      - ``func``
-     - 5.2606 / 0
-     - 5.2606 / 0
+     - 3.8929 / 0
+     - 3.8929 / 0
    * - ingress and ``rxN_tready``, slow corner
      - ``func``
      - 6.3 / -2.5

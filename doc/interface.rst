@@ -9,6 +9,11 @@ Tromso-UIH specification gives the function behind the ports and registers below
 Every partition output to the top is driven by a flop, and every partition input is registered
 before use. Multi-bit values are two's complement where marked signed and unsigned otherwise.
 
+Release 3.0 runs ``clk_core`` at 140 MHz and keeps every port, register and latency of release 2.1
+as counted in cycles. At 140 MHz the core takes bins faster than both remotes of a partition can
+send them (2 x 61.44 M beats/s), so the ingress FIFOs never fill from the ports and
+``event_overflow`` can come only at the slower core clocks that the part also runs at.
+
 Partition ports
 ===============
 
@@ -25,7 +30,7 @@ Partition ports
      - in
      - 1
      -
-     - core clock, 117.5 MHz
+     - core clock, 140 MHz (117.5 MHz up to release 2.1)
    * - ``clk_rx``
      - in
      - 1
@@ -196,7 +201,7 @@ Top ports
      - in
      - 1
      -
-     - core clock, 117.5 MHz
+     - core clock, 140 MHz (117.5 MHz up to release 2.1)
    * - ``clk_rx``
      - in
      - 1
