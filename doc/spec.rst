@@ -701,7 +701,8 @@ The rules are:
 The offsets of release 3.0 are the SRAM read clocks (Release 3.0 timing plan). The flow aims at
 -0.75 ns in the partition and -0.8 ns at the top, against the mean flop arrival of the pin's level
 at the slow corner, and keeps the tap and buffer that come nearest. The planned values below are
-those of the placed trees of run r45 (clock tree stage, placement estimates) at each corner, since
+those of the placed trees (clock tree stage, placement estimates) of runs r45 (partition) and
+r46 (top) at each corner, since
 buffer delays shrink at the fast corner. The flat clock check holds every routed offset to 150 ps
 of its row at each corner, against the mean arrival at all flops of both levels, and to 1.0 ns in
 magnitude.
@@ -748,9 +749,9 @@ magnitude.
    * - ``u_result.u_macro/A_CLK``
      - ``u_result`` ``A_DOUT`` to ``u_correlator.u_result_writer.read_capture``
      - SRAM read of results
-     - -0.69
-     - -0.45
-     - -0.30
+     - -0.88
+     - -0.56
+     - -0.38
 
 What each offset takes from the write side of its macro, and the hold margins it leaves at the
 fast corner, are in the run record of run r45.
