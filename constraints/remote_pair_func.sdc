@@ -107,6 +107,12 @@ set_max_delay $core_inside -ignore_clock_latency -from [get_ports {rst_core_n rs
 # A hold check on an asynchronous input has no meaning, since its bound above covers it.
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n}]
 
+# RX RESET ASSERTION
+# core_active takes the rx reset's assertion into clk_core in one flop, so what its paths leave of
+# the period is the time it has to resolve. They are bounded to 3.8 ns, which keeps at least
+# 3.3 ns of the 7.14 ns period for resolution at the slow corner (the specification's failure rate).
+set_max_delay 3.8 -from [get_cells {u_fifo0.core_active* u_fifo1.core_active*}]
+
 # CLOCK CROSSINGS
 # Gray pointers, FIFO words and reset requests pass from clk_rx to clk_core only through
 # synchronizers. One core period bounds them, so no pointer bit is skewed by a whole cycle.

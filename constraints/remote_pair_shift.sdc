@@ -10,8 +10,10 @@ set_clock_uncertainty -setup 1.2  [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 # At the top, clk_core and clk_rx reach the partition through separate trees from the one scan
 # clock, and clk_rx came 0.19 ns later at the fast corner, which flat timing showed at the
-# synchronizers' first stages (-0.015 ns). Those sample the other domain, so they keep 0.3 ns.
-set_clock_uncertainty -hold  0.3  [get_pins {*sync*.stage1*/CLK}]
+# synchronizers' first stages (-0.015 ns). Since release 3.0 the top's scan legs line up the trees'
+# latest sinks and clk_rx comes up to 0.35 ns later, so the first stages, which sample the other
+# domain, keep 0.45 ns.
+set_clock_uncertainty -hold  0.45 [get_pins {*sync*.stage1*/CLK}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -43,12 +43,15 @@ foreach corner {slow fast} {
 }
 
 # RESOLUTION SLACK
-# core_active is now a one-flop synchronizer of the rx reset's assertion, so the setup slack of
-# every path from it is the time left for the flop to resolve. The specification's failure rate
-# rests on keeping 2.0 ns of it at both corners.
-set resolution_ns [expr {[info exists ::env(FLOW_RESOLUTION_SLACK_NS)] ? $::env(FLOW_RESOLUTION_SLACK_NS) : 2.0}]
+# core_active is a one-flop synchronizer of the rx reset's assertion, so the setup slack of every
+# path from it is the time left for the flop to resolve. The specification's failure rate rests on
+# keeping 3.3 ns of it at both corners.
+set resolution_ns [expr {[info exists ::env(FLOW_RESOLUTION_SLACK_NS)] ? $::env(FLOW_RESOLUTION_SLACK_NS) : 3.3}]
 set sta_preset_clear_arcs_enabled 0
 foreach corner {slow fast} {
+    # The constraints bound these paths below the period, and resolution counts against the period.
+    set_mode func_$corner
+    unset_path_exceptions -from [get_cells {u_fifo0.core_active* u_fifo1.core_active*}]
     foreach fifo {u_fifo0 u_fifo1} {
         set flop [get_cells -quiet $fifo.core_active*]
         if {[llength $flop] != 1} {
