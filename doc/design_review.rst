@@ -625,3 +625,98 @@ below passed in the release run r41 of 2.1; the probe runs were not repeated the
      - none
      - weigh at the next RTL release
      - none
+
+Release 3.0 timing plan
+=======================
+
+The 140 MHz plan (specification, section Release 3.0 timing plan) was reviewed from the
+requirements, the specification, the flow scripts and constraints at commit e4b16b2 and the layouts
+and sign-off runs of run r45, by a reviewer with no part in the plan, with timing sessions of its
+own on copies of those databases. The review worked through every offset SRAM at both corners on
+both sides, hold at the SRAM outputs and loop registers with the offsets in ``shift`` at the fast
+corner, the two-port macros with their read and write clocks apart, the Welch loops, the detector,
+the engines, the partition boundary, the clock limits, the cycle count, the reset bounds and the
+resolution of ``core_active``, the two-flop synchronizers and the FIFO rows' clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - Flat ``func`` setup at the slow corner: ``rst_rx_n`` into the FIFO rx reset synchronizers
+       of ``u_pair2`` and ``u_pair3`` misses the top's bound of one core period by 0.783 ns
+       (2.214 ns of ``clk_rx`` reference arrival, 4.67 ns of top wire with two ``buf_1``
+       repeaters, 0.83 ns inside the partition). The top's own run ends the path at the
+       partition pin, where it meets, and the plan's classes were timed level by level.
+     - high
+     - The top's bound stays at 8.5106 ns, the 117.5 MHz period: the resets' timing is the
+       partitions' own 3.0 ns and the minimum lengths, and the bound only keeps the top's reset
+       wires short. An explicit bound at the partition pins was tried and dropped, since the flow's
+       reference for the top's ``clk_rx`` port delays, with no ``clk_rx`` register at the top, is
+       not sign-off's. The bound still counts the reference arrival, and the top's wire still
+       takes more than a 140 MHz period less 3.0 ns (weakness in the README).
+     - ``make flat-timing`` (``func``, three corners), run r47
+   * - T2
+     - ``core_active``, the one-flop synchronizer of the rx reset's assertion, kept 1.961 ns of
+       resolution time on sign-off parasitics (2.147 ns on the flow's extraction), under the 2.0
+       ns floor, and the specification still gave 3.39 ns and 2 x 10^4 years. With the
+       specification's 0.15 ns and one assertion a second that is about 1.2 years a FIFO, and 56
+       days for the eight FIFOs of a chip.
+     - high
+     - Paths from ``core_active`` are bounded to 3.8 ns in the partition's constraints, which
+       leaves at least 3.3 ns of the period for resolution on sign-off's own parasitics, and the
+       clear-arc check's floor is 3.3 ns. The specification gives the figure again.
+     - sign-off slack of the partition; ``make clear-arc``, run r47
+   * - T3
+     - Flat ``shift`` at the slow corner: the scan clock's skew over the three trees is 0.623 ns
+       against 0.6 ns, since the scan legs lined up the centres of the trees' windows and the early
+       SRAM read clocks set the early end of the core tree's. Lining up the latest sinks instead
+       put ``clk_rx`` up to 0.34 ns later, and flat ``shift`` hold at the fast corner then missed by
+       0.057 ns at the partitions' ``u_read_pointer_sync.stage1``, whose 0.3 ns of hold uncertainty
+       in the partition's ``shift`` constraints no longer covered the top's skew.
+     - medium
+     - The legs line up the latest sinks, and the first stages of the partition's synchronizers
+       keep 0.45 ns of hold uncertainty in ``shift``.
+     - ``make flat-clock`` and ``make flat-timing`` (``shift`` and capture, three corners), run r47
+   * - T4
+     - The offset table's planned values are the placed trees' own, so the 150 ps rule checks only
+       placement against routing. Against the flow's aim (-0.75 and -0.8 ns) three routed offsets
+       are more than 150 ps off, and the plan counts from the pin's own level while the flat check
+       counts over both. The ``u_mask`` and ``u_result`` reads had +0.098 and +0.014 ns on balanced
+       clocks, too little to rely on, which the first rule does not put as a number.
+     - low
+     - The table keeps the placed values as the plan, and the record says so; the aim is a target
+       of the flow's search, not a plan. The two small margins are the reason for their offsets.
+     - ``make flat-clock``, run r47
+   * - T5
+     - Stale or loose statements: the write-side argument of the plan quoted 0.5 ns of offset for
+       routed offsets of 0.60 to 0.92 ns; the outline of the top changed with its 16 um margins;
+       the 140 MHz ingress sentence sat in the 117.5 MHz derivation, and the steady load at 140 MHz
+       is 73.1%; the interface and integration documents gave 117.5 MHz at e4b16b2; the two-port
+       rule is better put in clock edges now that the two clocks of a macro are apart.
+     - low
+     - documents corrected
+     - this change
+
+The following was checked and found sound: SRAM read setup at both corners (worst +0.275 ns,
+``u_snapshot`` port A) and hold (1.81 ns and more); the write sides of the early macros (worst
++1.886 ns at ``u_snapshot`` port A) and the balanced write ports (``u_average`` ``B_DIN`` +0.606,
+``u_peak`` +0.519 ns); hold at the SRAM inputs in every mode (worst +0.067 ns at ``u_result``);
+routed offsets within 0.107 ns of their plan and at most 0.918 ns, with 37 to 67 ps of clock slew;
+the next read of a word at port A at least one edge after its write at port B, 6.55 ns at the slow
+corner; the detector judge (+0.479), the engines' product, sum and accumulate stages (+0.444,
++0.717, +0.225 ns) and ``irq`` (+1.063 ns); the partition boundary flat (+3.817 and +2.695 ns,
+hold +0.227 and +0.372 ns); the top's scan ports in ``func``; the clock insertion limits (2.968 and
+1.486 ns at the slow corner); the job's 3,821 cycles; the 3.0 ns bound of ``rst_rx_n`` inside the
+partition (+0.913 ns) and the clear into ``core_active`` (1.80 ns against 4.0 ns); the two-flop
+synchronizers (6.1 ns of resolution at worst); the FIFO rows' clock gates; the hold cell area.
+
+Not checked: the macros' own rules for two ports on one word and a minimum cycle, which the kit
+does not give; the SRAMs at -40 C, whose fast views are at -55 C; the metastability constants,
+which the kit does not characterize (the review used the specification's 0.15 ns and the window
+that its own figure implies).

@@ -1,8 +1,54 @@
 Release notes
 =============
 
-Tromso-UIH has four releases. Each rebuilds from its own commit with ``make signoff``; the
+Tromso-UIH has five releases. Each rebuilds from its own commit with ``make signoff``; the
 README's releases table gives the commits and runs.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 140 MHz speed grade of release 2.1: ``clk_core`` at 7.1429 ns at both levels,
+with the function, ports, latencies in cycles and every other target of release 2.1. The release
+2.1 fix of the ingress FIFO's rx reset clear is folded into the RTL, so 3.0 builds from its
+sources and not as an ECO, and the files that only rebuild older releases left HEAD.
+
+At 7.14 ns the SRAMs' 6.9 ns clock-to-output (with the late derate) leaves no room for the read
+registers on balanced clocks (run r42). Release 3.0 clocks every SRAM port that reads early, by
+0.7 to 0.9 ns at the slow corner, through two buffers from a higher level of the clock tree, and
+gives the partition's tree two buffers of trunk delay behind its root (specification, section
+Release 3.0 timing plan). No pipeline stage is added. Synthesis runs at high effort, the top's scan
+ports keep a third of the period in ``func``, the top's raw resets keep the 8.5106 ns bound of the
+117.5 MHz grade and its side margins shrink from 17 to 16 um to keep 56% utilization.
+
+Against release 2.1 (r41):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - 3.0
+   * - ``clk_core``
+     - 117.5 MHz
+     - 140 MHz
+   * - 28-pair job
+     - 3,821 cycles, 32.5 us
+     - 3,821 cycles, 27.3 us
+   * - partition die
+     - 1,481.8 x 1,168.0 um, 1.731 mm2
+     - 1,479.8 x 1,168.0 um, 1.728 mm2
+   * - top die
+     - 3,023.0 x 2,651.5 um, 8.015 mm2
+     - REL30_TOP_DIE
+   * - partition setup / hold (sign-off)
+     - +0.623 / +0.095 ns
+     - REL30_RP_SLACK
+   * - top setup / hold (sign-off)
+     - +0.996 / +0.048 ns
+     - REL30_TOP_SLACK
+   * - power, workload (top)
+     - 39.4 mW partition, 176.4 mW top
+     - REL30_POWER
 
 Release 2.1
 -----------

@@ -189,7 +189,7 @@ each remote, followed by at least 32 ``clk_rx`` cycles without tvalid (interface
 streams). Two whole spectra back to back on both remotes, which release 1.1 took with a write-side
 count of 27, make the 24-entry FIFO hold back beats. In
 steady operation each remote delivers 51.2 M bins/s and the partition runs at 2 x 51.2 / 117.5 =
-87.1% of its bin rate.
+87.1% of its bin rate, 73.1% at 140 MHz.
 
 A pointer counts from 0 to 47 as {lap, index}, so the index addresses the storage directly. It
 crosses as the reflected Gray code of the count plus 8, the middle 48 codes of the 6-bit code,
@@ -580,16 +580,19 @@ release 2.1:
   after ``rst_rx_n`` falls at the partition pin, or at the next edge if that one resolves the
   clear late. A beat written before the reset can still leave at that edge, no beat leaves at a
   later edge until the reset is released, and no entry leaves twice. The 4 ns are the 3.0 ns bound
-  of the raw reset and the clear's delay to ``core_active``. The cleared write pointer reaches the
+  of the raw reset and the clear's delay to ``core_active``, counted from the partition pin, so the
+  top's wire does not enter them. The cleared write pointer reaches the
   core side no earlier than one edge later.
 - ``core_ready`` therefore falls one core cycle earlier than in release 2.0, two when the 2.0 FIFO's
   ``rx_active`` synchronizer would have resolved late. A capture in waiting or capturing is
   aborted at the next edge, so the capture counts and ``capture_frozen`` move by as much.
   ``tready`` is unchanged.
-- ``core_active`` is a one-flop synchronizer of the assertion. Paths from it keep 3.39 ns of slack
-  at the slow corner (release 2.0 partition), the time left for resolution. With a resolution time
-  constant of up to 0.15 ns and one assertion of ``rst_rx_n`` per second, the mean time between
-  failures is about 2 x 10^4 years per FIFO.
+- ``core_active`` is a one-flop synchronizer of the assertion. Paths from it kept 3.39 ns of slack
+  at the slow corner at 117.5 MHz (release 2.0 partition), the time left for resolution. From
+  release 3.0 they are bounded to 3.8 ns, which keeps at least 3.3 ns of the 7.14 ns period. With
+  a resolution time constant of up to 0.15 ns and one assertion of ``rst_rx_n`` per second, 3.3 ns
+  gives a mean time between failures of about 9 x 10^3 years per FIFO, about 10^3 years for the
+  eight FIFOs of a chip; unbounded, the 140 MHz layout kept 1.96 ns, about 1.2 years per FIFO.
 - The 66 ns minimum length still holds, for the rx side and the return of the cleared pointers.
   The raw reset must be free of glitches, since a runt that clears only the core side would read
   old rows again.
@@ -780,7 +783,7 @@ growth from the clock tree and the repairs. The width is set by the two macro ro
 for the north pins, and the height follows from A_core. The top's width is set by the partitions,
 the channel and the margins, and its spine height by the top's own cells::
 
-    W_top = 2 x W + 25 + 2 x 17
+    W_top = 2 x W + 25 + 2 x 16
     W_top x (2 x H + H_spine + 13) - 4 x W x H - A_result = (1 + g_top) x A_netlist_top / 0.56
 
 The spine is at least the result SRAM's height, its halos and a 58 um pin field below it (271.8
@@ -878,8 +881,8 @@ The top is arranged as follows:
   SRAM sits at the west end of the spine, just below the north partitions, with its pins facing
   south into a pin field that opens east to the engines. In the centre it blocked Metal1 to Metal4
   under the snapshot and configuration buses, and the spine overflowed in global routing.
-- A 17 um margin on the west and east edges and a 13 um margin on the south edge hold port
-  buffers and routing. The margins and the centre channel's mouth are kept free of logic. The south
+- A 16 um margin on the west and east edges (17 um up to release 2.1) and a 13 um margin on the
+  south edge hold port buffers and routing. The margins and the centre channel's mouth are kept free of logic. The south
   margin may grow by Metal3 pitches so that the south partitions' spine edge lies just above a
   global-routing cell boundary. The top's rows stop 2.5 um from every partition, so that their
   wells keep the 1.8 um that rule NW.b1 asks from the partitions' edge rows.
@@ -1423,8 +1426,18 @@ Plan
   Scheduled offsets). The write ports of ``u_average`` and ``u_peak`` stay balanced, since the
   Welch loops and the peak write data end there. The read ports' own inputs (address and enables
   from the arbiter and the power stage, the capture queue at ``u_snapshot`` port A, the
-  configuration bus at ``u_mask``) had more than 1.2 ns of slack on balanced clocks, so the
-  0.5 ns that the offset takes from them leaves them positive.
+  configuration bus at ``u_mask``) had 2.7 to 4.6 ns of slack on the balanced 2.1 trees (run r42),
+  so the 0.6 to 0.9 ns that the routed offsets take from them leaves them well positive (worst
+  +1.886 ns at ``u_snapshot`` port A, run r45).
+- ``core_active``, the one-flop synchronizer of the rx reset's assertion in each ingress FIFO,
+  would keep only about 2.0 ns of the shorter period to resolve. Its paths are bounded to 3.8 ns,
+  so at least 3.3 ns stay for resolution (section Reset of one domain alone).
+- The scan legs of the top line up the latest sink of each tree in ``shift``, since the early
+  SRAM read clocks now set the early end of the core tree's window. ``clk_rx`` then reaches the
+  partitions up to 0.35 ns after ``clk_core`` in ``shift``, so the first stages of the
+  partition's synchronizers keep 0.45 ns of hold uncertainty there.
+- The top's raw resets keep the 8.5106 ns bound of the 117.5 MHz grade. It only keeps the reset
+  wires short, since the resets' own timing is the partitions' 3.0 ns and the minimum lengths.
 - The partition's root buffer sits at its ``clk_core`` pin, about a millimetre from the south SRAMs.
   Two buffers of trunk delay behind the root buffer, which every sink sees, let the early pins tap
   the root buffer's net. That adds about 0.2 ns to the partition's balanced arrival, within the
@@ -1436,7 +1449,8 @@ Plan
   left 3.3 ns for a chain end to cross the top.
 - The partition's core-side port budgets follow the period: 7.1429 - 0.25 - 3.0 = 3.89 ns outside,
   3.0 ns inside at each end.
-- Floorplan, outlines, pins and the power grid are those of release 2.1.
+- Floorplan, pins and the power grid are those of release 2.1. The outlines follow the same
+  formulas from the new netlists, with the top's side margins at 16 um (Floorplan).
 
 Synchronizers at 140 MHz
 ------------------------
@@ -1446,8 +1460,8 @@ clock-to-output and the second stage's setup, about 6.5 ns at the slow corner, a
 7.9 ns at 117.5 MHz. At a resolution time constant of 0.15 ns that is a factor of exp(9) less
 margin than before, and still far beyond the life of the part for pointer and handshake
 crossings. ``core_active``, the one-flop synchronizer of the rx reset's assertion in each ingress
-FIFO, keeps the resolution slack that the project's clear-arc check measures, at least 2.0 ns at
-both corners.
+FIFO, keeps at least 3.3 ns of resolution at both corners, which its 3.8 ns bound gives and the
+project's clear-arc check measures (section Reset of one domain alone).
 
 Costs
 -----

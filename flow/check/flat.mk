@@ -151,3 +151,26 @@ handoff-sdc-%:
 	    || { grep -h '^FAIL' $(HANDOFF_SDC_DIR)/$*.log || tail -20 $(HANDOFF_SDC_DIR)/$*.log; exit 1; }
 
 .PHONY: handoff handoff-remote_pair handoff-tromso_uih
+
+# KIT CELL LIBERTY
+# The flow and sign-off read the platform's cell Liberty (revision 0.1.3). The same flat timing
+# sessions run once more with the kit's own cell Liberty (revision 0.1.4) in a platform folder of
+# links under the build folder. A negative slack there fails the session as anywhere, and the
+# figures stand in $(FLAT_KIT)/timing; the release record lists them beside the 0.1.3 figures.
+KIT_CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+KIT_PLATFORM := $(BUILD)/kit_platform
+FLAT_KIT     := $(BUILD)/flat_kit_liberty
+
+$(KIT_PLATFORM)/ready: FORCE
+	@rm -rf $(KIT_PLATFORM) && mkdir -p $(KIT_PLATFORM)/lib
+	@for file in $(PLATFORM_DIR)/*; do test "$$(basename $$file)" = lib || ln -s $$file $(KIT_PLATFORM)/; done
+	@for file in $(PLATFORM_DIR)/lib/*; do ln -s $$file $(KIT_PLATFORM)/lib/; done
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    test -r $(KIT_CELL_LIB)/sg13g2_stdcell_$$corner.lib || { echo "FAIL missing input $(KIT_CELL_LIB)/sg13g2_stdcell_$$corner.lib"; exit 1; }; \
+	    ln -sf $(KIT_CELL_LIB)/sg13g2_stdcell_$$corner.lib $(KIT_PLATFORM)/lib/; done
+	@touch $@
+
+flat-timing-kit-liberty: $(KIT_PLATFORM)/ready
+	$(MAKE) -k -j4 flat-timing PLATFORM_DIR=$(abspath $(KIT_PLATFORM)) FLAT=$(FLAT_KIT)
+
+.PHONY: flat-timing-kit-liberty
