@@ -704,8 +704,7 @@ The rules are:
 The offsets of release 3.0 are the SRAM read clocks (Release 3.0 timing plan). The flow aims at
 -0.75 ns in the partition and -0.8 ns at the top, against the mean flop arrival of the pin's level
 at the slow corner, and keeps the tap and buffer that come nearest. The planned values below are
-those of the placed trees (clock tree stage, placement estimates) of runs r45 (partition) and
-r46 (top) at each corner, since
+those of the placed trees (clock tree stage, placement estimates) of run r47 at each corner, since
 buffer delays shrink at the fast corner. The flat clock check holds every routed offset to 150 ps
 of its row at each corner, against the mean arrival at all flops of both levels, and to 1.0 ns in
 magnitude.
@@ -722,39 +721,39 @@ magnitude.
    * - ``*u_average.u_macro/A_CLK``
      - ``u_average`` ``A_DOUT`` to ``u_welch.average``
      - SRAM read, 6.9 ns clock-to-output with derate
-     - -0.69
-     - -0.39
-     - -0.23
+     - -0.77
+     - -0.45
+     - -0.27
    * - ``*u_peak.u_macro/A_CLK``
      - ``u_peak`` ``A_DOUT`` to ``u_welch.peak``
      - SRAM read
-     - -0.83
-     - -0.51
-     - -0.34
+     - -0.79
+     - -0.50
+     - -0.33
    * - ``*u_mask.u_macro/A_CLK``
      - ``u_mask`` ``A_DOUT`` to ``u_welch.mask``
      - SRAM read
      - -0.83
      - -0.52
-     - -0.34
+     - -0.35
    * - ``*u_snapshot.u_macro/A_CLK``
      - ``u_snapshot`` ``A_DOUT`` to ``u_channel_a.sram_word``
      - SRAM read on channel A
-     - -0.74
-     - -0.50
-     - -0.35
+     - -0.80
+     - -0.54
+     - -0.39
    * - ``*u_snapshot.u_macro/B_CLK``
      - ``u_snapshot`` ``B_DOUT`` to ``u_channel_b.sram_word``
      - SRAM read on channel B
-     - -0.85
-     - -0.57
-     - -0.40
+     - -0.79
+     - -0.54
+     - -0.38
    * - ``u_result.u_macro/A_CLK``
      - ``u_result`` ``A_DOUT`` to ``u_correlator.u_result_writer.read_capture``
      - SRAM read of results
-     - -0.88
-     - -0.56
-     - -0.38
+     - -0.65
+     - -0.40
+     - -0.25
 
 What each offset takes from the write side of its macro, and the hold margins it leaves at the
 fast corner, are in the run record of run r45.
