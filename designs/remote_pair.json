@@ -72,7 +72,7 @@
     "instance": "dut.u_pair0",
     "plusargs": [
       "+test=workload",
-      "+test=saturation +period_ns=8.5106",
+      "+test=saturation,repeat +seed=5 +period_ns=8.5106",
       "+test=traffic +seed=3",
       "+test=repeat +seed=5",
       "+test=skew",

@@ -679,7 +679,9 @@ Clock plan
      - top only
 
 The SRAM clock pins that write only (port B of ``u_average`` and ``u_peak``) are balanced sinks of
-``clk_core``, like the flops. Every clock pin that reads carries a scheduled offset. The skew over
+``clk_core``, like the flops. The tree left them about 0.3 ns ahead of the mean flop arrival, so
+from release 3.0 the flow hangs them, like the early pins, on the tree level that brings them to
+the mean. Every clock pin that reads carries a scheduled offset. The skew over
 the flops and SRAM clock pins of one clock that carry no scheduled offset is at most 0.6 ns,
 measured flat across both levels in both modes and at every corner. In ``shift`` the clock is
 ``scan_clk`` over all three trees. A balanced SRAM clock pin may arrive before or after the mean
@@ -702,9 +704,9 @@ The rules are:
 - Offsets move hold onto the fast corner, so every offset is checked there.
 
 The offsets of release 3.0 are the SRAM read clocks (Release 3.0 timing plan). The flow aims at
--0.75 ns in the partition and -0.8 ns at the top, against the mean flop arrival of the pin's level
+-0.75 ns in the partition and -0.45 ns at the top, against the mean flop arrival of the pin's level
 at the slow corner, and keeps the tap and buffer that come nearest. The planned values below are
-those of the placed trees (clock tree stage, placement estimates) of run r47 at each corner, since
+those of the placed trees (clock tree stage, placement estimates) of run r49 at each corner, since
 buffer delays shrink at the fast corner. The flat clock check holds every routed offset to 150 ps
 of its row at each corner, against the mean arrival at all flops of both levels, and to 1.0 ns in
 magnitude.
@@ -751,9 +753,9 @@ magnitude.
    * - ``u_result.u_macro/A_CLK``
      - ``u_result`` ``A_DOUT`` to ``u_correlator.u_result_writer.read_capture``
      - SRAM read of results
-     - -0.65
-     - -0.40
-     - -0.25
+     - -0.43
+     - -0.26
+     - -0.17
 
 What each offset takes from the write side of its macro, and the hold margins it leaves at the
 fast corner, are in the run record of run r45.

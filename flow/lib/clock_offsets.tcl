@@ -129,9 +129,10 @@ proc undo_tap {iterm kept insts nets} {
 }
 
 # offsets: pairs of SRAM clock pin and planned offset in ns against the mean flop arrival at the
-# slow corner, negative when early. Each pin tries every tap with every cell at the pin, measured on
+# slow corner, negative when early; 0 brings a pin that the tree left early to the mean. The new
+# cells are named after prefix. Each pin tries every tap with every cell at the pin, measured on
 # placement estimates in the slow functional scene, and keeps the closest.
-proc apply_clock_offsets {clock offsets buffer_cells buffer_delay report} {
+proc apply_clock_offsets {clock offsets buffer_cells buffer_delay report {prefix clock_offset}} {
     set block [ord::get_db_block]
     # The first buffer's cell, then the cells that the one at the pin may take, which tune the arrival
     set masters [list [[ord::get_db] findMaster [lindex $buffer_cells 0]] \
@@ -166,7 +167,7 @@ proc apply_clock_offsets {clock offsets buffer_cells buffer_delay report} {
             lassign $pair candidate second
             lassign $candidate - tap_net tap_arrival tap_driver
             lassign [hang_on_tap $iterm $tap_net $tap_driver [list [lindex $masters 0] $second] \
-                clock_offset_trial_${index}_[incr trial]] insts nets arrival
+                ${prefix}_trial_${index}_[incr trial]] insts nets arrival
             set error [expr {abs($arrival - $target)}]
             if {![llength $best] || $error < [lindex $best 0]} {
                 if {[llength $best]} { drop_buffers {*}[lrange $best 1 2] }
@@ -179,8 +180,8 @@ proc apply_clock_offsets {clock offsets buffer_cells buffer_delay report} {
         }
         lassign $best - insts nets tap_net tap_arrival arrival
         foreach inst $insts net $nets suffix {a b} {
-            $inst rename clock_offset_${index}_$suffix
-            $net rename clock_offset_${index}_${suffix}_net
+            $inst rename ${prefix}_${index}_$suffix
+            $net rename ${prefix}_${index}_${suffix}_net
         }
         puts $out [format "%s %.3f %.3f %s %.3f %.3f" $pin $offset $before [$tap_net getName] \
             [expr {$tap_arrival - $mean}] [expr {$arrival - $mean}]]

@@ -12,6 +12,8 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
 report_cts -out_file [report_file clock_tree_cts.rpt]
 delay_clock_trunk clk_core {*}$trunk_delay
 apply_clock_offsets clk_core $clock_offsets $offset_buffers $offset_buffer_delay [report_file clock_tree_offsets_applied.rpt]
+apply_clock_offsets clk_core $clock_balanced $offset_buffers $offset_buffer_delay [report_file clock_tree_balanced_applied.rpt] \
+    clock_balance
 detailed_placement
 check_placement -verbose -report_file_name [report_file clock_tree_check.rpt]
 
@@ -19,7 +21,7 @@ check_placement -verbose -report_file_name [report_file clock_tree_check.rpt]
 estimate_parasitics -placement
 report_clock_arrivals clock_tree
 report_clock_skew -clocks {clk_core clk_rx} > [report_file clock_tree_skew.rpt]
-report_clock_offsets clk_core $clock_offsets [report_file clock_tree_offsets.rpt]
+report_clock_offsets clk_core [concat $clock_offsets $clock_balanced] [report_file clock_tree_offsets.rpt]
 report_stage clock_tree
 report_scene_timing clock_tree
 save_stage clock_tree

@@ -25,6 +25,15 @@ set clock_offsets {
     u_snapshot.u_macro/B_CLK -0.75
 }
 set offset_buffers      {sg13g2_buf_16 {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}}
+
+# BALANCED WRITE PORTS
+# The tree reaches the Welch SRAMs' write clock pins about 0.3 ns ahead of the mean flop arrival,
+# which set the spread over flops and SRAM pins at 0.615 ns flat (run r48). They are hung the same
+# way on the level that brings them to the mean arrival; they carry no offset.
+set clock_balanced {
+    u_average.u_macro/B_CLK 0.0
+    u_peak.u_macro/B_CLK    0.0
+}
 # The root buffer sits at the clock pin, a millimetre from the south SRAMs, so two buffers of trunk
 # delay ahead of the tree let the early pins tap the root buffer's net.
 set trunk_delay         {sg13g2_buf_16 2}

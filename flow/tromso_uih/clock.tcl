@@ -48,9 +48,10 @@ proc report_partition_clocks {stage} {
 # SCHEDULED OFFSETS
 # The result SRAM's read data comes 6.9 ns after its clock edge at the slow corner with the late
 # derate, out of 7.14 ns, so its clock pin is taken early against the mean flop arrival, in ns at
-# the slow corner.
+# the slow corner. An aim of -0.8 ns took a tap at the spine's centre, and the long wire to the
+# SRAM at its west end routed 0.17 ns later than placement estimated (run r48).
 set clock_offsets {
-    u_result.u_macro/A_CLK -0.8
+    u_result.u_macro/A_CLK -0.45
 }
 set offset_buffers      {sg13g2_buf_16 {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}}
 set offset_buffer_delay 0.45    ;# both buffers and the long wire between them, slow corner
