@@ -660,7 +660,7 @@ resolution of ``core_active``, the two-flop synchronizers and the FIFO rows' clo
        reference for the top's ``clk_rx`` port delays, with no ``clk_rx`` register at the top, is
        not sign-off's. The bound still counts the reference arrival, and the top's wire still
        takes more than a 140 MHz period less 3.0 ns (weakness in the README).
-     - ``make flat-timing`` (``func``, three corners), run r47
+     - ``make flat-timing`` (``func``, three corners), run r50
    * - T2
      - ``core_active``, the one-flop synchronizer of the rx reset's assertion, kept 1.961 ns of
        resolution time on sign-off parasitics (2.147 ns on the flow's extraction), under the 2.0
@@ -671,7 +671,7 @@ resolution of ``core_active``, the two-flop synchronizers and the FIFO rows' clo
      - Paths from ``core_active`` are bounded to 3.8 ns in the partition's constraints, which
        leaves at least 3.3 ns of the period for resolution on sign-off's own parasitics, and the
        clear-arc check's floor is 3.3 ns. The specification gives the figure again.
-     - sign-off slack of the partition; ``make clear-arc``, run r47
+     - sign-off slack of the partition; ``make clear-arc``, run r50
    * - T3
      - Flat ``shift`` at the slow corner: the scan clock's skew over the three trees is 0.623 ns
        against 0.6 ns, since the scan legs lined up the centres of the trees' windows and the early
@@ -681,8 +681,10 @@ resolution of ``core_active``, the two-flop synchronizers and the FIFO rows' clo
        in the partition's ``shift`` constraints no longer covered the top's skew.
      - medium
      - The legs line up the latest sinks, and the first stages of the partition's synchronizers
-       keep 0.45 ns of hold uncertainty in ``shift``.
-     - ``make flat-clock`` and ``make flat-timing`` (``shift`` and capture, three corners), run r47
+       keep 0.45 ns of hold uncertainty in ``shift``. The first release run (r48) then showed
+       0.615 ns over flops and SRAM pins in ``func``, from the Welch SRAMs' write clock pins that
+       the tree left 0.3 ns early, which the flow now brings to the mean arrival.
+     - ``make flat-clock`` and ``make flat-timing`` (``shift`` and capture, three corners), run r50
    * - T4
      - The offset table's planned values are the placed trees' own, so the 150 ps rule checks only
        placement against routing. Against the flow's aim (-0.75 and -0.8 ns) three routed offsets
@@ -692,7 +694,9 @@ resolution of ``core_active``, the two-flop synchronizers and the FIFO rows' clo
      - low
      - The table keeps the placed values as the plan, and the record says so; the aim is a target
        of the flow's search, not a plan. The two small margins are the reason for their offsets.
-     - ``make flat-clock``, run r47
+       In r48 the top's offset routed 0.171 ns later than placed, over the tolerance, from a tap
+       at the spine's centre; the top now aims at -0.45 ns, which takes a nearer tap.
+     - ``make flat-clock``, run r50
    * - T5
      - Stale or loose statements: the write-side argument of the plan quoted 0.5 ns of offset for
        routed offsets of 0.60 to 0.92 ns; the outline of the top changed with its 16 um margins;

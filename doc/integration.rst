@@ -16,6 +16,10 @@ the scan legs meet the latest tree. Release 1.1's ECO is folded into the sources
 built from ``rtl/`` directly, EVENT_SOURCE included. Runs r33 and r34, ``make signoff`` from
 clean checkouts of commits ddda4a7 and 521deff, rebuilt the same layouts.
 
+Release 3.0, the 140 MHz grade, is described in section Release 3.0, whose figures come from its
+release run r50. Where the sections below give a 117.5 MHz figure of r32 to r41, section Release
+3.0 gives the one in force.
+
 Release 2.0 was signed off in run r39 at commit 42c9683. Release 2.1, signed off in run r41 at
 commit afd8765, is release 2.0 with a metal-only ECO of the partition, described in section
 Release 2.1. Its layouts of release 2.0 equal r39's, and every figure of these notes stands for
@@ -1180,6 +1184,60 @@ the spare check then names the used cells (``make eco-check-spares``).
 The cells stay where they are placed. A spare flop or clock gate taken into use also needs a clock
 from a leaf of its tree, and a spare flop a place in a scan chain or a stated reason why it has
 none. The other inputs of a used cell stay on their tie.
+
+Release 3.0
+===========
+
+Release 3.0 runs ``clk_core`` at 140 MHz (7.1429 ns) with the pins, function and latencies in
+cycles of release 2.1. Both levels were laid out again from the RTL, in which release 2.1's rx
+reset clear is now written, so every view changes. For the chip:
+
+- Every SRAM clock pin that reads is clocked early by a scheduled offset, and the partition's tree
+  has two buffers of trunk delay behind its root. The specification's offset table gives each
+  offset's path and planned value at every corner. The chip's clock needs nothing new: the
+  offsets lie inside the block, and the partition's timing views carry them.
+- The top's port budgets are unchanged but for its scan ports in ``func``, which keep a third of
+  each period. The partition's core-side budgets are 3.8929 ns outside and 3.0 ns inside.
+- The raw resets keep their 8.5106 ns bound from pin to synchronizers. The chip must still hold
+  each reset for the specification's minimum length.
+- At 140 MHz no ingress FIFO can fill from the ports, so ``event_overflow`` comes only at a slower
+  core clock. The part also runs at 117.5 MHz.
+- The hand-off views are collected by ``make handoff`` under ``build/handoff`` and read back by
+  ``make handoff-readback``, as before.
+
+.. list-table:: Release 3.0 against 2.1 (ns, slow corner setup and fast corner hold unless named)
+   :header-rows: 1
+
+   * - figure
+     - 2.1 (r41)
+     - 3.0 (r50)
+   * - ``clk_core`` period
+     - 8.5106
+     - 7.1429
+   * - partition setup / hold, sign-off
+     - +0.623 / +0.095
+     - +0.309 / +0.099
+   * - top setup / hold, sign-off
+     - +0.996 / +0.048
+     - +0.139 / +0.019
+   * - flat ``func`` setup / hold
+     - +0.575 / +0.087
+     - +0.138 / +0.052
+   * - flat ``shift`` hold
+     - +0.050
+     - +0.052
+   * - ``clk_core`` insertion, to any sink / inside a partition
+     - 2.456 / 1.217
+     - 2.844 / 1.502
+   * - scan clock skew over every tree, ``shift``
+     - 0.286
+     - 0.391
+   * - resolution time of ``core_active``
+     - 3.49 (flow's extraction)
+     - 3.951 (flow's extraction), with its paths bounded to 3.8
+   * - partition / top die (um)
+     - 1,481.8 x 1,168.0 / 3,023.0 x 2,651.5
+     - 1,480.3 x 1,168.0 / 3,018.2 x 2,651.5
 
 Release 2.1
 ===========

@@ -20,6 +20,15 @@ Release 3.0 timing plan). No pipeline stage is added. Synthesis runs at high eff
 ports keep a third of the period in ``func``, the top's raw resets keep the 8.5106 ns bound of the
 117.5 MHz grade and its side margins shrink from 17 to 16 um to keep 56% utilization.
 
+The plan was reviewed before its release run (design review, section Release 3.0 timing plan),
+which added a 3.8 ns bound on the paths of ``core_active`` for its resolution time, more hold
+uncertainty at the synchronizers' first stages in ``shift`` and the scan legs on the trees'
+latest sinks. The first release run, r48, failed the flat clock check (the Welch write clock pins
+0.3 ns early, and the top's offset 0.171 ns from plan) and the partition's mutants at a release
+(25 of 30, the arbiter's slot conflict no longer caught at 7.14 ns). Release run r50 at commit
+b9d2988 passes ``make signoff`` in 24 of 24 steps, and ``--release`` ends SIGNOFF PASS at both
+levels (``runs/r50-release-3.0.rst``).
+
 Against release 2.1 (r41):
 
 .. list-table::
@@ -36,19 +45,19 @@ Against release 2.1 (r41):
      - 3,821 cycles, 27.3 us
    * - partition die
      - 1,481.8 x 1,168.0 um, 1.731 mm2
-     - 1,479.8 x 1,168.0 um, 1.728 mm2
+     - 1,480.3 x 1,168.0 um, 1.729 mm2
    * - top die
      - 3,023.0 x 2,651.5 um, 8.015 mm2
-     - REL30_TOP_DIE
+     - 3,018.2 x 2,651.5 um, 8.003 mm2
    * - partition setup / hold (sign-off)
      - +0.623 / +0.095 ns
-     - REL30_RP_SLACK
+     - +0.309 / +0.099 ns
    * - top setup / hold (sign-off)
      - +0.996 / +0.048 ns
-     - REL30_TOP_SLACK
-   * - power, workload (top)
+     - +0.139 / +0.019 ns
+   * - power, workload
      - 39.4 mW partition, 176.4 mW top
-     - REL30_POWER
+     - 44.2 mW partition, 199.1 mW top
 
 Release 2.1
 -----------

@@ -313,3 +313,19 @@ The commands and their failing lines::
 
 Each make call ended with exit status 2 from its failed session. The patch derivation and the
 equivalence script ran from the shell with the arguments of their make targets.
+
+Release 3.0
+-----------
+
+The clear-arc check now finds the rx reset clear at the two reset pins of each FIFO's
+``u_rx_reset_sync`` and holds the resolution time of ``core_active`` to 3.3 ns against the period,
+with the constraints' 3.8 ns bound on its paths taken out for that measure. On run r47's partition
+it passed at 3.3 ns and failed with the bound raised past the measured figure::
+
+    FLOW_RESOLUTION_SLACK_NS=4.5 make clear-arc
+    FAIL u_fifo0_slow_resolution worst slack 4.117 ns to u_capture.list[125]$_DFFE_PN0P_/D, at least 4.5 ns
+    rst_rx_n through the FIFO clears to core_active, bound 4.0 ns; core_active's slack: 10 passed, 2 failed
+
+The flat clock check failed on the planned offsets of run r48 (a routed offset 0.171 ns from its
+plan), and ``make flat-timing-kit-liberty`` failed on the reset path of run r50 (-0.062 ns), each
+as recorded in ``r50-release-3.0.rst``.

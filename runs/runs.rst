@@ -455,6 +455,124 @@ table give cause and fix.
      - as r32
      - as r32
      - as r32
+   * - r42
+     - both
+     - 95741b8 (2.1 layouts)
+     - timing only: the routed 2.1 layouts of r41 at a 7.1429 ns core clock, flat and each level
+       alone; 432 flat endpoints fail, 384 of them SRAM reads
+     - -0.577 (flat); partition -0.244, top -0.103
+     - -61.975 (flat)
+     - +0.087 (flat, fast)
+     - as r41
+     - as r41
+     - as r41
+     - as r41
+     - as r41
+   * - r43
+     - both
+     - af09a08
+     - the 2.1 RTL laid out again at 7.14 ns with the 2.1 flow, to GDS
+     - partition -0.204, top +0.027 (flow)
+     - -16.483 (partition)
+     - +0.125 (partition, fast)
+     - 0
+     - 0
+     - 724,728 (partition)
+     - 1,479.8 x 1,168.0 (partition)
+     - 57.02% (partition)
+   * - r44
+     - both
+     - bc3142b
+     - early SRAM read clocks and the trunk delay, synthesis at high effort, scan ports at a third;
+       partition sign-off passes all but the record; top at 55.82%
+     - partition +0.259 (sign-off), top +0.354 (flow)
+     - 0
+     - +0.097 (partition, sign-off)
+     - 0
+     - 0
+     - 722,249 / 495,645
+     - as r43 / 3,019.2 x 2,651.5
+     - 56.82% / 55.82%
+   * - r45
+     - both
+     - 93254f9
+     - offsets tuned, top margins 16 um; SIGNOFF PASS at both levels alone; flat ``func`` setup
+       -0.783 ns (``rst_rx_n`` at the top's bound) and ``shift`` skew 0.623 ns fail
+     - +0.275 / +0.285 (sign-off)
+     - 0
+     - +0.106 / +0.059 (sign-off)
+     - 0
+     - 0
+     - 721,799 / 501,233
+     - 1,479.8 x 1,168.0 / 3,017.3 x 2,651.5
+     - 56.79% / 56.25%
+   * - r46
+     - top
+     - 7c63cf0
+     - top with the raw resets' 8.5106 ns bound and the scan legs on the trees' latest sinks;
+       SIGNOFF PASS
+     - +0.439 (flow)
+     - 0
+     - +0.054 (flow, fast)
+     - 0
+     - 0
+     - 500,970
+     - 3,017.3 x 2,651.5
+     - 56.03%
+   * - r47
+     - both
+     - 870f59c
+     - the review's fixes: paths from ``core_active`` bounded to 3.8 ns (4.11 ns of resolution),
+       0.45 ns of hold uncertainty at the synchronizers' first stages in ``shift``; the offset
+       table's plan from its placed trees
+     - partition +0.273 (flow)
+     - 0
+     - +0.123 (partition, flow, fast)
+     - 0
+     - 0
+     - 721,405 (partition)
+     - 1,479.8 x 1,168.0 (partition)
+     - 56.73% (partition)
+   * - r48
+     - both
+     - d63ed7e
+     - first release run of 3.0 from a clean checkout: ``make signoff`` 23 of 24 steps, flat clock
+       fails (write clock pins 0.3 ns early, 0.615 ns spread; top offset 0.171 ns from plan);
+       partition ``--release`` fails on mutants, 25 of 30
+     - +0.323 / +0.366 (sign-off)
+     - 0
+     - +0.106 / +0.110 (sign-off)
+     - 0
+     - 0
+     - 721,411 / 508,640
+     - 1,480.3 x 1,168.0 / 3,018.2 x 2,651.5
+     - 56.7% / 56.1%
+   * - r49
+     - both
+     - b9d2988
+     - write clock pins to the mean arrival, top offset aim -0.45 ns; layouts for the offset
+       table's plan
+     - +0.271 / +0.159 (flow)
+     - 0
+     - +0.117 / +0.083 (flow, fast)
+     - 0
+     - 0
+     - as r50
+     - as r50
+     - 56.75% / 56.06%
+   * - r50
+     - both
+     - b9d2988
+     - release run of 3.0 from a clean checkout beside the lock: ``make signoff`` 24 of 24 steps;
+       ``--release`` SIGNOFF PASS at both levels; layouts equal to r49's
+     - +0.309 / +0.139 (sign-off), flat +0.138
+     - 0
+     - +0.099 / +0.019 (sign-off), flat +0.052
+     - 0
+     - 0
+     - 721,641 / 501,359
+     - 1,480.3 x 1,168.0 / 3,018.2 x 2,651.5
+     - 56.75% / 56.06%
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
@@ -473,4 +591,4 @@ release 1.1 on a new machine, in ``r31-release-rebuild.rst``, with their sign-of
 figures, as written by ``signoff run --record``. The hand-off read-back is in
 ``handoff-readback.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
 in ``r06-partition-signoff.txt`` and ``r08-top-signoff.txt``. The project's own checks and the runs that showed them failing on a bad
-input are in ``checks.rst``. r32, release 2.0's area recovery and new outlines, is in ``r32-area-recovery.rst``, with the comparison testbench and the mutants in ``b02-partition-compare.rst``; r33, the first release run of 2.0, is in ``r33-release-signoff.rst`` with its sign-off lines in ``r33-release-signoff.txt``; r34, the second, in ``r34-release-signoff.rst`` and ``r34-release-signoff.txt``, with the check run r35. r36, the bench change for release 2.0 with its mutants and four-state runs, is in ``b03-threshold-bench.rst``, with its sign-off lines in ``r36-bench-signoff.txt``. r37, ``make signoff`` with that bench, is in ``r37-signoff.txt``. r38, timing with the kit's cell Liberty revision, is in ``handoff-readback.rst``. r39, the release run of 2.0, is in ``r39-release-signoff.rst`` with its lines in ``r39-release-signoff.txt``. r40, the first trial of the release 2.1 ECO, is in ``r40-rx-reset-eco.rst``. The rx reset skew test of release 2.1's unit testbench is in ``b04-rx-reset-skew.rst``. r41, the release run of 2.1, is in ``r41-release-2.1.rst`` with its lines in ``r41-release-2.1.txt`` and its ECO partition in ``r41-remote_pair_eco-routed.png``.
+input are in ``checks.rst``. r32, release 2.0's area recovery and new outlines, is in ``r32-area-recovery.rst``, with the comparison testbench and the mutants in ``b02-partition-compare.rst``; r33, the first release run of 2.0, is in ``r33-release-signoff.rst`` with its sign-off lines in ``r33-release-signoff.txt``; r34, the second, in ``r34-release-signoff.rst`` and ``r34-release-signoff.txt``, with the check run r35. r36, the bench change for release 2.0 with its mutants and four-state runs, is in ``b03-threshold-bench.rst``, with its sign-off lines in ``r36-bench-signoff.txt``. r37, ``make signoff`` with that bench, is in ``r37-signoff.txt``. r38, timing with the kit's cell Liberty revision, is in ``handoff-readback.rst``. r39, the release run of 2.0, is in ``r39-release-signoff.rst`` with its lines in ``r39-release-signoff.txt``. r40, the first trial of the release 2.1 ECO, is in ``r40-rx-reset-eco.rst``. The rx reset skew test of release 2.1's unit testbench is in ``b04-rx-reset-skew.rst``. r41, the release run of 2.1, is in ``r41-release-2.1.rst`` with its lines in ``r41-release-2.1.txt`` and its ECO partition in ``r41-remote_pair_eco-routed.png``. r42, release 2.1's layouts timed at 7.14 ns, is in ``r42-release-2.1-at-7p14.rst``; r43 to r46, the 140 MHz layouts, in ``r45-scheduled-offsets.rst``; r47 to r50, the layouts of the review's fixes, the first release run of 3.0 and the release run, in ``r50-release-3.0.rst``, with its lines in ``r50-release-3.0.txt`` and its pictures in ``r50-remote_pair-routed.png`` and ``r50-tromso_uih-routed.png``.
