@@ -52,7 +52,7 @@ equal r49's byte for byte.
      - 28 of 30 / 19 of 20, the main bench alone
      - 100% / 100%
    * - top
-     - @@TOP_VERDICT@@
+     - SIGNOFF PASS, 31 checks, the level check reading the partition's verdict
      - 27 of 30 / 19 of 20
      - 100% / 99.78%
 
