@@ -1472,3 +1472,245 @@ Costs
   period. The run record gives the figures.
 - Hold: an early SRAM clock eases hold at the macro inputs and moves the read data earlier against
   the capture register, whose hold margin is the macro's 2.4 ns clock-to-output at the fast corner.
+
+Release 3.1 power plan
+======================
+
+Release 3.1 is the power recovery of the 140 MHz grade. The function, the ports, the latencies at
+the ports, the clocks and every target of release 3.0 stay as they are. The workload power, that
+of the bench's ``test=workload`` run on the routed netlist in ``func`` at the typical corner, must
+fall by at least 15% at each level: at most 37.5 mW for the partition and 169.2 mW for the top with
+its four partitions. The top's own share must fall by 15% as well.
+
+Where the power goes
+--------------------
+
+The tables break down the workload power of release 3.0 (run r50) by sign-off's groups and by
+unit. ``flow/check/power_units.py`` sums sign-off's power of each instance by its name. Only
+registers keep their unit's name in the flat netlist, so the logic and buffers that the synthesis
+and the flow named go to one row. The clock tree row holds the tree's buffers.
+
+.. list-table:: Workload power of release 3.0 by group (run r50, typical corner, mW)
+   :header-rows: 1
+
+   * - level
+     - total
+     - clock
+     - registers
+     - logic
+     - SRAM
+   * - partition
+     - 44.17
+     - 8.38
+     - 27.53
+     - 3.15
+     - 5.12
+   * - top, own
+     - 22.41
+     - 5.50
+     - 16.30
+     - 0.59
+     - 0.02
+
+.. list-table:: Workload power of release 3.0 by unit (run r50, mW)
+   :header-rows: 1
+
+   * - partition unit
+     - mW
+     - registers
+     - top unit
+     - mW
+     - registers
+   * - detector lanes
+     - 15.11
+     - 2,650
+     - engines and read sequencers
+     - 5.81
+     - 1,064
+   * - clock tree
+     - 8.32
+     -
+     - clock tree
+     - 5.49
+     -
+   * - snapshot capture
+     - 5.15
+     - 951
+     - crossbar
+     - 3.85
+     - 712
+   * - logic and buffers
+     - 3.17
+     -
+     - pair scheduler and merge
+     - 2.56
+     - 469
+   * - SRAM average, peak, mask
+     - 2.82, 1.56, 0.71
+     -
+     - configuration master
+     - 1.05
+     - 185
+   * - ingress FIFOs
+     - 1.95
+     - 2,100
+     - result writer
+     - 0.93
+     - 176
+   * - power stage, Welch update
+     - 1.84, 1.19
+     - 464
+     - register file
+     - 0.90
+     - 166
+   * - snapshot channels
+     - 1.06
+     - 194
+     - logic and buffers
+     - 0.59
+     -
+   * - arbiter, configuration
+     - 0.72, 0.45
+     - 194
+     - APB slave, bridge, capture control
+     - 0.84
+     - 206
+   * - snapshot SRAM
+     - 0.02
+     -
+     - flag table
+     - 0.16
+     - 1,179
+
+Three facts follow from the tables:
+
+- A register that is clocked and holds its value takes about 5.5 uW at 140 MHz, nearly all of it
+  the clock pin's internal power. A register behind a closed gate takes about 0.6 uW, as the
+  FIFO rows and the flag table show. Registers are 62% of the partition and 73% of the top's own
+  power, and 70% of the partition's registers are clocked in every cycle.
+- Most of those registers hold. At the workload's bin rate a lane's window shifts in about 37% of
+  cycles, the capture queue and bin lists load only while a capture runs, the snapshot channels
+  carry a request in 3% of cycles, and the engines, crossbar and merge work only during a job,
+  3,821 of the workload's 61,000 core cycles.
+- An SRAM costs power per access, not per clock. In the workload each bin reads the average, the
+  peak and the mask and writes the average and the peak, 50% of core cycles carry a bin, and each
+  bin costs about 40 pJ in the average macro, 22 pJ in the peak macro and 10 pJ in the mask.
+  Every access but the peak write is needed by the function, since the peak word changes only
+  when the new code is higher.
+
+.. list-table:: SRAM accesses per bin in the workload (run r50)
+   :header-rows: 1
+
+   * - port
+     - accesses per bin
+     - needed by the function
+   * - ``u_average`` A read, B write
+     - 1, 1
+     - 1, 1
+   * - ``u_peak`` A read, B write
+     - 1, 1
+     - 1, only for a higher code or in a restart spectrum
+   * - ``u_mask`` read
+     - 1
+     - 1
+   * - ``u_snapshot`` A write, A and B read
+     - capture and job only
+     - the same
+   * - ``u_result`` (top)
+     - job and APB reads only
+     - the same
+
+Measures
+--------
+
+Each measure answers a row of the tables. The savings are estimates from the per-register figures
+above. The run record measures them.
+
+.. list-table:: Power measures of release 3.1
+   :header-rows: 1
+
+   * - measure
+     - cause it answers
+     - estimated saving
+     - cost
+   * - clock gates on each detector lane's window and neighbour flags (enable: the shift)
+     - 2,040 window registers clocked in every cycle, shifting in 37%
+     - partition 6 to 7 mW
+     - two gates, the hold multiplexers go; the gates' enables need setup about 1.2 ns ahead of
+       the flops, since each gate drives a subtree
+   * - clock gates on the judge stages J1 to J4 of each lane (enable: the stage before stepped)
+     - 640 stage registers that reload unchanged data
+     - partition about 2 mW
+     - eight gates; the stages' data hold between steps, so no value at the capture point changes
+   * - clock gates on the capture queue's rows and the bin lists (enable: the row's write; an
+       arm, clear or append)
+     - 912 registers that load only during a capture
+     - partition about 4.5 mW
+     - eighteen gates, the multiplexers go
+   * - clock gates on each snapshot channel's stages (enable: the stage's request)
+     - 188 registers that load a request in 3% of cycles
+     - partition about 0.9 mW
+     - eight gates
+   * - the peak word written only for a higher code or in a restart spectrum
+     - a peak write for every bin
+     - partition about 0.7 mW
+     - the compare now also drives the macro's write enable; the arbiter's hold of a repeated
+       bin is unchanged
+   * - clock gates on the engines' pipelines, the crossbar, the pair merge and the read
+       sequencers (enable: the stage's valid or the unit's work)
+     - about 2,000 job registers clocked while no job runs
+     - top 6 to 8 mW
+     - gates at each stage; a start, abort or load must open them
+   * - clock gates on registers of the configuration master, register file and result writer
+       that load only on an access
+     - about 400 registers clocked in every cycle
+     - top about 1.5 mW
+     - a few gates
+   * - the clock tree's leaf buffers behind the gates
+     - 8.3 and 5.5 mW of tree, most of it in the leaves
+     - follows the gates: a leaf behind a closed gate is still
+     - none
+
+The estimate comes to about 14 mW less in the partition (44.2 to about 30 mW) and about 8 mW less
+at the top's own share (22.4 to about 14 mW), 26 and 37% against the 15% goal.
+
+Rules for the gates
+-------------------
+
+- Every gate is the kit's latch-based gate with a test enable (``sg13g2_slgcp_1``), behind the
+  ``clock_gate`` wrapper. Its test enable is ``scan_en``, so every gate is open in ``shift`` and the
+  chains shift through gated registers as through the others.
+- A gate opens for every cycle in which any register behind it may change: its enable covers
+  every load, clear and restart of those registers, and a register with an asynchronous reset
+  keeps it behind the gate.
+- No synchronizer stage and no register that another clock domain samples is gated, other than
+  the FIFO rows, which are gated since release 1.0.
+- A gate's enable comes from registers through a few gates, since the gate sits high on the tree.
+- The clock tree balances gated and free sinks alike within the skew limit, and the scheduled
+  offsets of the SRAM clock pins stay as planned.
+
+Saving that rests on the data
+-----------------------------
+
+- The window, judge-stage, capture and channel gates follow the bin rate and the traffic of
+  captures and jobs, not the data values. In service the remotes deliver up to 87% of the bin
+  rate, so a window shifts in up to 44% of cycles and its gate saves somewhat less than in the
+  workload, where bins arrive at about 72% of the rate.
+- The top's gates follow the job rate. A job every 27 us would keep the engines' gates open, but
+  captures take 16 spectra (about 80 us) between jobs, so the engines stay idle at least two thirds
+  of the time in service.
+- The peak write rests on the data. In the workload every spectrum repeats, so after the first no
+  peak word rises. In service a bin's peak rises ever more rarely after a restart, so the saving
+  holds within a few spectra of each restart, and a restart spectrum writes every bin as before.
+- No measure skips an average write, whose value changes with the dither in every spectrum.
+
+Test and timing
+---------------
+
+- Capture mode: with ``scan_en`` low the gates follow their functional enables, so test
+  generation must model each gate's latch and its enable cone (integration notes).
+- Equivalence of the gated netlists with the RTL is part of sign-off and of the project's own
+  proof. The unit proof of the detector lane against release 1.1 models each gate as an enable on
+  its registers.
+- Mutants inside an enable that no port would show are handled by sign-off's own proof of no
+  effect. Any survivor is listed.
