@@ -703,13 +703,26 @@ The rules are:
 - The routed offset lies within 150 ps of the planned value at each corner.
 - Offsets move hold onto the fast corner, so every offset is checked there.
 
-The offsets of release 3.0 are the SRAM read clocks (Release 3.0 timing plan). The flow aims at
--0.75 ns in the partition and -0.45 ns at the top, against the mean flop arrival of the pin's level
-at the slow corner, and keeps the tap and buffer that come nearest. The planned values below are
-those of the placed trees (clock tree stage, placement estimates) of run r49 at each corner, since
-buffer delays shrink at the fast corner. The flat clock check holds every routed offset to 150 ps
-of its row at each corner, against the mean arrival at all flops of both levels, and to 1.0 ns in
-magnitude.
+The offsets are the SRAM read clocks (Release 3.0 timing plan). Each planned value comes from the
+pin's window in the timing plan, not from a layout:
+
+- At the slow corner the read path needs the macro's clock-to-output of 6.9 ns with the late
+  derate, the capture flop's 0.30 ns setup, 0.25 ns of uncertainty and about 0.1 ns of wire, so
+  a partition read clock must come at least 0.41 ns early. The rule allows 1.0 ns. The port's
+  own inputs (address, enables, the capture queue's write data at ``u_snapshot`` port A and the
+  configuration writes at ``u_mask``) kept 2.7 ns and more on balanced trees, and an early clock
+  eases hold at the macro inputs. We plan -0.75 ns, which keeps 0.34 ns to the need and 0.25 ns
+  to the limit. The top's result read needs about 0.3 ns (release 3.0 kept +0.139 ns at an
+  offset of -0.43 ns, run r50), and we plan -0.45 ns.
+- At the other corners an offset built of buffers and wire shrinks as the tree does. We scale
+  the slow value by the ratio of the clock plan's ``clk_core`` insertion delay at that corner to
+  the slow one, 0.62 at the typical and 0.41 at the fast corner (release 3.0, run r50). At the
+  fast corner the read needs no offset (2.4 ns clock-to-output), so every planned value there
+  lies inside its window.
+- The flow aims at the slow value against the mean flop arrival of the pin's level and keeps the
+  tap and buffer that come nearest. The flat clock check holds every routed offset to 150 ps of
+  its planned value at each corner, against the mean arrival at all flops of both levels, and to
+  1.0 ns in magnitude. A planned value that is moved after a layout gives its reason here.
 
 .. list-table:: Offset table
    :header-rows: 1
@@ -723,39 +736,39 @@ magnitude.
    * - ``*u_average.u_macro/A_CLK``
      - ``u_average`` ``A_DOUT`` to ``u_welch.average``
      - SRAM read, 6.9 ns clock-to-output with derate
-     - -0.77
-     - -0.45
-     - -0.27
+     - -0.75
+     - -0.46
+     - -0.31
    * - ``*u_peak.u_macro/A_CLK``
      - ``u_peak`` ``A_DOUT`` to ``u_welch.peak``
      - SRAM read
-     - -0.79
-     - -0.50
-     - -0.33
+     - -0.75
+     - -0.46
+     - -0.31
    * - ``*u_mask.u_macro/A_CLK``
      - ``u_mask`` ``A_DOUT`` to ``u_welch.mask``
      - SRAM read
-     - -0.83
-     - -0.52
-     - -0.35
+     - -0.75
+     - -0.46
+     - -0.31
    * - ``*u_snapshot.u_macro/A_CLK``
      - ``u_snapshot`` ``A_DOUT`` to ``u_channel_a.sram_word``
      - SRAM read on channel A
-     - -0.80
-     - -0.54
-     - -0.39
+     - -0.75
+     - -0.46
+     - -0.31
    * - ``*u_snapshot.u_macro/B_CLK``
      - ``u_snapshot`` ``B_DOUT`` to ``u_channel_b.sram_word``
      - SRAM read on channel B
-     - -0.79
-     - -0.54
-     - -0.38
+     - -0.75
+     - -0.46
+     - -0.31
    * - ``u_result.u_macro/A_CLK``
      - ``u_result`` ``A_DOUT`` to ``u_correlator.u_result_writer.read_capture``
      - SRAM read of results
-     - -0.43
-     - -0.26
-     - -0.17
+     - -0.45
+     - -0.28
+     - -0.18
 
 What each offset takes from the write side of its macro, and the hold margins it leaves at the
 fast corner, are in the run record of run r45.
@@ -1588,7 +1601,7 @@ Three facts follow from the tables:
   the clock pin's internal power. A register behind a closed gate takes about 0.6 uW, as the
   FIFO rows and the flag table show. Registers are 62% of the partition and 73% of the top's own
   power, and 70% of the partition's registers are clocked in every cycle.
-- Most of those registers hold. At the workload's bin rate a lane's window shifts in about 37% of
+- Most of those registers hold. At the workload's bin rate a lane's window shifts in about 28% of
   cycles, the capture queue and bin lists load only while a capture runs, the snapshot channels
   carry a request in 3% of cycles, and the engines, crossbar and merge work only during a job,
   3,821 of the workload's 61,000 core cycles.
@@ -1634,7 +1647,7 @@ above. The run record measures them.
      - estimated saving
      - cost
    * - clock gates on each detector lane's window and neighbour flags (enable: the shift)
-     - 2,040 window registers clocked in every cycle, shifting in 37%
+     - 2,040 window registers clocked in every cycle, shifting in 28%
      - partition 6 to 7 mW
      - two gates, the hold multiplexers go; the gates' enables need setup about 1.2 ns ahead of
        the flops, since each gate drives a subtree
@@ -1693,9 +1706,9 @@ Saving that rests on the data
 -----------------------------
 
 - The window, judge-stage, capture and channel gates follow the bin rate and the traffic of
-  captures and jobs, not the data values. In service the remotes deliver up to 87% of the bin
-  rate, so a window shifts in up to 44% of cycles and its gate saves somewhat less than in the
-  workload, where bins arrive at about 72% of the rate.
+  captures and jobs, not the data values. In service both remotes at 51.2 M bins/s shift a window in
+  about 38% of cycles, against 28% in the workload, whose bins come at 69% of that rate, so the
+  window gates save somewhat less in service (about 5 mW in place of 6 to 7).
 - The top's gates follow the job rate. A job every 27 us would keep the engines' gates open, but
   captures take 16 spectra (about 80 us) between jobs, so the engines stay idle at least two thirds
   of the time in service.
