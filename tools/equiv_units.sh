@@ -15,21 +15,41 @@ rm -rf "$work"
 mkdir -p "$work"
 for name in $unmatched; do echo "$name"; done > "$work/unmatched.txt"
 
+# Each side is read with the clock gate as a box, its memories mapped to registers without
+# merging read registers, and written out. tools/clock_gate_model.py then turns every register
+# behind a gate into one with the gate's enable on the free clock, as the latch-based gate loads
+# it, so both sides pair register by register.
+box=$(dirname "$0")/clock_gate_box.sv
+model=$(dirname "$0")/clock_gate_model.py
+for side in reference unit; do
+    if [ $side = reference ]; then side_top=$reference_top; side_file=$reference_file; else side_top=$top; side_file=$file; fi
+    {
+        echo "read_slang --ignore-assertions --top $side_top $side_file $shared $box"
+        echo "hierarchy -top $side_top"
+        echo "proc"
+        echo "memory -nordff"
+        echo "opt_clean"
+        echo "write_json $work/$side.json"
+    } > "$work/$side.ys"
+    yosys -q -l "$work/$side.log" "$work/$side.ys" > /dev/null 2>&1 || { tail -20 "$work/$side.log"; echo "equivalence of $top with $reference_top: FAIL (reading $side)"; exit 1; }
+    python3 "$model" "$work/$side.json" "$work/${side}_model.json" || { echo "equivalence of $top with $reference_top: FAIL (gate model of $side)"; exit 1; }
+done
+
 # Async resets become a mux on each register output, so a reset in any cycle is part of the proof.
 prepare="hierarchy -top %s
 proc
 flatten
-memory
+memory -nordff
 opt_clean
 async2sync"
 
 {
-    echo "read_slang --ignore-assertions --top $reference_top $reference_file $shared"
+    echo "read_json $work/reference_model.json"
     printf "$prepare\n" "$reference_top"
     echo "rename $reference_top gold"
     echo "design -stash reference"
     echo
-    echo "read_slang --ignore-assertions --top $top $file $shared"
+    echo "read_json $work/unit_model.json"
     printf "$prepare\n" "$top"
     echo "rename $top gate"
     echo "design -copy-from reference -as gold gold"
