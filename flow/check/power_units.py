@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Workload power of a sign-off run by unit, clock gating share and gate open rates."""
 import argparse
 import re
 import sys
