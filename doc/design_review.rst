@@ -724,3 +724,119 @@ Not checked: the macros' own rules for two ports on one word and a minimum cycle
 does not give; the SRAMs at -40 C, whose fast views are at -55 C; the metastability constants,
 which the kit does not characterize (the review used the specification's 0.15 ns and the window
 that its own figure implies).
+
+Release 3.1 power plan
+======================
+
+The power plan (specification, section Release 3.1 power plan) was reviewed from the
+requirements, the specification and the RTL of the partition's gates at commit 0ac6ff7, with the
+top's measures read from the plan and the top's RTL, by a reviewer with no part in the plan. The
+review worked through every assignment of every gated register, the gates' enables at 140 MHz on
+the placed tree of run r51, synchronizers and crossing registers, ``shift`` and capture mode,
+hold of the shift registers that lost their multiplexers, skew of gated and free branches, the
+offsets of the SRAM clock pins, configuration writes, RESTART, FIFO resets and ``rst_rx_n`` alone
+against the comparison testbench, the peak write against the arbiter's hold of a repeated bin,
+the cycle count, the unit proof and equivalence of the gated netlists, and mutants inside
+enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - The plan listed clock gates on the judge stages J1 to J4 with "no value at the capture
+       point changes". Gated by the stage before's step, a lane that takes a core reset right
+       after a shift keeps stale judge data: over 20 bins release 1.1's ``capture_raw`` and
+       ``capture_bin`` go on to 1011 and 11 while the gated lane stops at 1007 and 7, with
+       ``capture_valid`` low in both. The unit proof left 244 of 2,249 points unproven there.
+     - medium
+     - The judge-stage gates are not kept (2.3 mW in run r51), and the plan says why. No port
+       showed the difference, since capture reads the capture point only when it is valid.
+     - ``make equiv-units`` passes on the lane without them, and fails on it with them
+   * - P2
+     - Read literally, two top measures hang a job. A gate on ``issue_valid`` that follows
+       ``active`` closes at the edge after the last spectrum and holds ``issue_valid`` high, and a
+       gate on ``result_valid`` that follows ``sum_valid`` misses the ``result_taken`` of the last
+       bin, so ``busy`` stays high and the result writer writes in every cycle. The register
+       file's ``access_read_data`` and ``access_error``, which ``clk_apb`` samples, were in the
+       plan's list of gated registers.
+     - low
+     - The plan now says that only data is gated, with valid, step and handshake bits on the
+       free clock, and keeps the two crossing registers on the free clock by name. The top's RTL
+       was written so.
+     - top bench, every run (a hung job fails its watchdog); sign-off's crossings check
+   * - P3
+     - An enable that opens too often costs only power and passes every other check. With a
+       snapshot channel's stage 3 enable tied high, or the peak compare written ``>=``, the
+       comparison testbench still passes with no mismatch, and sign-off counts such mutants as
+       having no effect.
+     - low
+     - ``make power-gates`` holds each gate's open rate in the workload to a limit for its unit
+       and gives the peak macro's writes per bin, from the sign-off power runs. It is a step of
+       ``make signoff``.
+     - ``make power-gates``; seen to fail with that channel gate's enable held high
+   * - P4
+     - Figures and text: the saving was 32% of 44.2 mW and not 26%, the window gates' saving in
+       service was 6 mW and not 5, the bin lists keep enable flops for their slot decode, and the
+       integration notes gave two places with clock gates and said nothing of the gate latches in
+       capture mode.
+     - low
+     - documents corrected
+     - this change
+
+The following was checked and found sound: every load, clear and restart of a gated register is
+covered by its gate's enable, and registers with an asynchronous reset keep it; the comparison
+testbench against release 1.1 passes every run with 0 mismatches, with an ingress reset in a
+capture and a random start; the bench fails with the list gate's clear or arm left out or tied
+open, the window gate enabled by ``bin_valid``, a queue row gate without the second lane, a
+channel's data gate a cycle early and the peak write without its restart; the window gates see
+the clock 1.0 ns ahead of their 995 flops and their enables keep +3.59 ns, and the worst enable is
+a list gate's at +0.706 ns, from ``core_active`` under its 3.8 ns bound, which still leaves 4.05 ns
+of resolution; gated and free ``clk_core`` flops span 0.133 ns at placement; the read offsets lie
+at -0.73 to -0.83 ns and the write clock pins within 15 ps of the mean; the shift registers are
+held by hold cells at +0.150 ns; the peak write keeps +0.545 ns and the arbiter's hold of a
+repeated bin still covers it.
+
+Faults of release 3.0
+---------------------
+
+Three faults of the signed-off release 3.0 are fixed in 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - The top's raw resets kept the 8.5106 ns bound of the 117.5 MHz grade (T1), because the wire
+       from the west pins to the east partitions took 4.67 ns through two ``buf_1`` repeaters. It
+       was the design's tightest path, +0.138 ns flat and -0.062 ns with the kit's cell Liberty
+       revision 0.1.4 (run r50).
+     - medium
+     - The flow rebuilds each raw reset wire at the clock tree stage as ``buf_16`` repeaters every
+       800 um along the spine and a ``buf_8`` at the spine's edge for each partition pin, kept
+       from repair. The top's wire to ``u_pair2`` takes 1.09 ns after routing (3.87 ns before, the
+       flow's extraction), and the raw resets are bounded at the 140 MHz period.
+     - ``make flat-timing`` and ``make flat-timing-kit-liberty``, the release run
+   * - F2
+     - The offset table's planned values were the placed trees' own measurement (T4), so the
+       150 ps rule compared placement with routing of one layout.
+     - medium
+     - Each planned value now follows from the pin's window in the timing plan at the slow corner
+       and the clock plan's insertion ratio at the others, and was fixed before the release 3.1
+       layouts.
+     - ``make flat-clock``, the release run
+   * - F3
+     - The README's releases table listed 3.0 between 2.0 and 2.1.
+     - low
+     - releases in order
+     - this change

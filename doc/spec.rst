@@ -1651,15 +1651,11 @@ above. The run record measures them.
      - partition 6 to 7 mW
      - two gates, the hold multiplexers go; the gates' enables need setup about 1.2 ns ahead of
        the flops, since each gate drives a subtree
-   * - clock gates on the judge stages J1 to J4 of each lane (enable: the stage before stepped)
-     - 640 stage registers that reload unchanged data
-     - partition about 2 mW
-     - eight gates; the stages' data hold between steps, so no value at the capture point changes
    * - clock gates on the capture queue's rows and the bin lists (enable: the row's write; an
        arm, clear or append)
      - 912 registers that load only during a capture
      - partition about 4.5 mW
-     - eighteen gates, the multiplexers go
+     - eighteen gates; the rows' multiplexers go, the lists keep their slot decode
    * - clock gates on each snapshot channel's stages (enable: the stage's request)
      - 188 registers that load a request in 3% of cycles
      - partition about 0.9 mW
@@ -1684,8 +1680,15 @@ above. The run record measures them.
      - follows the gates: a leaf behind a closed gate is still
      - none
 
-The estimate comes to about 14 mW less in the partition (44.2 to about 30 mW) and about 8 mW less
-at the top's own share (22.4 to about 14 mW), 26 and 37% against the 15% goal.
+The estimate comes to about 13 mW less in the partition (44.2 to about 31 mW) and about 8 mW less
+at the top's own share (22.4 to about 14 mW), 30 and 37% against the 15% goal.
+
+Clock gates on the judge stages J1 to J4 were tried and not kept (run r51, 2.3 mW). Their data
+would hold between steps, but a reset that comes right after a shift leaves them stale, so the
+capture point's data then differ from release 1.1 in cycles without a valid judgement. No
+partition port shows that, since capture reads the capture point only when it is valid, but the
+lane would then match its release 1.1 RTL only on masked outputs, and the goal is met without
+them.
 
 Rules for the gates
 -------------------
@@ -1697,7 +1700,12 @@ Rules for the gates
   every load, clear and restart of those registers, and a register with an asynchronous reset
   keeps it behind the gate.
 - No synchronizer stage and no register that another clock domain samples is gated, other than
-  the FIFO rows, which are gated since release 1.0.
+  the FIFO rows, which are gated since release 1.0. At the top this keeps the register file's
+  ``access_read_data`` and ``access_error``, which ``clk_apb`` samples, on the free clock.
+- Only data is gated. Valid, step and handshake bits stay on the free clock, since a gate that
+  follows a stage's valid would hold that valid high after its last load (an engine's
+  ``issue_valid`` after the last spectrum, ``result_valid`` when ``result_taken`` comes a cycle
+  after the last sum) and the job would never end.
 - A gate's enable comes from registers through a few gates, since the gate sits high on the tree.
 - The clock tree balances gated and free sinks alike within the skew limit, and the scheduled
   offsets of the SRAM clock pins stay as planned.
@@ -1708,7 +1716,7 @@ Saving that rests on the data
 - The window, judge-stage, capture and channel gates follow the bin rate and the traffic of
   captures and jobs, not the data values. In service both remotes at 51.2 M bins/s shift a window in
   about 38% of cycles, against 28% in the workload, whose bins come at 69% of that rate, so the
-  window gates save somewhat less in service (about 5 mW in place of 6 to 7).
+  window gates save somewhat less in service (about 6 mW in place of 7).
 - The top's gates follow the job rate. A job every 27 us would keep the engines' gates open, but
   captures take 16 spectra (about 80 us) between jobs, so the engines stay idle at least two thirds
   of the time in service.
@@ -1727,3 +1735,7 @@ Test and timing
   its registers.
 - Mutants inside an enable that no port would show are handled by sign-off's own proof of no
   effect. Any survivor is listed.
+- A gate whose enable opens too often costs only power, which no port shows. ``make power-gates``
+  therefore holds each gate's open rate in the workload, from sign-off's power run, to a limit:
+  40% for the detector windows, 2% for the capture queue's rows and lists and 10% for the
+  snapshot channels, and it gives the peak macro's writes per bin.
