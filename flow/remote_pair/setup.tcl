@@ -20,7 +20,7 @@ set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # FLOORPLAN
 set site              CoreSite
 set target_utilization 0.56
-set cell_growth       1.070      ;# tree and repairs: 8.3% measured from scan netlist to routed design (release 2.0 RTL), less a margin so routing lands at or above 56%
+set cell_growth       1.104      ;# tree and repairs: 12.4% measured from scan netlist to routing with the clock gates of release 3.1 (runs r51 to r53), less a margin so routing lands at or above 56%
 set aspect_ratio      1.27
 set frozen_core       {}         ;# width and height in um once the outline is frozen, else derived
 set core_margin       {4.8 3.78}   ;# x, y: ten sites and one row

@@ -2,6 +2,7 @@
 module detector_lane (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic [7:0]  scale,           // u4.4
 
   // Bins from the Welch stage
@@ -64,7 +65,6 @@ module detector_lane (
       tag          <= '0;
       flush_count  <= '0;
       idle_allowed <= 1'b0;
-      for (int i = 0; i < SIZE; i++) window_valid[i] <= 1'b0;
     end else begin
       if (bin_valid) tag <= entry_tag;
 
@@ -73,34 +73,47 @@ module detector_lane (
       else if (shift && flush_count != 4'd0) flush_count <= flush_count - 4'd1;
 
       if (bin_valid) idle_allowed <= bin_last;
-
-      if (shift) begin
-        window_valid[0] <= bin_valid;
-        for (int i = 1; i < SIZE; i++) window_valid[i] <= window_valid[i-1];
-      end
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (shift) begin
-      window_average[0] <= bin_average;
-      window_tag[0]     <= entry_tag;
-      window_raw[0]     <= bin_raw;
-      window_bin[0]     <= bin_index;
-      window_first[0]   <= bin_first;
-      window_last[0]    <= bin_last;
-      window_above[0]   <= above_mask;
-      for (int i = 1; i < SIZE; i++) begin
-        window_average[i] <= window_average[i-1];
-        window_tag[i]     <= window_tag[i-1];
-      end
-      for (int i = 1; i <= CENTRE; i++) begin
-        window_raw[i]   <= window_raw[i-1];
-        window_bin[i]   <= window_bin[i-1];
-        window_first[i] <= window_first[i-1];
-        window_last[i]  <= window_last[i-1];
-        window_above[i] <= window_above[i-1];
-      end
+  // The window and the neighbour flags load only on a shift, in under two cycles of five at the
+  // full bin rate, so they run on a gated clock in place of hold multiplexers.
+  logic window_clock;
+
+  clock_gate u_window_gate (
+    .clock       (clock),
+    .enable      (shift),
+    .test_enable (scan_en),
+    .gated_clock (window_clock)
+  );
+
+  always_ff @(posedge window_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int i = 0; i < SIZE; i++) window_valid[i] <= 1'b0;
+    end else begin
+      window_valid[0] <= bin_valid;
+      for (int i = 1; i < SIZE; i++) window_valid[i] <= window_valid[i-1];
+    end
+  end
+
+  always_ff @(posedge window_clock) begin
+    window_average[0] <= bin_average;
+    window_tag[0]     <= entry_tag;
+    window_raw[0]     <= bin_raw;
+    window_bin[0]     <= bin_index;
+    window_first[0]   <= bin_first;
+    window_last[0]    <= bin_last;
+    window_above[0]   <= above_mask;
+    for (int i = 1; i < SIZE; i++) begin
+      window_average[i] <= window_average[i-1];
+      window_tag[i]     <= window_tag[i-1];
+    end
+    for (int i = 1; i <= CENTRE; i++) begin
+      window_raw[i]   <= window_raw[i-1];
+      window_bin[i]   <= window_bin[i-1];
+      window_first[i] <= window_first[i-1];
+      window_last[i]  <= window_last[i-1];
+      window_above[i] <= window_above[i-1];
     end
   end
 
@@ -114,10 +127,10 @@ module detector_lane (
 
   assign centre_tag_next = window_tag[CENTRE-1];
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge window_clock or negedge reset_n) begin
     if (!reset_n) begin
       counted <= '0;
-    end else if (shift) begin
+    end else begin
       counted[0] <= bin_valid && entry_tag == centre_tag_next;
       for (int i = 1; i < SIZE - 1; i++) begin
         counted[i] <= window_valid[neighbour(i)-1] && window_tag[neighbour(i)-1] == centre_tag_next;

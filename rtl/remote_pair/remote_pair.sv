@@ -261,6 +261,7 @@ module remote_pair (
   logic [15:0] peak_read_data;
   logic [15:0] mask_read_data;
   logic        write_enable;
+  logic        peak_write_enable;
   logic [8:0]  write_address;
   logic [31:0] average_write_data;
   logic [15:0] peak_write_data;
@@ -293,7 +294,7 @@ module remote_pair (
     .a_address    (stage1_address),
     .a_write_data (16'd0),
     .a_read_data  (peak_read_data),
-    .b_enable     (write_enable),
+    .b_enable     (peak_write_enable),
     .b_write      (1'b1),
     .b_address    (write_address),
     .b_write_data (peak_write_data),
@@ -337,6 +338,7 @@ module remote_pair (
     .peak_read_data          (peak_read_data),
     .mask_read_data          (mask_read_data),
     .write_enable            (write_enable),
+    .peak_write_enable       (peak_write_enable),
     .write_address           (write_address),
     .average_write_data      (average_write_data),
     .peak_write_data         (peak_write_data),
@@ -365,6 +367,7 @@ module remote_pair (
     detector_lane u_detector (
       .clock         (clk_core),
       .reset_n       (core_reset_n),
+      .scan_en       (scan_en),
       .scale         (scale),
       .bin_valid     (stage4_bin_valid && stage4_lane == 1'(lane)),
       .bin_average   (stage4_average),
@@ -412,6 +415,7 @@ module remote_pair (
   snapshot_capture u_capture (
     .clock         (clk_core),
     .reset_n       (core_reset_n),
+    .scan_en       (scan_en),
     .arm           (arm),
     .start         (start),
     .freeze        (freeze),
@@ -465,6 +469,7 @@ module remote_pair (
   snapshot_channel u_channel_a (
     .clock          (clk_core),
     .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
     .read           (snapshot_a_read),
     .read_address   (snapshot_a_address),
     .read_data      (snapshot_a_data),
@@ -478,6 +483,7 @@ module remote_pair (
   snapshot_channel u_channel_b (
     .clock          (clk_core),
     .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
     .read           (snapshot_b_read),
     .read_address   (snapshot_b_address),
     .read_data      (snapshot_b_data),

@@ -2,6 +2,7 @@
 module snapshot_capture (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // Commands
   input  logic        arm,
@@ -44,6 +45,7 @@ module snapshot_capture (
   logic [3:0]  spectrum [2];
   logic [1:0]  append;
   logic [1:0]  store;
+  logic [1:0]  clear;
   logic [8:0]  store_address [2];
   logic        abort;
   logic        triggered;
@@ -80,21 +82,19 @@ module snapshot_capture (
     assign append[lane] = capturing_now && spectrum_now == 4'd0 && point_flag[lane] && count[lane] != 5'd16;
     assign store[lane]  = append[lane] || (capturing_now && spectrum_now != 4'd0 && match != '0);
     assign store_address[lane] = {1'(lane), spectrum_now, append[lane] ? count[lane][3:0] : match_slot};
+    assign clear[lane] = (freeze && state[lane] != DONE) || (abort && state[lane] != IDLE && state[lane] != ARMED);
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         state[lane]    <= IDLE;
         spectrum[lane] <= '0;
         count[lane]    <= '0;
-        for (int slot = 0; slot < 16; slot++) list[lane][slot] <= '0;
       end else if (arm) begin
         state[lane] <= ARMED;
         count[lane] <= '0;
-        for (int slot = 0; slot < 16; slot++) list[lane][slot] <= '0;
-      end else if ((freeze && state[lane] != DONE) || (abort && state[lane] != IDLE && state[lane] != ARMED)) begin
+      end else if (clear[lane]) begin
         state[lane] <= DONE;
         count[lane] <= '0;
-        for (int slot = 0; slot < 16; slot++) list[lane][slot] <= '0;
       end else begin
         case (state[lane])
           ARMED:   if (start) state[lane] <= WAITING;
@@ -107,10 +107,27 @@ module snapshot_capture (
           if (spectrum_now == 4'd15 && point_last[lane]) state[lane] <= DONE;
         end
 
-        if (append[lane]) begin
-          list[lane][count[lane][3:0]] <= point_bin[lane];
-          count[lane]                  <= count[lane] + 5'd1;
-        end
+        if (append[lane]) count[lane] <= count[lane] + 5'd1;
+      end
+    end
+
+    // The list changes only on an arm, a clear or an append, so its 128 bits run on a gated clock.
+    logic list_clock;
+
+    clock_gate u_list_gate (
+      .clock       (clock),
+      .enable      (arm || clear[lane] || append[lane]),
+      .test_enable (scan_en),
+      .gated_clock (list_clock)
+    );
+
+    always_ff @(posedge list_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        for (int slot = 0; slot < 16; slot++) list[lane][slot] <= '0;
+      end else if (arm || clear[lane]) begin
+        for (int slot = 0; slot < 16; slot++) list[lane][slot] <= '0;
+      end else begin
+        list[lane][count[lane][3:0]] <= point_bin[lane];
       end
     end
   end
@@ -147,7 +164,7 @@ module snapshot_capture (
   // between drains, so sixteen entries never overflow.
   localparam int QUEUE_DEPTH = 16;
 
-  logic [40:0] queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][40:0] queue;  // packed, so that the rows read as flops and not as a memory
   logic [4:0]  queue_write;
   logic [4:0]  queue_read;
   logic [40:0] entry [2];
@@ -160,9 +177,23 @@ module snapshot_capture (
     assign entry[lane] = {store_address[lane], point_raw[lane]};
   end
 
-  always_ff @(posedge clock) begin
-    if (store[0]) queue[queue_write[3:0]] <= entry[0];
-    if (store[1]) queue[second_slot] <= entry[1];
+  // Each row loads on its own gated clock, since a row is written at most once in sixteen stores.
+  for (genvar row = 0; row < QUEUE_DEPTH; row++) begin : g_row
+    logic first_write;
+    logic second_write;
+    logic row_clock;
+
+    assign first_write  = store[0] && queue_write[3:0] == 4'(row);
+    assign second_write = store[1] && second_slot == 4'(row);
+
+    clock_gate u_gate (
+      .clock       (clock),
+      .enable      (first_write || second_write),
+      .test_enable (scan_en),
+      .gated_clock (row_clock)
+    );
+
+    always_ff @(posedge row_clock) queue[row] <= second_write ? entry[1] : entry[0];
   end
 
   always_ff @(posedge clock or negedge reset_n) begin

@@ -2,6 +2,7 @@
 module snapshot_channel (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        read,
   input  logic [9:0]  read_address,
@@ -17,6 +18,12 @@ module snapshot_channel (
   input  logic [31:0] sram_read_data
 );
 
+  // Each stage's data loads only behind a request, so every stage runs on its own gated clock.
+  logic address_clock;
+  logic stage2_clock;
+  logic stage3_clock;
+  logic data_clock;
+
   // CYCLE 1: SAMPLE THE REQUEST
   logic       request;
   logic [9:0] address;
@@ -26,7 +33,14 @@ module snapshot_channel (
     else          request <= read;
   end
 
-  always_ff @(posedge clock) begin
+  clock_gate u_address_gate (
+    .clock       (clock),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gated_clock (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
     address <= read_address;
   end
 
@@ -52,7 +66,14 @@ module snapshot_channel (
     else          request2 <= request;
   end
 
-  always_ff @(posedge clock) begin
+  clock_gate u_stage2_gate (
+    .clock       (clock),
+    .enable      (request),
+    .test_enable (scan_en),
+    .gated_clock (stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
     from_sram2 <= !address[9];
     list_word2 <= list_word;
   end
@@ -63,7 +84,14 @@ module snapshot_channel (
   logic        from_sram3;
   logic [8:0]  list_word3;
 
-  always_ff @(posedge clock) begin
+  clock_gate u_stage3_gate (
+    .clock       (clock),
+    .enable      (request2),
+    .test_enable (scan_en),
+    .gated_clock (stage3_clock)
+  );
+
+  always_ff @(posedge stage3_clock) begin
     sram_word  <= sram_read_data;
     from_sram3 <= from_sram2;
     list_word3 <= list_word2;
@@ -74,9 +102,16 @@ module snapshot_channel (
     else          request3 <= request2;
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n)      read_data <= '0;
-    else if (request3) read_data <= from_sram3 ? sram_word : {23'd0, list_word3};
+  clock_gate u_data_gate (
+    .clock       (clock),
+    .enable      (request3),
+    .test_enable (scan_en),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock or negedge reset_n) begin
+    if (!reset_n) read_data <= '0;
+    else          read_data <= from_sram3 ? sram_word : {23'd0, list_word3};
   end
 
 endmodule

@@ -23,6 +23,7 @@ module welch_update (
 
   // SRAM write ports
   output logic        write_enable,
+  output logic        peak_write_enable,
   output logic [8:0]  write_address,
   output logic [31:0] average_write_data,
   output logic [15:0] peak_write_data,
@@ -80,10 +81,13 @@ module welch_update (
   );
 
   // WRITE PORT
+  // The peak word is written only for a higher code or in a restart spectrum, so that a held peak
+  // costs no write.
   assign write_enable       = stage3_bin_valid;
+  assign peak_write_enable  = stage3_bin_valid && (stage3_restart || power_code_value > peak);
   assign write_address      = stage3_address;
   assign average_write_data = stage3_restart ? stage3_power : average_next;
-  assign peak_write_data    = (stage3_restart || power_code_value > peak) ? power_code_value : peak;
+  assign peak_write_data    = power_code_value;
 
   // STAGE 4 REGISTER
   always_ff @(posedge clock or negedge reset_n) begin
