@@ -2,6 +2,7 @@
 module config_master (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_enable,
 
   // ACCESS ENGINE
   input  logic             start,
@@ -32,26 +33,56 @@ module config_master (
   logic [1:0]        target;
   logic [3:0]        acknowledge_sample;
   logic [3:0][31:0]  read_data_sample;
+  logic              sample_load;
+  logic              payload_load;
+  logic              sample_clock;
+  logic              payload_clock;
 
   // PARTITION SAMPLES
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       acknowledge_sample <= '0;
-      read_data_sample   <= '0;
     end else begin
       acknowledge_sample <= config_acknowledge;
-      read_data_sample   <= config_read_data;
+    end
+  end
+
+  // The access engine takes the read data in the cycle after the sample of the acknowledge,
+  // which is the last sample taken in REQUEST.
+  assign sample_load = state == REQUEST;
+
+  clock_gate u_sample_gate (
+    .clock       (clock),
+    .enable      (sample_load),
+    .test_enable (scan_enable),
+    .gated_clock (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_data_sample <= '0;
+    end else begin
+      read_data_sample <= config_read_data;
     end
   end
 
   // PAYLOAD
-  always_ff @(posedge clock or negedge reset_n) begin
+  assign payload_load = start & (state == IDLE);
+
+  clock_gate u_payload_gate (
+    .clock       (clock),
+    .enable      (payload_load),
+    .test_enable (scan_enable),
+    .gated_clock (payload_clock)
+  );
+
+  always_ff @(posedge payload_clock or negedge reset_n) begin
     if (!reset_n) begin
       target            <= '0;
       config_write      <= 1'b0;
       config_address    <= '0;
       config_write_data <= '0;
-    end else if (start & (state == IDLE)) begin
+    end else begin
       target            <= partition;
       config_write      <= write;
       config_address    <= address;

@@ -50,6 +50,7 @@ module correlator #(
   logic [3:0]                   list_read_partitions;
   logic [3:0]                   list_read_slot;
   logic [7:0][8:0]              list_data;
+  logic                         list_capture;
 
   logic [27:0]                  merged;
   logic                         vector_request;
@@ -90,6 +91,8 @@ module correlator #(
   logic [ENGINES-1:0]           result_taken;
 
   logic                         finished;
+  logic                         count_load;
+  logic                         count_clock;
 
   // JOB SEQUENCE
   assign merge_start = lists_ready & ~lists_ready_seen;
@@ -100,27 +103,46 @@ module correlator #(
     if (!reset_n) begin
       running          <= 1'b0;
       lists_ready_seen <= 1'b0;
-      cycle_count      <= '0;
       job_done         <= 1'b0;
-      job_cycles       <= '0;
     end else begin
       job_done <= 1'b0;
       if (job_start) begin
         running          <= 1'b1;
         lists_ready_seen <= 1'b0;
-        cycle_count      <= 16'd1;
       end else if (running) begin
-        if (cycle_count != 16'hFFFF) begin
-          cycle_count <= cycle_count + 16'd1;
-        end
         if (merge_start) begin
           lists_ready_seen <= 1'b1;
         end
         if (finished) begin
-          running    <= 1'b0;
-          job_done   <= 1'b1;
-          job_cycles <= cycle_count;
+          running  <= 1'b0;
+          job_done <= 1'b1;
         end
+      end
+    end
+  end
+
+  // CYCLE COUNT
+  assign count_load = job_start | running;
+
+  clock_gate u_count_gate (
+    .clock       (clock),
+    .enable      (count_load),
+    .test_enable (scan_enable),
+    .gated_clock (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      cycle_count <= '0;
+      job_cycles  <= '0;
+    end else if (job_start) begin
+      cycle_count <= 16'd1;
+    end else begin
+      if (cycle_count != 16'hFFFF) begin
+        cycle_count <= cycle_count + 16'd1;
+      end
+      if (finished) begin
+        job_cycles <= cycle_count;
       end
     end
   end
@@ -139,6 +161,7 @@ module correlator #(
     .list_read_partitions (list_read_partitions),
     .list_read_slot       (list_read_slot),
     .list_data            (list_data),
+    .list_capture         (list_capture),
     .lists                (lists)
   );
 
@@ -146,6 +169,7 @@ module correlator #(
   pair_merge u_pair_merge (
     .clock          (clock),
     .reset_n        (reset_n),
+    .scan_enable    (scan_enable),
     .clear          (job_start),
     .start          (merge_start & running),
     .lists          (lists),
@@ -164,6 +188,7 @@ module correlator #(
   ) u_pair_scheduler (
     .clock          (clock),
     .reset_n        (reset_n),
+    .scan_enable    (scan_enable),
     .clear          (job_start),
     .merged         (merged),
     .pair_count     (pair_count),
@@ -189,6 +214,7 @@ module correlator #(
     read_sequencer u_read_sequencer (
       .clock           (clock),
       .reset_n         (reset_n),
+      .scan_enable     (scan_enable),
       .load            (load[e]),
       .load_pair       (load_pair),
       .load_channel_a  (load_channel_a),
@@ -211,6 +237,7 @@ module correlator #(
     mac_engine u_mac_engine (
       .clock         (clock),
       .reset_n       (reset_n),
+      .scan_enable   (scan_enable),
       .operand_valid (operand_valid[e]),
       .operand_first (operand_first[e]),
       .operand_last  (operand_last[e]),
@@ -232,9 +259,11 @@ module correlator #(
   ) u_snapshot_crossbar (
     .clock                (clock),
     .reset_n              (reset_n),
+    .scan_enable          (scan_enable),
     .list_read            (list_read),
     .list_read_partitions (list_read_partitions),
     .list_read_slot       (list_read_slot),
+    .list_capture         (list_capture),
     .list_data            (list_data),
     .issue_valid          (issue_valid),
     .issue_channel_a      (issue_channel_a),
@@ -262,6 +291,7 @@ module correlator #(
   ) u_result_writer (
     .clock             (clock),
     .reset_n           (reset_n),
+    .scan_enable       (scan_enable),
     .result_valid      (result_valid),
     .result_entry      (result_entry),
     .result_data       (result_data),

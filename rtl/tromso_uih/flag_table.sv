@@ -15,6 +15,7 @@ module flag_table #(
   output logic [3:0]            list_read_partitions,
   output logic [3:0]            list_read_slot,
   input  logic [7:0][8:0]       list_data,
+  output logic                  list_capture,    // capture registers take list data next edge
 
   // LISTS: {valid, bin} per remote and slot
   output logic [7:0][15:0][8:0] lists
@@ -69,7 +70,8 @@ module flag_table #(
     end
   end
 
-  assign shift = return_valid[CAPTURE_DELAY-1];
+  assign shift        = return_valid[CAPTURE_DELAY-1];
+  assign list_capture = return_valid[CAPTURE_DELAY-2];
 
   // LIST STORE
   // Each list is a shift register that takes its 16 slots in order. One clock gate replaces a

@@ -2,6 +2,7 @@
 module mac_engine (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   input  logic        operand_valid,
   input  logic        operand_first,
@@ -51,6 +52,12 @@ module mac_engine (
   logic signed [36:0] accumulator_imaginary;
   logic signed [36:0] next_real;
   logic signed [36:0] next_imaginary;
+  logic               result_load;
+
+  logic               partial_clock;
+  logic               sum_clock;
+  logic               accumulator_clock;
+  logic               result_clock;
 
   assign a_real           = operand_a[15:0];
   assign a_imaginary      = operand_a[31:16];
@@ -60,21 +67,35 @@ module mac_engine (
   assign b_imaginary_low  = {1'b0, operand_b[23:16]};
 
   // PARTIAL PRODUCTS
+  // Each stage is clocked only when its input is valid, so an idle engine holds still.
+  clock_gate u_partial_gate (
+    .clock       (clock),
+    .enable      (operand_valid),
+    .test_enable (scan_enable),
+    .gated_clock (partial_clock)
+  );
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= operand_valid;
+    end
+  end
+
+  always_ff @(posedge partial_clock or negedge reset_n) begin
+    if (!reset_n) begin
       partial_first <= 1'b0;
       partial_last  <= 1'b0;
       partial_entry <= '0;
     end else begin
-      partial_valid <= operand_valid;
       partial_first <= operand_first;
       partial_last  <= operand_last;
       partial_entry <= operand_entry;
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge partial_clock) begin
     rr_high <= a_real * b_real_high;
     rr_low  <= a_real * b_real_low;
     ii_high <= a_imaginary * b_imaginary_high;
@@ -86,21 +107,34 @@ module mac_engine (
   end
 
   // SUM
+  clock_gate u_sum_gate (
+    .clock       (clock),
+    .enable      (partial_valid),
+    .test_enable (scan_enable),
+    .gated_clock (sum_clock)
+  );
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge sum_clock or negedge reset_n) begin
+    if (!reset_n) begin
       sum_first <= 1'b0;
       sum_last  <= 1'b0;
       sum_entry <= '0;
     end else begin
-      sum_valid <= partial_valid;
       sum_first <= partial_first;
       sum_last  <= partial_last;
       sum_entry <= partial_entry;
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge sum_clock) begin
     sum_real      <= (33'(rr_high) <<< 8) + 33'(rr_low) + (33'(ii_high) <<< 8) + 33'(ii_low);
     sum_imaginary <= (33'(ir_high) <<< 8) + 33'(ir_low) - (33'(ri_high) <<< 8) - 33'(ri_low);
   end
@@ -109,25 +143,50 @@ module mac_engine (
   assign next_real      = (sum_first ? 37'sd0 : accumulator_real) + 37'(sum_real);
   assign next_imaginary = (sum_first ? 37'sd0 : accumulator_imaginary) + 37'(sum_imaginary);
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  assign result_load = sum_valid & sum_last;
+
+  clock_gate u_accumulator_gate (
+    .clock       (clock),
+    .enable      (sum_valid),
+    .test_enable (scan_enable),
+    .gated_clock (accumulator_clock)
+  );
+
+  always_ff @(posedge accumulator_clock or negedge reset_n) begin
     if (!reset_n) begin
       accumulator_real      <= '0;
       accumulator_imaginary <= '0;
-      result_valid          <= 1'b0;
-      result_entry          <= '0;
-      result_data           <= '0;
     end else begin
-      if (sum_valid) begin
-        accumulator_real      <= next_real;
-        accumulator_imaginary <= next_imaginary;
-      end
-      if (sum_valid & sum_last) begin
-        result_valid <= 1'b1;
-        result_entry <= sum_entry;
-        result_data  <= {next_imaginary[36:5], next_real[36:5]};
-      end else if (result_taken) begin
-        result_valid <= 1'b0;
-      end
+      accumulator_real      <= next_real;
+      accumulator_imaginary <= next_imaginary;
+    end
+  end
+
+  // RESULT
+  clock_gate u_result_gate (
+    .clock       (clock),
+    .enable      (result_load),
+    .test_enable (scan_enable),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      result_entry <= '0;
+      result_data  <= '0;
+    end else begin
+      result_entry <= sum_entry;
+      result_data  <= {next_imaginary[36:5], next_real[36:5]};
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      result_valid <= 1'b0;
+    end else if (result_load) begin
+      result_valid <= 1'b1;
+    end else if (result_taken) begin
+      result_valid <= 1'b0;
     end
   end
 

@@ -2,6 +2,7 @@
 module pair_merge (
   input  logic                  clock,
   input  logic                  reset_n,
+  input  logic                  scan_enable,
 
   input  logic                  clear,
   input  logic                  start,
@@ -65,6 +66,11 @@ module pair_merge (
   logic             final_valid;
   logic             final_vector;
   logic [4:0]       final_pair;
+  logic             table_load;
+
+  logic             slice_clock;
+  logic             vector_clock;
+  logic             table_clock;
 
   // WALK
   // A vector request waits for the end of the pair in progress, then goes ahead of the counts.
@@ -119,21 +125,35 @@ module pair_merge (
   assign remotes = pair_remotes(pair);
 
   // LIST SELECTION
+  // The slices are loaded only while a pair is walked; the compare reads them only then.
+  clock_gate u_slice_gate (
+    .clock       (clock),
+    .enable      (walking),
+    .test_enable (scan_enable),
+    .gated_clock (slice_clock)
+  );
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      slice_valid  <= 1'b0;
+      slice_valid <= 1'b0;
+    end else begin
+      slice_valid <= walking & ~clear;
+    end
+  end
+
+  always_ff @(posedge slice_clock or negedge reset_n) begin
+    if (!reset_n) begin
       slice_vector <= 1'b0;
       slice_pair   <= '0;
       slice_group  <= '0;
     end else begin
-      slice_valid  <= walking & ~clear;
       slice_vector <= walk_vector;
       slice_pair   <= pair;
       slice_group  <= group;
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge slice_clock) begin
     for (int n = 0; n < 4; n++) begin
       slice_first[n] <= lists[remotes[5:3]][{group, 2'(n)}];
     end
@@ -156,33 +176,53 @@ module pair_merge (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      final_valid <= 1'b0;
+    end else begin
+      final_valid <= slice_valid & (slice_group == 2'd3) & ~clear;
+    end
+  end
+
+  clock_gate u_vector_gate (
+    .clock       (clock),
+    .enable      (slice_valid),
+    .test_enable (scan_enable),
+    .gated_clock (vector_clock)
+  );
+
+  always_ff @(posedge vector_clock or negedge reset_n) begin
+    if (!reset_n) begin
       vector_a     <= '0;
       vector_b     <= '0;
-      final_valid  <= 1'b0;
       final_vector <= 1'b0;
       final_pair   <= '0;
     end else begin
-      final_valid  <= slice_valid & (slice_group == 2'd3) & ~clear;
+      vector_a     <= ((slice_group == 2'd0) ? 16'd0 : vector_a) | (16'(hit_first) << {slice_group, 2'b00});
+      vector_b     <= ((slice_group == 2'd0) ? 16'd0 : vector_b) | hit_second;
       final_vector <= slice_vector;
       final_pair   <= slice_pair;
-      if (slice_valid) begin
-        vector_a <= ((slice_group == 2'd0) ? 16'd0 : vector_a) | (16'(hit_first) << {slice_group, 2'b00});
-        vector_b <= ((slice_group == 2'd0) ? 16'd0 : vector_b) | hit_second;
-      end
     end
   end
 
   assign vector_valid = final_valid & final_vector;
 
   // PAIR TABLE
-  always_ff @(posedge clock or negedge reset_n) begin
+  assign table_load = clear | (final_valid & ~final_vector);
+
+  clock_gate u_table_gate (
+    .clock       (clock),
+    .enable      (table_load),
+    .test_enable (scan_enable),
+    .gated_clock (table_clock)
+  );
+
+  always_ff @(posedge table_clock or negedge reset_n) begin
     if (!reset_n) begin
       merged     <= '0;
       pair_count <= '0;
     end else if (clear) begin
       merged     <= '0;
       pair_count <= '0;
-    end else if (final_valid & ~final_vector) begin
+    end else begin
       merged[final_pair]     <= 1'b1;
       pair_count[final_pair] <= popcount16(vector_a);
     end

@@ -4,6 +4,7 @@ module pair_scheduler #(
 ) (
   input  logic                  clock,
   input  logic                  reset_n,
+  input  logic                  scan_enable,
 
   input  logic                  clear,
   input  logic [27:0]           merged,
@@ -76,6 +77,8 @@ module pair_scheduler #(
   logic [3:0]            uses [ENGINES];
   logic [3:0]            doubles [ENGINES];
   logic [5:0]            load_remotes;
+  logic                  select_load;
+  logic                  select_clock;
 
   for (genvar p = 0; p < 28; p++) begin : gen_nonempty
     assign nonempty[p] = pair_count[p] != 5'd0;
@@ -130,7 +133,17 @@ module pair_scheduler #(
 
   // The chosen pair's slot vectors come from the merge a few cycles later; the engine is loaded
   // when they arrive, and no other pair is chosen meanwhile.
-  always_ff @(posedge clock or negedge reset_n) begin
+  // With no pair pending and no fetch the selection cannot change until the next clear.
+  assign select_load = clear | fetching | (|pending);
+
+  clock_gate u_select_gate (
+    .clock       (clock),
+    .enable      (select_load),
+    .test_enable (scan_enable),
+    .gated_clock (select_clock)
+  );
+
+  always_ff @(posedge select_clock or negedge reset_n) begin
     if (!reset_n) begin
       pending        <= '0;
       fetching       <= 1'b0;

@@ -2,6 +2,7 @@
 module read_sequencer (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   // LOAD
   input  logic        load,
@@ -50,6 +51,9 @@ module read_sequencer (
   logic [3:0]  next_slot_b;
   logic [15:0] load_remaining_a;
   logic [15:0] load_remaining_b;
+  logic        sequence_load;
+  logic        sequence_clock;
+  logic        issue_clock;
 
   assign next_slot_a      = first_set(remaining_a);
   assign next_slot_b      = first_set(remaining_b);
@@ -57,7 +61,17 @@ module read_sequencer (
   assign load_remaining_b = load_vector_b & ~(16'd1 << first_set(load_vector_b));
 
   // SEQUENCE
-  always_ff @(posedge clock or negedge reset_n) begin
+  // Every change of the sequence comes from a load or from an active engine.
+  assign sequence_load = load | active;
+
+  clock_gate u_sequence_gate (
+    .clock       (clock),
+    .enable      (sequence_load),
+    .test_enable (scan_enable),
+    .gated_clock (sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock or negedge reset_n) begin
     if (!reset_n) begin
       active      <= 1'b0;
       pair        <= '0;
@@ -84,7 +98,7 @@ module read_sequencer (
       remaining_b <= load_remaining_b;
       spectrum    <= '0;
       bin         <= '0;
-    end else if (active) begin
+    end else begin
       spectrum <= spectrum + 4'd1;
       if (spectrum == 4'd15) begin
         if (remaining_a == 16'd0) begin
@@ -103,9 +117,23 @@ module read_sequencer (
   assign free = ~active;
 
   // ISSUE REGISTER
+  clock_gate u_issue_gate (
+    .clock       (clock),
+    .enable      (active),
+    .test_enable (scan_enable),
+    .gated_clock (issue_clock)
+  );
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      issue_valid     <= 1'b0;
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= active;
+    end
+  end
+
+  always_ff @(posedge issue_clock or negedge reset_n) begin
+    if (!reset_n) begin
       issue_channel_a <= '0;
       issue_channel_b <= '0;
       issue_address_a <= '0;
@@ -114,16 +142,13 @@ module read_sequencer (
       issue_last      <= 1'b0;
       issue_entry     <= '0;
     end else begin
-      issue_valid <= active;
-      if (active) begin
-        issue_channel_a <= channel_a;
-        issue_channel_b <= channel_b;
-        issue_address_a <= {lane_a, spectrum, slot_a};
-        issue_address_b <= {lane_b, spectrum, slot_b};
-        issue_first     <= spectrum == 4'd0;
-        issue_last      <= spectrum == 4'd15;
-        issue_entry     <= {pair, bin};
-      end
+      issue_channel_a <= channel_a;
+      issue_channel_b <= channel_b;
+      issue_address_a <= {lane_a, spectrum, slot_a};
+      issue_address_b <= {lane_b, spectrum, slot_b};
+      issue_first     <= spectrum == 4'd0;
+      issue_last      <= spectrum == 4'd15;
+      issue_entry     <= {pair, bin};
     end
   end
 

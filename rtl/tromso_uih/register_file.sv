@@ -2,6 +2,7 @@
 module register_file (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_enable,
 
   // BRIDGE
   input  logic             access_start,
@@ -98,24 +99,37 @@ module register_file (
   logic [7:0]       source_set;
   logic [7:0]       source_clear;
   logic             write_top;
+  logic             count_clock;
+  logic             payload_clock;
 
   // PARTITION SAMPLES
-  // The counts are taken when the job starts, so they still describe the job's lists after a
-  // held arm clears the partitions. A partition outside the job counts as empty.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      job_count0      <= '0;
-      job_count1      <= '0;
       overflow_sample <= '0;
       error_sample    <= '0;
     end else begin
       overflow_sample <= event_overflow;
       error_sample    <= event_error;
-      if (capture_done) begin
-        for (int q = 0; q < 4; q++) begin
-          job_count0[q] <= job_partitions[q] ? capture_count0[q] : 5'd0;
-          job_count1[q] <= job_partitions[q] ? capture_count1[q] : 5'd0;
-        end
+    end
+  end
+
+  // The counts are taken when the job starts, so they still describe the job's lists after a
+  // held arm clears the partitions. A partition outside the job counts as empty.
+  clock_gate u_count_gate (
+    .clock       (clock),
+    .enable      (capture_done),
+    .test_enable (scan_enable),
+    .gated_clock (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      job_count0 <= '0;
+      job_count1 <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        job_count0[q] <= job_partitions[q] ? capture_count0[q] : 5'd0;
+        job_count1[q] <= job_partitions[q] ? capture_count1[q] : 5'd0;
       end
     end
   end
@@ -167,12 +181,7 @@ module register_file (
       access_read_data  <= '0;
       access_error      <= 1'b0;
       result_read       <= 1'b0;
-      result_read_word  <= '0;
       config_start      <= 1'b0;
-      config_partition  <= '0;
-      config_write      <= 1'b0;
-      config_address    <= '0;
-      config_write_data <= '0;
     end else begin
       access_done  <= 1'b0;
       config_start <= 1'b0;
@@ -188,16 +197,11 @@ module register_file (
               access_error     <= 1'b0;
               access_read_data <= '0;
             end else if (result_region) begin
-              result_read      <= 1'b1;
-              result_read_word <= access_address[9:0];
-              state            <= RESULT;
+              result_read <= 1'b1;
+              state       <= RESULT;
             end else if (partition_region) begin
-              config_start      <= 1'b1;
-              config_partition  <= access_address[12:11];
-              config_write      <= access_write;
-              config_address    <= access_address[10:0];
-              config_write_data <= access_write_data;
-              state             <= CONFIG;
+              config_start <= 1'b1;
+              state        <= CONFIG;
             end else begin
               access_done      <= 1'b1;
               access_error     <= 1'b1;
@@ -223,6 +227,34 @@ module register_file (
           end
         end
       endcase
+    end
+  end
+
+  // ACCESS PAYLOAD
+  clock_gate u_payload_gate (
+    .clock       (clock),
+    .enable      (access_start),
+    .test_enable (scan_enable),
+    .gated_clock (payload_clock)
+  );
+
+  always_ff @(posedge payload_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      result_read_word  <= '0;
+      config_partition  <= '0;
+      config_write      <= 1'b0;
+      config_address    <= '0;
+      config_write_data <= '0;
+    end else if (state == IDLE) begin
+      if (result_region & ~access_write) begin
+        result_read_word <= access_address[9:0];
+      end
+      if (partition_region) begin
+        config_partition  <= access_address[12:11];
+        config_write      <= access_write;
+        config_address    <= access_address[10:0];
+        config_write_data <= access_write_data;
+      end
     end
   end
 

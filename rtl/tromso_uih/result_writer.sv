@@ -4,6 +4,7 @@ module result_writer #(
 ) (
   input  logic                     clock,
   input  logic                     reset_n,
+  input  logic                     scan_enable,
 
   // ENGINE RESULTS
   // Each engine holds its result until it is taken, which makes a queue of one entry per engine.
@@ -34,6 +35,9 @@ module result_writer #(
   logic [2:0]  read_stage;
   logic        read_half;
   logic [63:0] read_capture;
+  logic        write_clock;
+  logic        capture_clock;
+  logic        read_clock;
 
   // ARBITER
   always_comb begin
@@ -56,37 +60,72 @@ module result_writer #(
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      memory_enable     <= 1'b0;
-      memory_write      <= 1'b0;
-      memory_address    <= '0;
-      memory_write_data <= '0;
-      read_stage        <= '0;
-      read_half         <= 1'b0;
+      memory_enable  <= 1'b0;
+      memory_write   <= 1'b0;
+      memory_address <= '0;
+      read_stage     <= '0;
+      read_half      <= 1'b0;
     end else begin
-      memory_enable     <= write_found | read_issue;
-      memory_write      <= write_found;
-      memory_address    <= write_found ? write_entry : read_word[9:1];
-      memory_write_data <= write_data;
-      read_stage        <= {read_stage[1:0], read_issue};
+      memory_enable  <= write_found | read_issue;
+      memory_write   <= write_found;
+      memory_address <= write_found ? write_entry : read_word[9:1];
+      read_stage     <= {read_stage[1:0], read_issue};
       if (read_issue) begin
         read_half <= read_word[0];
       end
     end
   end
 
+  // The write data holds between writes, where the macro ignores it.
+  clock_gate u_write_gate (
+    .clock       (clock),
+    .enable      (write_found),
+    .test_enable (scan_enable),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      memory_write_data <= '0;
+    end else begin
+      memory_write_data <= write_data;
+    end
+  end
+
   // READ DATA
-  // The macro output is registered with no logic in front, then the half is selected.
-  always_ff @(posedge clock) begin
+  // The macro output is registered with no logic in front, then the half is selected. Both
+  // registers are clocked only in their stage of a read.
+  clock_gate u_capture_gate (
+    .clock       (clock),
+    .enable      (read_stage[1]),
+    .test_enable (scan_enable),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
     read_capture <= memory_read_data;
   end
+
+  clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (read_stage[2]),
+    .test_enable (scan_enable),
+    .gated_clock (read_clock)
+  );
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
-      read_data  <= '0;
     end else begin
       read_valid <= read_stage[2];
-      read_data  <= read_half ? read_capture[63:32] : read_capture[31:0];
+    end
+  end
+
+  always_ff @(posedge read_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= read_half ? read_capture[63:32] : read_capture[31:0];
     end
   end
 

@@ -428,6 +428,7 @@ module tromso_uih #(
   register_file u_register_file (
     .clock             (core_clock),
     .reset_n           (core_reset_n),
+    .scan_enable       (scan_en),
     .access_start      (access_start),
     .access_address    (access_address),
     .access_write      (access_write),
@@ -473,6 +474,7 @@ module tromso_uih #(
   config_master u_config_master (
     .clock              (core_clock),
     .reset_n            (core_reset_n),
+    .scan_enable        (scan_en),
     .start              (config_start),
     .partition          (config_partition),
     .write              (config_access_write),
