@@ -355,6 +355,18 @@ top-clock-report: $(TOP)/fill.odb
 	$(TOP_LAYOUT) flow/tromso_uih/clock_report.tcl > $(TOP)/logs/clock_report.log 2>&1 \
 	    || { tail -20 $(TOP)/logs/clock_report.log; exit 1; }
 
+# RESET WIRES
+# Delay and slack from each raw reset port to each partition pin of its name, at both corners.
+TOP_RESET_STAGE ?= fill
+
+top-reset-report: $(TOP)/$(TOP_RESET_STAGE).odb flow/tromso_uih/reset_report.tcl
+	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_STAGE=$(TOP_RESET_STAGE) FLOW_ABSTRACT=$(RP_VIEWS) \
+	$(TOP_LAYOUT) flow/tromso_uih/reset_report.tcl > $(TOP)/logs/reset_report.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/reset_report.log; exit 1; }
+	@cat $(TOP)/reports/$(TOP_RESET_STAGE)_resets.rpt
+
+.PHONY: top-reset-report
+
 $(TOP)/tromso_uih_placed.png: $(TOP)/detail_place.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_ABSTRACT=$(RP_VIEWS) \
 	FLOW_DEF=$(TOP)/detail_place.def FLOW_IMAGE=$@ \

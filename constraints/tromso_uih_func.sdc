@@ -92,10 +92,10 @@ set_input_delay {*}$apb_clock 0.0 [get_ports rst_apb_n]
 # The raw resets are asynchronous and reach only reset synchronizers here, in the top and in each
 # partition, where rst_rx_n also clears each ingress FIFO's core-side rx reset synchronizer. Their
 # timing is the partitions' own 3.0 ns and the minimum reset lengths of 66 ns and more, so this
-# bound only keeps the top's reset wires short. It stays at the period of the 117.5 MHz grade,
-# since one period of 140 MHz no longer covers the wire from the west pins to the east partitions
-# and their 3.0 ns.
-set reset_bound 8.5106
+# bound only keeps the top's reset wires short. One core period holds the wire from the west pins
+# to the east partitions, which repeaters along the spine keep to about 1.5 ns at the slow corner,
+# together with the partitions' 3.0 ns inside.
+set reset_bound 7.1429
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
 # A hold check on an asynchronous input has no meaning, since its bound above covers it.
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]

@@ -25,7 +25,7 @@ set dont_use   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # FLOORPLAN
 set site               CoreSite
 set target_utilization 0.56
-set cell_growth        1.085      ;# clock tree and repairs: 9.0% measured from scan netlist to global route (run r16), less the spine's rounding up to whole rows
+set cell_growth        1.134      ;# clock tree, the gated subtrees and repairs: 13.5% measured from scan netlist to global route with the clock gates of release 3.1 (runs r53 to r55), less the spine's rounding up to whole rows
 set aspect_limits      {1.0 1.6}
 set core_margin        {4.8 3.78}   ;# x, y: ten sites and one row
 set edge_margin        16.0         ;# west and east, die edge to partition; 17.0 up to release 2.1, which leaves 55.8% at 7.14 ns (run r44)
@@ -73,6 +73,16 @@ set scan_buffer sg13g2_buf_8
 set place_density       0.66
 set place_timing_driven 1
 set place_seed          1
+
+# RESETS
+# Repeaters on the raw reset wires, put in at the clock tree stage. By the placement estimate a
+# buf_16 every 800 um gave the least delay to the east partitions at the slow corner, about 0.33 ns
+# a span. Spans of 600 and 700 um gave the same, 1000 um 0.07 ns more and buf_8 every 600 um 0.2 ns
+# more.
+set reset_ports           {rst_core_n rst_rx_n rst_apb_n}
+set reset_repeater        sg13g2_buf_16
+set reset_span            800.0          ;# um between repeaters on the spine
+set reset_branch_repeater sg13g2_buf_8   ;# at the spine's edge, one for each partition pin
 
 # TIMING REPAIR
 # The result SRAM asks up to 0.34 ns of hold at the fast corner, as in the partition.
