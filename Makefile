@@ -477,6 +477,7 @@ include flow/check/antenna.mk
 include flow/check/bench.mk
 include flow/check/flat.mk
 include flow/check/offsets.mk
+include flow/check/power.mk
 include flow/check/readback.mk
 include flow/check/reset.mk
 include flow/check/unit.mk

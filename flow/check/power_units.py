@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -114,6 +115,9 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off output folder of the level")
     parser.add_argument("--level", choices=["partition", "top"], required=True)
     parser.add_argument("--gates", action="store_true", help="list each clock gate with its open rate")
+    parser.add_argument("--limit", action="append", default=[], metavar="PATTERN=SHARE",
+                        help="most share of the workload in which the gates that match may be open")
+    parser.add_argument("--peak-writes", action="store_true", help="peak macro writes per bin")
     arguments = parser.parse_args()
 
     rows = read_instances(f"{arguments.run}/power/instances.tsv")
@@ -147,8 +151,14 @@ def main():
     gated = sum(1 for gate in gates.values() if gate)
     print(f"registers behind a clock gate: {gated} of {len(gates)} ({gated / max(len(gates), 1):.1%})")
 
-    if arguments.gates:
+    limits = []
+    for entry in arguments.limit:
+        pattern, _, share = entry.partition("=")
+        limits.append((pattern, float(share)))
+    failures = 0
+    if arguments.gates or limits or arguments.peak_writes:
         duty = read_activity(f"{arguments.run}/activity/activity.tcl")
+    if arguments.gates or limits:
         behind = defaultdict(int)
         for gate in gates.values():
             if gate:
@@ -162,8 +172,32 @@ def main():
                 print(f"{gate:60s} {behind[gate]:9d} {'none':>6s}")
                 continue
             print(f"{gate:60s} {behind[gate]:9d} {duty[enable]:6.1%}")
+            if limits:
+                bound = next((share for pattern, share in limits if fnmatch.fnmatch(gate, pattern)), None)
+                if bound is None:
+                    failures += 1
+                    print(f"FAIL gate {gate} has no open-rate limit")
+                elif duty[enable] > bound:
+                    failures += 1
+                    print(f"FAIL gate {gate} open {duty[enable]:.1%}, limit {bound:.0%}")
         if missing:
             sys.exit(f"{missing} gate enables without activity")
+        unmatched = [pattern for pattern, _ in limits if not any(fnmatch.fnmatch(gate, pattern) for gate in behind)]
+        for pattern in unmatched:
+            failures += 1
+            print(f"FAIL limit {pattern} matches no gate")
+
+    if arguments.peak_writes:
+        reads = duty.get("u_peak.u_macro.A_MEN")
+        writes = duty.get("u_peak.u_macro.B_MEN")
+        if not reads or writes is None:
+            sys.exit("no activity at the peak macro's enables")
+        print(f"peak writes per bin: {writes / reads:.4f}")
+
+    if limits:
+        if failures:
+            sys.exit(f"power gates: {failures} failed")
+        print(f"power gates: every gate within its open-rate limit")
 
 
 if __name__ == "__main__":

@@ -57,7 +57,9 @@ step reset_rtl make reset-simulation
 step bench_four_state make bench-four-state
 step reset_netlist make reset-simulation-netlist
 step hold_area make hold-area
+step power_gates make power-gates
 step flat_timing make -j4 flat-timing
+step flat_timing_kit_liberty make -j4 flat-timing-kit-liberty
 step flat_clock make -j4 flat-clock
 step flat_offset_paths make -j4 flat-offset-paths
 step handoff make -j3 handoff
