@@ -12,7 +12,7 @@ global_route -congestion_report_file [report_file global_route_congestion.rpt] -
 # Routed wires take back some of the hold margin, so the ends are padded again on the global routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file global_route_congestion.rpt]

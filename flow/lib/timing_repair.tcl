@@ -16,7 +16,7 @@ repair_design
 
 # SETUP
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # INPUT PADDING
 # Inputs whose data may change well ahead of their registers' edge get a delay chain right behind

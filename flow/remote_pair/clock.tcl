@@ -16,9 +16,11 @@ set tree_slew        0.2
 # The SRAMs' read data comes 6.9 ns after the clock edge at the slow corner with the late derate,
 # out of 7.14 ns. Each pin that clocks a read is taken early against the mean flop arrival; the
 # write ports of the Welch SRAMs stay balanced, since the loops end there. Offsets in ns at the slow
-# corner, negative when early.
+# corner, negative when early. The flow aims at the specification's planned -0.75 ns, but for the
+# average macro's read clock, whose tap on the trunk lies a millimetre away: routed, it came 0.17 ns
+# earlier against the flat mean than placed (run r56), so it aims 0.1 ns later.
 set clock_offsets {
-    u_average.u_macro/A_CLK  -0.75
+    u_average.u_macro/A_CLK  -0.65
     u_peak.u_macro/A_CLK     -0.75
     u_mask.u_macro/A_CLK     -0.75
     u_snapshot.u_macro/A_CLK -0.75

@@ -87,6 +87,7 @@ set reset_branch_repeater sg13g2_buf_8   ;# at the spine's edge, one for each pa
 # TIMING REPAIR
 # The result SRAM asks up to 0.34 ns of hold at the fast corner, as in the partition.
 set hold_margin        0.1
+set setup_margin       0.0
 
 # ROUTING
 # The side margins and the channel carry the read-back, ingress and APB request wires upright on
