@@ -140,7 +140,7 @@ proc place_reset_repeaters {port} {
 # The wires from the edge repeaters to the partition pins stay free for the partition input buffers
 # and diodes.
 set reset_cells {}
-foreach port $reset_ports {
+foreach port [concat $reset_ports $spine_static_ports] {
     set cells [place_reset_repeaters $port]
     foreach cell $cells {
         set_dont_touch [get_cells [$cell getName]]

@@ -83,6 +83,10 @@ set reset_ports           {rst_core_n rst_rx_n rst_apb_n}
 set reset_repeater        sg13g2_buf_16
 set reset_span            800.0          ;# um between repeaters on the spine
 set reset_branch_repeater sg13g2_buf_8   ;# at the spine's edge, one for each partition pin
+# scan_mode is static in each mode, so repair leaves its wire alone, and it runs the spine to the
+# four partitions and the top's clock and reset bypass muxes as the resets do. Left to placement, a
+# buf_1 drove it with 2.69 ns of slew against 2.51 ns (run r57). It gets the same repeaters.
+set spine_static_ports    {scan_mode}
 
 # TIMING REPAIR
 # The result SRAM asks up to 0.34 ns of hold at the fast corner, as in the partition.
