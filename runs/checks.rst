@@ -329,3 +329,25 @@ it passed at 3.3 ns and failed with the bound raised past the measured figure::
 The flat clock check failed on the planned offsets of run r48 (a routed offset 0.171 ns from its
 plan), and ``make flat-timing-kit-liberty`` failed on the reset path of run r50 (-0.062 ns), each
 as recorded in ``r50-release-3.0.rst``.
+
+Release 3.1
+-----------
+
+``make power-gates`` failed on a copy of the partition's sign-off run of r53 whose activity held
+the enable of ``u_channel_a.u_stage3_gate`` high in every cycle, the review's case P3::
+
+    make power-gates PARTITION_SIGNOFF=/tmp/badpower
+    FAIL gate u_channel_a.u_stage3_gate.u_gate open 100.0%, limit 10%
+    power gates: 1 failed
+
+The unit proof of the detector lane failed with the window gate's enable changed from ``shift`` to
+``bin_valid`` in a copy of the lane::
+
+    sh tools/equiv_units.sh /tmp/badlane/work detector_lane_v1_1 tb/unit/reference/detector_lane_v1_1.sv \
+        detector_lane /tmp/badlane/detector_lane.sv rtl/remote_pair/power_code.sv "threshold centre_side" 4 8
+    equivalence of detector_lane with detector_lane_v1_1: FAIL (exit 1, log /tmp/badlane/work/proof.log)
+
+With the judge stages gated as well (run r51), the same proof left 244 of 2,249 points unproven and
+failed. ``make flat-clock`` failed on the average macro's read clock of run r56 (0.174 ns from its
+plan) and ``make flat-timing-kit-liberty`` on runs r56 and r58, as recorded in
+``r58-release-3.1.rst``.

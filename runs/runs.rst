@@ -573,6 +573,97 @@ table give cause and fix.
      - 721,641 / 501,359
      - 1,480.3 x 1,168.0 / 3,018.2 x 2,651.5
      - 56.75% / 56.06%
+   * - r51
+     - partition
+     - uncommitted
+     - clock gates with the judge stages gated too; 22.51 mW; hold cells doubled; judge gates dropped
+     - +0.303 (flow)
+     - 0
+     - +0.115 (flow, fast)
+     - 2
+     - 0
+     - not recorded
+     - 1,447.2 x 1,141.6 (core)
+     - 56.33%
+   * - r52
+     - partition
+     - uncommitted
+     - without the judge-stage gates, growth factor 1.110 and 1.097; 25.39 and 25.29 mW; queue
+       packed after the mutant proof failed on its rows
+     - +0.297 (flow)
+     - 0
+     - +0.102 (flow, fast)
+     - 2
+     - 0
+     - not recorded
+     - as r53
+     - 55.85% and 57.12%
+   * - r53
+     - both
+     - 804952d
+     - partition at factor 1.104, sign-off passes but the record (25.01 mW); the top's first layout
+       with its gates
+     - +0.274 (sign-off) / +0.263 (flow, global route)
+     - 0
+     - +0.067 (sign-off) / +0.100 (flow)
+     - 0 / 2
+     - 0
+     - 687,139 / not recorded
+     - 1,457.3 x 1,149.1 / 2,972.2 x 2,614.5
+     - 56.44% / 58.48% (global route)
+   * - r54, r55
+     - top
+     - 2f0aede
+     - growth factors 1.123, 1.150 and 1.134 with the reset repeaters
+     - +0.152 (flow, routed)
+     - 0
+     - +0.089 (flow, fast)
+     - 0
+     - 0
+     - not recorded
+     - 2,972.2 x 2,625.8
+     - 57.56%, 55.61%, 56.43%
+   * - r56
+     - both
+     - f69fbbd
+     - ``make signoff`` in the working build: SIGNOFF PASS at both levels (25.01 and 105.91 mW);
+       flat clock (average read clock 0.174 ns from plan) and flat timing with the kit's Liberty
+       (-0.032 ns, judge sum) fail
+     - +0.274 / +0.168 (sign-off), flat +0.166
+     - 0
+     - +0.067 / +0.041 (sign-off)
+     - 0
+     - 0
+     - 687,139 / 514,640
+     - 1,457.3 x 1,149.1 / 2,972.2 x 2,625.8
+     - 56.44% / 56.43%
+   * - r57
+     - both
+     - 881c282
+     - first run from a clean checkout: 25 of 26 steps, the top's slew on ``scan_mode`` fails
+       (2.69 ns against 2.51 ns)
+     - +0.272 (sign-off, partition), flat +0.271
+     - 0
+     - +0.069 (sign-off, partition), flat +0.063
+     - 0
+     - 0
+     - 683,570 / not recorded
+     - as r58
+     - 56.14% / 56.46%
+   * - r58
+     - both
+     - a71d521
+     - release run of 3.1 from a clean checkout beside the lock: ``make signoff`` 25 of 26 steps
+       (flat timing with the kit's Liberty -0.015 ns); ``--release`` SIGNOFF PASS at both levels;
+       24.98 and 105.93 mW
+     - +0.272 / +0.313 (sign-off), flat +0.271
+     - 0
+     - +0.069 / +0.084 (sign-off), flat +0.084
+     - 0
+     - 0
+     - 683,570 / 514,878
+     - 1,457.3 x 1,149.1 / 2,972.2 x 2,625.8
+     - 56.14% / 56.46%
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
@@ -591,4 +682,4 @@ release 1.1 on a new machine, in ``r31-release-rebuild.rst``, with their sign-of
 figures, as written by ``signoff run --record``. The hand-off read-back is in
 ``handoff-readback.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
 in ``r06-partition-signoff.txt`` and ``r08-top-signoff.txt``. The project's own checks and the runs that showed them failing on a bad
-input are in ``checks.rst``. r32, release 2.0's area recovery and new outlines, is in ``r32-area-recovery.rst``, with the comparison testbench and the mutants in ``b02-partition-compare.rst``; r33, the first release run of 2.0, is in ``r33-release-signoff.rst`` with its sign-off lines in ``r33-release-signoff.txt``; r34, the second, in ``r34-release-signoff.rst`` and ``r34-release-signoff.txt``, with the check run r35. r36, the bench change for release 2.0 with its mutants and four-state runs, is in ``b03-threshold-bench.rst``, with its sign-off lines in ``r36-bench-signoff.txt``. r37, ``make signoff`` with that bench, is in ``r37-signoff.txt``. r38, timing with the kit's cell Liberty revision, is in ``handoff-readback.rst``. r39, the release run of 2.0, is in ``r39-release-signoff.rst`` with its lines in ``r39-release-signoff.txt``. r40, the first trial of the release 2.1 ECO, is in ``r40-rx-reset-eco.rst``. The rx reset skew test of release 2.1's unit testbench is in ``b04-rx-reset-skew.rst``. r41, the release run of 2.1, is in ``r41-release-2.1.rst`` with its lines in ``r41-release-2.1.txt`` and its ECO partition in ``r41-remote_pair_eco-routed.png``. r42, release 2.1's layouts timed at 7.14 ns, is in ``r42-release-2.1-at-7p14.rst``; r43 to r46, the 140 MHz layouts, in ``r45-scheduled-offsets.rst``; r47 to r50, the layouts of the review's fixes, the first release run of 3.0 and the release run, in ``r50-release-3.0.rst``, with its lines in ``r50-release-3.0.txt`` and its pictures in ``r50-remote_pair-routed.png`` and ``r50-tromso_uih-routed.png``.
+input are in ``checks.rst``. r32, release 2.0's area recovery and new outlines, is in ``r32-area-recovery.rst``, with the comparison testbench and the mutants in ``b02-partition-compare.rst``; r33, the first release run of 2.0, is in ``r33-release-signoff.rst`` with its sign-off lines in ``r33-release-signoff.txt``; r34, the second, in ``r34-release-signoff.rst`` and ``r34-release-signoff.txt``, with the check run r35. r36, the bench change for release 2.0 with its mutants and four-state runs, is in ``b03-threshold-bench.rst``, with its sign-off lines in ``r36-bench-signoff.txt``. r37, ``make signoff`` with that bench, is in ``r37-signoff.txt``. r38, timing with the kit's cell Liberty revision, is in ``handoff-readback.rst``. r39, the release run of 2.0, is in ``r39-release-signoff.rst`` with its lines in ``r39-release-signoff.txt``. r40, the first trial of the release 2.1 ECO, is in ``r40-rx-reset-eco.rst``. The rx reset skew test of release 2.1's unit testbench is in ``b04-rx-reset-skew.rst``. r41, the release run of 2.1, is in ``r41-release-2.1.rst`` with its lines in ``r41-release-2.1.txt`` and its ECO partition in ``r41-remote_pair_eco-routed.png``. r42, release 2.1's layouts timed at 7.14 ns, is in ``r42-release-2.1-at-7p14.rst``; r43 to r46, the 140 MHz layouts, in ``r45-scheduled-offsets.rst``; r47 to r50, the layouts of the review's fixes, the first release run of 3.0 and the release run, in ``r50-release-3.0.rst``, with its lines in ``r50-release-3.0.txt`` and its pictures in ``r50-remote_pair-routed.png`` and ``r50-tromso_uih-routed.png``. r51 to r58, the power recovery of release 3.1, its first release runs and the release run, are in ``r58-release-3.1.rst``, with its lines in ``r58-release-3.1.txt`` and its pictures in ``r58-remote_pair-routed.png`` and ``r58-tromso_uih-routed.png``.
