@@ -1088,11 +1088,19 @@ That makes 30,140 scan flops, 6,489 in each partition and 4,184 in the top. The 
 simulation of the routed netlists shifted a pattern through all 31 chains and saw each leave its
 ``scan_out`` after exactly its length.
 
-Clock gates sit in the scan clock's path in two places, and ``scan_en`` opens both through their
-test enables. Each partition has 48 clock-gated storage rows, 24 in each ingress FIFO, and each
-row's gate passes the clock whenever ``scan_en`` is high, so the rows shift with their chains. The
-top's flag table has one gate of its own. The spare flops are in no chain and their clocks are
-tied, so they neither shift nor load (section Spare cells).
+Clock gates sit in the scan clock's path, and ``scan_en`` opens every one of them through its test
+enable, so the gated registers shift with their chains. From release 3.1 each partition has 76
+gates (48 on the ingress FIFOs' storage rows, one on each detector lane's window, 16 on the capture
+queue's rows, one on each lane's bin list and four on each snapshot channel), and the top has 31
+(the flag table's and 30 on its job and access units). The spare flops are in no chain and their
+clocks are tied, so they neither shift nor load (section Spare cells).
+
+In capture (``scan_mode`` high, ``scan_en`` low) every gate follows its functional enable, so a
+capture pulse reaches a gated register only when its enable, computed from the shifted-in state,
+is high. Test generation must model each gate as the kit's latch-based cell
+(``sg13g2_slgcp_1``: a latch that is open while the clock is low, on GATE or SCE, and an AND with
+the clock) with its enable cone, or count the registers behind a gate as loaded only through it.
+The gates' instance names end in ``_gate.u_gate`` (``g_detector[0].u_detector.u_window_gate.u_gate``).
 
 The controls in each mode are those of the case analysis table under Clocks. ``scan_mode`` and
 ``scan_en`` are static in each mode, and the chip must hold both at 0 in operation.
@@ -1184,6 +1192,55 @@ the spare check then names the used cells (``make eco-check-spares``).
 The cells stay where they are placed. A spare flop or clock gate taken into use also needs a clock
 from a leaf of its tree, and a spare flop a place in a scan chain or a stated reason why it has
 none. The other inputs of a used cell stay on their tie.
+
+Release 3.1
+===========
+
+Release 3.1 is the power recovery of release 3.0, with the pins, function, latencies in cycles and
+140 MHz of 3.0. Both levels were laid out again, so every view changes. For the chip:
+
+- The workload power at the typical corner is 24.98 mW a partition and 105.93 mW for
+  the top with its four partitions (3.0: 44.2 and 199.1 mW), from the bench's ``test=workload`` run
+  on the routed netlists with extracted parasitics (run r58). The workload carries bins in 50% of
+  core cycles and one capture and one 28-pair job in 61,000 cycles. In service, with every remote
+  at 51.2 M bins/s, bins fill 73% of core cycles, so the SRAM, datapath and window power rise with
+  the rate; the gates of the capture, channel and job units follow the capture and job rate.
+- Clock gates sit in the clock trees of both levels (section Scan). ``scan_en`` opens every one of
+  them, and the chip must hold ``scan_en`` and ``scan_mode`` at 0 in operation, as before. Test
+  generation must model the gates in capture mode.
+- The raw resets are bounded at the 140 MHz period from pin to synchronizers, since repeaters along
+  the spine now carry them, and ``scan_mode`` runs on the same kind of repeaters. The chip must
+  still hold each reset for the specification's minimum length.
+- The offset table's planned values are fixed from the timing plan (specification, Scheduled
+  offsets), and the routed offsets lie within 150 ps of them.
+- The hand-off views are collected by ``make handoff`` under ``build/handoff`` and read back by
+  ``make handoff-readback``, as before.
+
+.. list-table:: Release 3.1 against 3.0 (ns, slow corner setup and fast corner hold unless named)
+   :header-rows: 1
+
+   * - figure
+     - 3.0 (r50)
+     - 3.1 (r58)
+   * - workload power, partition / top with partitions / top's own (mW)
+     - 44.2 / 199.1 / 22.4
+     - 24.98 / 105.93 / 6.00
+   * - partition setup / hold, sign-off
+     - +0.309 / +0.099
+     - +0.272 / +0.069
+   * - top setup / hold, sign-off
+     - +0.139 / +0.019
+     - +0.313 / +0.084
+   * - flat ``func`` setup / hold
+     - +0.138 / +0.052
+     - +0.271 / +0.084
+   * - flat ``func`` setup with the kit's cell Liberty 0.1.4
+     - -0.062
+     - -0.015
+   * - partition / top die (um)
+     - 1,480.3 x 1,168.0 / 3,018.2 x 2,651.5
+     - 1,457.3 x 1,149.1 / 2,972.2 x 2,625.8
+
 
 Release 3.0
 ===========

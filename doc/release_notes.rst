@@ -1,8 +1,70 @@
 Release notes
 =============
 
-Tromso-UIH has five releases. Each rebuilds from its own commit with ``make signoff``; the
+Tromso-UIH has six releases. Each rebuilds from its own commit with ``make signoff``; the
 README's releases table gives the commits and runs.
+
+Release 3.1
+-----------
+
+Release 3.1 is the power recovery of the 140 MHz grade: the function, ports, latencies and clocks
+of release 3.0, with the workload power at least 15% lower at each level. Registers took most of
+3.0's power, and most of them hold, so 3.1 puts the kit's latch-based clock gates in place of hold
+multiplexers (specification, section Release 3.1 power plan):
+
+- Partition: one gate on each detector lane's window and neighbour flags (the shift), one on each
+  of the capture queue's 16 rows and on each lane's bin list, and four on each snapshot channel's
+  stages. The peak word is written only for a higher code or in a restart spectrum.
+- Top: 30 gates on the engines' stages, the crossbar, the read sequencers, the scheduler, the pair
+  merge, the job counter, the result writer, the configuration master and the register file. Valid
+  and handshake bits, and the registers that ``clk_apb`` samples, stay on the free clock.
+- Every gate opens under ``scan_en``. ``make power-gates`` holds each gate's open rate in the
+  workload to a limit.
+
+The plan was reviewed before its RTL (design review, section Release 3.1 power plan), which
+dropped the gates on the judge stages. Release 3.0's faults F1 to F3 are fixed: the top's reset
+wires run on repeaters and are bounded at the 140 MHz period, the offset table's plan comes from the
+timing plan, and the README's releases are in order. The first release runs r56 and r57 failed the
+offset plan at the average macro's read clock, flat timing with the kit's cell Liberty on the
+detector's judge sum and the slew of the ``scan_mode`` wire (``runs/r58-release-3.1.rst``). Release
+run r58 at commit a71d521 passes ``make signoff`` in 25 of 26 steps, and ``--release`` ends SIGNOFF PASS at both levels with the power goals met. The step that fails is flat timing with the kit's cell Liberty revision 0.1.4, -0.015 ns on the engines' product stage, which stands in ``signoff/pending``.
+
+Against release 3.0 (r50):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0
+     - 3.1
+   * - power, workload, partition / top with partitions / top's own
+     - 44.2 / 199.1 / 22.4 mW
+     - 24.98 / 105.93 / 6.00 mW
+   * - partition die
+     - 1,480.3 x 1,168.0 um, 1.729 mm2
+     - 1,457.3 x 1,149.1 um, 1.675 mm2
+   * - top die
+     - 3,018.2 x 2,651.5 um, 8.003 mm2
+     - 2,972.2 x 2,625.8 um, 7.804 mm2
+   * - partition cell area / cells without buffers
+     - 721,641 um2 / 31,079
+     - 683,570 um2 / 26,439
+   * - top cell area / cells without buffers
+     - 501,359 um2 / 22,360
+     - 514,878 um2 / 21,348
+   * - partition setup / hold (sign-off)
+     - +0.309 / +0.099 ns
+     - +0.272 / +0.069 ns
+   * - top setup / hold (sign-off)
+     - +0.139 / +0.019 ns
+     - +0.313 / +0.084 ns
+   * - flat ``func`` setup, platform / kit Liberty
+     - +0.138 / -0.062 ns
+     - +0.271 / -0.015 ns
+   * - hold cells, partition / top
+     - 1.94% / 0.47%
+     - 2.94% / 0.94%
+
 
 Release 3.0
 -----------
