@@ -91,8 +91,10 @@ multiplier logic), +0.271 ns with the platform's revision. The reset wires, the 
 miss, keep +3.7 ns and more with either revision. Two trials after r58, on the top's layout in the working
 build folder, repaired the top's setup with more in hand: with 0.1 ns the worst path moved to
 -0.088 ns on the same class, and with 0.35 ns to -0.446 ns, while sign-off's own slack then failed
-at ``scan_in[24]`` into the flag table (-0.308 ns). The top's repair stays as released, and the
-item stands in ``signoff/pending``.
+at ``scan_in[24]`` into the flag table (-0.308 ns). A third trial ran the top's repair and routing
+stages against the kit's revision at every corner: the flow's own timing then ended at -0.072 ns
+at the slow corner after routing. The top's repair stays as released, and the item stands in
+``signoff/pending``.
 
 Four mutants of the partition survive at the release, two of them inside new enables that no port
 shows (``u_capture.g_row[9].first_write`` and ``g_row[11].second_write`` stuck at 1, which leave a
