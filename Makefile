@@ -23,6 +23,13 @@ TOP_SRAMS       := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_CELLS      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 DONT_USE        := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
+# The kit's own cell Liberty (revision 0.1.4) is slower than the platform's (revision 0.1.3), which
+# synthesis and sign-off read. The top's repair and routing stages, and a second round of flat
+# timing, read it through a platform folder of links under the build folder.
+KIT_CELL_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+KIT_CELL_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT_CELL_LIB)/sg13g2_stdcell_$(corner).lib)
+KIT_PLATFORM  := $(BUILD)/kit_platform
+
 sram_libs = $(foreach macro,$(1),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 sram_lefs = $(foreach macro,$(1),$(SRAM_DIR)/lef/$(macro).lef)
 
@@ -298,10 +305,16 @@ $(TOP)/pdn.inputs           := $(TOP)/scan_swap.odb
 $(TOP)/global_place.inputs  := $(TOP)/pdn.odb flow/lib/scan_stitch.tcl
 $(TOP)/detail_place.inputs  := $(TOP)/global_place.odb
 $(TOP)/clock_tree.inputs    := $(TOP)/detail_place.odb flow/lib/clock_offsets.tcl $(TOP_SCENES)
-$(TOP)/timing_repair.inputs := $(TOP)/clock_tree.odb flow/lib/timing_repair.tcl $(TOP_SCENES)
-$(TOP)/global_route.inputs  := $(TOP)/timing_repair.odb flow/lib/global_route.tcl $(TOP_SCENES)
-$(TOP)/detail_route.inputs  := $(TOP)/global_route.odb $(TOP_SCENES)
-$(TOP)/fill.inputs          := $(TOP)/detail_route.odb $(TOP_SCENES)
+$(TOP)/timing_repair.inputs := $(TOP)/clock_tree.odb flow/lib/timing_repair.tcl $(TOP_SCENES) $(KIT_CELL_LIBS)
+$(TOP)/global_route.inputs  := $(TOP)/timing_repair.odb flow/lib/global_route.tcl $(TOP_SCENES) $(KIT_CELL_LIBS)
+$(TOP)/detail_route.inputs  := $(TOP)/global_route.odb $(TOP_SCENES) $(KIT_CELL_LIBS)
+$(TOP)/fill.inputs          := $(TOP)/detail_route.odb $(TOP_SCENES) $(KIT_CELL_LIBS)
+
+# The engines' product stage, 6 ns of multiplier logic behind the crossbar's gated operands, kept
+# +0.27 ns with the platform's Liberty and -0.015 ns with the kit's (run r58), so the top repairs
+# against the kit's revision from timing repair on. Sign-off still reads the platform's.
+TOP_KIT_STAGES := timing_repair global_route detail_route fill
+top_platform    = $(if $(filter $(1),$(TOP_KIT_STAGES)),$(abspath $(KIT_PLATFORM)),$(PLATFORM_DIR))
 
 $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).hash): $(TOP)/%.hash: FORCE $(RP_VIEWS)/remote_pair.lef \
                                                        $$($(TOP)/$$*.inputs) $$($(TOP)/$$*.script)
@@ -310,7 +323,8 @@ $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).hash): $(TOP)/%.hash: FORCE $(RP_V
 
 $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).odb): $(TOP)/%.odb: $(TOP)/%.hash
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_STAGE=$* FLOW_ABSTRACT=$(RP_VIEWS) \
+	$(if $(filter $*,$(TOP_KIT_STAGES)),@$(MAKE) --no-print-directory $(KIT_PLATFORM)/ready)
+	PLATFORM_DIR=$(call top_platform,$*) FLOW_BLOCK=tromso_uih FLOW_BUILD=$(TOP) FLOW_STAGE=$* FLOW_ABSTRACT=$(RP_VIEWS) \
 	$(TOP_LAYOUT) $($(TOP)/$*.script) > $(TOP)/logs/$*.log 2>&1 || { tail -40 $(TOP)/logs/$*.log; exit 1; }
 
 top-floorplan:    $(TOP)/floorplan.odb

@@ -153,12 +153,10 @@ handoff-sdc-%:
 .PHONY: handoff handoff-remote_pair handoff-tromso_uih
 
 # KIT CELL LIBERTY
-# The flow and sign-off read the platform's cell Liberty (revision 0.1.3). The same flat timing
-# sessions run once more with the kit's own cell Liberty (revision 0.1.4) in a platform folder of
-# links under the build folder. A negative slack there fails the session as anywhere, and the
+# Sign-off reads the platform's cell Liberty (revision 0.1.3). The same flat timing sessions run
+# once more with the kit's own cell Liberty (revision 0.1.4) in the platform folder of links that the
+# top's repair and routing stages also read. A negative slack there fails the session as anywhere, and the
 # figures stand in $(FLAT_KIT)/timing; the release record lists them beside the 0.1.3 figures.
-KIT_CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-KIT_PLATFORM := $(BUILD)/kit_platform
 FLAT_KIT     := $(BUILD)/flat_kit_liberty
 
 $(KIT_PLATFORM)/ready: FORCE
