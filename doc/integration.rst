@@ -1201,13 +1201,16 @@ Release 3.1 is the power recovery of release 3.0, with the pins, function, laten
 
 - The workload power at the typical corner is 24.98 mW a partition and 105.93 mW for
   the top with its four partitions (3.0: 44.2 and 199.1 mW), from the bench's ``test=workload`` run
-  on the routed netlists with extracted parasitics (run r58). The workload carries bins in 50% of
+  on the routed netlists with extracted parasitics (run r59). The workload carries bins in 50% of
   core cycles and one capture and one 28-pair job in 61,000 cycles. In service, with every remote
   at 51.2 M bins/s, bins fill 73% of core cycles, so the SRAM, datapath and window power rise with
   the rate; the gates of the capture, channel and job units follow the capture and job rate.
 - Clock gates sit in the clock trees of both levels (section Scan). ``scan_en`` opens every one of
   them, and the chip must hold ``scan_en`` and ``scan_mode`` at 0 in operation, as before. Test
   generation must model the gates in capture mode.
+- The top's timing repair and routing stages read the kit's cell Liberty revision 0.1.4, and
+  sign-off and the hand-off Liberty views the platform's revision 0.1.3. Flat timing is positive
+  with both.
 - The raw resets are bounded at the 140 MHz period from pin to synchronizers, since repeaters along
   the spine now carry them, and ``scan_mode`` runs on the same kind of repeaters. The chip must
   still hold each reset for the specification's minimum length.
@@ -1221,7 +1224,7 @@ Release 3.1 is the power recovery of release 3.0, with the pins, function, laten
 
    * - figure
      - 3.0 (r50)
-     - 3.1 (r58)
+     - 3.1 (r59)
    * - workload power, partition / top with partitions / top's own (mW)
      - 44.2 / 199.1 / 22.4
      - 24.98 / 105.93 / 6.00
@@ -1230,13 +1233,13 @@ Release 3.1 is the power recovery of release 3.0, with the pins, function, laten
      - +0.272 / +0.069
    * - top setup / hold, sign-off
      - +0.139 / +0.019
-     - +0.313 / +0.084
+     - +0.277 / +0.061
    * - flat ``func`` setup / hold
      - +0.138 / +0.052
-     - +0.271 / +0.084
+     - +0.271 / +0.062
    * - flat ``func`` setup with the kit's cell Liberty 0.1.4
      - -0.062
-     - -0.015
+     - +0.161
    * - partition / top die (um)
      - 1,480.3 x 1,168.0 / 3,018.2 x 2,651.5
      - 1,457.3 x 1,149.1 / 2,972.2 x 2,625.8

@@ -21,13 +21,15 @@ multiplexers (specification, section Release 3.1 power plan):
 - Every gate opens under ``scan_en``. ``make power-gates`` holds each gate's open rate in the
   workload to a limit.
 
-The plan was reviewed before its RTL (design review, section Release 3.1 power plan), which
-dropped the gates on the judge stages. Release 3.0's faults F1 to F3 are fixed: the top's reset
-wires run on repeaters and are bounded at the 140 MHz period, the offset table's plan comes from the
-timing plan, and the README's releases are in order. The first release runs r56 and r57 failed the
-offset plan at the average macro's read clock, flat timing with the kit's cell Liberty on the
-detector's judge sum and the slew of the ``scan_mode`` wire (``runs/r58-release-3.1.rst``). Release
-run r58 at commit a71d521 passes ``make signoff`` in 25 of 26 steps, and ``--release`` ends SIGNOFF PASS at both levels with the power goals met. The step that fails is flat timing with the kit's cell Liberty revision 0.1.4, -0.015 ns on the engines' product stage, which stands in ``signoff/pending``.
+The plan was reviewed before its RTL (design review, section Release 3.1 power plan), which dropped
+the gates on the judge stages. Release 3.0's faults F1 to F3 are fixed: the top's reset wires run on
+repeaters and are bounded at the 140 MHz period, the offset table's plan comes from the timing plan,
+and the README's releases are in order. The first release runs r56 to r58 failed the offset plan at
+the average macro's read clock, the slew of the ``scan_mode`` wire and flat timing with the kit's
+cell Liberty on the detector's judge sum and then on the engines' product stage, which the top now
+closes by repairing against the kit's Liberty revision. Release run r59 at commit 3ba7c72 passes
+``make signoff`` in 26 of 26 steps, and ``--release`` ends SIGNOFF PASS at both levels with the
+power goals met (``runs/r59-release-3.1.rst``).
 
 Against release 3.0 (r50):
 
@@ -51,19 +53,19 @@ Against release 3.0 (r50):
      - 683,570 um2 / 26,439
    * - top cell area / cells without buffers
      - 501,359 um2 / 22,360
-     - 514,878 um2 / 21,348
+     - 519,149 um2 / 21,348
    * - partition setup / hold (sign-off)
      - +0.309 / +0.099 ns
      - +0.272 / +0.069 ns
    * - top setup / hold (sign-off)
      - +0.139 / +0.019 ns
-     - +0.313 / +0.084 ns
+     - +0.277 / +0.061 ns
    * - flat ``func`` setup, platform / kit Liberty
      - +0.138 / -0.062 ns
-     - +0.271 / -0.015 ns
+     - +0.271 / +0.161 ns
    * - hold cells, partition / top
      - 1.94% / 0.47%
-     - 2.94% / 0.94%
+     - 2.94% / 1.17%
 
 
 Release 3.0

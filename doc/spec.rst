@@ -1735,6 +1735,10 @@ Test and timing
   its registers.
 - Mutants inside an enable that no port would show are handled by sign-off's own proof of no
   effect. Any survivor is listed.
+- The top's timing repair, global and detailed routing and fill read the kit's cell Liberty
+  revision 0.1.4, which is slower than the platform's revision 0.1.3 that sign-off reads, since the
+  engines' product stage behind the crossbar's gated operands kept only +0.27 ns flat with 0.1.3
+  and missed with 0.1.4 (run r58).
 - A gate whose enable opens too often costs only power, which no port shows. ``make power-gates``
   therefore holds each gate's open rate in the workload, from sign-off's power run, to a limit:
   40% for the detector windows, 2% for the capture queue's rows and lists and 10% for the

@@ -350,4 +350,4 @@ The unit proof of the detector lane failed with the window gate's enable changed
 With the judge stages gated as well (run r51), the same proof left 244 of 2,249 points unproven and
 failed. ``make flat-clock`` failed on the average macro's read clock of run r56 (0.174 ns from its
 plan) and ``make flat-timing-kit-liberty`` on runs r56 and r58, as recorded in
-``r58-release-3.1.rst``.
+``r59-release-3.1.rst``.

@@ -37,19 +37,19 @@ tromso_uih,bench_core_bins_per_kcycle,1000
 tromso_uih,bench_correlation_cycles,3821
 tromso_uih,bench_correlation_irq_cycles,3822
 tromso_uih,bench_ingress_stall_cycles,0
-tromso_uih,cell_area_um2,514878
+tromso_uih,cell_area_um2,519149
 tromso_uih,core_area_um2,7.74935e+06
 tromso_uih,die_area_um2,7.80442e+06
 tromso_uih,excepted_endpoints,3856
 tromso_uih,exceptions,18
-tromso_uih,hold_slack_ns,0.083679
+tromso_uih,hold_slack_ns,0.061204
 tromso_uih,max_delays_ns,27.1429
 tromso_uih,period_ns,7.1429
-tromso_uih,power_mw,105.931
-tromso_uih,setup_slack_ns,0.312878
+tromso_uih,power_mw,105.935
+tromso_uih,setup_slack_ns,0.277125
 tromso_uih,synth_cells,22470
 tromso_uih,timed_endpoints,21896
-tromso_uih,wire_length_um,1.88187e+06
+tromso_uih,wire_length_um,1.87967e+06
 tromso_uih_eco_partition,bench_core_bins_per_kcycle,1000
 tromso_uih_eco_partition,bench_correlation_cycles,3821
 tromso_uih_eco_partition,bench_correlation_irq_cycles,3822

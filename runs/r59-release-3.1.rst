@@ -1,4 +1,4 @@
-r51 to r58: power recovery and release run of 3.1
+r51 to r59: power recovery and release run of 3.1
 =================================================
 
 Release 3.0's workload power (run r50) was 44.17 mW a partition and 199.08 mW for the top, of which
@@ -57,16 +57,16 @@ placement drove the spine to the four partitions and the top's bypass muxes. A s
 repair made it worse (3.12 ns). ``scan_mode`` now gets the reset wires' repeaters along the spine,
 and the top's timing group passed on that layout.
 
-r58: release run
-----------------
+r58: release run with one own check open
+-----------------------------------------
 
-Run r58 is the release run: ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of
+Run r58 was the first release run of a71d521: ``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of
 a71d521 beside the lock with an empty build folder, on 15 cores shared with a CI run, then
 ``signoff run --release`` of the partition and of the top, each with its own ``--out``. The
 partition's layout equals r57's byte for byte.
 
-``make signoff`` took 32.1 minutes and passes 25 of its 26 steps (``runs/r58-release-3.1.txt``).
-Both sign-off runs end SIGNOFF PASS, and so do both ``--release`` runs, with the power goals met:
+``make signoff`` took 32.1 minutes and passed 25 of its 26 steps (``runs/r58-release-3.1.txt``).
+Both sign-off runs ended SIGNOFF PASS, and so did both ``--release`` runs, with the power goals met:
 
 .. list-table:: Release verdicts of r58
    :header-rows: 1
@@ -84,7 +84,7 @@ Both sign-off runs end SIGNOFF PASS, and so do both ``--release`` runs, with the
      - 27 of 30 / 19 of 20
      - 100% / 99.59%
 
-The step that fails is flat timing with the kit's cell Liberty revision 0.1.4, which sign-off does
+The step that failed was flat timing with the kit's cell Liberty revision 0.1.4, which sign-off does
 not read: ``func`` setup -0.015 ns at the slow corner on four endpoints, from the crossbar's gated
 operands to the engines' partial products (``gen_engine[0].held_a[5]`` to ``ri_low[24]``, 6.0 ns of
 multiplier logic), +0.271 ns with the platform's revision. The reset wires, the cause of the 3.0
@@ -93,8 +93,9 @@ build folder, repaired the top's setup with more in hand: with 0.1 ns the worst 
 -0.088 ns on the same class, and with 0.35 ns to -0.446 ns, while sign-off's own slack then failed
 at ``scan_in[24]`` into the flag table (-0.308 ns). A third trial ran the top's repair and routing
 stages against the kit's revision at every corner: the flow's own timing then ended at -0.072 ns
-at the slow corner after routing. The top's repair stays as released, and the item stands in
-``signoff/pending``.
+at the slow corner after routing. That trial started from a clock tree of one of
+the margin trials. Run again from the committed stages, the flow's timing ended at +0.131 ns, with
+sign-off's timing group passing and flat timing positive with both revisions, which r59 took.
 
 Four mutants of the partition survive at the release, two of them inside new enables that no port
 shows (``u_capture.g_row[9].first_write`` and ``g_row[11].second_write`` stuck at 1, which leave a
@@ -273,5 +274,73 @@ spectra repeat (specification, Saving that rests on the data).
      - 3.951
      - 3.961
 
-The hold cells rose since the window's shift register lost its multiplexers. Not run on these
-layouts: the stricter antenna deck (``make antenna-strict top-antenna-strict``).
+The hold cells rose since the window's shift register lost its multiplexers.
+
+r59: release run
+----------------
+
+The top's timing repair, global and detailed routing and fill now read the kit's cell Liberty
+revision 0.1.4 through the platform folder of links that the kit's flat timing uses, and sign-off
+still reads the platform's revision 0.1.3 (commit 3ba7c72). Run r59 is the release run: ``make
+signoff`` from a clean checkout of 3ba7c72 beside the lock with an empty build folder, on 15 cores
+shared with a CI run, then ``signoff run --release`` of the partition and of the top. The
+partition's layout equals r58's byte for byte, and the top's equals the one built from the same
+commit in the working folder.
+
+``make signoff`` took 31.6 minutes, and all 26 steps pass (``runs/r59-release-3.1.txt``). Both
+``--release`` runs end SIGNOFF PASS with nothing open, and ``signoff/pending`` is gone:
+
+.. list-table:: Release verdicts of r59
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - mutants, all / control (bars 26 of 30 / 14 of 20)
+     - coverage, lines / branches
+   * - partition
+     - SIGNOFF PASS, 30 checks
+     - 26 of 30 / 17 of 20, the main bench alone
+     - 100% / 100%
+   * - top
+     - SIGNOFF PASS, 31 checks, the level check reading the partition's verdict
+     - 27 of 30 / 19 of 20
+     - 100% / 99.59%
+
+.. list-table:: r59 against r58 where the top changed (ns unless named)
+   :header-rows: 1
+
+   * - figure
+     - r58
+     - r59
+   * - flat ``func`` setup with the kit's Liberty 0.1.4, slow / typical / fast
+     - -0.015 / +2.195 / +2.807
+     - +0.161 / +2.136 / +2.816
+   * - flat ``func`` setup with the platform's Liberty, slow / typical / fast
+     - +0.271 / +2.242 / +2.832
+     - +0.271 / +2.168 / +2.841
+   * - flat hold, ``func`` / ``shift`` (fast), platform / kit Liberty
+     - +0.084 / +0.084, +0.057 / +0.057
+     - +0.090 / +0.062, +0.065 / +0.030
+   * - top setup / hold, sign-off
+     - +0.313 / +0.084
+     - +0.277 / +0.061
+   * - workload power, top with partitions / top's own (mW)
+     - 105.93 / 6.00
+     - 105.93 / 6.00
+   * - top cell area (um2) / utilization
+     - 514,878 / 56.46%
+     - 519,149 / 56.93%
+   * - top hold cells
+     - 0.94%
+     - 1.17%
+   * - ``clk_core`` skew ``func`` / ``scan_clk`` skew ``shift`` (slow)
+     - 0.273 / 0.364
+     - 0.289 / 0.351
+   * - offsets, most from plan (the result SRAM's, slow)
+     - 0.113
+     - 0.137
+
+The stricter antenna deck finds no item in the partition's GDS (r58's, equal to r59's) and in the
+top's GDS of r59. The other figures of the r58 tables stand for r59: the partition is the same, and
+the top's power by unit moved by 0.01 mW at most (clock tree 2.27 mW).
+
