@@ -76,12 +76,12 @@
       "+test=traffic +seed=3",
       "+test=repeat +seed=5",
       "+test=skew",
-      "+test=rearm",
+      "+test=rearm,arm_window",
       "+test=reset_ingress,rx_reset_alone +seed=7",
-      "+test=reset_apb +period_ns=8.5106",
+      "+test=reset_apb,core_reset_read +period_ns=8.5106",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=silent",
-      "+test=dither",
+      "+test=dither,rx_cut_capture",
       "+test=events +period_ns=8.5106"
     ],
     "timescale": "1ns/1ps"
