@@ -53,6 +53,8 @@ module detector_lane (
   logic [1:0]  entry_tag;
   logic [3:0]  flush_count;
   logic        idle_allowed;
+  logic        spectrum_open;
+  logic        cut;
   logic        shift;
 
   // Idle steps stop once the next spectrum has begun. Idle entries then only ever sit between
@@ -60,13 +62,20 @@ module detector_lane (
   assign shift     = bin_valid || (flush_count != 4'd0 && idle_allowed);
   assign entry_tag = bin_first ? tag + 2'd1 : tag;
 
+  // A spectrum cut by the ingress reset has no last bin, so no flush steps follow it and its last
+  // entries wait ahead of the centre. The first bin of the next spectrum finds it still open and
+  // drops those entries, so that no bin of a cut spectrum reaches the capture point.
+  assign cut = bin_valid && bin_first && spectrum_open;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      tag          <= '0;
-      flush_count  <= '0;
-      idle_allowed <= 1'b0;
+      tag           <= '0;
+      flush_count   <= '0;
+      idle_allowed  <= 1'b0;
+      spectrum_open <= 1'b0;
     end else begin
       if (bin_valid) tag <= entry_tag;
+      if (bin_valid) spectrum_open <= !bin_last;
 
       // After a spectrum's last bin, eight shifts carry it to the centre
       if (bin_valid && bin_last)            flush_count <= 4'd8;
@@ -92,7 +101,7 @@ module detector_lane (
       for (int i = 0; i < SIZE; i++) window_valid[i] <= 1'b0;
     end else begin
       window_valid[0] <= bin_valid;
-      for (int i = 1; i < SIZE; i++) window_valid[i] <= window_valid[i-1];
+      for (int i = 1; i < SIZE; i++) window_valid[i] <= window_valid[i-1] && !(cut && i <= CENTRE);
     end
   end
 
@@ -148,7 +157,7 @@ module detector_lane (
       judge   <= 1'b0;
     end else begin
       shifted <= shift;
-      judge   <= shift && window_valid[CENTRE-1];
+      judge   <= shift && window_valid[CENTRE-1] && !cut;
     end
   end
 

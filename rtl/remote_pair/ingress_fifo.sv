@@ -78,6 +78,7 @@ module ingress_fifo (
   logic        core_active_rx;     // core side running, as seen in clk_rx
   logic        rx_active;
   logic        rx_go;
+  logic        room;               // the FIFO has room for a beat at this edge
   logic        accept;
   logic [DEPTH-1:0][40:0] storage;  // packed, so that the rows read as flops and not as a memory
   logic [DEPTH-1:0] row_write;
@@ -99,9 +100,11 @@ module ingress_fifo (
   pointer_t    read_pointer_next;
 
 
+  // The core reset clears this synchronizer on assertion, so that tready falls as the reset falls
+  // and no beat is taken while the core side is in reset. Its release is synchronized in both flops.
   synchronizer #(.WIDTH(1)) u_core_reset_sync (
     .clock    (rx_clock),
-    .reset_n  (rx_reset_n),
+    .reset_n  (rx_reset_n & core_reset_raw_n),
     .data_in  (core_reset_raw_n),
     .data_out (core_reset_seen_n)
   );
@@ -126,7 +129,9 @@ module ingress_fifo (
 
   // WRITE AND READY
   // Beats go straight into the storage, so the write pointer leaves for clk_core at the edge that
-  // takes the beat. Ready counts this edge's beat and keeps room for one at the next edge.
+  // takes the beat. Ready counts this edge's beat and keeps room for one at the next edge, and the
+  // port's tready is that flop while both sides run.
+  assign rx_tready          = room & rx_go;
   assign accept             = rx_tvalid & rx_tready;
   assign read_pointer_rx    = from_gray(read_gray_rx);
   assign write_pointer_next = accept ? increment(write_pointer) : write_pointer;
@@ -136,15 +141,15 @@ module ingress_fifo (
     if (!rx_reset_n) begin
       write_pointer <= '0;
       write_gray    <= '0;
-      rx_tready     <= 1'b0;
+      room          <= 1'b0;
     end else if (!rx_go) begin
       write_pointer <= '0;
       write_gray    <= '0;
-      rx_tready     <= 1'b0;
+      room          <= 1'b0;
     end else begin
       write_pointer <= write_pointer_next;
       write_gray    <= to_gray(write_pointer_next);
-      rx_tready     <= fill_next < GRAY_WIDTH'(DEPTH);
+      room          <= fill_next < GRAY_WIDTH'(DEPTH);
     end
   end
 

@@ -43,6 +43,7 @@ module capture_control (
   logic [3:0] settle_count [4];
 
   logic [3:0] arm_send;
+  logic       arm_hold;
   logic       arm_now;
   logic       request_now;
   logic       start_now;
@@ -64,8 +65,11 @@ module capture_control (
   end
 
   // DECISIONS
-  // An arm written during a job waits for the job to end, so the snapshots stay intact.
-  assign arm_now     = arm_write & (~job_running | job_done);
+  // An arm written during a job or an open capture window waits for the job to end, so that the
+  // window closes on the partitions it opened for and the snapshots stay intact. The cycle that
+  // decides a start or a freeze counts as open, so that no partition gets an arm with it.
+  assign arm_hold    = job_running | window_open | start_now | force_now;
+  assign arm_now     = arm_write & (~arm_hold | job_done);
   assign arm_send    = (job_done ? held_mask : 4'd0) | (arm_now ? arm_mask : 4'd0);
   assign all_frozen  = (armed & ~frozen) == 4'd0;
   assign request_now = (command_start | (|(trigger_sample & armed))) & (|armed)
@@ -98,7 +102,7 @@ module capture_control (
         held_mask <= '0;
       end else begin
         armed <= armed | arm_send;
-        if (arm_write & job_running) begin
+        if (arm_write & arm_hold) begin
           held_mask <= held_mask | arm_mask;
         end
       end

@@ -174,59 +174,81 @@ module register_file (
   end
 
   // ACCESS ENGINE
+  // The reply registers load only as an access ends and have no reset, so that a core reset cannot
+  // change a reply that the APB side is about to take: the reply stays as it was from before the
+  // acknowledge rises until the next access ends.
+  logic        reply_load;
+  logic        reply_error;
+  logic [31:0] reply_data;
+
+  always_comb begin
+    reply_load  = 1'b0;
+    reply_error = 1'b0;
+    reply_data  = '0;
+    case (state)
+      IDLE: begin
+        if (access_start) begin
+          if (top_region) begin
+            reply_load  = 1'b1;
+            reply_error = ~register_mapped;
+            reply_data  = (access_write | ~register_mapped) ? 32'd0 : register_data;
+          end else if (result_region & access_write) begin
+            reply_load  = 1'b1;
+          end else if (!result_region && !partition_region) begin
+            reply_load  = 1'b1;
+            reply_error = 1'b1;
+          end
+        end
+      end
+      RESULT: begin
+        reply_load = result_read_valid;
+        reply_data = result_read_data;
+      end
+      default: begin
+        reply_load = config_done;
+        reply_data = access_write ? 32'd0 : config_read_data;
+      end
+    endcase
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      state             <= IDLE;
-      access_done       <= 1'b0;
-      access_read_data  <= '0;
-      access_error      <= 1'b0;
-      result_read       <= 1'b0;
-      config_start      <= 1'b0;
-    end else begin
+      state        <= IDLE;
       access_done  <= 1'b0;
+      result_read  <= 1'b0;
+      config_start <= 1'b0;
+    end else begin
+      access_done  <= reply_load;
       config_start <= 1'b0;
       case (state)
         IDLE: begin
-          if (access_start) begin
-            if (top_region) begin
-              access_done      <= 1'b1;
-              access_error     <= ~register_mapped;
-              access_read_data <= (access_write | ~register_mapped) ? 32'd0 : register_data;
-            end else if (result_region & access_write) begin
-              access_done      <= 1'b1;
-              access_error     <= 1'b0;
-              access_read_data <= '0;
-            end else if (result_region) begin
-              result_read <= 1'b1;
-              state       <= RESULT;
-            end else if (partition_region) begin
-              config_start <= 1'b1;
-              state        <= CONFIG;
-            end else begin
-              access_done      <= 1'b1;
-              access_error     <= 1'b1;
-              access_read_data <= '0;
-            end
+          if (access_start & result_region & ~access_write) begin
+            result_read <= 1'b1;
+            state       <= RESULT;
+          end else if (access_start & partition_region) begin
+            config_start <= 1'b1;
+            state        <= CONFIG;
           end
         end
         RESULT: begin
           if (result_read_valid) begin
-            result_read      <= 1'b0;
-            access_done      <= 1'b1;
-            access_error     <= 1'b0;
-            access_read_data <= result_read_data;
-            state            <= IDLE;
+            result_read <= 1'b0;
+            state       <= IDLE;
           end
         end
         default: begin
           if (config_done) begin
-            access_done      <= 1'b1;
-            access_error     <= 1'b0;
-            access_read_data <= access_write ? 32'd0 : config_read_data;
-            state            <= IDLE;
+            state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reply_load) begin
+      access_error     <= reply_error;
+      access_read_data <= reply_data;
     end
   end
 

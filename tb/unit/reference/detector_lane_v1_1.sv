@@ -1,4 +1,6 @@
-// Release 1.1 detector lane, renamed detector_lane_v1_1 to serve as the reference of the unit proof.
+// Release 1.1 detector lane, renamed detector_lane_v1_1 to serve as the reference of the unit proof,
+// with one rule added since: the first bin of a spectrum that follows a spectrum without its last
+// bin drops the entries ahead of the centre (the lines marked CUT).
 module detector_lane_v1_1 (
   input  logic        clock,
   input  logic        reset_n,
@@ -52,21 +54,26 @@ module detector_lane_v1_1 (
   logic [1:0]  entry_tag;
   logic [3:0]  flush_count;
   logic        idle_allowed;
+  logic        spectrum_open;  // CUT
+  logic        cut;            // CUT
   logic        shift;
 
   // Idle steps stop once the next spectrum has begun. Idle entries then only ever sit between
   // two spectra, where the tags exclude them, and no flag depends on the bin timing.
   assign shift     = bin_valid || (flush_count != 4'd0 && idle_allowed);
   assign entry_tag = bin_first ? tag + 2'd1 : tag;
+  assign cut       = bin_valid && bin_first && spectrum_open;  // CUT
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       tag          <= '0;
       flush_count  <= '0;
       idle_allowed <= 1'b0;
+      spectrum_open <= 1'b0;  // CUT
       for (int i = 0; i < SIZE; i++) window_valid[i] <= 1'b0;
     end else begin
       if (bin_valid) tag <= entry_tag;
+      if (bin_valid) spectrum_open <= !bin_last;  // CUT
 
       // After a spectrum's last bin, eight shifts carry it to the centre
       if (bin_valid && bin_last)            flush_count <= 4'd8;
@@ -76,7 +83,7 @@ module detector_lane_v1_1 (
 
       if (shift) begin
         window_valid[0] <= bin_valid;
-        for (int i = 1; i < SIZE; i++) window_valid[i] <= window_valid[i-1];
+        for (int i = 1; i < SIZE; i++) window_valid[i] <= window_valid[i-1] && !(cut && i <= CENTRE);  // CUT
       end
     end
   end
@@ -135,7 +142,7 @@ module detector_lane_v1_1 (
       judge   <= 1'b0;
     end else begin
       shifted <= shift;
-      judge   <= shift && window_valid[CENTRE-1];
+      judge   <= shift && window_valid[CENTRE-1] && !cut;  // CUT
     end
   end
 
