@@ -1,4 +1,7 @@
-// Release 1.1 ingress FIFO as of 5b3385a, renamed to ingress_fifo_v1_1 as the reference of the unit benches.
+// Release 1.1 ingress FIFO as of 5b3385a, renamed to ingress_fifo_v1_1 as the reference of the unit benches,
+// with two rules added since: rst_rx_n clears the core side's rx reset synchronizer, as from release
+// 2.1 (the line marked RX RESET), and tready is low while rst_core_n is low, so that no beat is taken
+// in a core reset (the lines marked CORE RESET).
 module ingress_fifo_v1_1 (
   // RX SIDE
   input  logic        rx_clock,
@@ -45,6 +48,7 @@ module ingress_fifo_v1_1 (
   logic        core_active_rx;     // core side running, as seen in clk_rx
   logic        rx_active;
   logic        rx_go;
+  logic        room;               // CORE RESET
   logic        accept;
   logic [40:0] storage [DEPTH];
   pointer_t    write_pointer;
@@ -66,7 +70,7 @@ module ingress_fifo_v1_1 (
 
   synchronizer #(.WIDTH(1)) u_core_reset_sync (
     .clock    (rx_clock),
-    .reset_n  (rx_reset_n),
+    .reset_n  (rx_reset_n & core_reset_raw_n),  // CORE RESET
     .data_in  (core_reset_raw_n),
     .data_out (core_reset_seen_n)
   );
@@ -92,6 +96,7 @@ module ingress_fifo_v1_1 (
   // WRITE AND READY
   // Beats go straight into the storage, so the write pointer leaves for clk_core at the edge that
   // takes the beat. Ready counts this edge's beat and keeps room for one at the next edge.
+  assign rx_tready          = room & rx_go;  // CORE RESET
   assign accept             = rx_tvalid & rx_tready;
   assign read_pointer_rx    = from_gray(read_gray_rx);
   assign write_pointer_next = write_pointer + WIDTH'(accept);
@@ -105,22 +110,22 @@ module ingress_fifo_v1_1 (
     if (!rx_reset_n) begin
       write_pointer <= '0;
       write_gray    <= '0;
-      rx_tready     <= 1'b0;
+      room          <= 1'b0;  // CORE RESET
     end else if (!rx_go) begin
       write_pointer <= '0;
       write_gray    <= '0;
-      rx_tready     <= 1'b0;
+      room          <= 1'b0;  // CORE RESET
     end else begin
       write_pointer <= write_pointer_next;
       write_gray    <= to_gray(write_pointer_next);
-      rx_tready     <= fill_next < WIDTH'(DEPTH);
+      room          <= fill_next < WIDTH'(DEPTH);  // CORE RESET
     end
   end
 
   // CORE SIDE
   synchronizer #(.WIDTH(1)) u_rx_reset_sync (
     .clock    (core_clock),
-    .reset_n  (core_reset_n & rx_reset_raw_n),
+    .reset_n  (core_reset_n & rx_reset_raw_n),  // RX RESET
     .data_in  (rx_reset_raw_n),
     .data_out (rx_reset_seen_n)
   );
