@@ -11,7 +11,7 @@ module tb_ingress_fifo;
   localparam int      REFERENCE_DEPTH = 32;
   localparam int      SPECIFIED_FILL = 20;       // release 1.1 write-side fill of specified operation
   localparam int      READY_RISE_LIMIT = 8;      // rx cycles after the later release
-  localparam int      RESET_SETTLE = 3;          // edges for a reset to cross, one more with late bits
+  localparam int      RESET_SETTLE = 3;          // edges for an rx reset to cross, one more with late bits
   localparam int      STALL_REPORT_CYCLES = 4;   // rx cycles for a stall to reach stall_seen
   localparam int      SPECTRUM = 256;
   localparam int      SPECIFIED_GAP = 32;        // rx cycles without tvalid after a spectrum at full rate
@@ -248,6 +248,9 @@ module tb_ingress_fifo;
   bit  in_reset = 1'b0;
   int  rx_edges_since = 0;
   int  core_edges_since = 0;
+  int  core_reset_rx_edges = 0;  // rx edges since rst_core_n fell
+  int  core_reset_edges_checked = 0;
+  int  core_reset_beats_refused = 0;  // beats waiting at the first edge
   bit  ready_pending [4];
   int  ready_rise_worst = 0;
   int  reset_episodes = 0;
@@ -342,6 +345,7 @@ module tb_ingress_fifo;
 
     rx_cycle++;
     rx_edges_since++;
+    core_reset_rx_edges = rst_core_n ? 0 : core_reset_rx_edges + 1;
 
     for (int index = 0; index < 4; index++) begin
       if (outputs_known && $isunknown(tready[index]))
@@ -376,9 +380,19 @@ module tb_ingress_fifo;
       stalled_before[index] = stalled;
 
       // reset behaviour
-      if (in_reset && rx_edges_since > reset_settle && tready[index] !== 1'b0)
+      // tready must already be low at the first rx edge after rst_core_n falls, so that a beat
+      // waiting for that edge stays with its source. Only an rx reset has edges to cross.
+      if (!rst_core_n && tready[index] !== 1'b0)
+        fail($sformatf("%s: tready is %b at rx edge %0d of a core reset%s", fifo_name(index), tready[index],
+                       core_reset_rx_edges, tvalid[index] && tready[index] === 1'b1 ?
+                       $sformatf(", beat %h taken", tbeat[index]) : ""));
+      else if (in_reset && rx_edges_since > reset_settle && tready[index] !== 1'b0)
         fail($sformatf("%s: tready is %b %0d rx cycles into a reset", fifo_name(index), tready[index],
                        rx_edges_since - 1));
+      if (!rst_core_n && index % 2 != 0) begin
+        core_reset_edges_checked++;
+        if (core_reset_rx_edges == 1 && tvalid[index] && tready[index] === 1'b0) core_reset_beats_refused++;
+      end
       if (!in_reset && ready_pending[index]) begin
         if (tready[index] === 1'b1) begin
           ready_pending[index] = 1'b0;
@@ -436,8 +450,11 @@ module tb_ingress_fifo;
       if (outputs_known && $isunknown({core_ready[index], head_valid[index], stall_seen[index]}))
         fail($sformatf("%s: core_ready %b, head_valid %b, stall_seen %b", fifo_name(index),
                        core_ready[index], head_valid[index], stall_seen[index]));
-      if (in_reset && core_edges_since > reset_settle &&
-          (core_ready[index] !== 1'b0 || head_valid[index] !== 1'b0))
+      if (!rst_core_n && (core_ready[index] !== 1'b0 || head_valid[index] !== 1'b0))
+        fail($sformatf("%s: core_ready %b, head_valid %b at a core edge of a core reset", fifo_name(index),
+                       core_ready[index], head_valid[index]));
+      else if (in_reset && core_edges_since > reset_settle &&
+               (core_ready[index] !== 1'b0 || head_valid[index] !== 1'b0))
         fail($sformatf("%s: core_ready %b, head_valid %b %0d core cycles into a reset", fifo_name(index),
                        core_ready[index], head_valid[index], core_edges_since - 1));
 
@@ -849,6 +866,8 @@ module tb_ingress_fifo;
     end_test();
     $display("reset: %0d reset episodes in the run so far, tready back at most %0d rx cycles after a release",
              reset_episodes, ready_rise_worst);
+    $display("reset: design tready checked at %0d rx edges of core resets, %0d beats refused at the first edge",
+             core_reset_edges_checked, core_reset_beats_refused);
   endtask
 
   // RX RESET ALONE
