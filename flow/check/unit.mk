@@ -1,13 +1,15 @@
 # UNIT BENCHES
-# The design's ingress FIFO runs beside the release 1.1 FIFO on the same traffic. The whole bench
-# runs at the nominal clocks once per seed, then the worst burst alone at longer core periods, where
-# beats held back are reported and not judged. The double burst, two spectra with the specified gap
-# of 32 rx cycles between them, also runs at 8.8 ns, and once with no gap at the nominal clocks,
-# which is outside the specified traffic and only reported. A last run puts synchronizers that take
-# changing bits a cycle late at random into both FIFOs, which a pointer code with more than one
-# changing bit per step does not survive. The FIFOs then no longer run in step, so they are not
-# compared there. Another FIFO can take the design's place with INGRESS_FIFO_SOURCE, its depth, and
-# INGRESS_FIFO_SCAN=0 for a FIFO without scan_en (release 1.1).
+# The design's ingress FIFO runs beside the release 1.1 FIFO, with the reset rules added since, on
+# the same traffic. The whole bench runs at the nominal clocks once per seed, then the worst burst
+# alone at longer core periods, where beats held back are reported and not judged. The double burst,
+# two spectra with the specified gap of 32 rx cycles between them, also runs at 8.8 ns, and once with
+# no gap at the nominal clocks, which is outside the specified traffic and only reported. A last run
+# puts synchronizers that take changing bits a cycle late at random into both FIFOs, which a pointer
+# code with more than one changing bit per step does not survive. The FIFOs then no longer run in
+# step, so they are not compared there. Another FIFO can take the design's place with
+# INGRESS_FIFO_SOURCE, its depth, and INGRESS_FIFO_SCAN=0 for a FIFO without scan_en (release 1.1).
+# A FIFO whose tready is still high at an rx edge while rst_core_n is low fails, as those of releases
+# 1.1 to 3.1 do.
 UNIT_BUILD          := $(BUILD)/unit/ingress_fifo
 INGRESS_FIFO_SOURCE ?= rtl/remote_pair/ingress_fifo.sv
 INGRESS_FIFO_DEPTH  ?= 24
