@@ -42,6 +42,39 @@ foreach corner {slow fast} {
     }
 }
 
+# TREADY ARC
+# rst_core_n clears each FIFO's rx-side synchronizer of the core reset on assertion, and tready is
+# gated by that synchronizer's output. The delay from the pin through the clear and the
+# clear-to-output arc to the tready port is timed here against the specification's bound, with
+# neither port's external delay.
+set tready_limit_ns [expr {[info exists ::env(FLOW_TREADY_LIMIT_NS)] ? $::env(FLOW_TREADY_LIMIT_NS) : 3.0}]
+foreach corner {slow fast} {
+    set_mode func_$corner
+    set_input_delay -clock clk_rx 0.0 [get_ports rst_core_n]
+    set_output_delay -clock clk_rx 0.0 [get_ports {rx0_tready rx1_tready}]
+    foreach {fifo port} {u_fifo0 rx0_tready u_fifo1 rx1_tready} {
+        set clear [get_pins -quiet $fifo.u_core_reset_sync.stage*/RESET_B]
+        set target [get_ports -quiet $port]
+        check ${fifo}_${corner}_tready_pins [expr {[llength $clear] == 2 && [llength $target] == 1}] \
+            "[llength $clear] cleared synchronizer stages, [llength $target] $port port"
+        if {[llength $clear] != 2 || [llength $target] != 1} continue
+
+        set_max_delay $tready_limit_ns -ignore_clock_latency -from [get_ports rst_core_n] -through $clear -to $target
+        set paths [find_timing_paths -path_delay max -from [get_ports rst_core_n] -through $clear -to $target \
+            -group_path_count 1 -endpoint_path_count 1 -scenes func_$corner]
+        if {![llength $paths]} {
+            check ${fifo}_${corner}_tready_path 0 "no timed path from rst_core_n through the clear to $port"
+            continue
+        }
+        set path [lindex $paths 0]
+        report_checks -path_delay max -scenes func_$corner -from [get_ports rst_core_n] -through $clear -to $target \
+            -format full_clock_expanded
+        set slack [$path slack]
+        check ${fifo}_${corner}_tready_path [expr {$slack >= 0}] \
+            "arrival [ns [$path data_arrival_time]] ns, required [ns [$path data_required_time]] ns, slack [ns $slack] ns"
+    }
+}
+
 # RESOLUTION SLACK
 # core_active is a one-flop synchronizer of the rx reset's assertion, so the setup slack of every
 # path from it is the time left for the flop to resolve. The specification's failure rate rests on
@@ -70,4 +103,4 @@ foreach corner {slow fast} {
     }
 }
 
-finish_checks "rst_rx_n through the FIFO clears to core_active, bound $limit_ns ns; core_active's slack"
+finish_checks "rst_rx_n through the FIFO clears to core_active, bound $limit_ns ns; rst_core_n through the clears to tready, bound $tready_limit_ns ns; core_active's slack"

@@ -367,8 +367,8 @@ module tb_remote_pair_compare;
     repeat (cycles) @(negedge clk_rx);
   endtask
 
-  // Beats at most one per clk_rx cycle. A beat is taken at the next rising edge when tready, a
-  // flop, is high now. The idle cycles that follow bring the spectrum down to the mean rate (1.2
+  // Beats at most one per clk_rx cycle. A beat is taken at the next rising edge when tready, which
+  // changes only at clk_rx edges outside a reset, is high now. The idle cycles that follow bring the spectrum down to the mean rate (1.2
   // cycles a beat) and to at least 32 idle cycles.
   task automatic send_spectrum(input int lane);
     int beats = 0;
