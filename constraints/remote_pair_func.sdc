@@ -99,10 +99,11 @@ set_output_delay {*}$rx_clock -min 0.0 $rx_outputs
 # The input delays only anchor the resets to their clocks, the bounds below set their timing.
 set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
 set_input_delay {*}$rx_clock 0.0 [get_ports rst_rx_n]
-# The raw resets are asynchronous and reach only reset synchronizers here, and rst_rx_n also clears
-# each ingress FIFO's core-side rx reset synchronizer through an AND with the core reset: bound their
-# wires to the partition's 3.0 ns. The clear-to-output arc from there into core_active is left out
-# of timing by default and is timed once on the layout against the specification's 4 ns.
+# The raw resets are asynchronous and reach only reset synchronizers here. Each also clears, through
+# an AND with the other side's own reset, the synchronizer through which the other side of each
+# ingress FIFO sees it: bound their wires to the partition's 3.0 ns. The clear-to-output arcs from
+# there, into core_active and on to the tready ports, are left out of timing by default and are
+# timed once on the layout against the specification's 4 ns and 3.0 ns.
 set_max_delay $core_inside -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n}]
 # A hold check on an asynchronous input has no meaning, since its bound above covers it.
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n}]

@@ -90,7 +90,7 @@ set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
 set_input_delay {*}$rx_clock 0.0 [get_ports rst_rx_n]
 set_input_delay {*}$apb_clock 0.0 [get_ports rst_apb_n]
 # The raw resets are asynchronous and reach only reset synchronizers here, in the top and in each
-# partition, where rst_rx_n also clears each ingress FIFO's core-side rx reset synchronizer. Their
+# partition, where each also clears the ingress FIFOs' synchronizers of it in the other clock. Their
 # timing is the partitions' own 3.0 ns and the minimum reset lengths of 66 ns and more, so this
 # bound only keeps the top's reset wires short. One core period holds the wire from the west pins
 # to the east partitions, which repeaters along the spine keep to about 1.5 ns at the slow corner,

@@ -59,9 +59,9 @@ input_ns = [0.0, 6.3]
 output_ns = [0.0, 10.1]
 
 # CROSSINGS
-# In operation the raw resets reach only the reset synchronizers and, as data, the synchronizers
-# through which each FIFO sees the other side's reset. rst_rx_n also clears each FIFO's core-side rx
-# reset synchronizer, which u_rx_reset_sync names too.
+# In operation the raw resets reach only the reset synchronizers and the synchronizers through which
+# each FIFO sees the other side's reset, as data and, on assertion, as their clear. u_rx_reset_sync
+# and u_core_reset_sync name both kinds.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_rx_n"]

@@ -65,10 +65,10 @@ set place_seed          1
 # move it. With 0.1 ns in hand the peak macro's address kept only 0.021 ns in sign-off, so hold is
 # repaired with 0.15 ns in hand everywhere.
 set hold_margin       0.15
-# The window's gated subtree reaches its flops up to 0.4 ns after the judge stage's free flops, so
-# the judge sum from the neighbour flags kept +0.166 ns flat and -0.032 ns with the kit's cell
-# Liberty revision 0.1.4 (run r56). Setup is repaired with 0.2 ns in hand.
-set setup_margin      0.2
+# The window's gated subtree reaches its flops up to 0.4 ns after the judge stage's free flops, and
+# the judge sum from the neighbour flags reads about 0.3 ns slower with the kit's cell Liberty
+# revision 0.1.4 than with sign-off's. Setup is repaired with 0.25 ns in hand.
+set setup_margin      0.25
 # The ingress data may change 2.5 ns ahead of the registers' edge at the slow corner and 1.3 ns at
 # the fast one. Each ingress input gets one chain of four delay cells (0.7 ns each, slow) behind its
 # port, ahead of the port buffer and the 24 FIFO rows that it fans out to.
