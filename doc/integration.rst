@@ -1024,7 +1024,9 @@ raw, and each partition synchronizes them itself.
      - the top (``u_reset_sync_apb``)
 
 The clocks must run during the reset because a domain that keeps running takes another domain's
-reset through its own synchronizer, on assertion too. The minimum lengths are derived in the
+reset through its own synchronizer, on assertion too. In each ingress FIFO the raw reset of the
+other side also clears that synchronizer on assertion, so ``tready`` falls with ``rst_core_n`` and
+the core side stops reading soon after ``rst_rx_n`` falls. The minimum lengths are derived in the
 specification, section Resets.
 
 The resets may be asserted together and in any order. Neither document fixes an order of release.
@@ -1032,10 +1034,12 @@ Each domain may be reset alone, and no port accepts a transfer until the logic b
 reset, so any order of release is taken to be allowed. What each port does after its release is in
 the interface document, section Ports in reset. In short:
 
-- ``rxN_tready`` rises at most 8 ``clk_rx`` cycles after the later of the two FIFO sides is
-  released, and beats up to the first TLAST are dropped.
-- An APB access that starts within 5 APB cycles after the release of ``rst_core_n`` may end with
-  PSLVERR. From the sixth cycle on, accesses complete normally.
+- ``rxN_tready`` falls within 3.0 ns of the fall of ``rst_core_n`` at the partition pin, rises at
+  most 8 ``clk_rx`` cycles after the later of the two FIFO sides is released, and beats up to the
+  first TLAST are dropped.
+- An APB access whose setup phase begins before the sixth rising ``clk_apb`` edge after the release
+  of ``rst_core_n`` may end with PSLVERR. An access whose setup phase begins at that edge or later
+  completes normally.
 - After ``rst_apb_n`` an access waits until the core side has finished any access it had taken.
 
 In ``shift`` the reset synchronizers are bypassed and each reset acts directly on its flops. The

@@ -318,7 +318,9 @@ another bin index raises ``event_error`` and is otherwise treated as the end of 
 ``tready`` is low while the FIFO behind it could overflow, while either side of that FIFO is in
 reset, and until both sides are released. It rises at most 8 ``clk_rx`` cycles after the later of
 the two releases. After a reset the partition drops beats up to and including the first beat with
-TLAST, and the first full spectrum after it restarts the lane's Welch state.
+TLAST, and the next spectrum restarts the lane's Welch state. The restart spectrum is the first
+spectrum that starts after a TLAST once the bit is set, whatever its length. Bins that it does not
+carry keep their old values.
 
 Each remote delivers 51.2 M bins/s on average. A remote may send a whole spectrum at one beat per
 ``clk_rx`` cycle, both remotes of a partition at once, and then leaves at least 32 ``clk_rx`` cycles
@@ -397,8 +399,9 @@ states varies. Partition accesses that need a pipeline slot take up to 64 core c
 An access ends with PSLVERR = 1, PRDATA = 0 and no effect in two cases:
 
 - its address is not mapped (see Top registers)
-- the ``clk_core`` logic is in reset, and the access then ends within 3 APB cycles of its access
-  phase
+- the ``clk_core`` logic is in reset. An access whose access phase begins while ``rst_core_n`` is
+  low ends with at most three wait states. An access in flight when ``rst_core_n`` falls ends in
+  this way or completes normally with the value read before the reset.
 
 Writes to read-only registers are ignored without an error. Write-only registers read 0.
 
@@ -511,7 +514,7 @@ listed read 0 and ignore writes.
      - ro
      - 0x0000_0000
      - [5r+4:5r] capture count of remote r, r = 0 to 3 (0 for the remotes of a partition that
-       the last job did not arm)
+       the last job did not arm), taken when the job starts and kept until the next job starts
    * - 0x0020
      - COUNTS_HIGH
      - ro
@@ -591,10 +594,12 @@ the counts, ``config_acknowledge``, the events, ``apb_pready``, ``apb_pslverr`` 
        next edge if that one resolves late), and captures in waiting or capturing abort one edge
        later
    * - ``rst_core_n``
-     - every ``rxN_tready`` low, every APB access ends with PSLVERR
-     - an APB access that starts within 5 APB cycles after the release may end with PSLVERR or
-       complete normally. From the sixth cycle on every access completes normally. ``tready`` as
-       for ``rst_rx_n``
+     - every ``rxN_tready`` low from the fall of ``rst_core_n``, every APB access ends with
+       PSLVERR
+     - an APB access whose setup phase begins before the sixth rising ``clk_apb`` edge after the
+       release may end with PSLVERR or complete normally. An access whose setup phase begins at
+       the sixth rising ``clk_apb`` edge after the release, or later, completes normally.
+       ``tready`` as for ``rst_rx_n``
    * - ``rst_apb_n``
      - PREADY low, accesses wait
      - an access waits until the core side has finished any access it took before the reset, then
@@ -628,12 +633,13 @@ Where requests meet
    * - A CONTROL write against traffic
      - alpha and scale are sampled with each bin. Bins after the write use the new values. Which bin
        is the first is free.
-   * - A RESTART write during a spectrum
-     - The spectrum in progress is updated normally, and the next full spectrum restarts.
+   * - A RESTART write during a spectrum or between spectra
+     - The spectrum in progress, if any, is updated normally, and the next spectrum restarts.
    * - An APB read of the result SRAM against engine writes
      - The read takes a cycle in which the queue does not write. During a job it returns the
        entry's contents at that time, old or new. The order is free.
-   * - A write to ARM during a job or an open capture window
+   * - A write to ARM during a job or an open capture window, or in the cycle in which the top
+       decides a capture start or freeze
      - Held, with STATUS[11] set, and applied when the job is done. Held writes add up (their
        masks are ORed).
    * - A trigger or COMMAND.start during a capture or a job
@@ -661,7 +667,8 @@ Where requests meet
      - A write is done whole, if the core side had taken it, or not at all. It is never partly done.
        A read issued after the reset returns its own data.
    * - An access while the core is in reset
-     - PSLVERR = 1, PRDATA = 0, no effect, within 3 APB cycles of the access phase.
+     - PSLVERR = 1, PRDATA = 0, no effect. An access whose access phase begins while
+       ``rst_core_n`` is low ends with at most three wait states.
    * - An event and a write-one-to-clear of its IRQ_STATUS bit in the same cycle
      - The event wins and the bit stays 1.
    * - An event of partition p and a write-one-to-clear of its EVENT_SOURCE bit in the same cycle

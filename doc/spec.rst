@@ -183,7 +183,8 @@ Sixteen entries would leave 0.4 entries of margin and none for a synchronizer th
 late. The burst run at the nominal clocks peaked at 13 stored entries and a write-side count of
 15, and with the core period lengthened by 0.04% (8.514 ns) ``tready`` fell in 4 to 32 beats of the
 burst. Release 1.0 therefore used 32 entries. Release 2.0 uses 24, which hold the burst with the
-core period up to 8.80 ns (3.4% long, a write-side count of 23). From 8.81 ns on ``tready`` falls
+core period up to 8.80 ns (3.4% long, a write-side count of 23), with no configuration access to
+the mask, average or peak during the burst. From 8.81 ns on ``tready`` falls
 in some bursts and holds beats back, and none is lost. The burst counted here is one spectrum on
 each remote, followed by at least 32 ``clk_rx`` cycles without tvalid (interface document, Ingress
 streams). Two whole spectra back to back on both remotes, which release 1.1 took with a write-side
@@ -262,9 +263,11 @@ e = 9 and the mantissa is v[18:8] = 3906 - 2048 = 1858. The code is 9 x 2048 + 1
 
 The peak update is pk_new = max(pk, code(p)) on 16-bit codes. The dither does not enter the peak.
 
-A restart bit per lane makes the next full spectrum write its values in place of the update. In a
-restart spectrum a_new = p and pk_new = code(p). The restart spectrum is the first full spectrum
-that starts after a TLAST once the bit is set, and the bit is cleared at the TLAST of that spectrum.
+A restart bit per lane makes the next spectrum write its values in place of the update. In a
+restart spectrum a_new = p and pk_new = code(p). The restart spectrum is the first spectrum that
+starts after a TLAST once the bit is set, whatever its length. Bins that it does not carry keep
+their old values. The bit is taken when that spectrum starts, so a RESTART written during the
+restart spectrum restarts the next one as well.
 The bits are set by ``rst_core_n``, by a write to RESTART and by a reset of the ingress FIFO (see
 Resets).
 
@@ -289,6 +292,12 @@ that inserts an entry with valid = 0. After the TLAST bin of a spectrum has ente
 shifts complete the old spectrum. A bin of the next spectrum counts as one of those shifts, and a
 flush step is inserted only while that lane has no bin pending. One bin per core cycle still flows
 through the shared pipeline.
+
+A spectrum cut by the ingress reset has no TLAST bin, so no flush steps follow it and its last
+entries wait ahead of the centre. When the first bin of the next spectrum enters a window whose
+last bin was not a TLAST bin, the entries ahead of the centre are marked invalid and the entry that
+moves into the centre is not judged. No bin of a cut spectrum therefore reaches the capture point
+once the next spectrum has begun, and none raises ``capture_marker`` or ``event_trigger`` late.
 
 At every shift with a valid centre, the centre is judged. Let a be the centre's average, n the
 number of valid entries among the 8 on each side that carry the centre's spectrum tag (0 to 16),
@@ -377,7 +386,8 @@ The partition reports three events to the top:
   cycle in which ``tvalid`` is high and ``tready`` is low while neither side of that FIFO is in
   reset. Flow control keeps the FIFO itself from overflowing, so the event tells software that a
   remote sends faster than the partition drains. The episode start is carried into ``clk_core`` as a
-  toggle through a synchronizer.
+  toggle through a synchronizer. Cycles before ``tready``'s first rise after a reset are not
+  stalls.
 - ``event_error`` pulses for every beat read from a FIFO that carries TLAST with a bin index other
   than 255, including beats that are dropped after a FIFO reset.
 - ``event_trigger`` is described under Capture.
@@ -396,7 +406,9 @@ It works as follows:
 
 - A write to ARM arms the partitions in its mask with a ``capture_arm`` pulse and clears their
   frozen state in the top's view. An ARM write while a capture window is open or a job is running is
-  held and applied when the job is done.
+  held and applied when the job is done. The cycle in which the top decides a ``capture_start`` or
+  a ``capture_freeze`` counts as part of the window, so a partition never receives an arm together
+  with either.
 - A capture request comes from the first ``event_trigger`` of an armed partition or from
   COMMAND.start, while some partition is armed and no capture window or job is open. A trigger or a
   start during a capture or a job is ignored.
@@ -566,10 +578,13 @@ too, and uses it as a synchronous clear.
 - After the reset the core side drops beats up to and including the first beat with TLAST, then sets
   that lane's restart bit.
 - A capture in waiting or capturing is aborted in both lanes of every partition. The lanes become
-  done with count 0, and the partition freezes. Lanes in idle, armed or done keep their state.
+  done with count 0, and the partition freezes. Lanes in idle or armed keep their state, and so do
+  the lanes of a partition in which neither lane was waiting or capturing.
 - The Welch SRAM contents, the dither accumulators, the top and the APB side keep their state.
 
-From release 2.1 the ingress FIFOs make one exception to the rule above. ``rst_rx_n``, through an
+The ingress FIFOs make two exceptions to the rule above, one for each reset. Each clears a
+synchronizer of its own reset in the other domain on assertion, and leaves the release synchronized
+in both stages. From release 2.1 ``rst_rx_n``, through an
 AND with the core side's own reset, also clears the two stages of the core side's synchronizer of
 the rx reset (``u_rx_reset_sync``) on assertion. ``core_active``, which enables FIFO reads, samples
 the cleared stage directly, so the core side stops reading before the cleared write pointer can
@@ -607,10 +622,20 @@ leave a FIFO when the write pointer's synchronizer takes the cleared pointer a c
   are set, the dither accumulators, CONTROL, IRQ_STATUS, IRQ_ENABLE and (from release 1.1)
   EVENT_SOURCE take their reset values, and a
   running job is dropped.
-- The write side of every ingress FIFO is cleared by the synchronized reset, and ``tready`` is low
-  until both sides are released. The core side then drops beats up to the first TLAST as above.
-- The APB side sees the core reset state through a synchronizer. Every access ends within 3 APB
-  cycles of its access phase with PSLVERR = 1 and PRDATA = 0, and no access reaches the core.
+- ``tready`` falls with the reset, so no port takes a beat while the core side is in reset. The
+  raw ``rst_core_n``, through an AND with the rx side's own reset, clears both stages of the rx
+  side's synchronizer of the core reset (``u_core_reset_sync``), and ``tready`` is the registered
+  room flag gated by that synchronizer's output. The delay from the partition's ``rst_core_n`` pin
+  to its ``tready`` pins is bounded to 3.0 ns. A beat whose ``clk_rx`` edge comes later is refused.
+- The write side of every ingress FIFO is cleared at the next ``clk_rx`` edge, and ``tready`` stays
+  low until both sides are released. The core side then drops beats up to the first TLAST as above.
+- The APB side sees the core reset state through a synchronizer. An access whose access phase
+  begins while ``rst_core_n`` is low ends with at most three wait states, with PSLVERR = 1 and
+  PRDATA = 0, and no access reaches the core. An access in flight when the reset falls ends in the
+  same way, or completes normally with the reply that the core side gave before the reset. The
+  reply registers of the access engine (read data and error) have no reset and load only as an
+  access ends, so a reply stays unchanged from before the acknowledge rises until the next access
+  ends.
 - SRAM contents are kept, the mask and the result SRAM included.
 
 ``rst_apb_n`` alone:
