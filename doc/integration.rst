@@ -18,7 +18,8 @@ clean checkouts of commits ddda4a7 and 521deff, rebuilt the same layouts.
 
 Release 3.0, the 140 MHz grade, is described in section Release 3.0, whose figures come from its
 release run r50. Where the sections below give a 117.5 MHz figure of r32 to r41, section Release
-3.0 gives the one in force.
+3.0 gives the one in force. Releases 3.1 and 3.2 have sections of their own, and the clock and
+reset figures below are those of release 3.2's run r62.
 
 Release 2.0 was signed off in run r39 at commit 42c9683. Release 2.1, signed off in run r41 at
 commit afd8765, is release 2.0 with a metal-only ECO of the partition, described in section
@@ -384,7 +385,7 @@ Each functional clock enters at its own pin and passes a clock mux at the top's 
 each tree starts at the mux output. The partitions have no clock mux. They take the muxed
 ``clk_core`` and ``clk_rx`` at their own pins.
 
-.. list-table:: Clock entry (run r32)
+.. list-table:: Clock entry (run r62)
    :header-rows: 1
 
    * - clock
@@ -393,87 +394,73 @@ each tree starts at the mux output. The partitions have no clock mux. They take 
      - mux
      - sinks
    * - ``clk_core``
-     - west, Metal3, y 1,191.54
+     - west, Metal3, y 1,168.86
      - 7.1429
      - ``u_clock_mux_core.u_mux``
-     - the top's core logic and result SRAM, and ``clk_core`` of the four partitions (22,213
+     - the top's core logic and result SRAM, and ``clk_core`` of the four partitions (22,221
        flops and 29 SRAM clock pins in all)
    * - ``clk_rx``
-     - west, Metal3, y 1,190.70
+     - west, Metal3, y 1,170.54
      - 16.276
      - ``u_clock_mux_rx.u_mux``
      - ``clk_rx`` of the four partitions (8,136 flops, the FIFO storage behind 48 row clock gates
        in each partition), no flop of the top
    * - ``clk_apb``
-     - south, Metal4, x 1,485.60
+     - south, Metal2, x 1,470.24
      - 20.0
      - ``u_clock_mux_apb.u_mux``
      - the APB slave and the APB side of the bridge (91 flops)
    * - ``scan_clk``
-     - west, Metal3, y 1,189.86
+     - west, Metal3, y 1,168.02
      - 40.0
      - A1 of all three
      - all three trees, in ``shift`` only
 
 In ``shift`` the scan clock leaves its pin through a port buffer, which drives the delay cells of
-the ``clk_core`` and ``clk_rx`` legs beside their muxes and, through three repeaters, the 1.44 mm
-leg to the ``clk_apb`` delay cells beside the APB mux at the spine's centre. The delay cells on the
-A1 pins bring each tree's centre to that of the latest tree, so the scan clock reaches the three
-trees balanced. The functional clocks never pass them, and ``func`` is unchanged. The clock-gated
-FIFO rows put the partitions' ``clk_rx`` tree after the core tree, so in release 2.0 the core and
-APB legs take delay as well. The flow places delay cells once the tree is built and trims each leg
-again on the extracted wires of the routed top.
+the ``clk_rx`` leg beside its mux, A1 of the ``clk_core`` mux and, through three repeaters, the
+1.43 mm leg to the ``clk_apb`` delay cells beside the APB mux at the spine's centre. The delay
+cells on the A1 pins bring each tree's centre to that of the latest tree, so the scan clock reaches
+the three trees balanced. The functional clocks never pass them, and ``func`` is unchanged. The
+flow places delay cells once the tree is built and trims each leg again on the extracted wires of
+the routed top.
 
-.. list-table:: Scan clock leg cells in the top's final DEF (run r32)
+.. list-table:: Scan clock leg cells in the top's final DEF (run r62)
    :header-rows: 1
 
    * - cell
      - master
      - placed at (um)
-     - drives
      - delay at the slow corner (ns)
-   * - ``scan_leg_port6864``
+   * - ``scan_leg_port7028``
      - ``sg13g2_buf_8``
-     - 11.04, 1,190.70
-     - the ``clk_core`` and ``clk_rx`` delay cells and the first repeater
+     - 6.72, 1,168.02
      -
-   * - ``scan_leg_repeater6869``, ``scan_leg_repeater6867``, ``scan_leg_repeater6865``
+   * - ``scan_leg_repeater7033``, ``scan_leg_repeater7031``, ``scan_leg_repeater7029``
      - ``sg13g2_buf_8``
-     - x 418.08, 803.52 and 1,126.56
-     - each the next, the last the first ``clk_apb`` delay cell
+     - x 397.92, 732.00 and 1,049.76
      -
-   * - ``scan_leg_clk_core_clock_tree_06870``
-     - ``sg13g2_dlygate4sd2_1``
-     - 56.16, 1,190.70
-     - A1 of ``u_clock_mux_core.u_mux``
-     - 0.293, after the tree, on estimated wires
-   * - ``scan_leg_clk_apb_clock_tree_06871``
+   * - ``scan_leg_clk_rx_clock_tree_07034``
      - ``sg13g2_dlygate4sd3_1``
-     - 1,452.00, 1,198.26
-     - the second ``clk_apb`` delay cell
-     - 0.600, after the tree, on estimated wires
-   * - ``scan_leg_clk_apb_clock_tree_16872``
+     - 15.36, 1,171.80
+     - 0.601, after the tree, on estimated wires
+   * - ``scan_leg_clk_rx_detail_route_09496``
      - ``sg13g2_dlygate4sd1_1``
-     - 1,464.96, 1,198.26
-     - the third ``clk_apb`` delay cell
-     - 0.201, after the tree, on estimated wires
-   * - ``scan_leg_clk_apb_detail_route_09067``
+     - 19.68, 1,171.80
+     - 0.194, after routing, on extracted wires
+   * - ``scan_leg_clk_apb_clock_tree_07035``, ``_17036``, ``_27037``
+     - ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``
+     - x 1,439.52, 1,449.12 and 1,453.44, y 1,175.58
+     - 0.600, 0.591 and 0.284, after the tree, on estimated wires
+   * - ``scan_leg_clk_apb_detail_route_09497``
      - ``sg13g2_dlygate4sd2_1``
-     - 1,480.32, 1,202.04
-     - A1 of ``u_clock_mux_apb.u_mux``
-     - 0.265, after routing, on extracted wires
-   * - ``scan_leg_clk_rx_detail_route_09066``
-     - ``sg13g2_dlygate4sd2_1``
-     - 37.92, 1,186.92
-     - A1 of ``u_clock_mux_rx.u_mux``
-     - 0.246, after routing, on extracted wires
+     - 1,472.16, 1,175.58
+     - 0.256, after routing, on extracted wires
 
-The delays are the flow's own estimates as each cell went in. After the tree the ``clk_rx`` tree
-was the latest, at 2.609 ns, and the ``clk_core`` and ``clk_apb`` legs were 0.264 and 0.776 ns
-short of it. On the extracted wires of the routed top the ``clk_core`` tree, with its cell, became
-the latest at 2.602 ns, and the trim gave the ``clk_rx`` and ``clk_apb`` legs one cell each. After
-the trim the flow puts the ``clk_rx`` leg 0.012 ns short of that centre and the ``clk_apb`` leg
-0.070 ns past it, within the flow's 0.1 ns tolerance.
+The delays are the flow's own estimates as each cell went in, and the cells of each leg are
+chained in the order of the table towards A1 of their mux. The ``clk_core`` tree is the latest,
+at 3.110 ns after the tree and 3.089 ns on the extracted wires of the routed top, so its leg has no
+delay cell. After the trim the flow puts the ``clk_rx`` leg 0.036 ns and the ``clk_apb`` leg
+0.077 ns past that centre, within the flow's 0.1 ns tolerance.
 
 The muxes are plain multiplexer cells. ``scan_mode`` must therefore change only while the clocks on
 both legs are held low, to avoid a clock glitch.
@@ -515,12 +502,12 @@ both legs are held low, to avoid a clock glitch.
 Insertion is measured flat across both levels, as the late rising arrival at each clock pin from
 the chip's clock pin. "Inside a partition" is the latest arrival behind a partition's own clock
 pin, less the arrival at that pin. Flop skew is the spread over all flops of the clock at both
-levels, the skew with SRAM clock pins the spread over those flops and the SRAM clock pins, and path
-skew the largest launch to capture difference over the worst path to each flop. Clock gates are
-left out of the figures. All r32 figures lie within the clock plan of the specification, section
-Clocking, which bounds both skews to 0.6 ns.
+levels, the skew with SRAM clock pins the spread over those flops and the SRAM clock pins that
+carry no scheduled offset, and path skew the largest launch to capture difference over the worst
+path to each flop. Clock gates are left out of the figures. All figures lie within the clock plan
+of the specification, section Clocking, which bounds both skews to 0.6 ns.
 
-.. list-table:: Flat clock figures, ``func`` (run r32, ns)
+.. list-table:: Flat clock figures, ``func`` (run r62, ns)
    :header-rows: 1
 
    * - clock
@@ -534,101 +521,101 @@ Clocking, which bounds both skews to 0.6 ns.
      - path skew
    * - ``clk_core``
      - slow
-     - 2.456
-     - 2.170 to 2.456
-     - 2.296
-     - 1.217
-     - 0.286
-     - 0.431
-     - 0.217
+     - 3.059
+     - 2.832 to 3.059
+     - 2.911
+     - 1.773
+     - 0.227
+     - 0.227
+     - 0.199
    * - ``clk_core``
      - typical
-     - 1.526
-     - 1.371 to 1.526
-     - 1.466
-     - 0.791
-     - 0.156
-     - 0.221
-     - 0.127
+     - 1.946
+     - 1.786 to 1.946
+     - 1.861
+     - 1.152
+     - 0.160
+     - 0.160
+     - 0.154
    * - ``clk_core``
      - fast
-     - 1.013
-     - 0.909 to 1.013
-     - 0.986
-     - 0.548
-     - 0.104
-     - 0.144
-     - 0.096
+     - 1.324
+     - 1.175 to 1.324
+     - 1.260
+     - 0.792
+     - 0.149
+     - 0.149
+     - 0.145
    * - ``clk_rx``
      - slow
-     - 2.465
-     - 2.298 to 2.465
-     - 2.403
-     - 1.181
-     - 0.167
+     - 2.407
+     - 2.212 to 2.407
+     - 2.334
+     - 1.104
+     - 0.194
      - no SRAM
      - 0.110
    * - ``clk_rx``
      - typical
-     - 1.635
-     - 1.511 to 1.635
-     - 1.581
-     - 0.771
-     - 0.124
+     - 1.590
+     - 1.453 to 1.590
+     - 1.544
+     - 0.705
+     - 0.137
      - no SRAM
      - 0.079
    * - ``clk_rx``
      - fast
-     - 1.150
-     - 1.051 to 1.150
-     - 1.102
-     - 0.530
-     - 0.100
+     - 1.116
+     - 1.013 to 1.116
+     - 1.083
+     - 0.474
+     - 0.102
      - no SRAM
-     - 0.055
+     - 0.059
    * - ``clk_apb``
      - slow
-     - 1.413
-     - 1.375 to 1.413
-     - 1.386
+     - 1.171
+     - 1.150 to 1.171
+     - 1.160
      - not used
-     - 0.038
+     - 0.021
      - no SRAM
-     - 0.037
+     - 0.013
    * - ``clk_apb``
      - typical
-     - 0.907
-     - 0.866 to 0.907
-     - 0.875
+     - 0.739
+     - 0.729 to 0.739
+     - 0.733
      - not used
-     - 0.041
+     - 0.011
      - no SRAM
-     - 0.040
+     - 0.005
    * - ``clk_apb``
      - fast
-     - 0.615
-     - 0.570 to 0.615
-     - 0.581
+     - 0.493
+     - 0.486 to 0.493
+     - 0.489
      - not used
-     - 0.045
+     - 0.007
      - no SRAM
-     - 0.044
+     - 0.004
 
 To balance ``clk_core`` against other blocks, the mean flop arrival is the figure to use, with the
 flop skew as the spread around it.
 
-The partition's ``clk_rx`` tree now passes the row clock gates of the ingress FIFOs, which adds a
-stage inside the partition (1.181 ns at the slow corner). The 29 SRAM clock pins on ``clk_core``
-arrive at 2.025 to 2.134 ns at the slow corner, 1.305 to 1.328 ns at the typical corner and 0.869
-to 0.894 ns at the fast corner, up to 0.271, 0.160 and 0.117 ns ahead of the mean flop arrival by
-the tree's own imbalance. No scheduled offset is used, and the offset table of the specification
-is empty.
+The partition's ``clk_rx`` tree passes the row clock gates of the ingress FIFOs, which adds a stage
+inside the partition (1.104 ns at the slow corner). The SRAM clock pins that read are clocked early
+by the scheduled offsets of the specification (Clocking, Scheduled offsets), whose offset table
+gives each pin's planned value at every corner. ``make flat-clock`` holds every routed offset to
+150 ps of that plan. In r62 the largest difference is 0.103 ns, at the average macros' read clocks
+at the slow corner.
 
 In ``shift`` the same check times the three trees from ``scan_clk``, through the scan legs and the
-muxes, and takes the skew over all 30,440 flops of both levels as one clock. It gives path skew
+muxes, and takes the skew over all 30,448 flops of both levels as one clock. It gives path skew
 for the three trees together only.
 
-.. list-table:: Flat clock figures, ``shift`` (run r32, ns)
+.. list-table:: Flat clock figures, ``shift`` (run r62, ns)
    :header-rows: 1
 
    * - tree
@@ -642,124 +629,123 @@ for the three trees together only.
      - path skew
    * - ``clk_core``
      - slow
-     - 2.926
-     - 2.640 to 2.926
-     - 2.766
-     - 1.217
-     - 0.286
-     - 0.431
+     - 3.207
+     - 2.980 to 3.207
+     - 3.059
+     - 1.773
+     - 0.227
+     - 0.227
      -
    * - ``clk_rx``
      - slow
-     - 2.915
-     - 2.749 to 2.915
-     - 2.854
-     - 1.181
-     - 0.167
+     - 3.369
+     - 3.174 to 3.369
+     - 3.296
+     - 1.104
+     - 0.194
      - no SRAM
      -
    * - ``clk_apb``
      - slow
-     - 2.864
-     - 2.827 to 2.864
-     - 2.837
+     - 3.248
+     - 3.227 to 3.248
+     - 3.237
      - not used
-     - 0.038
+     - 0.021
      - no SRAM
      -
    * - all three
      - slow
-     - 2.926
-     - 2.640 to 2.926
-     - 2.789
+     - 3.369
+     - 2.980 to 3.369
+     - 3.123
      -
-     - 0.286
-     - 0.431
-     - 0.217
+     - 0.389
+     - 0.389
+     - 0.322
    * - ``clk_core``
      - typical
-     - 1.817
-     - 1.661 to 1.817
-     - 1.756
-     - 0.791
-     - 0.156
-     - 0.221
+     - 2.034
+     - 1.875 to 2.034
+     - 1.949
+     - 1.152
+     - 0.160
+     - 0.160
      -
    * - ``clk_rx``
      - typical
-     - 1.914
-     - 1.791 to 1.914
-     - 1.861
-     - 0.771
-     - 0.124
+     - 2.188
+     - 2.051 to 2.188
+     - 2.142
+     - 0.705
+     - 0.137
      - no SRAM
      -
    * - ``clk_apb``
      - typical
-     - 1.815
-     - 1.775 to 1.815
-     - 1.784
+     - 2.048
+     - 2.037 to 2.048
+     - 2.041
      - not used
-     - 0.041
+     - 0.011
      - no SRAM
      -
    * - all three
      - typical
-     - 1.914
-     - 1.661 to 1.914
-     - 1.784
+     - 2.188
+     - 1.875 to 2.188
+     - 2.001
      -
-     - 0.253
-     - 0.319
-     - 0.133
+     - 0.313
+     - 0.313
+     - 0.255
    * - ``clk_core``
      - fast
-     - 1.208
-     - 1.105 to 1.208
-     - 1.181
-     - 0.548
-     - 0.104
-     - 0.144
+     - 1.384
+     - 1.236 to 1.384
+     - 1.320
+     - 0.792
+     - 0.149
+     - 0.149
      -
    * - ``clk_rx``
      - fast
-     - 1.340
-     - 1.241 to 1.340
-     - 1.292
-     - 0.530
-     - 0.100
+     - 1.521
+     - 1.419 to 1.521
+     - 1.488
+     - 0.474
+     - 0.102
      - no SRAM
      -
    * - ``clk_apb``
      - fast
-     - 1.240
-     - 1.195 to 1.240
-     - 1.206
+     - 1.396
+     - 1.389 to 1.396
+     - 1.391
      - not used
-     - 0.045
+     - 0.007
      - no SRAM
      -
    * - all three
      - fast
-     - 1.340
-     - 1.105 to 1.340
-     - 1.211
+     - 1.521
+     - 1.236 to 1.521
+     - 1.365
      -
-     - 0.236
-     - 0.275
-     - 0.132
+     - 0.286
+     - 0.286
+     - 0.210
 
-Both skews are within the 0.6 ns target at every corner. At the slow corner the skew over all flops
-equals the ``clk_core`` tree's own spread, so the legs add nothing to it there, and with the SRAM
-clock pins it is 0.431 ns. The legs are balanced on the trees' centres at the slow corner, and the
-``clk_rx`` tree's mean lies 0.088, 0.105 and 0.111 ns after that of the ``clk_core`` tree at the
-slow, typical and fast corners.
+Both skews are within the 0.6 ns target at every corner. The legs are balanced on the trees'
+centres at the slow corner, and the ``clk_rx`` tree's mean lies 0.237, 0.193 and 0.168 ns after
+that of the ``clk_core`` tree at the slow, typical and fast corners, which sets the skew over all
+flops in ``shift``.
 
 The sign-off command times each level alone and takes the scan clock's mean arrival over the top's
-registers as the reference of the port budgets. In r32 the farthest port register lies 0.052 ns
-from that mean at the slow corner, and the top's ``clock_skew_ns`` reads 0.272 ns.
+registers as the reference of the port budgets. In r62 the farthest port register lies 0.162 ns
+from that mean at the slow corner, and the top's ``clock_skew_ns`` reads 0.234 ns.
 
-.. list-table:: Scan clock in ``shift``, sign-off (run r32, ns)
+.. list-table:: Scan clock in ``shift``, sign-off (run r62, ns)
    :header-rows: 1
 
    * - figure
@@ -767,13 +753,13 @@ from that mean at the slow corner, and the top's ``clock_skew_ns`` reads 0.272 n
      - typical
      - fast
    * - mean arrival over the top's registers
-     - 2.703
-     - 1.688
-     - 1.115
+     - 2.933
+     - 1.857
+     - 1.244
    * - farthest port register from that mean
-     - 0.052 late (``u_correlator.gen_engine[0].u_mac_engine.accumulator_real[34]``)
-     - 0.041 late (``u_apb_slave.request_write_data[18]``)
-     - 0.067 late (``u_apb_slave.request_write_data[18]``)
+     - 0.162 late (``u_apb_slave.request_write_data[31]``)
+     - 0.093 late (``u_apb_slave.request_write_data[31]``)
+     - 0.085 late (``u_apb_slave.request_write_data[31]``)
 
 Each chain stays in one functional domain, so no shift path crosses between the trees.
 
@@ -999,7 +985,7 @@ The three resets are active low, asserted asynchronously and released through a 
 synchronizer in each domain that uses them. ``rst_core_n`` and ``rst_rx_n`` reach the partitions
 raw, and each partition synchronizes them itself.
 
-.. list-table:: Resets (pins of run r32)
+.. list-table:: Resets (pins of run r62)
    :header-rows: 1
 
    * - reset
@@ -1008,17 +994,17 @@ raw, and each partition synchronizes them itself.
      - minimum length
      - synchronized in
    * - ``rst_core_n``
-     - west, Metal3, y 1,259.58
+     - west, Metal3, y 1,252.86
      - ``clk_core``, ``clk_rx``, ``clk_apb``
      - 80 ns
      - the top (``u_reset_sync_core``) and each partition
    * - ``rst_rx_n``
-     - west, Metal3, y 1,260.42
+     - west, Metal3, y 1,253.70
      - ``clk_rx``, ``clk_core``
      - 66 ns
      - each partition
    * - ``rst_apb_n``
-     - south, Metal2, x 1,500.96
+     - south, Metal4, x 1,490.40
      - ``clk_apb``, ``clk_core``
      - 80 ns
      - the top (``u_reset_sync_apb``)
@@ -1196,6 +1182,50 @@ the spare check then names the used cells (``make eco-check-spares``).
 The cells stay where they are placed. A spare flop or clock gate taken into use also needs a clock
 from a leaf of its tree, and a spare flop a place in a scan chain or a stated reason why it has
 none. The other inputs of a used cell stay on their tie.
+
+Release 3.2
+===========
+
+Release 3.2 mends four faults of release 3.1 at the ports and keeps 3.1's pins, function otherwise,
+latencies in cycles, clock gates and 140 MHz. Both levels were laid out again from the RTL, so
+every view changes. For the chip:
+
+- ``rxN_tready`` falls with ``rst_core_n``, 2.26 ns after its fall at the partition pin at the
+  slow corner (bounded to 3.0 ns), plus the top's reset wire. No port takes a beat later in the
+  reset.
+- An APB read cut by ``rst_core_n`` ends with PSLVERR = 1 and PRDATA = 0, or normally with the
+  value that the core side read before the reset.
+- An ARM written while a capture window is open is held, with STATUS[11], until the job is done.
+  A capture requested after a cut by ``rst_rx_n`` starts at the same spectrum on every armed
+  remote.
+- The partition repairs setup with 0.25 ns in hand, and the sign-off Liberty views remain the
+  platform's revision 0.1.3. Flat timing is positive with both revisions.
+
+.. list-table:: Release 3.2 against 3.1 (ns, slow corner setup and fast corner hold unless named)
+   :header-rows: 1
+
+   * - figure
+     - 3.1 (r59)
+     - 3.2 (r62)
+   * - workload power, partition / top with partitions / top's own (mW)
+     - 24.98 / 105.93 / 6.00
+     - 25.29 / 107.30 / 6.14
+   * - partition setup / hold, sign-off
+     - +0.272 / +0.069
+     - +0.365 / +0.081
+   * - top setup / hold, sign-off
+     - +0.277 / +0.061
+     - +0.157 / +0.069
+   * - flat ``func`` setup / hold
+     - +0.271 / +0.062
+     - +0.155 / +0.066
+   * - flat ``func`` setup with the kit's cell Liberty 0.1.4
+     - +0.161
+     - +0.127
+   * - partition / top die (um)
+     - 1,457.3 x 1,149.1 / 2,972.2 x 2,625.8
+     - 1,453.9 x 1,145.3 / 2,965.4 x 2,622.5
+
 
 Release 3.1
 ===========

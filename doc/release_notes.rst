@@ -1,8 +1,68 @@
 Release notes
 =============
 
-Tromso-UIH has six releases. Each rebuilds from its own commit with ``make signoff``; the
+Tromso-UIH has seven releases. Each rebuilds from its own commit with ``make signoff``; the
 README's releases table gives the commits and runs.
+
+Release 3.2
+-----------
+
+Release 3.2 mends four faults of release 3.1 that showed at the ports on legal input, with the
+function, ports, latencies, clocks and power plan of 3.1 otherwise unchanged:
+
+- An ARM written while a capture window is open, or in the cycle in which the top decides a start
+  or a freeze, is held with STATUS[11] and applied when the job is done. In 3.1 it was applied at
+  once, so a partition armed inside an open window got no ``capture_start`` and the window never
+  closed, and an ARM of a capturing partition cleared its list.
+- A spectrum cut by ``rst_rx_n`` leaves its last entries ahead of each detector lane's centre,
+  since no TLAST brings flush steps. The first bin of the next spectrum now drops them. In 3.1 a
+  stale bin 128 could raise ``capture_marker`` a few shifts before the next spectrum reached the
+  capture point, so leading and lagging remotes captured different spectra, and stale entries
+  could raise ``event_trigger``.
+- The access engine's reply registers have no reset and load only as an access ends. In 3.1 a
+  read cut by ``rst_core_n`` in its last two APB cycles could end with PSLVERR = 0 and PRDATA = 0.
+- ``rxN_tready`` falls with ``rst_core_n``: the raw core reset clears the rx side's synchronizer of
+  it on assertion and gates tready, within 3.0 ns from the partition's pins (2.26 ns at the slow
+  corner). In 3.1 every port took up to 3 beats after the core reset fell.
+
+The bench and reference model follow the locked copies, whose new tests (``arm_window``,
+``rx_cut_capture``, ``core_reset_read``) and tready check at every ``clk_rx`` edge of a core
+reset fail on release 3.1 and pass on 3.2. The FIFO unit testbench checks tready at every edge of
+a core reset too, and ``make clear-arc`` times the new tready arc. Both levels were laid out again.
+The partition repairs setup with 0.25 ns in hand (0.2 in 3.1), since its first layout kept only
+-0.015 ns flat with the kit's cell Liberty (run r60). Release run r62 at commit f6136be passes
+``make signoff`` in 26 of 26 steps, and ``--release`` ends SIGNOFF PASS at both levels
+(``runs/r62-release-3.2.rst``).
+
+Against release 3.1 (r59):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.1
+     - 3.2
+   * - power, workload, partition / top with partitions / top's own
+     - 24.98 / 105.93 / 6.00 mW
+     - 25.29 / 107.30 / 6.14 mW
+   * - partition die
+     - 1,457.3 x 1,149.1 um, 1.675 mm2
+     - 1,453.9 x 1,145.3 um, 1.665 mm2
+   * - top die
+     - 2,972.2 x 2,625.8 um, 7.804 mm2
+     - 2,965.4 x 2,622.5 um, 7.777 mm2
+   * - partition / top setup (sign-off)
+     - +0.272 / +0.277 ns
+     - +0.365 / +0.157 ns
+   * - partition / top hold (sign-off)
+     - +0.069 / +0.061 ns
+     - +0.081 / +0.069 ns
+   * - flat ``func`` setup, platform / kit Liberty
+     - +0.271 / +0.161 ns
+     - +0.155 / +0.127 ns
+   * - hold cells, partition / top
+     - 2.94% / 1.17%
+     - 2.94% / 1.33%
 
 Release 3.1
 -----------

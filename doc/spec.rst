@@ -582,9 +582,10 @@ too, and uses it as a synchronous clear.
   the lanes of a partition in which neither lane was waiting or capturing.
 - The Welch SRAM contents, the dither accumulators, the top and the APB side keep their state.
 
-The ingress FIFOs make two exceptions to the rule above, one for each reset. Each clears a
-synchronizer of its own reset in the other domain on assertion, and leaves the release synchronized
-in both stages. From release 2.1 ``rst_rx_n``, through an
+The ingress FIFOs make two exceptions to the rule above, one for each reset. Each raw reset clears,
+on assertion, the synchronizer through which the other domain sees it, and leaves the release
+synchronized in both stages. The exception for ``rst_core_n`` is given under ``rst_core_n`` alone
+below. From release 2.1 ``rst_rx_n``, through an
 AND with the core side's own reset, also clears the two stages of the core side's synchronizer of
 the rx reset (``u_rx_reset_sync``) on assertion. ``core_active``, which enables FIFO reads, samples
 the cleared stage directly, so the core side stops reading before the cleared write pointer can

@@ -351,3 +351,33 @@ With the judge stages gated as well (run r51), the same proof left 244 of 2,249 
 failed. ``make flat-clock`` failed on the average macro's read clock of run r56 (0.174 ns from its
 plan) and ``make flat-timing-kit-liberty`` on runs r56 and r58, as recorded in
 ``r59-release-3.1.rst``.
+
+Release 3.2
+-----------
+
+The bench copied from the locked limits failed on the RTL of release 3.1 (3ba7c72) in 5 of its 18
+items at the top, in the runs that carry the new tests and the tready check (run r60's first step)::
+
+    signoff run signoff/tromso_uih.toml --only design,bench --out build/sig/base-bench
+    fail run/test=rearm,arm_window: ... STATUS after an ARM in the open window (0x000c): expected 0xa03 got 0x20f
+    fail run/test=reset_ingress,rx_reset_alone,seed=7: ... tready of remote 0 during rst_core_n: expected 0x0 got 0x1
+    fail run/test=dither,rx_cut_capture: ... rx_cut_capture round 2 (cut at beat 130) RESULT pair 0 entry 0: ...
+
+The FIFO unit bench, with tready checked at every ``clk_rx`` edge of a core reset, failed with the
+release 3.1 FIFO in the design's place, also with the comparison against release 1.1 switched off,
+where the earlier 3-edge allowance had passed it::
+
+    make unit-benches INGRESS_FIFO_SOURCE=<the FIFO of 3ba7c72>
+    ERROR: tb/unit/tb_ingress_fifo.sv:138: lane 0 design: tready is 1 at rx edge 1 of a core reset, beat 047088363a6 taken
+
+The unit proof of the detector lane failed against the release 1.1 reference before the reference
+took the cut rule (``make equiv-units``: equivalence of detector_lane with detector_lane_v1_1:
+FAIL). The new tready arc of ``make clear-arc`` failed at the slow corner with its bound lowered
+below the measured delay, on run r60's partition::
+
+    FLOW_TREADY_LIMIT_NS=2.0 (clear_arc.tcl on build/remote_pair, stage fill)
+    FAIL u_fifo0_slow_tready_path arrival 2.365 ns, required 2.000 ns, slack -0.365 ns
+    FAIL u_fifo1_slow_tready_path arrival 2.417 ns, required 2.000 ns, slack -0.417 ns
+
+``make flat-timing-kit-liberty`` failed on run r60 (-0.015 ns on the detector's judge sum), as
+recorded in ``r62-release-3.2.rst``.
