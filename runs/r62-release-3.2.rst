@@ -102,11 +102,16 @@ Results (r62)
 
 The power rises by 1.2% at the partition (25.29 against 24.98 mW) with the new layout. The top's
 sign-off setup slack fell to +0.157 ns on its own repair against the kit's Liberty, with flat
-timing positive under both revisions.
+timing positive under both revisions. The flat ``clk_core`` insertion at the slow corner rose to
+3.059 ns (r59: 2.631 ns, limit 5.1 ns), of which 1.286 ns lie in the top's tree ahead of the
+partition pins (r59: 0.935 ns). Its cause was not traced. The skews stay within 0.6 ns, and the
+offsets within 0.103 ns of their plan.
 
 Not run or open
 ---------------
 
+- CI (``.ci/run``, empty HOME) from a clean clone of f6136be beside the lock passed 13 of 13
+  steps in 20.2 minutes beside the release run and the antenna checks, and in 16.1 minutes alone.
 - The release bench runs take 45 s together at the top and 41 s at the partition, over the 40 s
   that the sign-off command advises for its gate and mutant runs (its own note).
 - One of the top's four surviving mutants is in the mended access engine (a configuration start on
