@@ -81,7 +81,7 @@
       "+test=reset_apb,core_reset_read +period_ns=8.5106",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+11",
       "+test=silent",
-      "+test=dither,rx_cut_capture",
+      "+test=dither,rx_cut_capture,rx_cut_whole",
       "+test=events +period_ns=8.5106"
     ],
     "timescale": "1ns/1ps"
