@@ -295,9 +295,14 @@ through the shared pipeline.
 
 A spectrum cut by the ingress reset has no TLAST bin, so no flush steps follow it and its last
 entries wait ahead of the centre. When the first bin of the next spectrum enters a window whose
-last bin was not a TLAST bin, the entries ahead of the centre are marked invalid and the entry that
-moves into the centre is not judged. No bin of a cut spectrum therefore reaches the capture point
-once the next spectrum has begun, and none raises ``capture_marker`` or ``event_trigger`` late.
+last bin was not a TLAST bin, the cut spectrum's entries ahead of the centre are marked invalid, and
+the entry that moves into the centre is not judged when it is one of them. The cut spectrum's
+entries are those that entered from its first-of-spectrum bin on: the newest entries, up to and
+including the newest entry with the first-of-spectrum bit. Entries of earlier spectra stay valid,
+so the last bins of a spectrum with its TLAST, which wait ahead of the centre when the next
+spectrum begins at once, are judged as the following bins push them to the centre. No bin of a cut
+spectrum therefore reaches the capture point once the next spectrum has begun, and none raises
+``capture_marker`` or ``event_trigger`` late.
 
 At every shift with a valid centre, the centre is judged. Let a be the centre's average, n the
 number of valid entries among the 8 on each side that carry the centre's spectrum tag (0 to 16),

@@ -64,8 +64,18 @@ module detector_lane (
 
   // A spectrum cut by the ingress reset has no last bin, so no flush steps follow it and its last
   // entries wait ahead of the centre. The first bin of the next spectrum finds it still open and
-  // drops those entries, so that no bin of a cut spectrum reaches the capture point.
+  // drops those entries, so that no bin of a cut spectrum reaches the capture point. Only the cut
+  // spectrum's own entries go: those that entered since its first bin, which are the entries with
+  // no first-of-spectrum bin in front of them. No idle step enters while a spectrum is open, so
+  // they are the newest entries, and bins of the spectrum before, still waiting to be judged, stay.
   assign cut = bin_valid && bin_first && spectrum_open;
+
+  logic [CENTRE-1:0] open_entry;  // entry i entered since the open spectrum's first bin
+
+  always_comb begin
+    open_entry[0] = 1'b1;
+    for (int i = 1; i < CENTRE; i++) open_entry[i] = open_entry[i-1] && !window_first[i-1];
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -101,7 +111,7 @@ module detector_lane (
       for (int i = 0; i < SIZE; i++) window_valid[i] <= 1'b0;
     end else begin
       window_valid[0] <= bin_valid;
-      for (int i = 1; i < SIZE; i++) window_valid[i] <= window_valid[i-1] && !(cut && i <= CENTRE);
+      for (int i = 1; i < SIZE; i++) window_valid[i] <= window_valid[i-1] && !(cut && i <= CENTRE && open_entry[i-1]);
     end
   end
 
@@ -157,7 +167,7 @@ module detector_lane (
       judge   <= 1'b0;
     end else begin
       shifted <= shift;
-      judge   <= shift && window_valid[CENTRE-1] && !cut;
+      judge   <= shift && window_valid[CENTRE-1] && !(cut && open_entry[CENTRE-1]);
     end
   end
 

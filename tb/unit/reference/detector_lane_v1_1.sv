@@ -1,6 +1,7 @@
 // Release 1.1 detector lane, renamed detector_lane_v1_1 to serve as the reference of the unit proof,
 // with one rule added since: the first bin of a spectrum that follows a spectrum without its last
-// bin drops the entries ahead of the centre (the lines marked CUT).
+// bin drops the entries of that open spectrum ahead of the centre, those with no first-of-spectrum
+// bin in front of them (the lines marked CUT).
 module detector_lane_v1_1 (
   input  logic        clock,
   input  logic        reset_n,
@@ -64,6 +65,13 @@ module detector_lane_v1_1 (
   assign entry_tag = bin_first ? tag + 2'd1 : tag;
   assign cut       = bin_valid && bin_first && spectrum_open;  // CUT
 
+  logic [CENTRE-1:0] open_entry;                                // CUT
+  always_comb begin                                             // CUT
+    open_entry[0] = 1'b1;                                       // CUT
+    for (int i = 1; i < CENTRE; i++)                            // CUT
+      open_entry[i] = open_entry[i-1] && !window_first[i-1];    // CUT
+  end                                                           // CUT
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       tag          <= '0;
@@ -83,7 +91,7 @@ module detector_lane_v1_1 (
 
       if (shift) begin
         window_valid[0] <= bin_valid;
-        for (int i = 1; i < SIZE; i++) window_valid[i] <= window_valid[i-1] && !(cut && i <= CENTRE);  // CUT
+        for (int i = 1; i < SIZE; i++) window_valid[i] <= window_valid[i-1] && !(cut && i <= CENTRE && open_entry[i-1]);  // CUT
       end
     end
   end
@@ -142,7 +150,7 @@ module detector_lane_v1_1 (
       judge   <= 1'b0;
     end else begin
       shifted <= shift;
-      judge   <= shift && window_valid[CENTRE-1] && !cut;  // CUT
+      judge   <= shift && window_valid[CENTRE-1] && !(cut && open_entry[CENTRE-1]);  // CUT
     end
   end
 
