@@ -18,8 +18,8 @@ clean checkouts of commits ddda4a7 and 521deff, rebuilt the same layouts.
 
 Release 3.0, the 140 MHz grade, is described in section Release 3.0, whose figures come from its
 release run r50. Where the sections below give a 117.5 MHz figure of r32 to r41, section Release
-3.0 gives the one in force. Releases 3.1 and 3.2 have sections of their own, and the clock and
-reset figures below are those of release 3.2's run r62.
+3.0 gives the one in force. Releases 3.1, 3.2 and 3.3 have sections of their own, and the clock
+and reset figures below are those of release 3.3's run r64.
 
 Release 2.0 was signed off in run r39 at commit 42c9683. Release 2.1, signed off in run r41 at
 commit afd8765, is release 2.0 with a metal-only ECO of the partition, described in section
@@ -385,7 +385,7 @@ Each functional clock enters at its own pin and passes a clock mux at the top's 
 each tree starts at the mux output. The partitions have no clock mux. They take the muxed
 ``clk_core`` and ``clk_rx`` at their own pins.
 
-.. list-table:: Clock entry (run r62)
+.. list-table:: Clock entry (run r64)
    :header-rows: 1
 
    * - clock
@@ -394,73 +394,73 @@ each tree starts at the mux output. The partitions have no clock mux. They take 
      - mux
      - sinks
    * - ``clk_core``
-     - west, Metal3, y 1,168.86
+     - west, Metal3, y 1,170.54
      - 7.1429
      - ``u_clock_mux_core.u_mux``
      - the top's core logic and result SRAM, and ``clk_core`` of the four partitions (22,221
        flops and 29 SRAM clock pins in all)
    * - ``clk_rx``
-     - west, Metal3, y 1,170.54
+     - west, Metal3, y 1,171.38
      - 16.276
      - ``u_clock_mux_rx.u_mux``
      - ``clk_rx`` of the four partitions (8,136 flops, the FIFO storage behind 48 row clock gates
        in each partition), no flop of the top
    * - ``clk_apb``
-     - south, Metal2, x 1,470.24
+     - south, Metal2, x 1,454.88
      - 20.0
      - ``u_clock_mux_apb.u_mux``
      - the APB slave and the APB side of the bridge (91 flops)
    * - ``scan_clk``
-     - west, Metal3, y 1,168.02
+     - west, Metal3, y 1,168.86
      - 40.0
      - A1 of all three
      - all three trees, in ``shift`` only
 
 In ``shift`` the scan clock leaves its pin through a port buffer, which drives the delay cells of
 the ``clk_rx`` leg beside its mux, A1 of the ``clk_core`` mux and, through three repeaters, the
-1.43 mm leg to the ``clk_apb`` delay cells beside the APB mux at the spine's centre. The delay
+1.52 mm leg to the ``clk_apb`` delay cells beside the APB mux at the spine's centre. The delay
 cells on the A1 pins bring each tree's centre to that of the latest tree, so the scan clock reaches
 the three trees balanced. The functional clocks never pass them, and ``func`` is unchanged. The
 flow places delay cells once the tree is built and trims each leg again on the extracted wires of
 the routed top.
 
-.. list-table:: Scan clock leg cells in the top's final DEF (run r62)
+.. list-table:: Scan clock leg cells in the top's final DEF (run r64)
    :header-rows: 1
 
    * - cell
      - master
      - placed at (um)
      - delay at the slow corner (ns)
-   * - ``scan_leg_port7028``
+   * - ``scan_leg_port7046``
      - ``sg13g2_buf_8``
-     - 6.72, 1,168.02
+     - 4.80, 1,168.02
      -
-   * - ``scan_leg_repeater7033``, ``scan_leg_repeater7031``, ``scan_leg_repeater7029``
+   * - ``scan_leg_repeater7051``, ``scan_leg_repeater7049``, ``scan_leg_repeater7047``
      - ``sg13g2_buf_8``
-     - x 397.92, 732.00 and 1,049.76
+     - x 381.12, 763.20 and 1,145.76
      -
-   * - ``scan_leg_clk_rx_clock_tree_07034``
-     - ``sg13g2_dlygate4sd3_1``
-     - 15.36, 1,171.80
-     - 0.601, after the tree, on estimated wires
-   * - ``scan_leg_clk_rx_detail_route_09496``
-     - ``sg13g2_dlygate4sd1_1``
-     - 19.68, 1,171.80
-     - 0.194, after routing, on extracted wires
-   * - ``scan_leg_clk_apb_clock_tree_07035``, ``_17036``, ``_27037``
-     - ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``
-     - x 1,439.52, 1,449.12 and 1,453.44, y 1,175.58
-     - 0.600, 0.591 and 0.284, after the tree, on estimated wires
-   * - ``scan_leg_clk_apb_detail_route_09497``
+   * - ``scan_leg_clk_rx_clock_tree_07052``
      - ``sg13g2_dlygate4sd2_1``
-     - 1,472.16, 1,175.58
-     - 0.256, after routing, on extracted wires
+     - 8.16, 1,175.58
+     - 0.293, after the tree, on estimated wires
+   * - ``scan_leg_clk_rx_detail_route_09583``
+     - ``sg13g2_dlygate4sd1_1``
+     - 12.00, 1,179.36
+     - 0.194, after routing, on extracted wires
+   * - ``scan_leg_clk_apb_clock_tree_07053``, ``_17054``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1,520.64, 1,175.58 and 1,517.28, 1,171.80
+     - 0.600 and 0.591, after the tree, on estimated wires
+   * - ``scan_leg_clk_apb_detail_route_09584``
+     - ``sg13g2_dlygate4sd1_1``
+     - 1,517.28, 1,179.36
+     - 0.192, after routing, on extracted wires
 
 The delays are the flow's own estimates as each cell went in, and the cells of each leg are
 chained in the order of the table towards A1 of their mux. The ``clk_core`` tree is the latest,
-at 3.110 ns after the tree and 3.089 ns on the extracted wires of the routed top, so its leg has no
-delay cell. After the trim the flow puts the ``clk_rx`` leg 0.036 ns and the ``clk_apb`` leg
-0.077 ns past that centre, within the flow's 0.1 ns tolerance.
+at 2.747 ns after the tree and 2.790 ns on the extracted wires of the routed top, so its leg has no
+delay cell. After the trim the flow puts the ``clk_rx`` leg 0.057 ns and the ``clk_apb`` leg
+0.089 ns past that centre, within the flow's 0.1 ns tolerance.
 
 The muxes are plain multiplexer cells. ``scan_mode`` must therefore change only while the clocks on
 both legs are held low, to avoid a clock glitch.
@@ -507,7 +507,7 @@ carry no scheduled offset, and path skew the largest launch to capture differenc
 path to each flop. Clock gates are left out of the figures. All figures lie within the clock plan
 of the specification, section Clocking, which bounds both skews to 0.6 ns.
 
-.. list-table:: Flat clock figures, ``func`` (run r62, ns)
+.. list-table:: Flat clock figures, ``func`` (run r64, ns)
    :header-rows: 1
 
    * - clock
@@ -521,101 +521,101 @@ of the specification, section Clocking, which bounds both skews to 0.6 ns.
      - path skew
    * - ``clk_core``
      - slow
-     - 3.059
-     - 2.832 to 3.059
-     - 2.911
-     - 1.773
-     - 0.227
-     - 0.227
-     - 0.199
+     - 2.721
+     - 2.443 to 2.721
+     - 2.535
+     - 1.695
+     - 0.279
+     - 0.279
+     - 0.208
    * - ``clk_core``
      - typical
-     - 1.946
-     - 1.786 to 1.946
-     - 1.861
-     - 1.152
-     - 0.160
-     - 0.160
-     - 0.154
+     - 1.781
+     - 1.573 to 1.781
+     - 1.636
+     - 1.094
+     - 0.208
+     - 0.208
+     - 0.189
    * - ``clk_core``
      - fast
-     - 1.324
-     - 1.175 to 1.324
-     - 1.260
-     - 0.792
-     - 0.149
-     - 0.149
-     - 0.145
+     - 1.232
+     - 1.063 to 1.232
+     - 1.121
+     - 0.748
+     - 0.168
+     - 0.168
+     - 0.162
    * - ``clk_rx``
      - slow
-     - 2.407
-     - 2.212 to 2.407
-     - 2.334
-     - 1.104
-     - 0.194
+     - 2.402
+     - 2.246 to 2.402
+     - 2.321
+     - 1.117
+     - 0.156
      - no SRAM
-     - 0.110
+     - 0.073
    * - ``clk_rx``
      - typical
-     - 1.590
-     - 1.453 to 1.590
-     - 1.544
-     - 0.705
-     - 0.137
+     - 1.570
+     - 1.450 to 1.570
+     - 1.515
+     - 0.714
+     - 0.120
      - no SRAM
-     - 0.079
+     - 0.056
    * - ``clk_rx``
      - fast
-     - 1.116
-     - 1.013 to 1.116
-     - 1.083
-     - 0.474
+     - 1.094
+     - 0.992 to 1.094
+     - 1.054
+     - 0.480
      - 0.102
      - no SRAM
-     - 0.059
+     - 0.043
    * - ``clk_apb``
      - slow
-     - 1.171
-     - 1.150 to 1.171
-     - 1.160
+     - 1.216
+     - 1.198 to 1.216
+     - 1.207
      - not used
-     - 0.021
+     - 0.017
      - no SRAM
-     - 0.013
+     - 0.011
    * - ``clk_apb``
      - typical
-     - 0.739
-     - 0.729 to 0.739
-     - 0.733
-     - not used
-     - 0.011
-     - no SRAM
-     - 0.005
-   * - ``clk_apb``
-     - fast
-     - 0.493
-     - 0.486 to 0.493
-     - 0.489
+     - 0.747
+     - 0.740 to 0.747
+     - 0.744
      - not used
      - 0.007
      - no SRAM
      - 0.004
+   * - ``clk_apb``
+     - fast
+     - 0.483
+     - 0.479 to 0.483
+     - 0.481
+     - not used
+     - 0.004
+     - no SRAM
+     - 0.003
 
 To balance ``clk_core`` against other blocks, the mean flop arrival is the figure to use, with the
 flop skew as the spread around it.
 
 The partition's ``clk_rx`` tree passes the row clock gates of the ingress FIFOs, which adds a stage
-inside the partition (1.104 ns at the slow corner). The SRAM clock pins that read are clocked early
+inside the partition (1.117 ns at the slow corner). The SRAM clock pins that read are clocked early
 by the scheduled offsets of the specification (Clocking, Scheduled offsets), whose offset table
 gives each pin's planned value at every corner. ``make flat-clock`` holds every routed offset to
-150 ps of that plan. In r62 the largest difference is 0.103 ns, at the average macros' read clocks
-at the slow corner.
+150 ps of that plan. In r64 the largest difference is 0.119 ns, at the read clock of the peak macro
+in ``u_pair1`` at the slow corner.
 
 In ``shift`` the same check times the three trees from ``scan_clk``, through the scan legs and the
 muxes, and takes the skew over all 30,448 flops of both levels as one clock. It gives path skew
 for the three trees together only.
 
-.. list-table:: Flat clock figures, ``shift`` (run r62, ns)
+.. list-table:: Flat clock figures, ``shift`` (run r64, ns)
    :header-rows: 1
 
    * - tree
@@ -629,123 +629,123 @@ for the three trees together only.
      - path skew
    * - ``clk_core``
      - slow
-     - 3.207
-     - 2.980 to 3.207
-     - 3.059
-     - 1.773
-     - 0.227
-     - 0.227
+     - 2.884
+     - 2.606 to 2.884
+     - 2.698
+     - 1.695
+     - 0.279
+     - 0.279
      -
    * - ``clk_rx``
      - slow
-     - 3.369
-     - 3.174 to 3.369
-     - 3.296
-     - 1.104
-     - 0.194
+     - 3.068
+     - 2.912 to 3.068
+     - 2.987
+     - 1.117
+     - 0.156
      - no SRAM
      -
    * - ``clk_apb``
      - slow
-     - 3.248
-     - 3.227 to 3.248
-     - 3.237
+     - 2.965
+     - 2.948 to 2.965
+     - 2.956
      - not used
-     - 0.021
+     - 0.017
      - no SRAM
      -
    * - all three
      - slow
-     - 3.369
-     - 2.980 to 3.369
-     - 3.123
+     - 3.068
+     - 2.606 to 3.068
+     - 2.776
      -
-     - 0.389
-     - 0.389
-     - 0.322
+     - 0.463
+     - 0.463
+     - 0.398
    * - ``clk_core``
      - typical
-     - 2.034
-     - 1.875 to 2.034
-     - 1.949
-     - 1.152
-     - 0.160
-     - 0.160
+     - 1.878
+     - 1.670 to 1.878
+     - 1.733
+     - 1.094
+     - 0.208
+     - 0.208
      -
    * - ``clk_rx``
      - typical
-     - 2.188
-     - 2.051 to 2.188
-     - 2.142
-     - 0.705
-     - 0.137
+     - 1.980
+     - 1.860 to 1.980
+     - 1.925
+     - 0.714
+     - 0.120
      - no SRAM
      -
    * - ``clk_apb``
      - typical
-     - 2.048
-     - 2.037 to 2.048
-     - 2.041
-     - not used
-     - 0.011
-     - no SRAM
-     -
-   * - all three
-     - typical
-     - 2.188
-     - 1.875 to 2.188
-     - 2.001
-     -
-     - 0.313
-     - 0.313
-     - 0.255
-   * - ``clk_core``
-     - fast
-     - 1.384
-     - 1.236 to 1.384
-     - 1.320
-     - 0.792
-     - 0.149
-     - 0.149
-     -
-   * - ``clk_rx``
-     - fast
-     - 1.521
-     - 1.419 to 1.521
-     - 1.488
-     - 0.474
-     - 0.102
-     - no SRAM
-     -
-   * - ``clk_apb``
-     - fast
-     - 1.396
-     - 1.389 to 1.396
-     - 1.391
+     - 1.843
+     - 1.836 to 1.843
+     - 1.840
      - not used
      - 0.007
      - no SRAM
      -
    * - all three
-     - fast
-     - 1.521
-     - 1.236 to 1.521
-     - 1.365
+     - typical
+     - 1.980
+     - 1.670 to 1.980
+     - 1.785
      -
-     - 0.286
-     - 0.286
-     - 0.210
+     - 0.310
+     - 0.310
+     - 0.264
+   * - ``clk_core``
+     - fast
+     - 1.296
+     - 1.128 to 1.296
+     - 1.185
+     - 0.748
+     - 0.168
+     - 0.168
+     -
+   * - ``clk_rx``
+     - fast
+     - 1.368
+     - 1.266 to 1.368
+     - 1.328
+     - 0.480
+     - 0.102
+     - no SRAM
+     -
+   * - ``clk_apb``
+     - fast
+     - 1.232
+     - 1.228 to 1.232
+     - 1.230
+     - not used
+     - 0.004
+     - no SRAM
+     -
+   * - all three
+     - fast
+     - 1.368
+     - 1.128 to 1.368
+     - 1.223
+     -
+     - 0.240
+     - 0.240
+     - 0.187
 
 Both skews are within the 0.6 ns target at every corner. The legs are balanced on the trees'
-centres at the slow corner, and the ``clk_rx`` tree's mean lies 0.237, 0.193 and 0.168 ns after
+centres at the slow corner, and the ``clk_rx`` tree's mean lies 0.289, 0.192 and 0.143 ns after
 that of the ``clk_core`` tree at the slow, typical and fast corners, which sets the skew over all
 flops in ``shift``.
 
 The sign-off command times each level alone and takes the scan clock's mean arrival over the top's
-registers as the reference of the port budgets. In r62 the farthest port register lies 0.162 ns
-from that mean at the slow corner, and the top's ``clock_skew_ns`` reads 0.234 ns.
+registers as the reference of the port budgets. In r64 the farthest port register lies 0.188 ns
+from that mean at the slow corner, and the top's ``clock_skew_ns`` reads 0.267 ns.
 
-.. list-table:: Scan clock in ``shift``, sign-off (run r62, ns)
+.. list-table:: Scan clock in ``shift``, sign-off (run r64, ns)
    :header-rows: 1
 
    * - figure
@@ -753,13 +753,13 @@ from that mean at the slow corner, and the top's ``clock_skew_ns`` reads 0.234 n
      - typical
      - fast
    * - mean arrival over the top's registers
-     - 2.933
-     - 1.857
-     - 1.244
+     - 2.636
+     - 1.672
+     - 1.121
    * - farthest port register from that mean
-     - 0.162 late (``u_apb_slave.request_write_data[31]``)
-     - 0.093 late (``u_apb_slave.request_write_data[31]``)
-     - 0.085 late (``u_apb_slave.request_write_data[31]``)
+     - 0.188 late (``u_apb_slave.request_write_data[12]``)
+     - 0.084 late (``u_apb_slave.request_write_data[12]``)
+     - 0.053 late (``u_apb_slave.prdata[9]``)
 
 Each chain stays in one functional domain, so no shift path crosses between the trees.
 
@@ -985,7 +985,7 @@ The three resets are active low, asserted asynchronously and released through a 
 synchronizer in each domain that uses them. ``rst_core_n`` and ``rst_rx_n`` reach the partitions
 raw, and each partition synchronizes them itself.
 
-.. list-table:: Resets (pins of run r62)
+.. list-table:: Resets (pins of run r64)
    :header-rows: 1
 
    * - reset
@@ -1004,7 +1004,7 @@ raw, and each partition synchronizes them itself.
      - 66 ns
      - each partition
    * - ``rst_apb_n``
-     - south, Metal4, x 1,490.40
+     - south, Metal2, x 1,491.36
      - ``clk_apb``, ``clk_core``
      - 80 ns
      - the top (``u_reset_sync_apb``)
@@ -1182,6 +1182,46 @@ the spare check then names the used cells (``make eco-check-spares``).
 The cells stay where they are placed. A spare flop or clock gate taken into use also needs a clock
 from a leaf of its tree, and a spare flop a place in a scan chain or a stated reason why it has
 none. The other inputs of a used cell stay on their tie.
+
+Release 3.3
+===========
+
+Release 3.3 changes the partition's detector lanes alone and keeps release 3.2's ports, latencies in
+cycles, clock gates, 140 MHz and function otherwise. When ``rst_rx_n`` cuts a spectrum, the first
+bin of the next spectrum drops only the cut spectrum's own entries ahead of the detector's centre,
+which are the newest entries up to and including the newest one with the first-of-spectrum bit.
+The last bins of a whole spectrum that still wait ahead of the centre are judged as the following
+bins push them to the centre (specification, section Detector). Both levels were synthesized and
+laid out again, so every view and every layout figure changes. The top's pins stay on their edges,
+but their places along an edge follow the new layout (``clk_apb`` moved 15.36 um west, and
+``rst_apb_n`` is now on Metal2), so the chip must take the new LEF. Run r64 passes ``make
+signoff`` at both levels, but release 3.3 does not meet the release bars, since the partition's
+bench catches one mutant fewer than the bar asks (README, section Open items and weaknesses).
+
+.. list-table:: Release 3.3 against 3.2 (ns, slow corner setup and fast corner hold unless named)
+   :header-rows: 1
+
+   * - figure
+     - 3.2 (r62)
+     - 3.3 (r64)
+   * - workload power, partition / top with partitions / top's own (mW)
+     - 25.29 / 107.30 / 6.14
+     - 25.12 / 106.49 / 6.00
+   * - partition setup / hold, sign-off
+     - +0.365 / +0.081
+     - +0.204 / +0.086
+   * - top setup / hold, sign-off
+     - +0.157 / +0.069
+     - +0.217 / +0.054
+   * - flat ``func`` setup / hold
+     - +0.155 / +0.066
+     - +0.203 / +0.054
+   * - flat ``func`` setup with the kit's cell Liberty 0.1.4
+     - +0.127
+     - +0.064
+   * - partition / top die (um)
+     - 1,453.9 x 1,145.3 / 2,965.4 x 2,622.5
+     - 1,454.4 x 1,145.3 / 2,966.4 x 2,622.5
 
 Release 3.2
 ===========

@@ -1,8 +1,67 @@
 Release notes
 =============
 
-Tromso-UIH has seven releases. Each rebuilds from its own commit with ``make signoff``; the
+Tromso-UIH has eight releases. Each rebuilds from its own commit with ``make signoff``; the
 README's releases table gives the commits and runs.
+
+Release 3.3
+-----------
+
+Release 3.3 mends the detector's rule for a spectrum cut by ``rst_rx_n``, with everything else of
+release 3.2 unchanged. In 3.2 the first bin of the spectrum after a cut one marked every entry
+ahead of a lane's centre invalid. Idle flush steps stop once a spectrum begins, so when the cut
+came in the first beats of a spectrum that followed a whole one at once, the whole spectrum's last
+bins still waited ahead of the centre and were dropped unjudged, and a flagged bin among them
+raised no capture request. Now only the cut spectrum's own entries go: the newest entries up to
+and including the newest one with the first-of-spectrum bit. The rule does not use the spectrum
+tags, which compare modulo 4 and would alias with four short spectra in the window.
+
+The locked bench's new test ``rx_cut_whole`` fails on release 3.2 (5 mismatches) and passes on
+3.3, and the detector lane's unit proof, whose reference takes the same rule in its marked lines,
+fails with the 3.2 lane and proves 2,259 of 2,259 points with the 3.3 lane. Both levels were
+synthesized and laid out again. Release run r64 at commit 39dc500 passes ``make signoff`` in
+26 of 26 steps with SIGNOFF PASS at both levels, but ``--release`` fails the partition's mutant
+bar: the locked bench catches 25 of the 30 mutants drawn over all modules, against 26. The new
+survivor sits on the cut rule's line and shows only when a cut follows one bin that came in the
+core cycle after a whole spectrum's last bin, which no run of the locked bench sends. The top's
+release run fails only through the partition's verdict (``runs/r64-release-3.3.rst``). Release
+3.3 is therefore not signed off at the release bars.
+
+Against release 3.2 (r62):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.2
+     - 3.3
+   * - power, workload, partition / top with partitions / top's own
+     - 25.29 / 107.30 / 6.14 mW
+     - 25.12 / 106.49 / 6.00 mW
+   * - partition / top setup (sign-off)
+     - +0.365 / +0.157 ns
+     - +0.204 / +0.217 ns
+   * - partition / top hold (sign-off)
+     - +0.081 / +0.069 ns
+     - +0.086 / +0.054 ns
+   * - flat ``func`` setup, platform / kit Liberty
+     - +0.155 / +0.127 ns
+     - +0.203 / +0.064 ns
+   * - utilization, partition / top
+     - 56.64% / 56.47%
+     - 56.74% / 56.35%
+   * - hold cells, partition / top
+     - 2.94% / 1.33%
+     - 2.97% / 1.01%
+   * - flat ``clk_core`` insertion, slow; ``func`` / ``shift`` skew
+     - 3.059 ns; 0.227 / 0.389 ns
+     - 2.721 ns; 0.279 / 0.463 ns
+   * - largest offset from plan
+     - 0.103 ns
+     - 0.119 ns
+   * - mutants at the release, partition / top (of 30, of 20)
+     - 26, 17 / 26, 19
+     - 25, 16 / 26, 18
 
 Release 3.2
 -----------

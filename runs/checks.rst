@@ -381,3 +381,28 @@ below the measured delay, on run r60's partition::
 
 ``make flat-timing-kit-liberty`` failed on run r60 (-0.015 ns on the detector's judge sum), as
 recorded in ``r62-release-3.2.rst``.
+
+Release 3.3
+-----------
+
+The locked bench's new test ``rx_cut_whole`` failed on the detector lane of release 3.2 (f6136be)
+in four states, in the run that carries it at both levels, and passes on release 3.3::
+
+    four-state RTL run, as make bench-four-state, of +test=rx_cut_whole,dither,rx_cut_capture
+    4013 comparisons, 5 mismatches
+    5 mismatches in test rx_cut_whole,dither,rx_cut_capture
+    BENCH FAIL
+
+The unit proof of the detector lane, with the reference's marked lines taking the new rule, failed
+with the detector lane of release 3.2 in the design's place, and proves every point with the
+release 3.3 lane::
+
+    make equiv-units, with the lane of f6136be for rtl/remote_pair/detector_lane.sv
+    detector_lane against detector_lane_v1_1: 2251 points paired, proven and unproven: 2243 8, depth 4
+    equivalence of detector_lane with detector_lane_v1_1: FAIL
+
+The same proof fails with the release's surviving mutant 18 (entry 1 of the window dropped at
+every cut) written into the lane, which the locked bench does not catch (``r64-release-3.3.rst``)::
+
+    detector_lane against detector_lane_v1_1: 2259 points paired, proven and unproven: 2258 1, depth 4
+    equivalence of detector_lane with detector_lane_v1_1: FAIL

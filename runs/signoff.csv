@@ -3,19 +3,19 @@ remote_pair,bench_core_bins_per_kcycle,1000
 remote_pair,bench_correlation_cycles,3821
 remote_pair,bench_correlation_irq_cycles,3822
 remote_pair,bench_ingress_stall_cycles,0
-remote_pair,cell_area_um2,684339
-remote_pair,core_area_um2,1.64332e+06
-remote_pair,die_area_um2,1.66523e+06
+remote_pair,cell_area_um2,685907
+remote_pair,core_area_um2,1.64386e+06
+remote_pair,die_area_um2,1.66578e+06
 remote_pair,excepted_endpoints,2290
 remote_pair,exceptions,13
-remote_pair,hold_slack_ns,0.081293
+remote_pair,hold_slack_ns,0.085922
 remote_pair,max_delays_ns,23.9429
 remote_pair,period_ns,7.1429
-remote_pair,power_mw,25.29
-remote_pair,setup_slack_ns,0.365159
-remote_pair,synth_cells,26583
+remote_pair,power_mw,25.1201
+remote_pair,setup_slack_ns,0.203707
+remote_pair,synth_cells,26597
 remote_pair,timed_endpoints,28320
-remote_pair,wire_length_um,1.62252e+06
+remote_pair,wire_length_um,1.69008e+06
 remote_pair_eco,bench_core_bins_per_kcycle,1000
 remote_pair_eco,bench_correlation_cycles,3821
 remote_pair_eco,bench_correlation_irq_cycles,3822
@@ -37,19 +37,19 @@ tromso_uih,bench_core_bins_per_kcycle,1000
 tromso_uih,bench_correlation_cycles,3821
 tromso_uih,bench_correlation_irq_cycles,3822
 tromso_uih,bench_ingress_stall_cycles,0
-tromso_uih,cell_area_um2,519864
-tromso_uih,core_area_um2,7.72059e+06
-tromso_uih,die_area_um2,7.77681e+06
+tromso_uih,cell_area_um2,518955
+tromso_uih,core_area_um2,7.7231e+06
+tromso_uih,die_area_um2,7.77932e+06
 tromso_uih,excepted_endpoints,3790
 tromso_uih,exceptions,18
-tromso_uih,hold_slack_ns,0.068981
+tromso_uih,hold_slack_ns,0.05357
 tromso_uih,max_delays_ns,27.1429
 tromso_uih,period_ns,7.1429
-tromso_uih,power_mw,107.304
-tromso_uih,setup_slack_ns,0.156731
+tromso_uih,power_mw,106.485
+tromso_uih,setup_slack_ns,0.217373
 tromso_uih,synth_cells,22802
 tromso_uih,timed_endpoints,21830
-tromso_uih,wire_length_um,1.86545e+06
+tromso_uih,wire_length_um,1.93388e+06
 tromso_uih_eco_partition,bench_core_bins_per_kcycle,1000
 tromso_uih_eco_partition,bench_correlation_cycles,3821
 tromso_uih_eco_partition,bench_correlation_irq_cycles,3822
