@@ -57,7 +57,9 @@ right after the first of them. No run of the locked bench makes that. Runs of ev
 7.1429 and 8.5106 ns, at seeds 1 to 3 and for the seeded tests (``traffic``, ``repeat``,
 ``reset_ingress``, ``rx_reset_alone``) at seeds 1 to 40, on the sign-off command's own mutant build,
 caught none of the survivors 6, 15, 18 and 27 (survivor 11 needs scan mode). The detector unit proof catches mutant 18
-(2,258 of 2,259 points proved). The sign-off command counts only the locked bench at a release
+(2,258 of 2,259 points proved). A port monitor bound into the SRAM macros, which flagged survivor 15 (the mask
+macro written through) in a four-state run, was refused by the sign-off command's design check as
+a bench that reaches inside the design, and was not kept. The sign-off command counts only the locked bench at a release
 and refuses a bench that reaches inside the design, so the mutant bar stays open for release 3.3.
 Outside a release the partition comparison bench joins, and the partition catches 27 of 30.
 
