@@ -48,21 +48,19 @@ check, which reads the partition's release verdict. Every other check passes at 
             note: survivor 18 (all): rtl/remote_pair/detector_lane.sv:114: g_detector[0].u_detector.open_entry[1] stuck at 1 in 'cut && i <= CENTRE && open_entry[i-1]', in the logic of g_detector[0].u_detector.window_valid
     SIGNOFF FAIL remote_pair (not signed off): 29 passed; failed: mutants
 
-The draw put one of the 30 mutants over all modules on the new rule's line (in 3.2 that slot was a
-capture row's gate enable, which the bench caught). Mutant 18 drops entry 1 at every cut, which
-matters only when the cut spectrum has a single bin in the window and entry 1 is still a valid bin
-of the spectrum before, with no idle step between them. That needs two bins of one lane in
-consecutive core cycles across a spectrum boundary, which a FIFO with a backlog gives, and a cut
-right after the first of them. No run of the locked bench makes that. Runs of every test at 7.1429
-and 8.5106 ns, at seeds 1 to 3 and for the seeded tests (``traffic``, ``repeat``, ``reset_ingress``,
-``rx_reset_alone``) at seeds 1 to 40, on the sign-off command's own mutant build, caught none of the
-survivors 6, 15, 18 and 27 (survivor 11 needs scan mode). The detector unit proof catches mutant 18
-(2,258 of 2,259 points proved). A port monitor bound into the SRAM macros, which flagged survivor 15
-(the mask macro written through) in a four-state run, was refused by the sign-off command's design
-check as a bench that reaches inside the design, and was not kept. The sign-off command counts only
-the locked bench at a release and refuses a bench that reaches inside the design, so the mutant bar
-stays open for release 3.3. Outside a release the partition comparison bench joins, and the
-partition catches 27 of 30.
+The draw put one of the 30 mutants over all modules on the new rule's line. Mutant 18 drops entry 1
+at every cut, which matters only when the cut spectrum has a single bin in the window and entry 1 is
+still a valid bin of the spectrum before, with no idle step between them. That needs two bins of one
+lane in consecutive core cycles across a spectrum boundary, which a FIFO with a backlog gives, and a
+cut right after the first of them. No run of the locked bench makes that. Runs of every test at
+7.1429 and 8.5106 ns, at seeds 1 to 3 and for the seeded tests (``traffic``, ``repeat``,
+``reset_ingress``, ``rx_reset_alone``) at seeds 1 to 40, on the sign-off command's own mutant build,
+caught none of the survivors 6, 15, 18 and 27 (survivor 11 needs scan mode). The detector unit proof
+catches mutant 18 (2,258 of 2,259 points proved). A port monitor bound into the SRAM macros, which
+flagged survivor 15 (the mask macro written through) in a four-state run, was refused by the
+sign-off command's design check as a bench that reaches inside the design, and was not kept. At a
+release the sign-off command counts the locked bench alone, so the mutant bar stays open for release
+3.3. Outside a release the partition comparison bench joins, and the partition catches 27 of 30.
 
 Results (r64)
 -------------
