@@ -54,13 +54,15 @@ still a valid bin of the spectrum before, with no idle step between them. That n
 lane in consecutive core cycles across a spectrum boundary, which a FIFO with a backlog gives, and a
 cut right after the first of them. No run of the locked bench makes that. Runs of every test at
 7.1429 and 8.5106 ns, at seeds 1 to 3 and for the seeded tests (``traffic``, ``repeat``,
-``reset_ingress``, ``rx_reset_alone``) at seeds 1 to 40, on the sign-off command's own mutant build,
-caught none of the survivors 6, 15, 18 and 27 (survivor 11 needs scan mode). The detector unit proof
-catches mutant 18 (2,258 of 2,259 points proved). A port monitor bound into the SRAM macros, which
-flagged survivor 15 (the mask macro written through) in a four-state run, was refused by the
-sign-off command's design check as a bench that reaches inside the design, and was not kept. At a
-release the sign-off command counts the locked bench alone, so the mutant bar stays open for release
-3.3. Outside a release the partition comparison bench joins, and the partition catches 27 of 30.
+``reset_ingress``, ``rx_reset_alone``) at seeds 1 to 40, and the reset and cut tests (``reset_all``,
+``event_resets``, ``reset_apb``, ``rx_cut_capture``, ``rx_cut_whole``, ``dither``) at 20 simulator
+seeds with random initial values, on the sign-off command's own mutant build, caught none of the
+survivors 6, 15, 18 and 27 (survivor 11 needs scan mode). The detector unit proof catches mutant 18
+(2,258 of 2,259 points proved). A port monitor bound into the SRAM macros, which flagged survivor 15
+(the mask macro written through) in a four-state run, was refused by the sign-off command's design
+check as a bench that reaches inside the design, and was not kept. At a release the sign-off command
+counts the locked bench alone, so the mutant bar stays open for release 3.3. Outside a release the
+partition comparison bench joins, and the partition catches 27 of 30.
 
 Results (r64)
 -------------
