@@ -19,7 +19,8 @@ clean checkouts of commits ddda4a7 and 521deff, rebuilt the same layouts.
 Release 3.0, the 140 MHz grade, is described in section Release 3.0, whose figures come from its
 release run r50. Where the sections below give a 117.5 MHz figure of r32 to r41, section Release
 3.0 gives the one in force. Releases 3.1, 3.2 and 3.3 have sections of their own, and the clock
-and reset figures below are those of release 3.3's run r64.
+and reset figures below are those of release 3.3's run r64, whose final DEFs the release run r65
+rebuilds byte for byte.
 
 Release 2.0 was signed off in run r39 at commit 42c9683. Release 2.1, signed off in run r41 at
 commit afd8765, is release 2.0 with a metal-only ECO of the partition, described in section
@@ -1194,9 +1195,9 @@ The last bins of a whole spectrum that still wait ahead of the centre are judged
 bins push them to the centre (specification, section Detector). Both levels were synthesized and
 laid out again, so every view and every layout figure changes. The top's pins stay on their edges,
 but their places along an edge follow the new layout (``clk_apb`` moved 15.36 um west, and
-``rst_apb_n`` is now on Metal2), so the chip must take the new LEF. Run r64 passes ``make
-signoff`` at both levels, but release 3.3 does not meet the release bars, since the partition's
-bench catches one mutant fewer than the bar asks (README, section Open items and weaknesses).
+``rst_apb_n`` is now on Metal2), so the chip must take the new LEF. The release run r65 at commit
+3e49fe6 passes ``make signoff`` and ``signoff run --release`` at both levels, with the same final
+DEFs as r64.
 
 .. list-table:: Release 3.3 against 3.2 (ns, slow corner setup and fast corner hold unless named)
    :header-rows: 1

@@ -17,15 +17,14 @@ and including the newest one with the first-of-spectrum bit. The rule does not u
 tags, which compare modulo 4 and would alias with four short spectra in the window.
 
 The locked bench's new test ``rx_cut_whole`` fails on release 3.2 (5 mismatches) and passes on
-3.3, and the detector lane's unit proof, whose reference takes the same rule in its marked lines,
-fails with the 3.2 lane and proves 2,259 of 2,259 points with the 3.3 lane. Both levels were
-synthesized and laid out again. Release run r64 at commit 39dc500 passes ``make signoff`` in
-26 of 26 steps with SIGNOFF PASS at both levels, but ``--release`` fails the partition's mutant
-bar: the locked bench catches 25 of the 30 mutants drawn over all modules, against 26. The new
-survivor sits on the cut rule's line and shows only when a cut follows one bin that came in the
-core cycle after a whole spectrum's last bin, which no run of the locked bench sends. The top's
-release run fails only through the partition's verdict (``runs/r64-release-3.3.rst``). Release
-3.3 is therefore not signed off at the release bars.
+3.3. Its second part sends, on each remote of partition 0 alone, a whole spectrum whose last bin
+leaves the ingress FIFO in the core cycle before the next spectrum's first bin, and cuts that next
+spectrum after its first beat; a cut rule that drops window entry 1 at every cut fails there. The
+detector lane's unit proof, whose reference takes the same rule in its marked lines, fails with the
+3.2 lane and proves 2,259 of 2,259 points with the 3.3 lane. Both levels were synthesized and laid
+out again. Release run r65 at commit 3e49fe6 passes ``make signoff`` in 26 of 26 steps with
+SIGNOFF PASS at both levels, and ``signoff run --release`` ends SIGNOFF PASS at both levels
+(``runs/r65-release-3.3.rst``).
 
 Against release 3.2 (r62):
 
@@ -61,7 +60,7 @@ Against release 3.2 (r62):
      - 0.119 ns
    * - mutants at the release, partition / top (of 30, of 20)
      - 26, 17 / 26, 19
-     - 25, 16 / 26, 18
+     - 26, 17 / 26, 18
 
 Release 3.2
 -----------

@@ -401,8 +401,21 @@ release 3.3 lane::
     detector_lane against detector_lane_v1_1: 2251 points paired, proven and unproven: 2243 8, depth 4
     equivalence of detector_lane with detector_lane_v1_1: FAIL
 
-The same proof fails with the release's surviving mutant 18 (entry 1 of the window dropped at
-every cut) written into the lane, which the locked bench does not catch (``r64-release-3.3.rst``)::
+The same proof fails with mutant 18 of the partition's draw (entry 1 of the window dropped at
+every cut) written into the lane, which survived the locked bench of r64 (``r64-release-3.3.rst``)::
 
     detector_lane against detector_lane_v1_1: 2259 points paired, proven and unproven: 2258 1, depth 4
     equivalence of detector_lane with detector_lane_v1_1: FAIL
+
+The locked bench of 3e49fe6 adds a second part to ``rx_cut_whole``, which cuts a one-beat spectrum
+sent in the core cycle after a whole spectrum's last bin. Run alone in four states, as ``make
+bench-four-state`` runs it, with mutant 18 written into the lane, it fails in all four rounds at
+both periods, and passes on the lane of release 3.3 (``r65-release-3.3.rst``)::
+
+    +test=rx_cut_whole +period_ns=7.1429, mutant 18
+    MISMATCH rx_cut_whole STATUS after rst_rx_n cut remote 0's one-beat spectrum that followed its bins 254 and 255 at once, after 8 one-bin spectra: no request from bin 255: expected 0x1 got 0x0
+    124 comparisons, 4 mismatches
+    +test=rx_cut_whole +period_ns=8.5106, mutant 18
+    130 comparisons, 4 mismatches
+    +test=rx_cut_whole, release 3.3 lane, 7.1429 and 8.5106 ns
+    124 comparisons, 0 mismatches; 130 comparisons, 0 mismatches
