@@ -12,7 +12,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 # clock, and clk_rx came 0.19 ns later at the fast corner, which flat timing showed at the
 # synchronizers' first stages (-0.015 ns). Since release 3.0 the top's scan legs line up the trees'
 # latest sinks and clk_rx comes up to 0.35 ns later, so the first stages, which sample the other
-# domain, keep 0.45 ns.
+# domain, keep 0.45 ns. An uncertainty set on a pin replaces the clock's at that pin for both
+# checks, so the setup value is stated there again.
+set_clock_uncertainty -setup 1.2  [get_pins {*sync*.stage1*/CLK}]
 set_clock_uncertainty -hold  0.45 [get_pins {*sync*.stage1*/CLK}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -1480,7 +1480,8 @@ Plan
 - The scan legs of the top line up the latest sink of each tree in ``shift``, since the early
   SRAM read clocks now set the early end of the core tree's window. ``clk_rx`` then reaches the
   partitions up to 0.35 ns after ``clk_core`` in ``shift``, so the first stages of the
-  partition's synchronizers keep 0.45 ns of hold uncertainty there.
+  partition's synchronizers keep 0.45 ns of hold uncertainty there, and the 1.20 ns of setup
+  uncertainty of ``scan_clk``.
 - The top's raw resets keep the 8.5106 ns bound of the 117.5 MHz grade. It only keeps the reset
   wires short, since the resets' own timing is the partitions' 3.0 ns and the minimum lengths.
 - The partition's root buffer sits at its ``clk_core`` pin, about a millimetre from the south SRAMs.
