@@ -18,9 +18,9 @@ clean checkouts of commits ddda4a7 and 521deff, rebuilt the same layouts.
 
 Release 3.0, the 140 MHz grade, is described in section Release 3.0, whose figures come from its
 release run r50. Where the sections below give a 117.5 MHz figure of r32 to r41, section Release
-3.0 gives the one in force. Releases 3.1, 3.2 and 3.3 have sections of their own, and the clock
-and reset figures below are those of release 3.3's run r64, whose final DEFs the release run r65
-rebuilds byte for byte.
+3.0 gives the one in force. Releases 3.1, 3.2, 3.3 and 3.4 have sections of their own, and the
+clock and reset figures below are those of release 3.3's run r64, whose final DEFs the release run
+r65 rebuilds byte for byte; release 3.4's run r66 prints the same figures.
 
 Release 2.0 was signed off in run r39 at commit 42c9683. Release 2.1, signed off in run r41 at
 commit afd8765, is release 2.0 with a metal-only ECO of the partition, described in section
@@ -1183,6 +1183,17 @@ the spare check then names the used cells (``make eco-check-spares``).
 The cells stay where they are placed. A spare flop or clock gate taken into use also needs a clock
 from a leaf of its tree, and a spare flop a place in a scan chain or a stated reason why it has
 none. The other inputs of a used cell stay on their tie.
+
+Release 3.4
+===========
+
+Release 3.4 changes the partition's ``shift`` constraints alone. The first stages of its
+synchronizers (``*sync*.stage1*/CLK``, 36 pins) carry 1.20 ns of setup uncertainty, the value of
+``scan_clk``, beside their 0.45 ns of hold uncertainty; release 3.3 gave them the hold value alone,
+which a pin-level uncertainty reads as no setup uncertainty. The layouts, netlists and timing views
+of release 3.3 stand unchanged (release run r66 at commit 7c0a2d4 builds the same final DEFs and
+views as a rebuild of release 3.3's sources), so the chip takes only the partition's ``shift`` SDC
+of the hand-off anew.
 
 Release 3.3
 ===========

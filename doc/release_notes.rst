@@ -1,8 +1,23 @@
 Release notes
 =============
 
-Tromso-UIH has eight releases. Each rebuilds from its own commit with ``make signoff``; the
+Tromso-UIH has nine releases. Each rebuilds from its own commit with ``make signoff``; the
 README's releases table gives the commits and runs.
+
+Release 3.4
+-----------
+
+Release 3.4 corrects the partition's ``shift`` constraints and keeps everything else of release
+3.3. The first stages of the partition's 36 synchronizer flops (``*sync*.stage1*``) carry their own
+clock uncertainty in ``shift``: 0.45 ns for hold, for the skew between the ``clk_core`` and
+``clk_rx`` trees that the top muxes ``scan_clk`` onto, and now also ``scan_clk``'s 1.20 ns for
+setup. An uncertainty set on a pin replaces the clock's at that pin, so in 3.3, which gave the pins
+their hold value alone, the sign-off timing checked these flops' setup in ``shift`` without
+uncertainty. Their worst clocked setup slack in ``shift`` at the slow corner is now 36.24 ns with the
+1.20 ns (37.44 ns without). The layout tool's timing had applied the clock's setup value there
+already, so the build gives the same final DEFs, netlists and timing views as a rebuild of release
+3.3's sources, byte for byte, and every figure of release 3.3 stands. Release run r66 at commit 7c0a2d4 passes ``make signoff``
+in 26 of 26 steps and ``signoff run --release`` at both levels (``runs/r66-release-3.4.rst``).
 
 Release 3.3
 -----------

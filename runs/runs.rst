@@ -758,6 +758,21 @@ table give cause and fix.
      - 685,907 / 518,955
      - 1,454.4 x 1,145.3 / 2,966.4 x 2,622.5
      - 56.74% / 56.35%
+   * - r66
+     - both
+     - 7c0a2d4
+     - release run of 3.4, the partition's ``shift`` constraints giving the synchronizers' first
+       stages ``scan_clk``'s setup uncertainty, from a clean checkout beside the lock: ``make
+       signoff`` 26 of 26 steps; ``--release`` SIGNOFF PASS at both levels; final DEFs equal a
+       rebuild of 4c88282's
+     - +0.204 / +0.217 (sign-off), flat +0.203 (kit Liberty +0.064)
+     - 0
+     - +0.086 / +0.054 (sign-off), flat +0.054
+     - 0
+     - 0
+     - 685,907 / 518,955
+     - 1,454.4 x 1,145.3 / 2,966.4 x 2,622.5
+     - 56.74% / 56.35%
 
 Records: r01 in ``r01-partition-placed.rst``, r02 and r03 in ``r02-top-first-route.rst``, r04 in
 ``r04-partition-fifo32.rst``, r05 in ``r05-top-spine.rst``, r06 in
@@ -776,4 +791,4 @@ release 1.1 on a new machine, in ``r31-release-rebuild.rst``, with their sign-of
 figures, as written by ``signoff run --record``. The hand-off read-back is in
 ``handoff-readback.rst``. The bench, mutants and coverage are in ``b01-bench-mutants.rst``. The whole sign-off runs are excerpted
 in ``r06-partition-signoff.txt`` and ``r08-top-signoff.txt``. The project's own checks and the runs that showed them failing on a bad
-input are in ``checks.rst``. r32, release 2.0's area recovery and new outlines, is in ``r32-area-recovery.rst``, with the comparison testbench and the mutants in ``b02-partition-compare.rst``; r33, the first release run of 2.0, is in ``r33-release-signoff.rst`` with its sign-off lines in ``r33-release-signoff.txt``; r34, the second, in ``r34-release-signoff.rst`` and ``r34-release-signoff.txt``, with the check run r35. r36, the bench change for release 2.0 with its mutants and four-state runs, is in ``b03-threshold-bench.rst``, with its sign-off lines in ``r36-bench-signoff.txt``. r37, ``make signoff`` with that bench, is in ``r37-signoff.txt``. r38, timing with the kit's cell Liberty revision, is in ``handoff-readback.rst``. r39, the release run of 2.0, is in ``r39-release-signoff.rst`` with its lines in ``r39-release-signoff.txt``. r40, the first trial of the release 2.1 ECO, is in ``r40-rx-reset-eco.rst``. The rx reset skew test of release 2.1's unit testbench is in ``b04-rx-reset-skew.rst``. r41, the release run of 2.1, is in ``r41-release-2.1.rst`` with its lines in ``r41-release-2.1.txt`` and its ECO partition in ``r41-remote_pair_eco-routed.png``. r42, release 2.1's layouts timed at 7.14 ns, is in ``r42-release-2.1-at-7p14.rst``; r43 to r46, the 140 MHz layouts, in ``r45-scheduled-offsets.rst``; r47 to r50, the layouts of the review's fixes, the first release run of 3.0 and the release run, in ``r50-release-3.0.rst``, with its lines in ``r50-release-3.0.txt`` and its pictures in ``r50-remote_pair-routed.png`` and ``r50-tromso_uih-routed.png``. r51 to r59, the power recovery of release 3.1, its first release runs and the release run r59, are in ``r59-release-3.1.rst``, with the lines of r58 in ``r58-release-3.1.txt`` and of r59 in ``r59-release-3.1.txt``, and the pictures in ``r58-remote_pair-routed.png``, ``r58-tromso_uih-routed.png`` and ``r59-tromso_uih-routed.png``. r60 to r62, the mended faults of release 3.2 and its release run r62, are in ``r62-release-3.2.rst``, with the lines of r62 in ``r62-release-3.2.txt`` and the pictures in ``r62-remote_pair-routed.png`` and ``r62-tromso_uih-routed.png``. r63 and r64, the cut rule of release 3.3 and its release run r64, are in ``r64-release-3.3.rst``, with the lines of r64 in ``r64-release-3.3.txt`` and the pictures in ``r64-remote_pair-routed.png`` and ``r64-tromso_uih-routed.png``. r65, the release run of 3.3 with the locked bench's extended ``rx_cut_whole``, is in ``r65-release-3.3.rst``, with its lines in ``r65-release-3.3.txt``; its layouts are those of the r64 pictures.
+input are in ``checks.rst``. r32, release 2.0's area recovery and new outlines, is in ``r32-area-recovery.rst``, with the comparison testbench and the mutants in ``b02-partition-compare.rst``; r33, the first release run of 2.0, is in ``r33-release-signoff.rst`` with its sign-off lines in ``r33-release-signoff.txt``; r34, the second, in ``r34-release-signoff.rst`` and ``r34-release-signoff.txt``, with the check run r35. r36, the bench change for release 2.0 with its mutants and four-state runs, is in ``b03-threshold-bench.rst``, with its sign-off lines in ``r36-bench-signoff.txt``. r37, ``make signoff`` with that bench, is in ``r37-signoff.txt``. r38, timing with the kit's cell Liberty revision, is in ``handoff-readback.rst``. r39, the release run of 2.0, is in ``r39-release-signoff.rst`` with its lines in ``r39-release-signoff.txt``. r40, the first trial of the release 2.1 ECO, is in ``r40-rx-reset-eco.rst``. The rx reset skew test of release 2.1's unit testbench is in ``b04-rx-reset-skew.rst``. r41, the release run of 2.1, is in ``r41-release-2.1.rst`` with its lines in ``r41-release-2.1.txt`` and its ECO partition in ``r41-remote_pair_eco-routed.png``. r42, release 2.1's layouts timed at 7.14 ns, is in ``r42-release-2.1-at-7p14.rst``; r43 to r46, the 140 MHz layouts, in ``r45-scheduled-offsets.rst``; r47 to r50, the layouts of the review's fixes, the first release run of 3.0 and the release run, in ``r50-release-3.0.rst``, with its lines in ``r50-release-3.0.txt`` and its pictures in ``r50-remote_pair-routed.png`` and ``r50-tromso_uih-routed.png``. r51 to r59, the power recovery of release 3.1, its first release runs and the release run r59, are in ``r59-release-3.1.rst``, with the lines of r58 in ``r58-release-3.1.txt`` and of r59 in ``r59-release-3.1.txt``, and the pictures in ``r58-remote_pair-routed.png``, ``r58-tromso_uih-routed.png`` and ``r59-tromso_uih-routed.png``. r60 to r62, the mended faults of release 3.2 and its release run r62, are in ``r62-release-3.2.rst``, with the lines of r62 in ``r62-release-3.2.txt`` and the pictures in ``r62-remote_pair-routed.png`` and ``r62-tromso_uih-routed.png``. r63 and r64, the cut rule of release 3.3 and its release run r64, are in ``r64-release-3.3.rst``, with the lines of r64 in ``r64-release-3.3.txt`` and the pictures in ``r64-remote_pair-routed.png`` and ``r64-tromso_uih-routed.png``. r65, the release run of 3.3 with the locked bench's extended ``rx_cut_whole``, is in ``r65-release-3.3.rst``, with its lines in ``r65-release-3.3.txt``; its layouts are those of the r64 pictures. r66, the release run of 3.4 with the partition's corrected ``shift`` uncertainty, is in ``r66-release-3.4.rst``, with its lines in ``r66-release-3.4.txt``; its layouts are those of the r64 pictures.
